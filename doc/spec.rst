@@ -1,0 +1,451 @@
+..
+   ============================================================================
+   spec.rst
+   Sentosa-DFE specification
+   ============================================================================
+
+=================================
+Sentosa-DFE Specification
+=================================
+
+1. Design
+=========
+
+Sentosa-DFE is the receive equalizer of an 8-lane 400G PAM4 retimer DSP,
+built in ASAP7 for a core clock of 1.1068 GHz. Each lane takes 24 six-bit
+ADC samples a cycle (26.5625 GBd, 53.125 Gb/s) and returns 24 two-bit
+Gray-coded PAM4 decisions a cycle, together with a phase code for the
+lane's CDR phase interpolator. The chip carries 192 symbols a cycle, or
+425 Gb/s.
+
+The design has two hardened levels. The lane partition ``dfe_lane`` (level
+``lane``) equalizes one lane and is instantiated eight times as ``u_lane0``
+to ``u_lane7``. The top ``sentosa_dfe`` (level ``top``) holds the AXI4-Lite
+slave, the register map, a sign-sign LMS adaptation engine shared by the
+lanes, and the lane clock-enable control.
+
+Two revisions are built from one source tree, selected by the build
+variable ``revision``. The base revision (``base``) is described here
+unless a section says otherwise. The final revision (``final``) adds 1+D
+mod 4 precoding and error-burst counters in the lane (section 6). Both
+revisions keep the same outlines, pins and macro placement.
+
+The planned sizes are listed in the following table.
+
+=====================  ============  ============  ===================
+Level                  Base cells    Final cells   Memories
+=====================  ============  ============  ===================
+lane                   26,000        28,000        2 x fakeram7_64x256
+top (own logic)        12,000        12,000        none
+whole design           220,000       236,000       16
+=====================  ============  ============  ===================
+
+The FFE tap count ``FFE_TAPS`` (2 to 4, planned 3) sets the lane size and
+does not change throughput.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+==========  ===========  ==========================================
+Clock       Period       Source
+==========  ===========  ==========================================
+core_clk    903.3 ps     top port, from the chip PLL
+axi_clk     1806.6 ps    clock gate on core_clk inside the top
+scan clock  10 ns        applied at core_clk in shift mode
+==========  ===========  ==========================================
+
+``axi_clk`` is a branch of the core clock tree. Its gate is enabled by a
+divider flop ``axi_enable`` that is realigned to the chip's own divided AXI
+clock through the port ``axi_phase``. The chip clock unit drives
+``axi_phase`` high during the core cycle before each rising edge of the
+chip's AXI clock. It is registered in a leaf flop of the core tree
+(``phase_q``). The divider then follows these rules at every core edge:
+
+- ``slip`` takes ``phase_q and axi_enable``.
+- While the core reset is asserted, ``axi_enable`` takes ``phase_q and not
+  axi_enable``.
+- Otherwise ``axi_enable`` takes ``not axi_enable and not slip``.
+
+An ``axi_clk`` edge occurs at each core edge that ends a cycle in which
+``axi_enable`` is 1. With a steady ``axi_phase`` the edges fall one core
+cycle after the registered phase, which is exactly the chip's AXI edge.
+``axi_enable`` is never 1 in two consecutive cycles, so ``axi_clk`` never
+runs above half rate, whatever ``axi_phase`` does. A misaligned phase is
+corrected by dropping one AXI edge. The divider keeps running during either
+reset, so the AXI slave can answer while the core domain is in reset.
+
+2.2 Resets
+----------
+
+Both reset pins are active low and asynchronous. Each passes through a
+two-stage reset synchronizer on its own clock. No other flop has an
+asynchronous reset, because no ASAP7 scan flop has one.
+
+=============  =========  ====================================================
+Pin            Clock      Resets
+=============  =========  ====================================================
+core_rst_n     core_clk   register map, engine, clock-enable control, divider
+                          realignment, and every lane through ``rst_n``
+axi_rst_n      axi_clk    AXI4-Lite slave
+=============  =========  ====================================================
+
+The lane reset ``rst_n`` is a registered copy of the synchronized core
+reset, one flop for each lane. The lane registers it again at its boundary,
+so a lane leaves reset two core cycles after the top.
+
+The behaviour of each reset alone is as follows.
+
+- While the core domain is in reset, and until ``core_ready`` is set 4 core
+  cycles after the synchronized core reset releases, the AXI slave accepts
+  no transfer. A transfer already accepted completes with SLVERR and read
+  data 0.
+- Every lane clock gate is held open while the core reset is asserted, so
+  the synchronous lane reset takes effect.
+- A reset of the AXI domain alone resets the slave and makes the register
+  map drop any response that it holds for the slave. Register contents,
+  the engine and the lanes are not disturbed.
+- A transfer presented in the first AXI cycle after either reset ends (and
+  after ``core_ready`` for the core reset) is accepted and completes
+  normally.
+
+2.3 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In ``shift`` the scan clock is
+applied at ``core_clk``, ``scan_en`` is 1, every clock gate passes the clock
+through its test enable, and ``axi_clk`` follows the scan clock undivided
+because the AXI gate is also opened by ``scan_en``. Each lane has 8 scan
+chains and the top has 16. Top chain ``c`` runs from ``scan_in[c]``
+through lane ``c/2`` chains ``4*(c%2)`` to ``4*(c%2)+3`` in order, then
+through top flops, to ``scan_out[c]``. The scan flops (SDFH) have only an
+inverted output, so the data of a chain is inverted an odd or even number of
+times along it, and the shift test accounts for that.
+
+3. Lane pipeline
+================
+
+3.1 Data flow and latency
+-------------------------
+
+The lane pipeline advances every cycle. Each stage carries a valid bit, so
+the latency is constant and gaps in ``adc_valid`` pass through as gaps in
+``dec_valid``. Every history that spans words (FFE edge samples, tail
+decisions, the last-decision register, the error and phase detector
+history, the CDR state and the capture counters) advances only on valid
+words.
+
+Cycles are counted in core clock edges. A word whose ``adc_valid`` is 1 at
+the lane pins at edge N has ``dec_valid`` 1 and its decisions on
+``dec_data`` when sampled at edge N+10 (N+11 in the final revision). The
+register stages are listed in the following table.
+
+=====  ========================================================  ===========
+Edge   Register contents                                         Stage
+=====  ========================================================  ===========
+N      input register (``adc_valid``, ``adc_data``)              1
+N+1    FFE partial products                                      2
+N+2    FFE output ``y``                                          2
+N+3    preliminary decisions ``p``                               3
+N+4    tail partial sums                                         4
+N+5    tail-cancelled sample ``z``                               4
+N+6    speculative decisions, 4 a symbol                         5
+N+7    prefix maps, first half                                   6
+N+8    prefix maps, complete                                     6
+N+9    final select, Gray code, output register                  7
+=====  ========================================================  ===========
+
+The only feedback loop is at edge N+9. The last-decision register holds
+the previous valid word's symbol 23 decision and drives the 2-bit select of
+48 4:1 multiplexers that pick the word's decisions from the prefix maps.
+Its own next value is one of them.
+
+3.2 Numbers and symbol order
+----------------------------
+
+All arithmetic is on two's complement integers and is exact unless a
+saturation is stated. ``sat_w(v)`` clamps ``v`` to the range of a ``w``-bit
+signed number. ``>>>`` is an arithmetic shift right (a floor division by a
+power of 2). Symbol ``j`` of a word (``j`` from 0 to 23) is the ``j``-th
+oldest. On the ADC bus it lies at ``adc_data[6j+5:6j]``. On the decision
+bus it lies at ``dec_data[2j+1:2j]``.
+
+The PAM4 level of a decision index ``d`` (0 to 3) is ``L(d) = 2d - 3``,
+which gives -3, -1, +1 and +3. A slicer with thresholds ``t0``, ``t1``,
+``t2`` gives ``slice(v) = 3`` if ``v >= t2``, else 2 if ``v >= t1``, else 1
+if ``v >= t0``, else 0. The thresholds are not required to be ordered.
+
+The ADC samples of the lane form one sequence ``x[n]`` over valid words,
+with ``x[24w + j]`` taken from symbol ``j`` of valid word ``w``. After a
+lane reset the history before the first word holds ``x = 0``.
+
+3.3 FFE
+-------
+
+The FFE is causal. Tap ``k`` (``k`` from 0 to ``FFE_TAPS-1``) multiplies
+``x[n-k]`` by the 8-bit signed coefficient ``c[k]``, whose weight is
+``c[k]/64``. Tap 0 is the pre-cursor tap and tap 1 is the cursor. The
+equalized symbol ``m = n - 1`` is therefore one symbol behind the newest
+sample:
+
+.. code-block:: text
+
+   acc[m] = sum over k of c[k] * x[m + 1 - k]
+   y[m]   = sat_10(acc[m] >>> 4)
+
+Word ``w`` thus gives the equalized symbols ``m = 24w - 1`` to ``24w + 22``.
+Symbol ``j`` of the output word is ``m = 24w + j - 1``. Up to three samples
+of the previous valid word are used at the start of a word.
+
+3.4 Preliminary slicer and tail cancellation
+--------------------------------------------
+
+The preliminary decision is ``p[m] = slice(y[m])`` with the three
+thresholds ``th0``, ``th1``, ``th2`` (10-bit signed). The tail taps 2 to 5
+are cancelled with the preliminary decisions:
+
+.. code-block:: text
+
+   z[m] = sat_10(y[m] - sum for k = 2..5 of h[k] * L(p[m - k]))
+
+``h[1]`` to ``h[5]`` are 8-bit signed. After a lane reset the decision
+history before the first word holds index 0 (level -3).
+
+3.5 Tap-1 decisions and resolution
+----------------------------------
+
+The final decision of symbol ``m`` is
+
+.. code-block:: text
+
+   v[m] = z[m] - h[1] * L(D[m - 1])
+   D[m] = slice(v[m])
+
+with the same thresholds as the preliminary slicer. ``v`` is exact (12
+bits). The lane computes it by speculation. For each symbol it slices
+``z[m] - h[1] * L(s)`` for each of the four possible previous decisions
+``s``, which gives a 4-entry map from ``s`` to a decision. The maps of a
+word are composed as a parallel prefix, so that each symbol has a map from
+the previous word's last decision to its own decision. The final select
+applies these maps to the last-decision register. ``D[-1]`` after a lane
+reset is index 0.
+
+3.6 Gray code
+-------------
+
+The output symbol is the Gray code of ``D[m]`` (0 gives 00, 1 gives 01,
+2 gives 11, 3 gives 10), with the first bit at ``dec_data[2j+1]``.
+
+3.7 Error slicer
+----------------
+
+The error of symbol ``m`` is taken against the expected level amplitude
+``dlev`` (9-bit unsigned):
+
+.. code-block:: text
+
+   err[m]   = v[m] - dlev * L(D[m])
+   esign[m] = 1 if err[m] < 0, else 0
+
+3.8 Mueller-Muller phase detector and CDR loop filter
+-----------------------------------------------------
+
+Let ``s[m] = -1`` if ``esign[m]`` is 1 and ``+1`` otherwise. The phase
+error of a valid word is
+
+.. code-block:: text
+
+   phi = sum over the word's symbols m of ( s[m] * L(D[m-1]) - s[m-1] * L(D[m]) )
+
+where ``m - 1`` for the first symbol is the previous valid word's last
+symbol (after a lane reset, ``esign = 0`` and ``D = 0``). ``phi`` lies in
+-144 to +144.
+
+The loop filter holds a 16-bit signed integrator and a 16-bit phase
+accumulator, both 0 after reset. For each valid word, unless
+``cfg_cdr_hold`` is 1:
+
+.. code-block:: text
+
+   phase <= (phase + phi * 2^kp + (integ >>> 4)) mod 2^16     (old integ)
+   integ <= sat_16(integ + phi * 2^ki)
+
+``kp`` and ``ki`` are the 3-bit gains ``cfg_cdr_kp`` and ``cfg_cdr_ki``.
+``cdr_code`` is ``phase[15:9]``. When sampled at edge N+14, ``cdr_code``
+reflects every valid word sampled at edge N or earlier, and no later one.
+
+3.9 Capture buffer
+------------------
+
+The capture buffer holds 128 consecutive valid words in two
+fakeram7_64x256 macros behind the wrapper ``capture_sram``: words 0 to 63
+in the first and 64 to 127 in the second. The rows are skewed by
+``k = 12`` words to avoid a delay line for the samples. Row ``r`` holds the
+samples of word ``r`` and the decisions and error signs of word ``r - 12``.
+The SRAM has no write mask, so the wrapper keeps the decisions and error
+signs of 12 words in registers (864 bits). After a capture completes these
+registers hold words 116 to 127, and the read port presents all 128 words
+complete. The row layout is given in the following table.
+
+==========  ==========================================================
+Bits        Contents
+==========  ==========================================================
+143:0       samples of word ``r``, symbol ``j`` at ``6j+5:6j``
+191:144     decision indices ``D`` of word ``r-12``, symbol ``j`` at
+            ``144+2j+1:144+2j`` (0 in rows 0 to 11)
+215:192     error signs of word ``r-12``, symbol ``j`` at ``192+j``
+            (0 in rows 0 to 11)
+255:216     0
+==========  ==========================================================
+
+A capture starts when ``cap_arm`` is sampled 1 at edge A. It takes the 128
+valid words sampled at edges after A. ``cap_busy`` is 1 and ``cap_full`` is
+0 from edge A+3 at the latest, and stay so until the decisions and error
+signs of word 127 are stored, when ``cap_busy`` falls and ``cap_full``
+rises together. An arm during a capture restarts it. A lane reset clears
+``cap_busy`` and ``cap_full``.
+
+The captured decisions are the resolved indices ``D``, not Gray codes.
+
+3.10 Capture read port
+----------------------
+
+A read is requested by ``cap_rd_req`` with a 7-bit word ``cap_rd_word`` and
+a 3-bit segment ``cap_rd_seg``, sampled together at edge Q. The response is
+sampled at edge Q+4: ``cap_rd_ack`` is 1 for exactly one cycle with
+``cap_rd_valid`` and ``cap_rd_data``. A request may be made every cycle.
+
+The complete word ``w`` is a 216-bit vector with the samples of word ``w``
+at 143:0, its decision indices at 191:144 and its error signs at 215:192.
+Segment ``s`` returns bits ``32s+31:32s`` of it, with bits above 215 read
+as 0. A read is refused, with ``cap_rd_valid`` 0 and ``cap_rd_data`` 0,
+when ``cap_full`` is 0 at edge Q, which covers every read during a capture.
+A refused read does not access the SRAM.
+
+3.11 Status
+-----------
+
+``stat_sel`` selects what ``stat_data`` shows, two edges after it is
+sampled. The codes are listed in the following table.
+
+====  ===========================================================
+Code  ``stat_data``
+====  ===========================================================
+0     ``integ`` at 31:16, ``phase`` at 15:0
+1     valid words since reset (32-bit, wrapping)
+2     error signs set since reset (32-bit, wrapping)
+3     ``cap_full`` at bit 1, ``cap_busy`` at bit 0
+4     final revision: error bursts; base: 0
+5     final revision: longest burst; base: 0
+6     ``phi`` of the last valid word, sign-extended
+7     ``FFE_TAPS`` at 3:0, revision at 7:4 (0 base, 1 final)
+====  ===========================================================
+
+3.12 Lane reset
+---------------
+
+``rst_n`` is synchronous and active low. A word with ``adc_valid`` 1 at the
+first edge at which ``rst_n`` is sampled 1 is processed normally. A word
+sampled at edge N is dropped if ``rst_n`` is sampled 0 at any edge from N
+to N+8, so words sampled while ``rst_n`` is 0 and words in flight are
+lost. Reset clears every valid bit,
+every history and counter, the CDR state, and the capture and read port
+state. ``dec_valid``, ``cap_busy``, ``cap_full``, ``cap_rd_ack`` and
+``cap_rd_valid`` are 0 and ``cdr_code`` is 0 from the second edge after
+``rst_n`` is sampled 0.
+
+4. Top
+======
+
+4.1 Register map and AXI4-Lite slave
+------------------------------------
+
+The AXI4-Lite slave runs on ``axi_clk`` and serves one transfer at a time.
+It takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1,
+and a read when ``s_axi_arvalid`` is 1. When both are offered in the same
+cycle the write is served first. The register map runs on ``core_clk``.
+Registers, addresses, responses and the outcome of every collision are
+given in the Sentosa-DFE Interface Description.
+
+4.2 LMS adaptation engine
+-------------------------
+
+The engine adapts the lanes in turn, in increasing lane order, visiting the
+lanes whose bit is set in the engine's lane mask and which are running.
+For one lane a pass does the following.
+
+1. It claims the lane, arms a capture and waits until ``cap_full`` is 1.
+2. It reads the 128 complete words and, for words 1 to 127 and every
+   symbol, accumulates the sign products below.
+3. It updates the enabled coefficients by one step each and releases the
+   lane.
+
+With ``s[m]`` as in section 3.8, ``sgn(d) = +1`` for ``d >= 2`` and -1
+otherwise, and ``sgnx(x) = +1`` for ``x >= 0`` and -1 otherwise, the
+accumulators over a pass are:
+
+.. code-block:: text
+
+   A_h[k]  = sum of s[m] * sgn(D[m - k])     k = 1..5
+   A_dlev  = sum of s[m] * sgn(D[m])
+   A_c[k]  = sum of s[m] * sgnx(x[m + 1 - k])  k = 0..FFE_TAPS-1, k != 1
+
+Symbol ``m`` of word ``w`` is ``m = 24w + j - 1`` and sample ``x[n]`` of
+word ``w`` is ``n = 24w + j``, so symbols and samples before the word come
+from word ``w - 1``. At the end of the pass, with ``sign(0) = 0``:
+
+.. code-block:: text
+
+   h[k] <= sat_8(h[k] + sign(A_h[k]))
+   dlev <= min(511, max(0, dlev + sign(A_dlev)))
+   c[k] <= sat_8(c[k] - sign(A_c[k]))
+
+The cursor tap ``c[1]`` is never adapted, because ``dlev`` sets the gain
+reference. The update is applied to the register's value at the cycle of
+the update. A disable of the lane during a pass makes the engine abort it
+without an update and move on.
+
+4.3 Lane clock-enable control
+-----------------------------
+
+Each lane has one clock gate (``lane_clock_gate``) in the top, next to the
+lane's clock pin. Its enable comes from a small state machine per lane
+with the states RUNNING, DRAINING, STOPPED and STARTING.
+
+- Disable (``LANE_ENABLE`` bit cleared while RUNNING): the engine aborts
+  and releases the lane if it holds it. ADC acceptance stops at once, so
+  the lane sees ``adc_valid`` 0. After 16 more cycles the gate closes and
+  the lane is STOPPED. The count covers the lane latency, the error and CDR
+  path (14 edges) and the two boundary registers, so the last accepted word
+  leaves the lane and updates its CDR and capture state.
+- Enable (bit set while STOPPED): the gate opens, and after 4 cycles ADC
+  acceptance resumes and the lane is RUNNING.
+- A change of the bit during DRAINING or STARTING is acted on when that
+  state ends.
+
+Host accesses to the status or capture of a lane that is not RUNNING
+complete with SLVERR. Configuration registers stay accessible. The
+low-power state is every lane STOPPED, the engine disabled and the AXI
+slave idle.
+
+5. Verification figures
+=======================
+
+The workload run of each bench prints ``FIGURE symbols_per_cycle`` (24 for
+a lane, 192 for the top, counted over a sustained window of valid decision
+words) and ``FIGURE latency_cycles`` (10 at base, 11 in the final
+revision).
+
+6. Final revision
+================
+
+The final revision adds, inside the lane, a 1+D mod 4 precoding decoder
+after the final select, enabled by ``cfg_precode_en``, with its own output
+register, so the latency becomes 11 cycles. The decoded symbol is
+``(D[m] + D[m-1]) mod 4``, where ``D[m-1]`` of the first symbol comes from
+the previous valid word. It also adds error-burst counters on status codes
+4 and 5. At base ``cfg_precode_en`` is unread and codes 4 and 5 read 0.
