@@ -319,11 +319,24 @@ a 3-bit segment ``cap_rd_seg``, sampled together at edge Q. The response is
 sampled at edge Q+4: ``cap_rd_ack`` is 1 for exactly one cycle with
 ``cap_rd_valid`` and ``cap_rd_data``. A request may be made every cycle.
 
-The complete word ``w`` is a 216-bit vector with the samples of word ``w``
-at 143:0, its decision indices at 191:144 and its error signs at 215:192.
-Segment ``s`` returns bits ``32s+31:32s`` of it, with bits above 215 read
-as 0. A read is refused, with ``cap_rd_valid`` 0 and ``cap_rd_data`` 0,
-when ``cap_full`` is 0 at edge Q, which covers every read during a capture.
+The complete word ``w`` is read in eight segments of 32 bits, each from a
+single field, so that every segment comes from one SRAM row or from the
+register store. The segments are listed in the following table. Bits not
+listed read 0.
+
+=======  ==========================================================
+Segment  ``cap_rd_data``
+=======  ==========================================================
+0 to 3   samples of word ``w``, bits ``32s+31:32s`` of the 144-bit
+         sample field
+4        samples 143:128 at 15:0
+5        decision indices of word ``w``, bits 31:0 (symbols 0 to 15)
+6        decision indices, bits 47:32 at 15:0 (symbols 16 to 23)
+7        error signs of word ``w`` at 23:0
+=======  ==========================================================
+
+A read is refused, with ``cap_rd_valid`` 0 and ``cap_rd_data`` 0, when
+``cap_full`` is 0 at edge Q, which covers every read during a capture.
 A refused read does not access the SRAM.
 
 3.11 Status
