@@ -1,0 +1,61 @@
+// ============================================================================
+// lane_prelim_slicer.sv
+// Preliminary PAM4 decisions on the FFE output
+// ============================================================================
+
+module lane_prelim_slicer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         y_valid,
+  input  logic [239:0] y_data,
+  input  logic [29:0]  cfg_thresh,
+  output logic         p_valid,
+  output logic [47:0]  p_data,
+  output logic [239:0] p_y_data
+);
+
+  localparam int SYMBOLS = 24;
+
+  logic signed [9:0] threshold [3];
+  logic signed [9:0] sample    [SYMBOLS];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      threshold[i] = cfg_thresh[10*i +: 10];
+    end
+    for (int j = 0; j < SYMBOLS; j++) begin
+      sample[j] = y_data[10*j +: 10];
+    end
+  end
+
+  // ==========================================================================
+  // Priority slice (edge N+3)
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SYMBOLS; j++) begin
+      if (sample[j] >= threshold[2]) begin
+        p_data[2*j +: 2] <= 2'd3;
+      end else if (sample[j] >= threshold[1]) begin
+        p_data[2*j +: 2] <= 2'd2;
+      end else if (sample[j] >= threshold[0]) begin
+        p_data[2*j +: 2] <= 2'd1;
+      end else begin
+        p_data[2*j +: 2] <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p_y_data <= y_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= y_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// ============================================================================
+// lane_status.sv
+// Lane status counters and status select
+// ============================================================================
+
+module lane_status #(
+  parameter int FFE_TAPS = 3
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic               err_valid,
+  input  logic [23:0]        err_sign,
+  input  logic signed [8:0]  phi,
+  input  logic signed [15:0] integ,
+  input  logic [15:0]        phase,
+  input  logic               cap_busy,
+  input  logic               cap_full,
+  input  logic [2:0]         select,
+  output logic [31:0]        stat_data
+);
+
+  localparam logic [3:0] REVISION = 4'd0;
+
+  // ==========================================================================
+  // Valid word counter
+  // ==========================================================================
+
+  logic [31:0] word_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (in_valid) begin
+      word_count <= word_count + 32'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Error sign counter
+  // ==========================================================================
+
+  logic [1:0]  ones_pair [12];
+  logic [2:0]  ones_quad [6];
+  logic [3:0]  ones_octet [3];
+  logic [4:0]  ones_word;
+  logic        sign_count_valid;
+  logic [4:0]  sign_count_word;
+  logic [31:0] sign_count;
+
+  for (genvar i = 0; i < 12; i++) begin : g_pair
+    assign ones_pair[i] = 2'(err_sign[2*i]) + 2'(err_sign[2*i+1]);
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_quad
+    assign ones_quad[i] = 3'(ones_pair[2*i]) + 3'(ones_pair[2*i+1]);
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_octet
+    assign ones_octet[i] = 4'(ones_quad[2*i]) + 4'(ones_quad[2*i+1]);
+  end
+
+  assign ones_word = 5'(ones_octet[0]) + 5'(ones_octet[1]) + 5'(ones_octet[2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sign_count_valid <= 1'b0;
+    end else begin
+      sign_count_valid <= err_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sign_count_word <= ones_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sign_count <= '0;
+    end else if (sign_count_valid) begin
+      sign_count <= sign_count + 32'(sign_count_word);
+    end
+  end
+
+  // ==========================================================================
+  // Status select register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    case (select)
+      3'd0:    stat_data <= {integ, phase};
+      3'd1:    stat_data <= word_count;
+      3'd2:    stat_data <= sign_count;
+      3'd3:    stat_data <= {30'd0, cap_full, cap_busy};
+      3'd6:    stat_data <= 32'(phi);
+      3'd7:    stat_data <= {24'd0, REVISION, 4'(FFE_TAPS)};
+      default: stat_data <= '0;
+    endcase
+  end
+
+endmodule
