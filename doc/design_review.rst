@@ -1,0 +1,141 @@
+..
+   ============================================================================
+   design_review.rst
+   Findings of the Sentosa-DFE plan review
+   ============================================================================
+
+=============================
+Sentosa-DFE Plan Review
+=============================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by reviewers who had no part in writing it. Concrete cases were
+worked through it, each fault was reported with the case that shows it, and
+every finding has since been fixed in the plan.
+
+1. Findings
+===========
+
+The findings are listed in the following table. The fixes to the floorplan,
+the clock tree and the lane timing views (R6 and R8 to R10) are not yet
+written into the Sentosa-DFE Specification, so the table states them in
+full. No covering test or script has run yet, so every status is planned.
+
+====  ========  ==================================  ==================================  ==================================  =======
+ID    Severity  Failing case                        Fix                                 Covered by                          Status
+====  ========  ==================================  ==================================  ==================================  =======
+R1    serious   With ``adc_valid`` low in the       Causal FFE, a valid bit in every    lane ``test=gaps``, lane and top    planned
+                cycle after word w, symbol 23 of w  stage of a pipeline that never      ``test=workload`` (latency figure)
+                was equalized from an invalid       stalls, and word-spanning
+                sample (an error of about 0.9 of    histories that advance only on
+                the decision distance with a 0.15   valid words. The latency is 10
+                pre-cursor tap) and then chose the  cycles (11 final). Sentosa-DFE
+                next word's tap-1 speculation. A    Specification, sections 3.1 and
+                stalling pipeline instead broke     3.3.
+                the 12-cycle latency on any gap
+                and never drained on lane disable.
+
+R2    serious   A drain judged by ``dec_valid``     The engine aborts and releases the  top ``test=lane_disable``,          planned
+                low stopped the clock with words    lane first, the gate closes 16      ``test=engine_abort``
+                still inside behind a one-cycle     cycles after ADC acceptance stops,
+                ADC gap, and they left first on     and status or capture accesses to
+                the next enable. A disable in       a lane that is not RUNNING get
+                mid-capture left the engine         SLVERR. Sentosa-DFE Specification,
+                waiting for ever, which stopped     sections 4.2 and 4.3, and
+                adaptation on every lane. Reads of  Sentosa-DFE Interface Description,
+                a stopped lane returned frozen      section 4.
+                data with OKAY.
+
+R3    serious   A core reset two cycles after a     Transfers in flight at a core       lane ``test=reset``, top            planned
+                read was accepted left the read     reset complete with SLVERR, an AXI  ``test=core_reset``,
+                without a response. An AXI reset    reset drops any held response, the  ``test=axi_reset``, four-state
+                alone left a held response for the  slave accepts nothing until         reset simulation
+                host's next read. A capture         ``core_ready`` (4 cycles after      (``scripts/four_state_reset.py``)
+                request in the two cycles before    release, the lanes at 2), and lane
+                the lanes left reset was dropped.   gates are held open during the
+                Lane gates that reset to stopped    core reset. Sentosa-DFE
+                kept the synchronous lane reset     Specification, section 2.2.
+                from acting.
+
+R4    serious   Rows skewed by k (about 10) words   The wrapper holds the decisions     lane ``test=capture`` (every field  planned
+                and no write mask: the last k       and error signs of the last k = 12  of 128 words against the model)
+                words of a capture had samples      words in registers (864 bits), and
+                without decisions or error signs,   the read port presents 128
+                and the first k rows held           complete words. Sentosa-DFE
+                decisions from before the capture,  Specification, sections 3.9 and
+                so only 118 of 128 words were       3.10.
+                complete.
+
+R5    serious   The raw ``axi_phase`` pin drove     ``axi_phase`` is registered in a    top ``test=axi_phase`` (phase held  planned
+                the AXI clock gate. A phase held    leaf flop (``phase_q``), and a      two cycles, phase slip), sign-off
+                high for two cycles gave two AXI    toggling divider flop realigned to  timing of ``axi_phase`` at the top
+                edges 903.3 ps apart, so one write  it drives the gate, so ``axi_clk``  (``signoff run`` on the top
+                could be accepted twice. The gate,  never runs above half rate.         configuration)
+                high in the tree, sat about 400 ps  Sentosa-DFE Specification, section
+                before the mean clock arrival and   2.1.
+                left the port no usable budget.
+
+R6    serious   Every top port needs a buffer, but  A band of top rows about 3 um tall  sign-off electrical at the top      planned
+                the lanes filled the south edge     along the south edge, below the     (``signoff run`` on the top
+                and no top cell may stand over a    lanes, holds the buffers of the     configuration), floorplan check in
+                lane. Each of about 1,216 ADC and   ADC and CDR code ports.             CI
+                CDR code bits would have run 180                                        (``scripts/check_floorplan.py``)
+                um to the north strip and back on
+                M7.
+
+R7    moderate  A capture read could meet a         The read port has a valid flag, a   top ``test=capture_collide``        planned
+                capture write on the single-port    read while ``cap_full`` is 0 is
+                SRAM, and a fixed read latency      refused (SLVERR to the host), and
+                could then only drop the write or   the engine reads only after its
+                return wrong data.                  own capture completes. Sentosa-DFE
+                                                    Specification, sections 3.10 and
+                                                    4.2, and Sentosa-DFE Interface
+                                                    Description, section 4.
+
+R8    moderate  The first lane outline of 60 by     The outline is derived with the     utilization check in CI             planned
+                180 um gave 48% utilization at      SRAM halos subtracted and the SRAM  (``scripts/check_floorplan.py``),
+                base by the plan's own rule, and    hold buffers counted (first         density map of the first placement
+                52% rather than 56% after the       estimate 59 by 178 um), and the     in its run record (``runs/``)
+                final drop.                         column beside the SRAMs is checked
+                                                    for local density at the first
+                                                    placement.
+
+R9    moderate  The insertion budget was not        Derated shares of 200 ps at the     insertion-delay script on flat      planned
+                derated. The 5% late derate turned  top (lane gate included) and 360    timing through the hierarchy
+                the planned 550 ps into 577.5 ps,   ps in the lane, with 35 ps margin   (``scripts/clock_insertion.py``)
+                and a 245 um trunk, a tap buffer    to 595 ps. Clock buffers are LVT,
+                and the lane gate already used the  clock wires are estimated on M5,
+                top's 200 ps.                       and the top is balanced to the
+                                                    routed lane's measured latency.
+
+R10   moderate  Flat timing reads hold inside a     Lane hold is repaired to 14 ps (8   flat timing script at the fast      planned
+                block 4 to 6 ps worse than the      ps plus 6 ps), and lane timing      corner
+                block alone, and a view written     views are written with one corner   (``scripts/flat_timing.py``)
+                with ``set_driving_cell`` or with   loaded per run, from an SDC
+                several corners loaded reads hold   without a driving cell.
+                at the top about 25 ps too well,
+                leaving no margin at the fast
+                corner.
+====  ========  ==================================  ==================================  ==================================  =======
+
+2. Checked without a fault
+==========================
+
+The review also recomputed the budgets in the following table and found no
+fault in them. The idle power ratio and the IR drop share are estimates, not
+measured figures.
+
+===============================================  ==================================
+Item                                             Result
+===============================================  ==================================
+Tap-1 loop (register, 4:1 select, fanout to 48)  about 280 ps of 876 ps
+Word-wide prefix resolution                      closes in two cycles
+Pin pitch on every edge of the lane and the top  0.39 um at worst
+SRAM timing at the core clock                    no fault
+Cell totals                                      220,000 base and 236,000 final
+SLVT share                                       within 32% of cells
+Idle power of the standard cells                 about 8 to 9% of full load
+                                                 (estimate)
+Static IR drop inside the lane                   about 0.3% of its 0.75% share
+                                                 (estimate)
+===============================================  ==================================
