@@ -27,7 +27,7 @@ lanes, and the lane clock-enable control.
 Two revisions are built from one source tree, selected by the build
 variable ``revision``. The base revision (``base``) is described here
 unless a section says otherwise. The final revision (``final``) adds 1+D
-mod 4 precoding and error-burst counters in the lane (section 6). Both
+mod 4 precoding and error-burst counters in the lane (section 9). Both
 revisions keep the same outlines, pins and macro placement.
 
 The planned sizes are listed in the following table.
@@ -453,8 +453,149 @@ a lane, 192 for the top, counted over a sustained window of valid decision
 words) and ``FIGURE latency_cycles`` (10 at base, 11 in the final
 revision).
 
-6. Final revision
-================
+6. Floorplan
+============
+
+6.1 Lane
+--------
+
+The lane is a tall rectangle of about 1:3. Its outline is fixed by a
+standard-cell utilization of 52% at base, defined as the cell area of the
+scan-inserted netlist at floorplan, with the SRAM hold buffers counted,
+over the core area less the two SRAMs and their 2 um halos. The first
+estimate of 3,700 um2 of cells gives a core of about 59 by 178 um. The
+outline is re-derived from the first synthesis and then frozen, and the
+final revision keeps it at about 56%.
+
+Data flows from the ADC pins on the south edge to the decision pins on the
+north edge, as 24 symbol columns running south to north. The two SRAMs are
+stacked against the east edge at mid-height, flush with the east core edge
+and unrotated, so that their M4 pins face west into the logic. Stages 1 to
+4 lie south of them and stages 5 to 7, the error slicer and the CDR loop
+north of them, both at full width. The column of about 24 um beside the
+SRAMs holds the capture logic and carries the stage 4 to 5 bus.
+
+The ADC pins are on the south edge. All other pins are on the north edge,
+with ``core_clk`` and ``rst_n`` at its centre. Every pin is placed from one
+pin-order table. The lane routes signals on M2 to M6. Its grid has M1 and
+M2 rails and M5 and M6 straps, the M5 straps cross the SRAMs' M4 supply
+pins, and the M6 straps are the lane's power pins.
+
+6.2 Top
+-------
+
+The eight lanes stand in one row with channels of 10 um between them (the
+specification's limit is 12 um). A strip about 15 um tall along the north
+edge holds the top's logic. Each lane has the slice of the strip directly
+above it with its configuration registers, its clock gate and its capture
+read interface. The AXI4-Lite slave and the register decoder are at the
+west end next to the AXI pins, and the engine is at the centre, so that no
+capture read path crosses more than four lane widths. A band of rows about
+3 um tall along the south edge holds the buffers of the ADC and CDR code
+ports, because every top port needs a buffer and no top cell can stand over
+a lane. The first estimate of the die is 585 by 205 um.
+
+The ADC and CDR code pins of lane ``i`` are on the south edge below it, and
+its decision pins on the north edge above it. ``core_clk`` is at the centre
+of the north edge. The resets, ``axi_phase``, the AXI4-Lite ports and the
+scan ports are on the west edge. The CDR code leaves the lane's north edge,
+is buffered in the strip and runs south on M7 over the lane to its buffer
+in the band. The top routes signals on M2 to M7 and has its power mesh on
+M8 and M9, joined to the lanes' M6 pins by stacked vias.
+
+7. Clock tree and power grid
+============================
+
+The core clock runs from its north pin along a trunk in the strip to one
+tap for each lane. Each tap drives the lane's clock gate and the local tree
+of the lane's slice. Clock buffers are LVT and clock wires are estimated
+on M5 at both levels. Clock gating high in the tree is limited to the lane
+gates and the AXI divider.
+
+The insertion delay from the ``core_clk`` pin to any flop is at most 595
+ps at the slow corner with the 5% late derate. It is shared as follows.
+
+==============================  ==========
+Share                           Derated
+==============================  ==========
+top trunk, tap and lane gate    200 ps
+lane tree                       360 ps
+margin                          35 ps
+total                           595 ps
+==============================  ==========
+
+The top's trees are balanced to the routed lane's measured latency, so that
+top-to-lane ports see little skew.
+
+The static IR drop limit of 2.5% of the 0.7 V supply for each rail is
+shared between the levels, since their drops add: 0.75% inside the lane
+and 1.75% at the top, with 3 mW taken for each SRAM. The top grid is fed
+from flip-chip bumps on M9. The bumps of each rail stand on a 50 um square
+grid, the two rails offset by 25 um along x, and each bump is a 16 um
+square pad whose current enters the M9 straps below it.
+
+8. Budgets
+==========
+
+8.1 Timing
+----------
+
+The timing targets apply at SS, 0.63 V and 100 C with 5% OCV, early and
+late, on cells and nets. Hold is also met at FF. The top port budgets are
+the specification's, except that of ``axi_phase``, which is set here. They
+are listed in the following table.
+
+=====================  ==========================  =====================
+Item                   Budget                      Clock
+=====================  ==========================  =====================
+period                 903.3 ps, 1806.6 ps         core_clk, axi_clk
+uncertainty            27 ps setup, 8 ps hold      all
+adc_valid, adc_data    405 ps input                core_clk
+dec_valid, dec_data    360 ps output               core_clk
+cdr_code               450 ps output               core_clk
+s_axi_*                900 ps input and output     axi_clk
+axi_phase              450 ps input                core_clk
+core_rst_n, axi_rst_n  asynchronous                none
+=====================  ==========================  =====================
+
+Port delays count from the mean clock arrival at the registers that serve
+the port. Lane hold is repaired to 14 ps at the fast corner, which is the
+8 ps target plus 6 ps for the difference between flat timing and the lane
+timed alone.
+
+8.2 Lane port budgets
+---------------------
+
+The lane's port budgets are derived from the top's by adding the top's own
+buffer and wire delay on each path. They are given in the following table.
+
+=========================  ==========  ==========================================
+Lane ports                 Budget      Derivation
+=========================  ==========  ==========================================
+adc_valid, adc_data        465 ps in   405 ps top budget, plus 60 ps for the band
+                                       buffer and the wire to the lane's south pin
+dec_valid, dec_data        420 ps out  360 ps top budget, plus 60 ps for the
+                                       strip buffer and wire
+cdr_code                   600 ps out  450 ps top budget, plus 150 ps for the
+                                       strip buffer, about 180 um of M7 and the
+                                       band buffer
+cfg_*, cap_* inputs,       300 ps in   top register in the strip, clock to
+stat_sel, rst_n                        output and wire
+cap_* outputs, stat_data   300 ps out  wire and setup of a top register in the
+                                       strip
+=========================  ==========  ==========================================
+
+8.3 Other targets
+-----------------
+
+Cells of the SLVT flavour are at most 32% of the cells at each level and in
+the whole design, and LVT is unrestricted. The standard-cell power in the
+low-power state is at most 15% of that at full load, at the slow corner.
+The low-power state counts the clock tree's own power, which is why clock
+gating high in the tree is kept to the lane gates.
+
+9. Final revision
+=================
 
 The final revision adds, inside the lane, a 1+D mod 4 precoding decoder
 after the final select, enabled by ``cfg_precode_en``, with its own output
