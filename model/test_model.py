@@ -1,0 +1,220 @@
+# ==============================================================================
+# test_model.py
+# Hand-computed checks of the lane and top models
+# ==============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import lane
+import top
+from lane import (Edge, LaneConfig, LaneCore, capture_segments, cdr_update, ffe, gray,
+                  make_thresh, pack, phase_error, resolve, sat, simulate, slice_symbol,
+                  tail_cancel)
+
+
+def word_of(samples):
+    return pack(samples, 6)
+
+
+def reset_edges():
+    return [Edge(rst_n=0) for _ in range(4)]
+
+
+# ------------------------------------------------------------------------------
+# Slicer, Gray code, saturation
+# ------------------------------------------------------------------------------
+
+def test_slicer_ordered():
+    thresholds = (-64, 0, 64)
+    assert [slice_symbol(v, thresholds) for v in (-65, -64, -1, 0, 63, 64, 900)] == \
+        [0, 1, 1, 2, 2, 3, 3]
+
+
+def test_slicer_unordered():
+    assert [slice_symbol(v, (100, -50, 20)) for v in (30, 10, -60, 150)] == [3, 2, 0, 3]
+    assert [slice_symbol(v, (50, 60, -10)) for v in (0, -20, 55)] == [3, 0, 3]
+
+
+def test_gray_code():
+    assert [gray(d) for d in range(4)] == [0b00, 0b01, 0b11, 0b10]
+    assert pack([gray(d) for d in (2, 3) + (0,) * 22], 2) == 0b1011
+
+
+def test_saturation():
+    assert [sat(v, 10) for v in (511, 512, -512, -513)] == [511, 511, -512, -512]
+    assert [sat(v, 16) for v in (40000, -40000, 12)] == [32767, -32768, 12]
+
+
+def test_ffe_shift_and_saturation():
+    # Shift floors toward minus infinity, and a full-scale word saturates
+    assert ffe([-17] + [17] + [0] * 22, [0, 0, 0], [16, 0, 0])[:2] == [-17, 17]
+    assert ffe([-17] + [17] + [0] * 22, [0, 0, 0], [1, 0, 0])[:2] == [-2, 1]
+    assert ffe([31] * 24, [31, 31, 31], [127, 127, 127])[0] == 511
+    assert ffe([-32] * 24, [-32, -32, -32], [127, 127, 127])[0] == -512
+
+
+def test_tail_cancel():
+    assert tail_cancel([100], [0], [3, 0, 0, 0, 2], [0, 0, 10, -20, 30, 40]) == [40]
+    assert tail_cancel([100], [0], [0] * 5, [0, 0, 127, 127, 127, 127]) == [511]
+
+
+# ------------------------------------------------------------------------------
+# FFE edge samples across words
+# ------------------------------------------------------------------------------
+
+def test_ffe_edge_samples():
+    first = [2] + [0] * 20 + [4, 5, -7]
+    second = [3] + [0] * 23
+    for taps, expected in ((3, [-26, 27, -9, 0]), (4, [-24, 29, -13, 1])):
+        config = LaneConfig(ffe_coef=pack([16, 32, -48, 8], 8), ffe_taps=taps)
+        core = LaneCore(config)
+        assert core.process(first).y[0] == 2
+        assert core.process(second).y[:4] == expected
+
+
+def test_ffe_history_across_gap():
+    config = LaneConfig(ffe_coef=pack([16, 32, -48, 8], 8))
+    noise = Edge(adc_data=(1 << 144) - 1)
+    stim = reset_edges() + [Edge(adc_valid=1, adc_data=word_of([0] * 22 + [5, -7])),
+                            noise, noise, noise,
+                            Edge(adc_valid=1, adc_data=word_of([3] + [0] * 23))]
+    run = simulate(config, stim)
+    line = run.expect[8 + 10]
+    assert line.dec_valid == 1 and line.care_dec == 1
+    assert line.dec_data == pack([0b01, 0b11, 0b01] + [0b11] * 21, 2)
+    assert [e.dec_valid for e in run.expect[14:18]] == [1, 0, 0, 0]
+
+
+# ------------------------------------------------------------------------------
+# Tap-1 resolution
+# ------------------------------------------------------------------------------
+
+def test_tap1_resolution():
+    thresholds = (-64, 0, 64)
+    assert resolve([10, -15, 70, 30], 20, thresholds, 0) == ([3, 0, 3, 1], [70, -75, 130, -30])
+    assert resolve([10, -15, 70, 30], 20, thresholds, 3)[0] == [1, 2, 2, 2]
+
+
+def test_tap1_matches_recursion():
+    generator = random.Random(7)
+    for _ in range(200):
+        z = [generator.randint(-512, 511) for _ in range(24)]
+        h1 = generator.randint(-128, 127)
+        thresholds = tuple(generator.randint(-512, 511) for _ in range(3))
+        last = generator.randint(0, 3)
+        expected = []
+        previous = last
+        for value in z:
+            previous = slice_symbol(value - h1 * lane.level(previous), thresholds)
+            expected.append(previous)
+        assert resolve(z, h1, thresholds, last)[0] == expected
+
+
+# ------------------------------------------------------------------------------
+# Phase detector and CDR
+# ------------------------------------------------------------------------------
+
+def test_phase_error():
+    assert phase_error([2, 3], [1, 0], 0, 0) == 6
+    assert phase_error([2] * 24, [1] * 24, 0, 0) == 2
+    assert phase_error([3] * 24, [0] * 24, 0, 0) == -6
+
+
+def test_cdr_update():
+    assert cdr_update(0xFFF0, -40, 6, 2, 3) == (5, 8)
+    assert cdr_update(0, 32700, 100, 0, 7) == (100 + 2043, 32767)
+    assert cdr_update(0, -32768, -100, 7, 7) == ((-12800 - 2048) & 0xFFFF, -32768)
+
+
+def test_cdr_hold():
+    config = LaneConfig(cdr_kp=7, cdr_hold=1)
+    core = LaneCore(config)
+    result = core.process([31] * 24)
+    assert result.phi == 6 and core.phase == 0 and core.last_phi == 6
+
+
+def test_output_and_cdr_timing():
+    # A full-scale word after reset resolves to 2 then 3, with phi 6 and phase 0x0300
+    config = LaneConfig(cdr_kp=7)
+    stim = reset_edges() + [Edge(), Edge(adc_valid=1, adc_data=word_of([31] * 24))]
+    run = simulate(config, stim)
+    valid = [e.dec_valid for e in run.expect]
+    assert valid.index(1) == 15 and sum(valid) == 1
+    assert run.expect[15].dec_data == 0xAAAAAAAAAAAB
+    assert [e.cdr_code for e in run.expect[17:21]] == [0, 0, 1, 1]
+    assert [e.care_cdr for e in run.expect[17:22]] == [1, 1, 0, 1, 1]
+    assert run.status[0] == 0x00060300 and run.status[6] == 6
+
+
+def test_reset_drop_window():
+    word = Edge(adc_valid=1, adc_data=word_of([31] * 24))
+    for reset_edge, kept in ((18, False), (19, True), (14, False)):
+        stim = reset_edges() + [Edge() for _ in range(6)] + [word] + [Edge() for _ in range(12)]
+        stim[reset_edge] = Edge(rst_n=0)
+        run = simulate(LaneConfig(), stim)
+        assert run.expect[20].dec_valid == int(kept)
+        assert sum(e.dec_valid for e in run.expect) == int(kept)
+
+
+# ------------------------------------------------------------------------------
+# Capture
+# ------------------------------------------------------------------------------
+
+def test_capture_segments():
+    samples = [0] * 24
+    samples[5], samples[10], samples[21] = -1, 7, -32
+    decisions = [0] * 24
+    decisions[1], decisions[16] = 1, 2
+    esigns = [0] * 23 + [1]
+    assert capture_segments(samples, decisions, esigns) == \
+        [0xC0000000, 0x7000000F, 0, 0, 0x8, 0x4, 0x2, 0x800000]
+
+
+def test_capture_window():
+    words = [Edge(adc_valid=1, adc_data=word_of([n % 32] * 24)) for n in range(140)]
+    stim = reset_edges() + words
+    stim[10].cap_arm = 1
+    run = simulate(LaneConfig(), stim)
+    assert len(run.capture) == 128
+    assert run.capture[0].samples == [7] * 24 and run.capture[127].samples == [6] * 24
+
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+def test_engine_steps():
+    word = ([5] * 24, [3] * 24, [0] * 24)
+    result = top.engine_pass([word] * 128, pack([10, 64, -128, 7], 8), 0x7F,
+                             pack([1, -2, 0, -128], 8), 511)
+    assert result.acc_h[1:] == [127 * 24] * 5 and result.acc_dlev == 127 * 24
+    assert result.acc_c == [127 * 24, 0, 127 * 24, 0]
+    assert result.ffe_coef == pack([9, 64, -128, 7], 8)
+    assert (result.dfe_h1, result.dfe_tail, result.dlev) == (0x7F, pack([2, -1, 1, -127], 8), 511)
+    assert result.signs_word() == 0b01_01_01_01_01_01_00_01_00_01
+
+
+def test_register_strobes():
+    regs = top.RegisterMap()
+    assert regs.write(0x010C, 0xFFFFFFFF, 0b0100) == top.OKAY
+    assert regs.read(0x010C) == (top.OKAY, 0x00FF03C0)
+    assert regs.write(0x0128, 1, 0xF) == top.DECERR and regs.read(0x0128) == (top.DECERR, 0)
+    assert regs.write(0x8004, 1, 0xF) == top.SLVERR
+    assert regs.write(0x0000, 0, 0xF) == top.OKAY and regs.read(0x0002) == (top.OKAY, 0x5DFE0300)
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print(f"PASS {name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL {name} {error}")
+    sys.exit(1 if failures else 0)
