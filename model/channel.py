@@ -32,9 +32,10 @@ class Channel:
         return np.array([self.pre, self.main] + list(self.post))
 
     def run(self, symbols, rng):
-        """ADC samples for symbols[1:-1] of a symbol stream with five leading history symbols.
+        """ADC samples of a symbol stream that starts with five history symbols.
 
-        Sample n carries the cursor of symbols[n + 5] and the pre-cursor of symbols[n + 6].
+        Sample n carries the cursor of symbols[n + 5] and the pre-cursor of symbols[n + 6],
+        so the stream must hold six symbols more than the samples wanted.
         """
         levels = 2.0 * np.asarray(symbols) - 3.0
         count = len(levels) - 6

@@ -57,7 +57,7 @@ def strobe_mask(strobe):
 
 
 class RegisterMap:
-    """Register contents and responses with every lane RUNNING and the engine idle."""
+    """Register contents and responses with every lane RUNNING, the engine idle and no capture."""
 
     def __init__(self, ffe_taps=3):
         self.ffe_taps = ffe_taps
@@ -90,6 +90,7 @@ class RegisterMap:
         block, lane, register = self.decode(address)
         if block is None:
             return DECERR, 0
+        # No capture is held, so every window read is refused
         if block == "window":
             return SLVERR, 0
         if block == "lane" and register.name in ("STAT_DATA", "CAP_CTRL"):
