@@ -1,0 +1,24 @@
+// ============================================================================
+// reset_synchronizer.sv
+// Asynchronous assert, synchronous release reset
+// ============================================================================
+
+module reset_synchronizer (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  assign rst_out_n = stage[1];
+
+endmodule

@@ -1,0 +1,381 @@
+// ============================================================================
+// register_map.sv
+// Global and lane registers behind the AXI slave
+// ============================================================================
+
+module register_map #(
+  parameter int FFE_TAPS = 3
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         core_ready,
+
+  // AXI slave, held until acknowledged
+  input  logic         host_req,
+  input  logic         host_write,
+  input  logic [15:2]  host_addr,
+  input  logic [31:0]  host_wdata,
+  input  logic [3:0]   host_wstrb,
+  output logic         host_ack,
+  output logic [1:0]   host_resp,
+  output logic [31:0]  host_rdata,
+
+  // Global control
+  output logic [7:0]   lane_enable,
+  input  logic [7:0]   lane_running,
+  input  logic [7:0]   lane_stopped,
+  output logic         engine_enable,
+  output logic [7:0]   engine_mask,
+  output logic [3:0]   engine_adapt,
+  input  logic [31:0]  engine_status,
+  input  logic [7:0]   engine_holds,
+  input  logic [7:0]   engine_update,
+  input  logic [31:0]  update_ffe_coef,
+  input  logic [7:0]   update_tap_h1,
+  input  logic [31:0]  update_tap_tail,
+  input  logic [8:0]   update_dlev,
+
+  // Lane status and capture reads
+  input  logic [255:0] stat_data,
+  input  logic [7:0]   cap_busy,
+  input  logic [7:0]   cap_full,
+  output logic [7:0]   cap_req,
+  output logic [6:0]   cap_word,
+  output logic [2:0]   cap_seg,
+  input  logic [7:0]   cap_rsp,
+  input  logic [7:0]   cap_rd_valid,
+  input  logic [255:0] cap_rd_data,
+
+  // Lane configuration
+  output logic [255:0] cfg_ffe_coef,
+  output logic [63:0]  cfg_tap_h1,
+  output logic [255:0] cfg_tap_tail,
+  output logic [239:0] cfg_thresh,
+  output logic [71:0]  cfg_dlev,
+  output logic [23:0]  cfg_cdr_kp,
+  output logic [23:0]  cfg_cdr_ki,
+  output logic [7:0]   cfg_cdr_hold,
+  output logic [23:0]  stat_sel,
+  output logic [7:0]   host_arm
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  localparam logic [3:0] GLOBAL_ID            = 4'd0;
+  localparam logic [3:0] GLOBAL_LANE_ENABLE   = 4'd1;
+  localparam logic [3:0] GLOBAL_LANE_STATE    = 4'd2;
+  localparam logic [3:0] GLOBAL_ENGINE_CTRL   = 4'd3;
+  localparam logic [3:0] GLOBAL_ENGINE_STATUS = 4'd4;
+
+  localparam logic [3:0] LANE_LAST_REG = 4'd9;
+  localparam logic [3:0] REG_STAT_DATA = 4'd8;
+  localparam logic [3:0] REG_CAP_CTRL  = 4'd9;
+
+  localparam logic [15:0] ID_CODE  = 16'h5DFE;
+  localparam logic [7:0]  REVISION = 8'd0;
+
+  typedef enum logic [1:0] {
+    KIND_NONE   = 2'd0,
+    KIND_GLOBAL = 2'd1,
+    KIND_LANE   = 2'd2,
+    KIND_WINDOW = 2'd3
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    SELECT  = 3'd1,
+    COLLECT = 3'd2,
+    CAPTURE = 3'd3,
+    HOLD    = 3'd4
+  } state_t;
+
+  state_t state;
+  logic   dropped;
+  logic   stale;
+
+  // ==========================================================================
+  // Address decode
+  // ==========================================================================
+
+  kind_t      next_kind;
+  logic       in_lane_block;
+  kind_t      kind;
+  logic       write;
+  logic [2:0] lane;
+  logic [7:0] lane_select;
+  logic [3:0] index;
+
+  assign in_lane_block = host_addr[15:10] == 6'd0 && (host_addr[9:8] == 2'b01 || host_addr[9:8] == 2'b10);
+
+  always_comb begin
+    if (host_addr[15]) begin
+      next_kind = KIND_WINDOW;
+    end else if (host_addr[14:5] == 10'd0 && host_addr[4:2] <= 3'd4) begin
+      next_kind = KIND_GLOBAL;
+    end else if (in_lane_block && host_addr[5:2] <= LANE_LAST_REG) begin
+      next_kind = KIND_LANE;
+    end else begin
+      next_kind = KIND_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      kind        <= next_kind;
+      write       <= host_write;
+      lane        <= host_addr[15] ? host_addr[14:12] : {host_addr[9], host_addr[7:6]};
+      lane_select <= 8'd1 << (host_addr[15] ? host_addr[14:12] : {host_addr[9], host_addr[7:6]});
+      index       <= host_addr[5:2];
+      cap_word    <= host_addr[11:5];
+      cap_seg     <= host_addr[4:2];
+    end
+  end
+
+  // ==========================================================================
+  // Access checks
+  // ==========================================================================
+
+  logic       lane_is_running;
+  logic       lane_is_held;
+  logic       arm_write;
+  logic       refused;
+  logic       write_lane;
+  logic       write_global;
+  logic [1:0] select_resp;
+
+  assign lane_is_running = |(lane_select & lane_running);
+  assign lane_is_held    = |(lane_select & engine_holds);
+  assign arm_write       = write && index == REG_CAP_CTRL && host_wstrb[0] && host_wdata[0];
+
+  always_comb begin
+    refused = 1'b0;
+    if (kind == KIND_LANE && (index == REG_STAT_DATA || index == REG_CAP_CTRL) && !lane_is_running) begin
+      refused = 1'b1;
+    end
+    if (kind == KIND_LANE && arm_write && lane_is_held) begin
+      refused = 1'b1;
+    end
+    if (kind == KIND_WINDOW && (write || !lane_is_running)) begin
+      refused = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (kind == KIND_NONE) begin
+      select_resp = RESP_DECERR;
+    end else if (refused) begin
+      select_resp = RESP_SLVERR;
+    end else begin
+      select_resp = RESP_OKAY;
+    end
+  end
+
+  assign write_lane   = state == SELECT && write && kind == KIND_LANE && !refused;
+  assign write_global = state == SELECT && write && kind == KIND_GLOBAL;
+
+  // ==========================================================================
+  // Access sequence
+  // ==========================================================================
+
+  // The slave lowers its request while the map is busy only when it is reset.
+  // The map then finishes the access without answering it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state    <= IDLE;
+      host_ack <= 1'b0;
+      dropped  <= 1'b0;
+      cap_req  <= 8'd0;
+    end else begin
+      cap_req <= 8'd0;
+      if (state != IDLE && state != HOLD && !host_req) begin
+        dropped <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          dropped <= 1'b0;
+          if (host_req && core_ready && stale) begin
+            host_ack <= 1'b1;
+            state    <= HOLD;
+          end else if (host_req && core_ready) begin
+            state <= SELECT;
+          end
+        end
+        SELECT: begin
+          if (kind == KIND_WINDOW && !refused) begin
+            cap_req <= lane_select;
+            state   <= CAPTURE;
+          end else if ((kind == KIND_GLOBAL || kind == KIND_LANE) && !write && !refused) begin
+            state <= COLLECT;
+          end else if (dropped || !host_req) begin
+            state <= IDLE;
+          end else begin
+            host_ack <= 1'b1;
+            state    <= HOLD;
+          end
+        end
+        COLLECT, CAPTURE: begin
+          if (state == COLLECT || |cap_rsp) begin
+            if (dropped || !host_req) begin
+              state <= IDLE;
+            end else begin
+              host_ack <= 1'b1;
+              state    <= HOLD;
+            end
+          end
+        end
+        HOLD: begin
+          if (!host_req) begin
+            host_ack <= 1'b0;
+            state    <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A request already open when the core domain became ready was accepted
+  // before or during the core reset and is answered with SLVERR.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else if (!host_req) begin
+      stale <= 1'b0;
+    end else if (!core_ready) begin
+      stale <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Response
+  // ==========================================================================
+
+  logic [31:0] global_read_data;
+  logic [31:0] lane_read_data [8];
+  logic [31:0] capture_data;
+  logic        capture_valid;
+
+  always_comb begin
+    capture_data  = 32'd0;
+    capture_valid = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      capture_data  = capture_data | (cap_rsp[i] ? cap_rd_data[32*i +: 32] : 32'd0);
+      capture_valid = capture_valid | (cap_rsp[i] & cap_rd_valid[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_resp  <= RESP_OKAY;
+      host_rdata <= 32'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (host_req && core_ready && stale) begin
+            host_resp  <= RESP_SLVERR;
+            host_rdata <= 32'd0;
+          end
+        end
+        SELECT: begin
+          host_resp  <= select_resp;
+          host_rdata <= 32'd0;
+        end
+        COLLECT: begin
+          host_rdata <= (kind == KIND_GLOBAL) ? global_read_data : lane_read_data[lane];
+        end
+        CAPTURE: begin
+          if (|cap_rsp) begin
+            host_resp  <= capture_valid ? RESP_OKAY : RESP_SLVERR;
+            host_rdata <= capture_data;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Global registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_enable <= 8'hFF;
+    end else if (write_global && index == GLOBAL_LANE_ENABLE && host_wstrb[0]) begin
+      lane_enable <= host_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_enable <= 1'b0;
+      engine_mask   <= 8'hFF;
+      engine_adapt  <= 4'hF;
+    end else if (write_global && index == GLOBAL_ENGINE_CTRL) begin
+      if (host_wstrb[0]) begin
+        engine_enable <= host_wdata[0];
+      end
+      if (host_wstrb[1]) begin
+        engine_mask <= host_wdata[15:8];
+      end
+      if (host_wstrb[2]) begin
+        engine_adapt <= host_wdata[19:16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SELECT) begin
+      case (index)
+        GLOBAL_ID:            global_read_data <= {ID_CODE, 8'(FFE_TAPS), REVISION};
+        GLOBAL_LANE_ENABLE:   global_read_data <= {24'd0, lane_enable};
+        GLOBAL_LANE_STATE:    global_read_data <= {16'd0, lane_stopped, lane_running};
+        GLOBAL_ENGINE_CTRL:   global_read_data <= {12'd0, engine_adapt, engine_mask, 7'd0, engine_enable};
+        GLOBAL_ENGINE_STATUS: global_read_data <= engine_status;
+        default:              global_read_data <= 32'd0;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Lane registers
+  // ==========================================================================
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    lane_registers u_lane_registers (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .write_en        (write_lane && lane_select[i]),
+      .write_index     (index),
+      .write_data      (host_wdata),
+      .write_strb      (host_wstrb),
+      .arm_en          (write_lane && lane_select[i] && arm_write),
+      .read_index      (index),
+      .read_data       (lane_read_data[i]),
+      .update_en       (engine_update[i]),
+      .update_ffe_coef (update_ffe_coef),
+      .update_tap_h1   (update_tap_h1),
+      .update_tap_tail (update_tap_tail),
+      .update_dlev     (update_dlev),
+      .stat_data       (stat_data[32*i +: 32]),
+      .cap_busy        (cap_busy[i]),
+      .cap_full        (cap_full[i]),
+      .cfg_ffe_coef    (cfg_ffe_coef[32*i +: 32]),
+      .cfg_tap_h1      (cfg_tap_h1[8*i +: 8]),
+      .cfg_tap_tail    (cfg_tap_tail[32*i +: 32]),
+      .cfg_thresh      (cfg_thresh[30*i +: 30]),
+      .cfg_dlev        (cfg_dlev[9*i +: 9]),
+      .cfg_cdr_kp      (cfg_cdr_kp[3*i +: 3]),
+      .cfg_cdr_ki      (cfg_cdr_ki[3*i +: 3]),
+      .cfg_cdr_hold    (cfg_cdr_hold[i]),
+      .stat_sel        (stat_sel[3*i +: 3]),
+      .host_arm        (host_arm[i])
+    );
+  end
+
+endmodule
