@@ -48,12 +48,16 @@ module lane_ffe #(
   end
 
   // ==========================================================================
-  // Tap products (edge N+1)
+  // Radix-4 multiples
   // ==========================================================================
 
-  logic signed [7:0]  coefficient [FFE_TAPS];
-  logic signed [13:0] product     [FFE_TAPS][SYMBOLS];
-  logic               product_valid;
+  // A sample is split into the digits x[1:0], x[3:2] and the signed top digit
+  // x[5:4], so every product is three selected multiples and one add. The
+  // multiples are registered copies of the configuration, so a coefficient
+  // change reaches the data path one cycle late.
+  logic signed [7:0] coefficient  [FFE_TAPS];
+  logic signed [9:0] multiple     [FFE_TAPS][4];
+  logic signed [9:0] top_multiple [FFE_TAPS][4];
 
   always_comb begin
     for (int k = 0; k < FFE_TAPS; k++) begin
@@ -61,11 +65,38 @@ module lane_ffe #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      for (int d = 0; d < 4; d++) begin
+        multiple[k][d]     <= 10'(d) * 10'(coefficient[k]);
+        top_multiple[k][d] <= 10'($signed(2'(d))) * 10'(coefficient[k]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tap products (edge N+1)
+  // ==========================================================================
+
   // Symbol j is m = n - 1, so tap k reads sample n - k of the window
+  logic [5:0]         tap_sample [FFE_TAPS][SYMBOLS];
+  logic signed [13:0] product    [FFE_TAPS][SYMBOLS];
+  logic               product_valid;
+
+  always_comb begin
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      for (int j = 0; j < SYMBOLS; j++) begin
+        tap_sample[k][j] = sample[HISTORY + j - k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < FFE_TAPS; k++) begin
       for (int j = 0; j < SYMBOLS; j++) begin
-        product[k][j] <= 14'(coefficient[k]) * 14'(sample[HISTORY + j - k]);
+        product[k][j] <= 14'(multiple[k][tap_sample[k][j][1:0]])
+                       + (14'(multiple[k][tap_sample[k][j][3:2]]) <<< 2)
+                       + (14'(top_multiple[k][tap_sample[k][j][5:4]]) <<< 4);
       end
     end
   end
