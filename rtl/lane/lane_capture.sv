@@ -166,20 +166,16 @@ module lane_capture (
   end
 
   // ==========================================================================
-  // Read request (edge Q+1)
+  // Read request and SRAM access (edge Q+1)
   // ==========================================================================
 
   logic        full_at_request;
   logic        read_accept;
   logic        tail_word;
-  logic [3:0]  tail_slot;
-  logic [71:0] tail_history;
-  logic [15:0] head;
   logic        decision_segment;
   logic        sram_read;
   logic [6:0]  read_row;
   logic [31:0] read_mask;
-  logic [31:0] read_fixed;
 
   always_ff @(posedge clk) begin
     full_at_request <= cap_full;
@@ -191,39 +187,15 @@ module lane_capture (
   assign read_row         = decision_segment ? read_word + 7'(SKEW) : read_word;
   assign sram_read        = read_accept && (read_segment <= 3'd4 || (decision_segment && !tail_word));
 
-  // Word modulo 12 for words 116 to 127, using 112 = 9 * 12 + 4
-  assign tail_slot    = (read_word[3:0] < 4'd8) ? read_word[3:0] + 4'd4 : read_word[3:0] - 4'd8;
-  assign tail_history = history[tail_slot];
-  assign head         = tail_word ? tail_history[15:0] : head_decisions[read_word];
-
   always_comb begin
-    read_mask  = '0;
-    read_fixed = '0;
+    read_mask = '0;
     if (read_accept) begin
       case (read_segment)
-        3'd0, 3'd1, 3'd2, 3'd3: begin
-          read_mask = '1;
-        end
-        3'd4: begin
-          read_mask  = 32'h0000_ffff;
-          read_fixed = {head, 16'd0};
-        end
-        3'd5: begin
-          if (tail_word) begin
-            read_fixed = tail_history[47:16];
-          end else begin
-            read_mask = '1;
-          end
-        end
-        3'd6: begin
-          if (tail_word) begin
-            read_fixed = {8'd0, tail_history[71:48]};
-          end else begin
-            read_mask = 32'h00ff_ffff;
-          end
-        end
-        default: begin
-        end
+        3'd0, 3'd1, 3'd2, 3'd3: read_mask = '1;
+        3'd4:                   read_mask = 32'h0000_ffff;
+        3'd5:                   read_mask = tail_word ? 32'h0000_0000 : 32'hffff_ffff;
+        3'd6:                   read_mask = tail_word ? 32'h0000_0000 : 32'h00ff_ffff;
+        default:                read_mask = '0;
       endcase
     end
   end
@@ -235,9 +207,10 @@ module lane_capture (
 
   logic        request_ack;
   logic        request_valid;
+  logic [6:0]  request_word;
   logic [2:0]  request_segment;
+  logic        request_tail;
   logic [31:0] request_mask;
-  logic [31:0] request_fixed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,21 +223,47 @@ module lane_capture (
   end
 
   always_ff @(posedge clk) begin
+    request_word    <= read_word;
     request_segment <= read_segment;
+    request_tail    <= tail_word;
     request_mask    <= read_mask;
-    request_fixed   <= read_fixed;
   end
 
   // ==========================================================================
   // Segment select (edge Q+2)
   // ==========================================================================
 
+  // The register copies are read a cycle after the SRAM to keep the wide
+  // word select off the request path. A new capture writes them no earlier
+  // than 12 edges after its arm, so an accepted read still sees the old data.
+  logic [3:0]  tail_slot;
+  logic [71:0] tail_history;
+  logic [15:0] head;
+  logic [31:0] register_segment;
   logic [31:0] sram_segment;
+
+  // Word modulo 12 for words 116 to 127, using 112 = 9 * 12 + 4
+  assign tail_slot    = (request_word[3:0] < 4'd8) ? request_word[3:0] + 4'd4 : request_word[3:0] - 4'd8;
+  assign tail_history = history[tail_slot];
+  assign head         = request_tail ? tail_history[15:0] : head_decisions[request_word];
+  assign sram_segment = sram_read_data[32*request_segment +: 32];
+
+  always_comb begin
+    register_segment = '0;
+    if (request_valid) begin
+      case (request_segment)
+        3'd4:    register_segment = {head, 16'd0};
+        3'd5:    register_segment = request_tail ? tail_history[47:16] : 32'd0;
+        3'd6:    register_segment = request_tail ? {8'd0, tail_history[71:48]} : 32'd0;
+        default: register_segment = '0;
+      endcase
+    end
+  end
+
   logic        select_ack;
   logic        select_valid;
-  logic [31:0] select_data;
-
-  assign sram_segment = sram_read_data[32*request_segment +: 32];
+  logic [31:0] select_sram;
+  logic [31:0] select_register;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,7 +276,8 @@ module lane_capture (
   end
 
   always_ff @(posedge clk) begin
-    select_data <= request_fixed | (sram_segment & request_mask);
+    select_sram     <= sram_segment & request_mask;
+    select_register <= register_segment;
   end
 
   // ==========================================================================
@@ -295,7 +295,7 @@ module lane_capture (
   end
 
   always_ff @(posedge clk) begin
-    cap_rd_data <= select_data;
+    cap_rd_data <= select_sram | select_register;
   end
 
 endmodule
