@@ -615,6 +615,14 @@ module lane_tb;
     int hold_release = 0;
     int hold_again   = 0;
 
+    for (int e = 0; e < MAX_EDGES; e++) begin
+      rst_at[e]   = 1'b0;
+      valid_at[e] = 1'b0;
+      arm_at[e]   = 1'b0;
+      req_at[e]   = 1'b0;
+      full_at[e]  = 1'b0;
+    end
+
     void'($value$plusargs("test=%s", test));
     case (test)
       "workload", "gaps", "capture", "reset", "saturate", "saturate_hold":

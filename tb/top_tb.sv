@@ -1,0 +1,1168 @@
+// =============================================================================
+// top_tb.sv
+// Self-checking testbench of the Sentosa-DFE top
+// =============================================================================
+
+module top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES      = 8;
+  localparam int MAX_LINES  = 2048;
+  localparam int MAX_EDGES  = 24576;
+  localparam int DRAIN      = 20;
+  localparam int NONE       = -1;
+  localparam int PAUSE      = -2;
+  localparam int MIN_CHECKS = 500;
+  localparam int AXI_WAIT   = 200;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+  localparam logic [1:0] NO_RESPONSE = 2'b01;
+
+  // Register offsets
+  localparam logic [15:0] ID            = 16'h0000;
+  localparam logic [15:0] LANE_ENABLE   = 16'h0004;
+  localparam logic [15:0] LANE_STATE    = 16'h0008;
+  localparam logic [15:0] ENGINE_CTRL   = 16'h000C;
+  localparam logic [15:0] ENGINE_STATUS = 16'h0010;
+  localparam logic [15:0] FFE_COEF      = 16'h00;
+  localparam logic [15:0] DFE_H1        = 16'h04;
+  localparam logic [15:0] DFE_TAIL      = 16'h08;
+  localparam logic [15:0] THRESH_LOW    = 16'h0C;
+  localparam logic [15:0] THRESH_HIGH   = 16'h10;
+  localparam logic [15:0] DLEV          = 16'h14;
+  localparam logic [15:0] CDR_CTRL      = 16'h18;
+  localparam logic [15:0] STAT_SEL      = 16'h1C;
+  localparam logic [15:0] STAT_DATA     = 16'h20;
+  localparam logic [15:0] CAP_CTRL      = 16'h24;
+
+  function automatic logic [15:0] lane_reg(input int lane, input logic [15:0] offset);
+    return 16'h0100 + 16'h0040 * lane[15:0] + offset;
+  endfunction
+
+  function automatic logic [15:0] window(input int lane, input int word, input int seg);
+    return 16'h8000 + 16'h1000 * lane[15:0] + 16'h0020 * word[15:0] + 16'h0004 * seg[15:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock, edge count and host AXI clock
+  // ---------------------------------------------------------------------------
+
+  real  period_ns        = 0.9033;
+  logic core_clk         = 1'b0;
+  int   edge_count       = 0;
+  int   next_axi_edge    = 2;
+  int   last_axi_edge    = -10;
+  int   slips_requested  = 0;
+  int   slips_done       = 0;
+  int   phase_extra_edge = -1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = 1'b1;
+      #(period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  // A slip moves the host AXI clock one core cycle later
+  always @(posedge core_clk) begin
+    edge_count <= edge_count + 1;
+    if (edge_count == next_axi_edge) begin
+      last_axi_edge <= edge_count;
+      if (slips_requested != slips_done) begin
+        next_axi_edge <= edge_count + 3;
+        slips_done    <= slips_done + 1;
+      end else begin
+        next_axi_edge <= edge_count + 2;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic          core_rst_n    = 1'b0;
+  logic          axi_rst_n     = 1'b0;
+  logic          axi_phase     = 1'b0;
+  logic [7:0]    adc_valid     = '0;
+  logic [1151:0] adc_data      = '0;
+  logic [7:0]    dec_valid;
+  logic [383:0]  dec_data;
+  logic [55:0]   cdr_code;
+  logic [15:0]   s_axi_awaddr  = '0;
+  logic          s_axi_awvalid = 1'b0;
+  logic          s_axi_awready;
+  logic [31:0]   s_axi_wdata   = '0;
+  logic [3:0]    s_axi_wstrb   = '0;
+  logic          s_axi_wvalid  = 1'b0;
+  logic          s_axi_wready;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready  = 1'b0;
+  logic [15:0]   s_axi_araddr  = '0;
+  logic          s_axi_arvalid = 1'b0;
+  logic          s_axi_arready;
+  logic [31:0]   s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready  = 1'b0;
+  logic          scan_en       = 1'b0;
+  logic [15:0]   scan_in       = '0;
+  logic [15:0]   scan_out;
+
+  sentosa_dfe dut (
+    .core_clk, .core_rst_n, .axi_rst_n, .axi_phase,
+    .adc_valid, .adc_data, .dec_valid, .dec_data, .cdr_code,
+    .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready,
+    .s_axi_wdata, .s_axi_wstrb, .s_axi_wvalid, .s_axi_wready,
+    .s_axi_bresp, .s_axi_bvalid, .s_axi_bready,
+    .s_axi_araddr, .s_axi_arvalid, .s_axi_arready,
+    .s_axi_rdata, .s_axi_rresp, .s_axi_rvalid, .s_axi_rready,
+    .scan_en, .scan_in, .scan_out
+  );
+
+  // axi_phase is high in the core cycle before each host AXI edge
+  always @(negedge core_clk)
+    axi_phase = (edge_count == next_axi_edge) || (edge_count == phase_extra_edge);
+
+  // ---------------------------------------------------------------------------
+  // Vectors
+  // ---------------------------------------------------------------------------
+
+  // One bit wider than the lines and preset with that bit, to count the lines
+  logic [148:0] stim_load   [0:MAX_LINES-1];
+  logic [64:0]  expect_load [0:MAX_LINES-1];
+  logic [32:0]  config_load [0:15];
+  logic [96:0]  ops_mem     [0:2047];
+  logic [32:0]  engine_mem  [0:8191];
+
+  logic [144:0] stim_mem   [LANES][MAX_LINES];
+  logic [63:0]  expect_mem [LANES][MAX_LINES];
+  logic [31:0]  config_mem [LANES][9];
+  int           stim_lines   [LANES];
+  int           expect_lines [LANES];
+  int           ops_lines;
+  logic [7:0]   ffe_taps = '0;
+  int           engine_lines;
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  string test = "workload";
+  bit    trace = 1'b0;
+  int errors = 0;
+  int checks = 0;
+  int now    = 0;
+
+  // Lane streams
+  bit  stream_on    [LANES];
+  bit  junk_feed    [LANES];
+  bit  cut_mode     [LANES];
+  bit  cut_found    [LANES];
+  int  cut_edge     [LANES];
+  int  stream_start [LANES];
+  int  check_from   [LANES];
+  int  check_until  [LANES];
+  int  epoch        [LANES];
+  int  line_next    [LANES];
+  int  last_line    [LANES];
+  int  gap_edge     [LANES];
+  int  fed_line     [LANES][MAX_EDGES];
+  int  last_fed     [LANES][MAX_EDGES];
+  bit  valid_in     [LANES][MAX_EDGES];
+  logic [7:0] valid_out [MAX_EDGES];
+  int  lane_checks  = 0;
+
+  // AXI monitor
+  logic [40:0] axi_out_at  [MAX_EDGES];
+  bit          host_edge_at[MAX_EDGES];
+  int  monitor_from   = MAX_EDGES;
+  int  align_off_from = MAX_EDGES;
+  int  align_off_to   = -1;
+  bit  b_expected     = 1'b0;
+  bit  r_expected     = 1'b0;
+  bit  stale_check    = 1'b1;
+  int  aw_edge = -1, ar_edge = -1, b_edge = -1, r_edge = -1;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+
+  task automatic fail(input string what);
+    errors++;
+    $display("BENCH FAIL at edge %0d (%0.3f ns): %s", edge_count, $realtime, what);
+    $error("%s", what);
+  endtask
+
+  task automatic expect_eq(input string name, input logic [63:0] got, input logic [63:0] wanted);
+    checks++;
+    if (got !== wanted)
+      fail($sformatf("%s expected %h got %h", name, wanted, got));
+  endtask
+
+  task automatic finish_run();
+    $display("%0d checks (%0d on lane outputs), %0d errors", checks, lane_checks, errors);
+    if (errors == 0 && checks < MIN_CHECKS)
+      fail($sformatf("only %0d checks made", checks));
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    #(period_ns * (MAX_EDGES - 16));
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Vector loading
+  // ---------------------------------------------------------------------------
+
+  task automatic load_lane(input int lane, input string dir, input bit with_expect);
+    int n = 0;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      stim_load[i]   = {1'b1, 148'h0};
+      expect_load[i] = {1'b1, 64'h0};
+    end
+    for (int i = 0; i < 16; i++) config_load[i] = {1'b1, 32'h0};
+    $readmemh({dir, "stim.hex"}, stim_load);
+    $readmemh({dir, "config.hex"}, config_load);
+    if (with_expect) $readmemh({dir, "expect.hex"}, expect_load);
+
+    while (n < MAX_LINES && !stim_load[n][148]) begin
+      stim_mem[lane][n] = stim_load[n][144:0];
+      n++;
+    end
+    stim_lines[lane] = n;
+    n = 0;
+    while (n < MAX_LINES && !expect_load[n][64]) begin
+      expect_mem[lane][n] = expect_load[n][63:0];
+      n++;
+    end
+    expect_lines[lane] = n;
+    for (int i = 0; i < 9; i++) config_mem[lane][i] = config_load[i][31:0];
+    ffe_taps = config_load[8][7:0];
+
+    if (config_load[8][32]) fail({dir, "config.hex is short"});
+    if (stim_lines[lane] == 0 || stim_lines[lane] + DRAIN >= MAX_LINES) fail({dir, "stim.hex length"});
+    if (with_expect && expect_lines[lane] != stim_lines[lane] + DRAIN)
+      fail($sformatf("%sexpect.hex has %0d lines for %0d stim lines", dir, expect_lines[lane], stim_lines[lane]));
+  endtask
+
+  task automatic load_workload();
+    for (int lane = 0; lane < LANES; lane++)
+      load_lane(lane, $sformatf("tests/cases/top_workload/lane%0d/", lane), 1'b1);
+  endtask
+
+  task automatic load_adapt(input int lane);
+    load_lane(lane, "tests/cases/top_adapt/", 1'b0);
+    for (int i = 0; i < 8192; i++) engine_mem[i] = {1'b1, 32'h0};
+    $readmemh("tests/cases/top_adapt/engine.hex", engine_mem);
+    engine_lines = 0;
+    while (engine_lines < 8192 && !engine_mem[engine_lines][32]) engine_lines++;
+    if (engine_lines < 5 || engine_lines % 5 != 0) fail($sformatf("engine.hex has %0d lines", engine_lines));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lane streams and output checks (every negedge, ahead of the host)
+  // ---------------------------------------------------------------------------
+
+  function automatic int fed_at(input int lane, input int e);
+    if (e < 0 || e < epoch[lane]) return NONE;
+    return fed_line[lane][e];
+  endfunction
+
+  function automatic int last_at(input int lane, input int e);
+    if (e < 0 || e < epoch[lane]) return NONE;
+    return last_fed[lane][e];
+  endfunction
+
+  // The first missing word of a lane being disabled marks where acceptance stopped
+  task automatic take_cut(input int lane, input int e, input int line);
+    cut_found[lane] = 1'b1;
+    cut_mode[lane]  = 1'b0;
+    cut_edge[lane]  = e - 10;
+    for (int x = e - 10; x < e; x++) begin
+      fed_line[lane][x] = PAUSE;
+      last_fed[lane][x] = line - 1;
+    end
+    last_line[lane] = line - 1;
+    line_next[lane] = line;
+    stream_on[lane] = 1'b0;
+  endtask
+
+  task automatic check_lane(input int lane, input int e);
+    int k, j, l;
+    logic [63:0] x;
+    logic        got_valid = dec_valid[lane];
+    logic [47:0] got_data  = dec_data[48 * lane +: 48];
+    logic [6:0]  got_cdr   = cdr_code[7 * lane +: 7];
+    if (e < check_from[lane] || e > check_until[lane]) return;
+    lane_checks++;
+
+    k = fed_at(lane, e - 10);
+    if (k >= 0 && k + 10 < expect_lines[lane]) begin
+      x = expect_mem[lane][k + 10];
+      if (x[63]) begin
+        if (cut_mode[lane] && x[62] && got_valid === 1'b0) begin
+          take_cut(lane, e, k);
+        end else begin
+          expect_eq($sformatf("lane %0d dec_valid, line %0d", lane, k + 10), got_valid, x[62]);
+          if (x[62])
+            expect_eq($sformatf("lane %0d dec_data, line %0d", lane, k + 10), got_data, x[47:0]);
+        end
+      end
+    end else begin
+      expect_eq($sformatf("lane %0d dec_valid with no word in flight", lane), got_valid, 0);
+    end
+
+    j = last_at(lane, e - 14);
+    if (j < 0) begin
+      expect_eq($sformatf("lane %0d cdr_code before any word", lane), got_cdr, 0);
+    end else begin
+      l = (j + 14 < expect_lines[lane]) ? j + 14 : expect_lines[lane] - 1;
+      x = expect_mem[lane][l];
+      if (x[61])
+        expect_eq($sformatf("lane %0d cdr_code, line %0d", lane, l), {1'b0, got_cdr}, x[55:48]);
+    end
+  endtask
+
+  task automatic drive_lane(input int lane, input int e);
+    bit           valid = 1'b0;
+    logic [143:0] data  = '0;
+    int           line  = PAUSE;
+    if (junk_feed[lane]) begin
+      valid = 1'b1;
+      data  = stim_mem[lane][e % stim_lines[lane]][143:0];
+    end else if (stream_on[lane] && e >= stream_start[lane] && e != gap_edge[lane] &&
+                 line_next[lane] < stim_lines[lane] + DRAIN) begin
+      line = line_next[lane];
+      line_next[lane]++;
+      if (line < stim_lines[lane]) begin
+        valid = stim_mem[lane][line][144];
+        data  = stim_mem[lane][line][143:0];
+      end
+      last_line[lane] = line;
+    end
+    adc_valid[lane]             = valid;
+    adc_data[144 * lane +: 144] = data;
+    fed_line[lane][e] = line;
+    last_fed[lane][e] = last_line[lane];
+    valid_in[lane][e] = valid && line >= 0;
+  endtask
+
+  task automatic check_axi_outputs(input int e);
+    logic [40:0] sample = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                           s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+    bit aligned;
+    axi_out_at[e]   = sample;
+    host_edge_at[e] = (e == next_axi_edge);
+    if (trace && e > 0 && sample != axi_out_at[e - 1])
+      $display("edge %0d: aw %b w %b b %b/%b ar %b r %b/%b %h  host edge %b phase %b", e, s_axi_awready,
+               s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
+               s_axi_rdata, host_edge_at[e], axi_phase);
+    if (e < monitor_from + 2) return;
+
+    // Outputs change only at the slave's own edges, never at two in a row
+    aligned = (e - 1 < align_off_from) || (e - 1 > align_off_to);
+    checks++;
+    if (axi_out_at[e] != axi_out_at[e - 1] && axi_out_at[e - 1] != axi_out_at[e - 2])
+      fail($sformatf("AXI outputs changed at consecutive core edges %0d and %0d", e - 2, e - 1));
+    if (aligned && axi_out_at[e] != axi_out_at[e - 1] && !host_edge_at[e - 1])
+      fail($sformatf("AXI outputs changed at core edge %0d, which is not an AXI edge", e - 1));
+
+    if (stale_check && host_edge_at[e]) begin
+      if (s_axi_bvalid && !b_expected) fail("bvalid with no write outstanding");
+      if (s_axi_rvalid && !r_expected) fail("rvalid with no read outstanding");
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    int e;
+    e = edge_count;
+    if (e < MAX_EDGES) begin
+      check_axi_outputs(e);
+      for (int lane = 0; lane < LANES; lane++) check_lane(lane, e);
+      for (int lane = 0; lane < LANES; lane++) drive_lane(lane, e);
+      valid_out[e] = dec_valid;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Host timing
+  // ---------------------------------------------------------------------------
+
+  // The host acts just after each negedge, after the lane process
+  task automatic tick();
+    @(negedge core_clk);
+    #0.01;
+    now = edge_count;
+  endtask
+
+  task automatic wait_edges(input int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic wait_until(input int e);
+    while (now < e) tick();
+  endtask
+
+  // Sample point of the next host AXI edge
+  task automatic before_axi_edge();
+    do tick(); while (edge_count != next_axi_edge);
+  endtask
+
+  // Just after the host AXI edge that has been sampled, or the next one
+  task automatic after_axi_edge();
+    tick();
+    while (last_axi_edge != edge_count - 1) tick();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite host
+  // ---------------------------------------------------------------------------
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    bit aw_done = 1'b0;
+    bit w_done  = 1'b0;
+    resp = NO_RESPONSE;
+    after_axi_edge();
+    s_axi_awaddr  = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strb;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    for (int i = 0; i < AXI_WAIT; i++) begin
+      before_axi_edge();
+      if (s_axi_bvalid && aw_done && w_done) begin
+        resp       = s_axi_bresp;
+        b_edge     = now;
+        b_expected = 1'b0;
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_done = 1'b1;
+        aw_edge = now;
+      end
+      if (s_axi_wvalid && s_axi_wready) w_done = 1'b1;
+      if (aw_done && w_done) b_expected = 1'b1;
+      after_axi_edge();
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done)  s_axi_wvalid  = 1'b0;
+    end
+    if (resp === NO_RESPONSE) fail($sformatf("write of %h got no response", addr));
+    after_axi_edge();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+  endtask
+
+  task automatic axi_read_start(input logic [15:0] addr);
+    after_axi_edge();
+    s_axi_araddr  = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b0;
+    for (int i = 0; i < AXI_WAIT; i++) begin
+      before_axi_edge();
+      if (s_axi_arready) begin
+        ar_edge    = now;
+        r_expected = 1'b1;
+        break;
+      end
+      if (i == AXI_WAIT - 1) fail($sformatf("read of %h was never accepted", addr));
+    end
+    after_axi_edge();
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  task automatic axi_read_finish(output logic [1:0] resp, output logic [31:0] data);
+    resp = NO_RESPONSE;
+    data = '0;
+    if (!r_expected) return;
+    if (last_axi_edge != edge_count - 1) after_axi_edge();
+    s_axi_rready = 1'b1;
+    for (int i = 0; i < AXI_WAIT; i++) begin
+      before_axi_edge();
+      if (s_axi_rvalid) begin
+        resp       = s_axi_rresp;
+        data       = s_axi_rdata;
+        r_edge     = now;
+        r_expected = 1'b0;
+        break;
+      end
+    end
+    if (resp === NO_RESPONSE) fail("read got no response");
+    after_axi_edge();
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [1:0] resp, output logic [31:0] data);
+    axi_read_start(addr);
+    axi_read_finish(resp, data);
+  endtask
+
+  task automatic write_expect(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] wanted);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    expect_eq($sformatf("write response of %h", addr), resp, wanted);
+  endtask
+
+  task automatic read_expect(input logic [15:0] addr, input logic [1:0] wanted_resp, input logic [31:0] wanted);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    axi_read(addr, resp, data);
+    expect_eq($sformatf("read response of %h", addr), resp, wanted_resp);
+    expect_eq($sformatf("read data of %h", addr), data, wanted);
+  endtask
+
+  task automatic read_ok(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, resp, data);
+    expect_eq($sformatf("read response of %h", addr), resp, OKAY);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Setup
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] id_value();
+    return {16'h5DFE, ffe_taps, 8'h00};
+  endfunction
+
+  task automatic reset_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_on[lane]    = 1'b0;
+      junk_feed[lane]    = 1'b0;
+      cut_mode[lane]     = 1'b0;
+      cut_found[lane]    = 1'b0;
+      cut_edge[lane]     = -1;
+      stream_start[lane] = MAX_EDGES;
+      check_from[lane]   = MAX_EDGES;
+      check_until[lane]  = MAX_EDGES;
+      epoch[lane]        = 0;
+      line_next[lane]    = 0;
+      last_line[lane]    = NONE;
+      gap_edge[lane]     = -1;
+    end
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    wait_edges(12);
+    after_axi_edge();
+    core_rst_n = 1'b1;
+    axi_rst_n  = 1'b1;
+    wait_edges(16);
+    monitor_from = now;
+    for (int lane = 0; lane < LANES; lane++) check_from[lane] = now + 2;
+    read_expect(ID, OKAY, id_value());
+  endtask
+
+  task automatic program_lane(input int lane);
+    logic [31:0] thresh = config_mem[lane][3];
+    write_expect(lane_reg(lane, FFE_COEF),    config_mem[lane][0], OKAY);
+    write_expect(lane_reg(lane, DFE_H1),      {24'b0, config_mem[lane][1][7:0]}, OKAY);
+    write_expect(lane_reg(lane, DFE_TAIL),    config_mem[lane][2], OKAY);
+    write_expect(lane_reg(lane, THRESH_LOW),  {6'b0, thresh[19:10], 6'b0, thresh[9:0]}, OKAY);
+    write_expect(lane_reg(lane, THRESH_HIGH), {22'b0, thresh[29:20]}, OKAY);
+    write_expect(lane_reg(lane, DLEV),        {23'b0, config_mem[lane][4][8:0]}, OKAY);
+    write_expect(lane_reg(lane, CDR_CTRL),    {23'b0, config_mem[lane][7][0], 1'b0,
+                                               config_mem[lane][6][2:0], 1'b0, config_mem[lane][5][2:0]}, OKAY);
+  endtask
+
+  task automatic start_streams(input logic [7:0] mask, input int start);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane]) begin
+        line_next[lane]    = 0;
+        last_line[lane]    = NONE;
+        stream_start[lane] = start;
+        stream_on[lane]    = 1'b1;
+      end
+  endtask
+
+  function automatic bit streams_done(input logic [7:0] mask);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane] && line_next[lane] < stim_lines[lane] + DRAIN) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_streams(input logic [7:0] mask);
+    while (!streams_done(mask)) tick();
+    wait_edges(4);
+  endtask
+
+  function automatic int valid_words(input int lane);
+    int n = 0;
+    for (int i = 0; i < stim_lines[lane]; i++) if (stim_mem[lane][i][144]) n++;
+    return n;
+  endfunction
+
+  // Poll a register until (value & mask) == wanted
+  task automatic poll(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] wanted,
+                      input int limit, input string what, output logic [31:0] value);
+    int start = now;
+    do begin
+      read_ok(addr, value);
+      if (now - start > limit) begin
+        fail($sformatf("%s: %h reads %h after %0d cycles", what, addr, value, now - start));
+        return;
+      end
+    end while ((value & mask) != wanted);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Figures
+  // ---------------------------------------------------------------------------
+
+  task automatic report_figures(input int first_edge);
+    int best_start = 0, best_length = 0, run_start = 0, run_length = 0;
+    int latency = -1, in_edge = -1, out_edge = -1, symbols = 0;
+    for (int e = first_edge; e < now; e++) begin
+      bit all_valid = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) if (!valid_in[lane][e]) all_valid = 1'b0;
+      if (all_valid) begin
+        if (run_length == 0) run_start = e;
+        run_length++;
+        if (run_length > best_length) begin
+          best_length = run_length;
+          best_start  = run_start;
+        end
+      end else begin
+        run_length = 0;
+      end
+    end
+    for (int e = first_edge; e < now && in_edge < 0; e++) if (valid_in[0][e]) in_edge = e;
+    for (int e = first_edge; e < now && out_edge < 0; e++) if (valid_out[e][0]) out_edge = e;
+    latency = out_edge - in_edge;
+    if (in_edge < 0 || out_edge < 0 || best_length < 64) begin
+      fail("no sustained window of valid words on every lane");
+      return;
+    end
+    for (int e = best_start + latency; e < best_start + best_length + latency; e++)
+      symbols += 24 * $countones(valid_out[e]);
+    $display("FIGURE symbols_per_cycle %0.2f", real'(symbols) / best_length);
+    $display("FIGURE latency_cycles %0d", latency);
+    expect_eq("decision symbols over the sustained window", symbols, 192 * best_length);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    logic [31:0] value;
+    load_workload();
+    reset_all();
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+    start_streams(8'hFF, now + 4);
+    wait_streams(8'hFF);
+    report_figures(stream_start[0]);
+
+    read_expect(LANE_STATE, OKAY, 32'h0000_00FF);
+    read_expect(ENGINE_STATUS, OKAY, 32'h0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_expect(lane_reg(lane, STAT_SEL), 32'd1, OKAY);
+      read_expect(lane_reg(lane, STAT_DATA), OKAY, valid_words(lane));
+    end
+  endtask
+
+  task automatic run_regs();
+    logic [1:0]  resp;
+    logic [31:0] data;
+    int n = 0;
+    load_workload();
+    for (int i = 0; i < 2048; i++) ops_mem[i] = {1'b1, 96'h0};
+    $readmemh("tests/cases/top_regs/ops.hex", ops_mem);
+    while (n < 2048 && !ops_mem[n][96]) n++;
+    ops_lines = n;
+    if (ops_lines < 100) fail($sformatf("ops.hex has %0d lines", ops_lines));
+    reset_all();
+
+    for (int i = 0; i < ops_lines; i++) begin
+      logic [95:0] op = ops_mem[i][95:0];
+      if (op[95:92] == 4'd1) begin
+        axi_write(op[91:76], op[75:44], op[43:40], resp);
+        expect_eq($sformatf("op %0d write response of %h", i, op[91:76]), resp, op[37:36]);
+      end else if (op[95:92] == 4'd2) begin
+        axi_read(op[91:76], resp, data);
+        expect_eq($sformatf("op %0d read response of %h", i, op[91:76]), resp, op[37:36]);
+        expect_eq($sformatf("op %0d read data of %h", i, op[91:76]), data, op[31:0]);
+      end else begin
+        fail($sformatf("op %0d has code %0d", i, op[95:92]));
+      end
+    end
+
+    // A write and a read offered together: the write is served first
+    write_and_read(lane_reg(2, STAT_SEL), 32'd5, lane_reg(2, STAT_SEL));
+    write_and_read(lane_reg(6, DFE_TAIL), 32'h1234_5678, lane_reg(6, DFE_TAIL));
+  endtask
+
+  task automatic write_and_read(input logic [15:0] waddr, input logic [31:0] wdata, input logic [15:0] raddr);
+    bit aw_done = 1'b0, w_done = 1'b0, ar_done = 1'b0, b_done = 1'b0, r_done = 1'b0;
+    after_axi_edge();
+    s_axi_awaddr  = waddr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = wdata;
+    s_axi_wstrb   = 4'hF;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    s_axi_araddr  = raddr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b1;
+    for (int i = 0; i < AXI_WAIT && !(b_done && r_done); i++) begin
+      before_axi_edge();
+      if (s_axi_bvalid && aw_done && w_done && !b_done) begin
+        b_done = 1'b1;
+        b_expected = 1'b0;
+        expect_eq("write response with a read alongside", s_axi_bresp, OKAY);
+      end
+      if (s_axi_rvalid && ar_done && !r_done) begin
+        r_done = 1'b1;
+        r_expected = 1'b0;
+        expect_eq("read response with a write alongside", s_axi_rresp, OKAY);
+        expect_eq("read data with a write alongside", s_axi_rdata, wdata);
+      end
+      if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)   w_done  = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) ar_done = 1'b1;
+      if (aw_done && w_done && !b_done) b_expected = 1'b1;
+      if (ar_done && !r_done) r_expected = 1'b1;
+      after_axi_edge();
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done)  s_axi_wvalid  = 1'b0;
+      if (ar_done) s_axi_arvalid = 1'b0;
+      if (b_done)  s_axi_bready  = 1'b0;
+      if (r_done)  s_axi_rready  = 1'b0;
+    end
+    if (!(b_done && r_done)) fail("write and read offered together did not both complete");
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  // Disable one lane in mid-traffic, check it drains and stops, then resume it
+  task automatic run_lane_disable();
+    localparam int LANE = 3;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int disable_start, stopped_edge;
+    load_workload();
+    reset_all();
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+    start_streams(8'hFF, now + 4);
+    wait_until(stream_start[0] + 400);
+
+    // One-cycle gap just ahead of the write that clears the enable bit
+    after_axi_edge();
+    gap_edge[LANE] = now + 1;
+    cut_mode[LANE] = 1'b1;
+    disable_start  = now;
+    axi_write(LANE_ENABLE, 32'h0000_00FF & ~(32'h1 << LANE), 4'hF, resp);
+    expect_eq("disable write response", resp, OKAY);
+    read_ok(LANE_STATE, value);
+    expect_eq("draining lane not RUNNING", value[LANE], 0);
+
+    poll(LANE_STATE, 32'h1 << (8 + LANE), 32'h1 << (8 + LANE), 200, "lane never STOPPED", value);
+    stopped_edge = r_edge;
+    expect_eq("LANE_STATE once stopped", value, 32'h0000_00FF & ~(32'h1 << LANE) | (32'h1 << (8 + LANE)));
+    if (!cut_found[LANE]) begin
+      fail("the disabled lane never stopped delivering words");
+    end else begin
+      $display("lane %0d: disable write from edge %0d (accepted %0d, response %0d), last word in at edge %0d, STOPPED read at %0d",
+               LANE, disable_start, aw_edge, b_edge, cut_edge[LANE] - 1, stopped_edge);
+      if (cut_edge[LANE] < aw_edge || cut_edge[LANE] > b_edge + 1)
+        fail($sformatf("ADC acceptance stopped at edge %0d, outside the disable write (%0d to %0d)",
+                       cut_edge[LANE], aw_edge, b_edge));
+      if (stopped_edge < cut_edge[LANE] + 16)
+        fail($sformatf("lane STOPPED by edge %0d, less than 16 cycles after acceptance stopped at %0d",
+                       stopped_edge, cut_edge[LANE]));
+    end
+
+    // Status and capture of the stopped lane are refused, configuration is not
+    read_expect(lane_reg(LANE, STAT_DATA), SLVERR, 0);
+    read_expect(lane_reg(LANE, CAP_CTRL), SLVERR, 0);
+    write_expect(lane_reg(LANE, CAP_CTRL), 32'h1, SLVERR);
+    read_expect(window(LANE, 0, 0), SLVERR, 0);
+    read_expect(window(LANE, 127, 7), SLVERR, 0);
+    write_expect(window(LANE, 5, 1), 32'hFFFF_FFFF, SLVERR);
+    read_expect(lane_reg(LANE, DFE_H1), OKAY, {24'b0, config_mem[LANE][1][7:0]});
+    write_expect(lane_reg(LANE, DFE_H1), {24'b0, ~config_mem[LANE][1][7:0]}, OKAY);
+    read_expect(lane_reg(LANE, DFE_H1), OKAY, {24'b0, ~config_mem[LANE][1][7:0]});
+    write_expect(lane_reg(LANE, DFE_H1), {24'b0, config_mem[LANE][1][7:0]}, OKAY);
+    write_expect(lane_reg(LANE, STAT_SEL), 32'd7, OKAY);
+    read_expect(lane_reg(LANE, STAT_SEL), OKAY, 32'd7);
+    write_expect(lane_reg(LANE + 1, STAT_SEL), 32'd7, OKAY);
+    read_expect(lane_reg(LANE + 1, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+
+    // Re-enable and resume from the first word that was not accepted
+    write_expect(LANE_ENABLE, 32'h0000_00FF, OKAY);
+    poll(LANE_STATE, 32'h0000_FFFF, 32'h0000_00FF, 200, "lane never RUNNING again", value);
+    read_expect(lane_reg(LANE, CAP_CTRL), OKAY, 0);
+    read_expect(lane_reg(LANE, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    stream_start[LANE] = now + 2;
+    stream_on[LANE]    = 1'b1;
+    wait_streams(8'hFF);
+    if (lane_checks < 8 * 1500) fail("too few lane output checks");
+  endtask
+
+  // Disable a lane while the engine captures it: the pass aborts and the engine goes on
+  task automatic run_engine_abort();
+    localparam int LANE = 2;
+    logic [31:0] original [4];
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int aborted_edge;
+    load_workload();
+    reset_all();
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+    start_streams(8'hFF, now + 4);
+    wait_until(stream_start[0] + 20);
+
+    read_ok(lane_reg(LANE, FFE_COEF), original[0]);
+    read_ok(lane_reg(LANE, DFE_H1),   original[1]);
+    read_ok(lane_reg(LANE, DFE_TAIL), original[2]);
+    read_ok(lane_reg(LANE, DLEV),     original[3]);
+
+    // Lanes 2 and 3, every group
+    check_until[LANE + 1] = now;
+    write_expect(ENGINE_CTRL, 32'h000F_0001 | (32'h3 << (8 + LANE)), OKAY);
+    poll(ENGINE_STATUS, 32'h0000_000F, {28'b0, 3'(LANE), 1'b1}, 100, "engine never took lane 2", value);
+    poll(lane_reg(LANE, CAP_CTRL), 32'h3, 32'h1, 100, "engine capture never started", value);
+
+    cut_mode[LANE] = 1'b1;
+    write_expect(LANE_ENABLE, 32'h0000_00FF & ~(32'h1 << LANE), OKAY);
+    poll(ENGINE_STATUS, 32'h0000_FF00, 32'h0000_0100, 100, "aborted count never rose", value);
+    aborted_edge = now;
+    expect_eq("completed passes at the abort", value[31:16], 0);
+    poll(ENGINE_STATUS, 32'h0000_000F, {28'b0, 3'(LANE + 1), 1'b1}, 200, "engine never went on to lane 3", value);
+    poll(ENGINE_STATUS, 32'hFFFF_0000, 32'h0001_0000, 3000, "engine never completed the next pass", value);
+    expect_eq("aborted count after the next pass", value[15:8], 1);
+    if (!cut_found[LANE]) fail("the disabled lane never stopped delivering words");
+
+    read_expect(lane_reg(LANE, FFE_COEF), OKAY, original[0]);
+    read_expect(lane_reg(LANE, DFE_H1),   OKAY, original[1]);
+    read_expect(lane_reg(LANE, DFE_TAIL), OKAY, original[2]);
+    read_expect(lane_reg(LANE, DLEV),     OKAY, original[3]);
+    read_expect(LANE_STATE, OKAY, 32'h0000_00FF & ~(32'h1 << LANE) | (32'h1 << (8 + LANE)));
+    write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
+  endtask
+
+  // Find the capture start by matching captured word 0 against the valid words
+  function automatic int find_start(input int lane, input logic [143:0] samples);
+    int word = 0;
+    for (int i = 0; i < stim_lines[lane]; i++)
+      if (stim_mem[lane][i][144]) begin
+        if (stim_mem[lane][i][143:0] == samples) return word;
+        word++;
+      end
+    return -1;
+  endfunction
+
+  function automatic logic [143:0] stim_word(input int lane, input int index);
+    int word = 0;
+    for (int i = 0; i < stim_lines[lane]; i++)
+      if (stim_mem[lane][i][144]) begin
+        if (word == index) return stim_mem[lane][i][143:0];
+        word++;
+      end
+    return '0;
+  endfunction
+
+  task automatic read_samples(input int lane, input int word, output logic [143:0] samples);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    for (int seg = 0; seg < 5; seg++) begin
+      axi_read(window(lane, word, seg), resp, data);
+      expect_eq($sformatf("capture window response, word %0d segment %0d", word, seg), resp, OKAY);
+      if (seg < 4) samples[32 * seg +: 32] = data;
+      else         samples[143:128] = data[15:0];
+    end
+  endtask
+
+  function automatic logic [7:0] step8(input logic [7:0] value, input logic [1:0] sign);
+    if (sign == 2'b01 && value != 8'h7F) return value + 8'd1;
+    if (sign == 2'b11 && value != 8'h80) return value - 8'd1;
+    return value;
+  endfunction
+
+  // One engine pass on one lane, checked against the model
+  task automatic run_adapt(input bit collide);
+    int lane = collide ? 5 : 6;
+    logic [31:0]  value, status;
+    logic [143:0] samples;
+    logic [1:0]   resp;
+    logic [7:0]   host_h1;
+    int start, host_arm;
+    load_adapt(lane);
+    reset_all();
+    check_until[lane] = now;
+    program_lane(lane);
+    start_streams(8'h01 << lane, now + 4);
+
+    if (collide) begin
+      // Before any capture, and a host capture of its own
+      read_expect(window(lane, 0, 0), SLVERR, 0);
+      read_expect(lane_reg(lane, CAP_CTRL), OKAY, 0);
+      write_expect(lane_reg(lane, CAP_CTRL), 32'h1, OKAY);
+      read_expect(window(lane, 3, 1), SLVERR, 0);
+      poll(lane_reg(lane, CAP_CTRL), 32'h3, 32'h2, 600, "host capture never completed", value);
+      read_samples(lane, 0, samples);
+      start = find_start(lane, samples);
+      if (start < 0) fail("host capture word 0 is not a stimulus word");
+      read_samples(lane, 127, samples);
+      expect_eq("host capture word 127 samples", samples, stim_word(lane, start + 127));
+    end else begin
+      wait_until(stream_start[lane] + 60);
+    end
+
+    // Engine on this lane only, every group
+    write_expect(ENGINE_CTRL, 32'h000F_0001 | (32'h1 << (8 + lane)), OKAY);
+    poll(lane_reg(lane, CAP_CTRL), 32'h3, 32'h1, 200, "engine capture never started", value);
+
+    if (collide) begin
+      read_expect(window(lane, 0, 0), SLVERR, 0);
+      wait_edges(40);
+      write_expect(lane_reg(lane, CAP_CTRL), 32'h1, SLVERR);
+      host_arm = aw_edge;
+    end
+
+    poll(lane_reg(lane, CAP_CTRL), 32'h3, 32'h2, 600, "engine capture never completed", value);
+    if (collide) begin
+      int words = 0, word_edge = -1;
+      for (int e = host_arm + 1; e < now && words < 128; e++)
+        if (valid_in[lane][e]) begin
+          words++;
+          word_edge = e;
+        end
+      if (words == 128 && r_edge >= word_edge + 10)
+        fail("the engine capture completed only after a restart by the refused host arm");
+    end
+
+    read_ok(ENGINE_STATUS, status);
+    expect_eq("pass in progress after the capture", status[0], 1);
+    read_samples(lane, 0, samples);
+    start = find_start(lane, samples);
+    $display("engine capture starts at valid word %0d", start);
+    if (start < 0 || 5 * start + 4 >= engine_lines) begin
+      fail($sformatf("capture start %0d is not in engine.hex", start));
+      return;
+    end
+    read_samples(lane, 1, samples);
+    expect_eq("captured word 1 samples", samples, stim_word(lane, start + 1));
+
+    // Host write of h1 during the read phase is kept and then stepped
+    host_h1 = config_mem[lane][1][7:0] + 8'h25;
+    if (collide) begin
+      write_expect(lane_reg(lane, DFE_H1), {24'b0, host_h1}, OKAY);
+      read_ok(ENGINE_STATUS, status);
+      expect_eq("completed passes after the host write", status[31:16], 0);
+    end
+
+    poll(ENGINE_STATUS, 32'hFFFF_0000, 32'h0001_0000, 3000, "engine pass never completed", status);
+    stream_on[lane] = 1'b0;
+    read_expect(lane_reg(lane, FFE_COEF), OKAY, engine_mem[5 * start][31:0]);
+    if (collide)
+      read_expect(lane_reg(lane, DFE_H1), OKAY, {24'b0, step8(host_h1, engine_mem[5 * start + 4][9:8])});
+    else
+      read_expect(lane_reg(lane, DFE_H1), OKAY, engine_mem[5 * start + 1][31:0]);
+    read_expect(lane_reg(lane, DFE_TAIL), OKAY, engine_mem[5 * start + 2][31:0]);
+    read_expect(lane_reg(lane, DLEV),     OKAY, engine_mem[5 * start + 3][31:0]);
+    expect_eq("engine.hex h1 against its sign", engine_mem[5 * start + 1][7:0],
+              step8(config_mem[lane][1][7:0], engine_mem[5 * start + 4][9:8]));
+    expect_eq("ENGINE_STATUS after the pass", status[15:0], {8'h00, 4'b0, 3'(lane), status[0]});
+    write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_core_reset();
+    logic [1:0]  resp;
+    logic [31:0] data;
+    int assert_edge, release_edge;
+    load_workload();
+    reset_all();
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+    start_streams(8'hFF, now + 4);
+    wait_until(stream_start[0] + 300);
+
+    // Reset right after a read is accepted
+    axi_read_start(lane_reg(1, DFE_TAIL));
+    core_rst_n  = 1'b0;
+    assert_edge = now;
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_until[lane] = now;
+      last_line[lane]   = NONE;
+      junk_feed[lane]   = 1'b1;
+      stream_on[lane]   = 1'b0;
+    end
+    axi_read_finish(resp, data);
+    expect_eq("response of a read accepted before the core reset", resp, SLVERR);
+    expect_eq("data of a read accepted before the core reset", data, 0);
+
+    // Lanes stay quiet through the reset
+    for (int lane = 0; lane < LANES; lane++) begin
+      epoch[lane]       = assert_edge + 6;
+      check_from[lane]  = assert_edge + 6;
+      check_until[lane] = MAX_EDGES;
+    end
+
+    // A read offered through the reset is accepted only after core_ready
+    after_axi_edge();
+    s_axi_araddr  = ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b0;
+    release_edge  = MAX_EDGES;
+    for (int i = 0; i < AXI_WAIT; i++) begin
+      before_axi_edge();
+      if (s_axi_arready) begin
+        ar_edge = now;
+        r_expected = 1'b1;
+        break;
+      end
+      after_axi_edge();
+      if (!core_rst_n && now >= assert_edge + 24) begin
+        core_rst_n   = 1'b1;
+        release_edge = now;
+        for (int lane = 0; lane < LANES; lane++) junk_feed[lane] = 1'b0;
+      end
+    end
+    checks++;
+    if (!r_expected) fail("read offered through the core reset never accepted");
+    if (ar_edge < release_edge + 5 || ar_edge > release_edge + 16)
+      fail($sformatf("read accepted at edge %0d, core reset released at edge %0d", ar_edge, release_edge));
+    after_axi_edge();
+    s_axi_arvalid = 1'b0;
+    axi_read_finish(resp, data);
+    expect_eq("response of the first read after core_ready", resp, OKAY);
+    expect_eq("data of the first read after core_ready", data, id_value());
+
+    // Registers are back at reset, then lanes restart from the first line
+    read_expect(LANE_ENABLE, OKAY, 32'h0000_00FF);
+    read_expect(LANE_STATE, OKAY, 32'h0000_00FF);
+    read_expect(ENGINE_CTRL, OKAY, 32'h000F_FF00);
+    read_expect(lane_reg(1, DFE_TAIL), OKAY, 0);
+    read_expect(lane_reg(4, FFE_COEF), OKAY, 32'h0000_4000);
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+    start_streams(8'hFF, now + 2);
+    wait_streams(8'hFF);
+  endtask
+
+  // AXI reset alone, with a read outstanding
+  task automatic run_axi_reset();
+    logic [1:0]  resp;
+    logic [31:0] data;
+    load_workload();
+    reset_all();
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+    start_streams(8'hFF, now + 4);
+    write_expect(lane_reg(1, STAT_SEL), 32'd7, OKAY);
+    write_expect(lane_reg(4, STAT_SEL), 32'd3, OKAY);
+    write_expect(ENGINE_CTRL, 32'h000A_5A00, OKAY);
+    wait_until(stream_start[0] + 200);
+
+    for (int round = 0; round < 2; round++) begin
+      axi_read_start(lane_reg(1, STAT_SEL));
+      // Second round: the response is already on the bus
+      if (round == 1)
+        while (!s_axi_rvalid) tick();
+      axi_rst_n = 1'b0;
+      wait_edges(5);
+      r_expected = 1'b0;
+      wait_edges(8);
+      after_axi_edge();
+      axi_rst_n     = 1'b1;
+      s_axi_araddr  = ENGINE_CTRL;
+      s_axi_arvalid = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        before_axi_edge();
+        if (s_axi_arready) begin
+          r_expected = 1'b1;
+          ar_edge    = now;
+          break;
+        end
+      end
+      if (!r_expected) fail("read offered as the AXI reset ended was not accepted");
+      after_axi_edge();
+      s_axi_arvalid = 1'b0;
+      axi_read_finish(resp, data);
+      expect_eq("response of the first read after the AXI reset", resp, OKAY);
+      expect_eq("data of the first read after the AXI reset", data, 32'h000A_5A00);
+      wait_edges(20);
+    end
+
+    read_expect(lane_reg(1, STAT_SEL), OKAY, 32'd7);
+    read_expect(lane_reg(4, STAT_SEL), OKAY, 32'd3);
+    read_expect(lane_reg(1, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    read_expect(lane_reg(0, FFE_COEF), OKAY, config_mem[0][0]);
+    write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
+    wait_streams(8'hFF);
+  endtask
+
+  // axi_phase held high for two cycles, then a phase slip
+  task automatic run_axi_phase();
+    logic [1:0]  resp;
+    logic [31:0] data;
+    load_workload();
+    reset_all();
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+    start_streams(8'hFF, now + 4);
+
+    for (int round = 0; round < 4; round++) begin
+      // The response is held with rready low across the phase event
+      axi_read_start(lane_reg(round, FFE_COEF));
+      wait_edges(3);
+      align_off_from = now;
+      align_off_to   = now + 16;
+      if (round % 2 == 0) phase_extra_edge = next_axi_edge + 1;
+      else                slips_requested++;
+      if (trace) $display("edge %0d: phase event %0d, rready %b", now, round, s_axi_rready);
+      wait_edges(24);
+      axi_read_finish(resp, data);
+      expect_eq("read response across a phase event", resp, OKAY);
+      expect_eq("read data across a phase event", data, config_mem[round][0]);
+
+      write_expect(lane_reg(round, STAT_SEL), 32'd7, OKAY);
+      read_expect(lane_reg(round, STAT_SEL), OKAY, 32'd7);
+      read_expect(lane_reg(round, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    end
+
+    // An event with the bus idle, then a transfer at once
+    align_off_from = now;
+    align_off_to   = now + 16;
+    slips_requested++;
+    wait_edges(16);
+    write_expect(lane_reg(7, STAT_SEL), 32'd2, OKAY);
+    read_expect(lane_reg(7, STAT_SEL), OKAY, 32'd2);
+    wait_streams(8'hFF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    trace = $test$plusargs("trace");
+    case (test)
+      "workload":        run_workload();
+      "regs":            run_regs();
+      "lane_disable":    run_lane_disable();
+      "engine_abort":    run_engine_abort();
+      "adapt":           run_adapt(1'b0);
+      "capture_collide": run_adapt(1'b1);
+      "core_reset":      run_core_reset();
+      "axi_reset":       run_axi_reset();
+      "axi_phase":       run_axi_phase();
+      default:           fail({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
