@@ -118,23 +118,16 @@ module lane_capture (
   end
 
   // Segment 4 needs the samples of row w and the decisions of row w+12.
-  // Keeping the decisions of symbols 0 to 7 in registers lets every request
-  // use at most one SRAM row, so requests can follow each cycle.
-  logic [15:0] head_decisions [WORDS];
+  // The decisions of symbols 0 to 7 are copied into registers for words 0 to
+  // 115, so every request reads at most one SRAM row and requests can follow
+  // each cycle.
+  logic [15:0] head_decisions [TAIL_START];
 
-  for (genvar word = 0; word < WORDS; word++) begin : g_head
-    if (word < TAIL_START) begin : g_copy
-      logic [15:0] decisions;
-
-      always_ff @(posedge clk) begin
-        if (error_accept && error_count == 7'(word)) begin
-          decisions <= err_decision[15:0];
-        end
+  for (genvar word = 0; word < TAIL_START; word++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (error_accept && error_count == 7'(word)) begin
+        head_decisions[word] <= err_decision[15:0];
       end
-
-      assign head_decisions[word] = decisions;
-    end else begin : g_store
-      assign head_decisions[word] = '0;
     end
   end
 
@@ -142,8 +135,8 @@ module lane_capture (
   // Row write
   // ==========================================================================
 
-  // The write is staged one cycle so that it never meets a read accepted
-  // just before an arm.
+  // The row write is staged one cycle, so the first write of a capture comes
+  // after the SRAM access of the last read accepted before the arm.
   logic         write_pending;
   logic [6:0]   write_row;
   logic [143:0] write_samples;
@@ -172,6 +165,7 @@ module lane_capture (
   logic        full_at_request;
   logic        read_accept;
   logic        tail_word;
+  logic [3:0]  tail_slot;
   logic        decision_segment;
   logic        sram_read;
   logic [6:0]  read_row;
@@ -186,6 +180,9 @@ module lane_capture (
   assign decision_segment = read_segment == 3'd5 || read_segment == 3'd6;
   assign read_row         = decision_segment ? read_word + 7'(SKEW) : read_word;
   assign sram_read        = read_accept && (read_segment <= 3'd4 || (decision_segment && !tail_word));
+
+  // Word modulo 12 for words 116 to 127, using 112 = 9 * 12 + 4
+  assign tail_slot = (read_word[3:0] < 4'd8) ? read_word[3:0] + 4'd4 : read_word[3:0] - 4'd8;
 
   always_comb begin
     read_mask = '0;
@@ -207,10 +204,11 @@ module lane_capture (
 
   logic        request_ack;
   logic        request_valid;
-  logic [6:0]  request_word;
+  logic [3:0]  request_slot;
   logic [2:0]  request_segment;
   logic        request_tail;
   logic [31:0] request_mask;
+  logic [TAIL_START-1:0] request_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,10 +221,18 @@ module lane_capture (
   end
 
   always_ff @(posedge clk) begin
-    request_word    <= read_word;
+    request_slot    <= tail_slot;
     request_segment <= read_segment;
     request_tail    <= tail_word;
     request_mask    <= read_mask;
+  end
+
+  // The copy is selected with a decoded word, so each select line drives one
+  // entry rather than half of them.
+  for (genvar word = 0; word < TAIL_START; word++) begin : g_head_select
+    always_ff @(posedge clk) begin
+      request_head[word] <= read_word == 7'(word);
+    end
   end
 
   // ==========================================================================
@@ -236,16 +242,21 @@ module lane_capture (
   // The register copies are read a cycle after the SRAM to keep the wide
   // word select off the request path. A new capture writes them no earlier
   // than 12 edges after its arm, so an accepted read still sees the old data.
-  logic [3:0]  tail_slot;
   logic [71:0] tail_history;
+  logic [15:0] head_copy;
   logic [15:0] head;
   logic [31:0] register_segment;
   logic [31:0] sram_segment;
 
-  // Word modulo 12 for words 116 to 127, using 112 = 9 * 12 + 4
-  assign tail_slot    = (request_word[3:0] < 4'd8) ? request_word[3:0] + 4'd4 : request_word[3:0] - 4'd8;
-  assign tail_history = history[tail_slot];
-  assign head         = request_tail ? tail_history[15:0] : head_decisions[request_word];
+  assign tail_history = history[request_slot];
+  assign head         = request_tail ? tail_history[15:0] : head_copy;
+
+  always_comb begin
+    head_copy = '0;
+    for (int word = 0; word < TAIL_START; word++) begin
+      head_copy = head_copy | (head_decisions[word] & {16{request_head[word]}});
+    end
+  end
   assign sram_segment = sram_read_data[32*request_segment +: 32];
 
   always_comb begin
