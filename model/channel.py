@@ -7,7 +7,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from lane import LaneConfig, SYMBOLS, make_thresh, pack
+from lane import FFE_TAPS, LaneConfig, SYMBOLS, make_thresh, pack
 
 ADC_LOW      = -32
 ADC_HIGH     = 31
@@ -69,7 +69,7 @@ def words_of(samples):
 # Equalizer settings
 # ------------------------------------------------------------------------------
 
-def design(channel, rng, ffe_taps=3, kp=2, ki=1):
+def design(channel, rng, ffe_taps=FFE_TAPS, kp=2, ki=1):
     """Least-squares FFE and DFE for the channel, quantized to the register formats."""
     symbols = source(rng, TRAINING)
     x = channel.run(symbols, rng).astype(float)

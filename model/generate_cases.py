@@ -191,7 +191,9 @@ def lane_reset():
     report("lane_reset", run, stim, symbols)
 
 
-SATURATIONS = ("ffe_high", "ffe_low", "tail_high", "tail_low", "integ_high", "integ_low")
+# With two FFE taps the sum reaches 8192 at most, one above the 10-bit range after
+# the shift, so only the high side of y can saturate.
+SATURATIONS = ("ffe_high", "tail_high", "tail_low", "integ_high", "integ_low")
 
 
 def saturate_stimulus(rng):
@@ -207,8 +209,8 @@ def saturate_stimulus(rng):
 def lane_saturate():
     seed = 105
 
-    # Unordered thresholds and an unused fourth FFE byte
-    config = LaneConfig(ffe_coef=pack([90, 127, -100, 0x5A], 8), tap_h1=15,
+    # Unordered thresholds and unused upper FFE bytes
+    config = LaneConfig(ffe_coef=pack([-128, -128, -100, 0x5A], 8), tap_h1=15,
                         tap_tail=pack([127, -128, 90, -70], 8),
                         thresh=make_thresh(-40, 90, -200), dlev=140,
                         cdr_kp=7, cdr_ki=7, cdr_hold=0)
@@ -262,7 +264,7 @@ def top_adapt():
     # FFE, h[1] and dlev pulled away from the tuned values, so that their steps are
     # certain, while the tail stays tuned and its steps depend on the capture start
     coefficients = tuned.coefficients
-    coefficients = [coefficients[0] + 6, coefficients[1], coefficients[2], 0x21]
+    coefficients = [coefficients[0] + 6, coefficients[1], 0x35, 0x21]
     taps = tuned.taps
     config = LaneConfig(ffe_coef=pack(coefficients, 8), tap_h1=(taps[1] - 6) & 0xFF,
                         tap_tail=tuned.tap_tail, thresh=tuned.thresh, dlev=tuned.dlev - 5,

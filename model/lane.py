@@ -13,6 +13,7 @@ DROP_WINDOW      = 8
 CDR_OPEN         = 16
 CAPTURE_WORDS    = 128
 REVISION         = 0
+FFE_TAPS         = 2
 
 
 # ------------------------------------------------------------------------------
@@ -75,7 +76,7 @@ class LaneConfig:
     cdr_kp:   int = 2
     cdr_ki:   int = 0
     cdr_hold: int = 0
-    ffe_taps: int = 3
+    ffe_taps: int = FFE_TAPS
 
     @property
     def coefficients(self):

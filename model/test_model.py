@@ -77,7 +77,7 @@ def test_ffe_edge_samples():
 
 
 def test_ffe_history_across_gap():
-    config = LaneConfig(ffe_coef=pack([16, 32, -48, 8], 8))
+    config = LaneConfig(ffe_coef=pack([16, 32, -48, 8], 8), ffe_taps=3)
     noise = Edge(adc_data=(1 << 144) - 1)
     stim = reset_edges() + [Edge(adc_valid=1, adc_data=word_of([0] * 22 + [5, -7])),
                             noise, noise, noise,
@@ -190,7 +190,7 @@ def test_capture_window():
 def test_engine_steps():
     word = ([5] * 24, [3] * 24, [0] * 24)
     result = top.engine_pass([word] * 128, pack([10, 64, -128, 7], 8), 0x7F,
-                             pack([1, -2, 0, -128], 8), 511)
+                             pack([1, -2, 0, -128], 8), 511, ffe_taps=3)
     assert result.acc_h[1:] == [127 * 24] * 5 and result.acc_dlev == 127 * 24
     assert result.acc_c == [127 * 24, 0, 127 * 24, 0]
     assert result.ffe_coef == pack([9, 64, -128, 7], 8)
@@ -199,7 +199,7 @@ def test_engine_steps():
 
 
 def test_register_strobes():
-    regs = top.RegisterMap()
+    regs = top.RegisterMap(ffe_taps=3)
     assert regs.write(0x010C, 0xFFFFFFFF, 0b0100) == top.OKAY
     assert regs.read(0x010C) == (top.OKAY, 0x00FF03C0)
     assert regs.write(0x0128, 1, 0xF) == top.DECERR and regs.read(0x0128) == (top.DECERR, 0)

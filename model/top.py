@@ -5,7 +5,7 @@
 
 from dataclasses import dataclass
 
-from lane import SYMBOLS, CAPTURE_WORDS, REVISION, pack, sat, signed, unpack
+from lane import SYMBOLS, CAPTURE_WORDS, FFE_TAPS, REVISION, pack, sat, signed, unpack
 
 OKAY   = 0
 SLVERR = 2
@@ -59,7 +59,7 @@ def strobe_mask(strobe):
 class RegisterMap:
     """Register contents and responses with every lane RUNNING, the engine idle and no capture."""
 
-    def __init__(self, ffe_taps=3):
+    def __init__(self, ffe_taps=FFE_TAPS):
         self.ffe_taps = ffe_taps
         self.values = {}
         for offset, register in GLOBAL_REGISTERS.items():
@@ -146,7 +146,7 @@ class PassResult:
         return pack([code[value] for value in fields], 2)
 
 
-def engine_pass(capture, ffe_coef, dfe_h1, dfe_tail, dlev, ffe_taps=3,
+def engine_pass(capture, ffe_coef, dfe_h1, dfe_tail, dlev, ffe_taps=FFE_TAPS,
                 adapt_ffe=True, adapt_h1=True, adapt_tail=True, adapt_dlev=True):
     """One pass over a capture of 128 words, each (samples, decisions, esigns)."""
     assert len(capture) == CAPTURE_WORDS
