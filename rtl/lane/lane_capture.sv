@@ -117,20 +117,6 @@ module lane_capture (
     end
   end
 
-  // Segment 4 needs the samples of row w and the decisions of row w+12.
-  // The decisions of symbols 0 to 7 are copied into registers for words 0 to
-  // 115, so every request reads at most one SRAM row and requests can follow
-  // each cycle.
-  logic [15:0] head_decisions [TAIL_START];
-
-  for (genvar word = 0; word < TAIL_START; word++) begin : g_head
-    always_ff @(posedge clk) begin
-      if (error_accept && error_count == 7'(word)) begin
-        head_decisions[word] <= err_decision[15:0];
-      end
-    end
-  end
-
   // ==========================================================================
   // Row write
   // ==========================================================================
@@ -177,22 +163,21 @@ module lane_capture (
 
   assign read_accept      = read_request && full_at_request;
   assign tail_word        = read_word >= 7'(TAIL_START);
-  assign decision_segment = read_segment == 3'd5 || read_segment == 3'd6;
+  assign decision_segment = read_segment >= 3'd5;
   assign read_row         = decision_segment ? read_word + 7'(SKEW) : read_word;
-  assign sram_read        = read_accept && (read_segment <= 3'd4 || (decision_segment && !tail_word));
+  assign sram_read        = read_accept && (!decision_segment || !tail_word);
 
   // Word modulo 12 for words 116 to 127, using 112 = 9 * 12 + 4
   assign tail_slot = (read_word[3:0] < 4'd8) ? read_word[3:0] + 4'd4 : read_word[3:0] - 4'd8;
 
   always_comb begin
     read_mask = '0;
-    if (read_accept) begin
+    if (read_accept && !(decision_segment && tail_word)) begin
       case (read_segment)
-        3'd0, 3'd1, 3'd2, 3'd3: read_mask = '1;
-        3'd4:                   read_mask = 32'h0000_ffff;
-        3'd5:                   read_mask = tail_word ? 32'h0000_0000 : 32'hffff_ffff;
-        3'd6:                   read_mask = tail_word ? 32'h0000_0000 : 32'h00ff_ffff;
-        default:                read_mask = '0;
+        3'd4:    read_mask = 32'h0000_ffff;
+        3'd6:    read_mask = 32'h0000_ffff;
+        3'd7:    read_mask = 32'h00ff_ffff;
+        default: read_mask = 32'hffff_ffff;
       endcase
     end
   end
@@ -208,7 +193,6 @@ module lane_capture (
   logic [2:0]  request_segment;
   logic        request_tail;
   logic [31:0] request_mask;
-  logic [TAIL_START-1:0] request_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,45 +211,35 @@ module lane_capture (
     request_mask    <= read_mask;
   end
 
-  // The copy is selected with a decoded word, so each select line drives one
-  // entry rather than half of them.
-  for (genvar word = 0; word < TAIL_START; word++) begin : g_head_select
-    always_ff @(posedge clk) begin
-      request_head[word] <= read_word == 7'(word);
-    end
-  end
-
   // ==========================================================================
   // Segment select (edge Q+2)
   // ==========================================================================
 
-  // The register copies are read a cycle after the SRAM to keep the wide
-  // word select off the request path. A new capture writes them no earlier
-  // than 12 edges after its arm, so an accepted read still sees the old data.
+  // The register store is read a cycle after the SRAM to keep the slot
+  // select off the request path. A new capture writes it no earlier than 12
+  // edges after its arm, so an accepted read still sees the old data.
   logic [71:0] tail_history;
-  logic [15:0] head_copy;
-  logic [15:0] head;
   logic [31:0] register_segment;
   logic [31:0] sram_segment;
 
   assign tail_history = history[request_slot];
-  assign head         = request_tail ? tail_history[15:0] : head_copy;
 
   always_comb begin
-    head_copy = '0;
-    for (int word = 0; word < TAIL_START; word++) begin
-      head_copy = head_copy | (head_decisions[word] & {16{request_head[word]}});
-    end
+    case (request_segment)
+      3'd5:    sram_segment = sram_read_data[175:144];
+      3'd6:    sram_segment = sram_read_data[207:176];
+      3'd7:    sram_segment = sram_read_data[223:192];
+      default: sram_segment = sram_read_data[32*request_segment +: 32];
+    endcase
   end
-  assign sram_segment = sram_read_data[32*request_segment +: 32];
 
   always_comb begin
     register_segment = '0;
-    if (request_valid) begin
+    if (request_valid && request_tail) begin
       case (request_segment)
-        3'd4:    register_segment = {head, 16'd0};
-        3'd5:    register_segment = request_tail ? tail_history[47:16] : 32'd0;
-        3'd6:    register_segment = request_tail ? {8'd0, tail_history[71:48]} : 32'd0;
+        3'd5:    register_segment = tail_history[31:0];
+        3'd6:    register_segment = {16'd0, tail_history[47:32]};
+        3'd7:    register_segment = {8'd0, tail_history[71:48]};
         default: register_segment = '0;
       endcase
     end
