@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dfe_lane #(
-  parameter int FFE_TAPS = 3
+  parameter int FFE_TAPS = 2
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module lane_equalizer #(
-  parameter int FFE_TAPS = 3
+  parameter int FFE_TAPS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -43,7 +43,7 @@ module sentosa_dfe (
 
   // Must equal the FFE_TAPS default of dfe_lane, which is instantiated
   // without an override.
-  localparam int FFE_TAPS = 3;
+  localparam int FFE_TAPS = 2;
 
   // Lane buses
   logic [7:0]   lane_clk;
