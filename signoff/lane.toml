@@ -1,0 +1,81 @@
+# ==============================================================================
+# lane.toml
+# Sign-off configuration of the lane partition
+# ==============================================================================
+
+include = "signoff/lane.limits.toml"
+name    = "lane-$revision"
+design  = "designs/lane.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/$revision/lane/1_synth.v"
+odb   = "build/$revision/lane/6_final.odb"
+gds   = "build/$revision/lane/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit ships only an empty stub of this SRAM, so the project's own model
+# stands in for simulation.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Lane port budgets, derived from the top's
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "adc_*"
+modes    = ["func"]
+input_ns = [0.0, 0.465]
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = "cdr_code*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_precode_en"]
+reason = "the precoding decoder exists only in the final revision"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_ffe_coef[31:16]"]
+reason = "FFE_TAPS is 2, so the third and fourth coefficient bytes are stored in the top and unused"

@@ -1,0 +1,79 @@
+# ==============================================================================
+# top.toml
+# Sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/top.limits.toml"
+name    = "top-$revision"
+design  = "designs/top.json"
+patience = 4
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/$revision/top/1_synth.v"
+odb   = "build/$revision/top/6_final.odb"
+gds   = "build/$revision/top/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Lane views are written from the lane's own database, one corner a session.
+[[macro]]
+name = "dfe_lane"
+lef  = "build/$revision/lane/views/dfe_lane.lef"
+gds  = "build/$revision/lane/6_final.gds"
+lib  = { slow = "build/$revision/lane/views/dfe_lane_ss.lib", fast = "build/$revision/lane/views/dfe_lane_ff.lib" }
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "both reset pins are asynchronous and pass through their own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "scan has no reset bypass, so the synchronizers stand unchanged in shift mode"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own flops are swapped in and stitched between the lane chains after placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["u_lane*/cfg_precode_en"]
+reason = "the precoding enable register exists only in the final revision"
