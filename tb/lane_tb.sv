@@ -122,7 +122,10 @@ module lane_tb;
   bit cdr_check     = 1'b1;
   bit status_check  = 1'b0;
   int status_from   = 0;
-  bit cdr_zero      = 1'b0;
+  int hold_release  = 0;
+  int hold_again    = 0;
+  bit cdr_moved     = 1'b0;
+  logic [6:0] cdr_held = '0;
 
   int refused_reads  = 0;
   int accepted_reads = 0;
@@ -170,6 +173,13 @@ module lane_tb;
     return n;
   endfunction
 
+  function automatic bit file_exists(input string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
   task automatic load_vectors(input string dir);
     for (int i = 0; i < 16; i++) begin
       config_mem[i] = {1'b1, 32'h0};
@@ -184,7 +194,7 @@ module lane_tb;
     $readmemh({dir, "config.hex"}, config_mem);
     $readmemh({dir, "stim.hex"}, stim_mem);
     $readmemh({dir, "expect.hex"}, expect_mem);
-    $readmemh({dir, "status.hex"}, status_mem);
+    if (file_exists({dir, "status.hex"})) $readmemh({dir, "status.hex"}, status_mem);
     if (test == "capture" || test == "capture_rearm")
       $readmemh({dir, "capture.hex"}, capture_mem);
 
@@ -384,6 +394,22 @@ module lane_tb;
       expect_eq("cdr_code against status phase", {1'b0, cdr_code}, {1'b0, stat_data[15:9]});
   endtask
 
+  // Held from reset the CDR state stays 0, and held again it stays put
+  task automatic check_hold();
+    int line = now - scenario;
+    if (line < 0 || line >= stim_lines + DRAIN) return;
+    if (line < hold_release) begin
+      expect_eq("cdr_code while held from reset", cdr_code, 0);
+      if (line >= 2 && sel_at[now - 2] == 3'd0)
+        expect_eq("integrator and phase while held from reset", stat_data, 0);
+    end else if (line < hold_again + 20) begin
+      if (cdr_code != 7'd0) cdr_moved = 1'b1;
+      cdr_held = cdr_code;
+    end else begin
+      expect_eq("cdr_code while held", cdr_code, cdr_held);
+    end
+  endtask
+
   task automatic sample_edge();
     @(negedge core_clk);
     now = edge_count;
@@ -400,11 +426,7 @@ module lane_tb;
     check_stream();
     check_words_out();
     check_status();
-    if (cdr_zero) begin
-      expect_eq("cdr_code while held from reset", cdr_code, 0);
-      if (now >= scenario + 2 && sel_at[now - 2] == 3'd0)
-        expect_eq("integrator and phase while held from reset", stat_data, 0);
-    end
+    if (test == "cdr_hold") check_hold();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -449,7 +471,7 @@ module lane_tb;
   // Run phases
   // ---------------------------------------------------------------------------
 
-  task automatic run_scenario(input int hold_release, input int hold_again);
+  task automatic run_scenario();
     int arm_stim = -1;
     for (int line = 0; line < stim_lines; line++)
       if (arm_stim < 0 && stim_mem[line][145]) arm_stim = line;
@@ -612,8 +634,6 @@ module lane_tb;
 
   initial begin
     int arm_line  = -1;
-    int hold_release = 0;
-    int hold_again   = 0;
 
     for (int e = 0; e < MAX_EDGES; e++) begin
       rst_at[e]   = 1'b0;
@@ -653,6 +673,7 @@ module lane_tb;
       if (arm_line < 0 || !stim_mem[arm_line][146]) fail("no room for the early arm");
       else extra_arm[arm_line] = 1'b1;
     end
+
     // Arm in the first edge after every reset pulse in mid-traffic
     if (test == "reset") begin
       bit traffic = 1'b0;
@@ -669,28 +690,8 @@ module lane_tb;
     end
 
     // Scenario
-    fork
-      run_scenario(hold_release, hold_again);
-      if (test == "cdr_hold") begin
-        logic [6:0] held = '0;
-        bit moved = 1'b0;
-        wait (now >= scenario);
-        cdr_zero = 1'b1;
-        wait (now >= scenario + hold_release);
-        cdr_zero = 1'b0;
-        while (now < scenario + stim_lines + DRAIN - 1) begin
-          @(negedge core_clk);
-          #0.01;
-          if (now < scenario + hold_again + 20) begin
-            if (cdr_code != 7'd0) moved = 1'b1;
-            held = cdr_code;
-          end else begin
-            expect_eq("cdr_code while held", cdr_code, held);
-          end
-        end
-        if (!moved) fail("cdr_code never moved while the hold was released");
-      end
-    join
+    run_scenario();
+    if (test == "cdr_hold" && !cdr_moved) fail("cdr_code never moved while the hold was released");
 
     if (test == "capture") begin
       check_capture_file();
