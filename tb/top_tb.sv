@@ -809,6 +809,21 @@ module top_tb;
     read_expect(lane_reg(LANE, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
     stream_start[LANE] = now + 2;
     stream_on[LANE]    = 1'b1;
+
+    // Enable again while another lane drains: taken up when the drain ends
+    cut_mode[LANE + 2] = 1'b1;
+    write_expect(LANE_ENABLE, 32'h0000_00FF & ~(32'h1 << (LANE + 2)), OKAY);
+    write_expect(LANE_ENABLE, 32'h0000_00FF, OKAY);
+    poll(LANE_STATE, 32'h0000_FFFF, 32'h0000_00FF, 200, "lane enabled while draining never RUNNING", value);
+    if (!cut_found[LANE + 2])
+      fail("lane disabled and enabled again never stopped delivering words");
+    else if (r_edge < cut_edge[LANE + 2] + 18)
+      fail($sformatf("lane RUNNING again by edge %0d, acceptance stopped at %0d", r_edge, cut_edge[LANE + 2]));
+    $display("lane %0d: disabled and enabled again, last word in at edge %0d, RUNNING read at %0d",
+             LANE + 2, cut_edge[LANE + 2] - 1, r_edge);
+    stream_start[LANE + 2] = now + 2;
+    stream_on[LANE + 2]    = 1'b1;
+
     wait_streams(8'hFF);
     if (lane_checks < 8 * 1500) fail("too few lane output checks");
   endtask
@@ -816,10 +831,12 @@ module top_tb;
   // Disable a lane while the engine captures it: the pass aborts and the engine goes on
   task automatic run_engine_abort();
     localparam int LANE = 2;
-    logic [31:0] original [4];
+    logic [31:0] original  [4];
+    logic [31:0] next_lane [4];
     logic [31:0] value;
     logic [1:0]  resp;
     int aborted_edge;
+    int step;
     load_workload();
     reset_all();
     for (int lane = 0; lane < LANES; lane++) program_lane(lane);
@@ -830,10 +847,12 @@ module top_tb;
     read_ok(lane_reg(LANE, DFE_H1),   original[1]);
     read_ok(lane_reg(LANE, DFE_TAIL), original[2]);
     read_ok(lane_reg(LANE, DLEV),     original[3]);
+    for (int i = 0; i < 3; i++) read_ok(lane_reg(LANE + 1, 4 * i), next_lane[i]);
+    read_ok(lane_reg(LANE + 1, DLEV), next_lane[3]);
 
-    // Lanes 2 and 3, every group
+    // Lanes 2 and 3, adapting h[1] and dlev only
     check_until[LANE + 1] = now;
-    write_expect(ENGINE_CTRL, 32'h000F_0001 | (32'h3 << (8 + LANE)), OKAY);
+    write_expect(ENGINE_CTRL, 32'h000A_0001 | (32'h3 << (8 + LANE)), OKAY);
     poll(ENGINE_STATUS, 32'h0000_000F, {28'b0, 3'(LANE), 1'b1}, 100, "engine never took lane 2", value);
     poll(lane_reg(LANE, CAP_CTRL), 32'h3, 32'h1, 100, "engine capture never started", value);
 
@@ -852,6 +871,20 @@ module top_tb;
     read_expect(lane_reg(LANE, DFE_TAIL), OKAY, original[2]);
     read_expect(lane_reg(LANE, DLEV),     OKAY, original[3]);
     read_expect(LANE_STATE, OKAY, 32'h0000_00FF & ~(32'h1 << LANE) | (32'h1 << (8 + LANE)));
+
+    // Groups that are off stay put on lane 3, the others move by at most one step
+    read_expect(lane_reg(LANE + 1, FFE_COEF), OKAY, next_lane[0]);
+    read_expect(lane_reg(LANE + 1, DFE_TAIL), OKAY, next_lane[2]);
+    read_ok(lane_reg(LANE + 1, DFE_H1), value);
+    checks++;
+    step = int'($signed(value[7:0])) - int'($signed(next_lane[1][7:0]));
+    if (step > 1 || step < -1 || value[31:8] != 0)
+      fail($sformatf("lane 3 h[1] went from %h to %h in one pass", next_lane[1], value));
+    read_ok(lane_reg(LANE + 1, DLEV), value);
+    checks++;
+    step = int'(value) - int'(next_lane[3]);
+    if (step > 1 || step < -1)
+      fail($sformatf("lane 3 dlev went from %h to %h in one pass", next_lane[3], value));
     write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
   endtask
 
