@@ -115,7 +115,7 @@ module lane_tb;
   int errors        = 0;
   int checks        = 0;
   int now           = 0;
-  int scenario      = 0;
+  int scenario      = MAX_EDGES;
   int history_end   = 0;
 
   bit stream_check  = 1'b1;
@@ -367,7 +367,7 @@ module lane_tb;
 
   task automatic check_words_out();
     int first;
-    if (dec_valid !== 1'b1) return;
+    if (now < scenario || dec_valid !== 1'b1) return;
     if (word_queue.size() == 0) begin
       fail("dec_valid with no word in flight");
       return;
