@@ -1,0 +1,102 @@
+# ==============================================================================
+# Makefile
+# Sentosa-DFE build entry points
+# ==============================================================================
+
+revision ?= base
+THREADS  ?= 8
+RTL_DIR  ?= rtl
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+
+# ==============================================================================
+# Physical flow
+# ==============================================================================
+
+BUILD ?= build/$(revision)
+LANE  := $(BUILD)/lane
+TOP   := $(BUILD)/top
+
+FLOW_COMMON := flow/config.tcl flow/open.tcl
+RTL_LIB     := $(wildcard $(RTL_DIR)/lib/*.sv)
+
+run_env = LEVEL=$(1) REVISION=$(revision) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) LANE_VIEWS=$(LANE)/views
+
+# $(call openroad,level,script,log)
+define openroad
+	@mkdir -p $(BUILD)/$(1)
+	@echo "openroad $(2) -> $(BUILD)/$(1)/$(3).log"
+	@start=$$(date +%s); \
+	if ! $(call run_env,$(1)) openroad -no_init -no_splash -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1; then \
+		tail -n 30 $(BUILD)/$(1)/$(3).log; exit 1; fi; \
+	echo "  $(3): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-report lane-views lane-check lane-flow
+.PHONY: top-synth top-floorplan top-pdn top-place top-report top-check top-flow flow-clean
+
+lane-synth:     $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn:       $(LANE)/3_pdn.odb
+lane-place:     $(LANE)/4_place.odb
+lane-report:    $(LANE)/4_place.timing.txt
+lane-views:     $(LANE)/views/dfe_lane.lef
+lane-check:     $(LANE)/4_place.def
+	python3 scripts/check_floorplan.py --level lane --revision $(revision) $(LANE)/4_place.def
+lane-flow: lane-report lane-check
+
+top-synth:     $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn:       $(TOP)/3_pdn.odb
+top-place:     $(TOP)/4_place.odb
+top-report:    $(TOP)/4_place.timing.txt
+top-check:     $(TOP)/4_place.def
+	python3 scripts/check_floorplan.py --level top --revision $(revision) $(TOP)/4_place.def
+top-flow: top-report top-check
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%/1_synth.v: flow/synth.tcl flow/config.tcl $(RTL_LIB) $$(wildcard $(RTL_DIR)/$$*/*.sv)
+	@mkdir -p $(@D)
+	@echo "yosys flow/synth.tcl -> $(@D)/1_synth.log"
+	@start=$$(date +%s); \
+	if ! $(call run_env,$*) yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1; then \
+		tail -n 30 $(@D)/1_synth.log; exit 1; fi; \
+	echo "  1_synth: $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/dft.tcl $(FLOW_COMMON) \
+		flow/%/floorplan.tcl flow/%/pins.tcl constraints/%_func.sdc
+	$(call openroad,$*,flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl flow/%/pdn.tcl $(FLOW_COMMON)
+	$(call openroad,$*,flow/pdn.tcl,3_pdn)
+
+$(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def: $(BUILD)/%/3_pdn.odb flow/place.tcl flow/dft.tcl $(FLOW_COMMON) \
+		constraints/%_func.sdc constraints/%_shift.sdc
+	$(call openroad,$*,flow/place.tcl,4_place)
+
+$(BUILD)/%/4_place.timing.txt: $(BUILD)/%/4_place.odb flow/report.tcl $(FLOW_COMMON)
+	$(call openroad,$*,flow/report.tcl,4_report)
+
+# Lane views for the top, one openroad session a corner
+$(LANE)/views/dfe_lane.lef: $(LANE)/4_place.odb flow/views.tcl $(FLOW_COMMON) constraints/lane_func.sdc
+	@mkdir -p $(@D)
+	@for corner in ss ff; do \
+		echo "openroad flow/views.tcl -> $(LANE)/5_views_$$corner.log"; \
+		if ! CORNER=$$corner $(call run_env,lane) openroad -no_init -no_splash -exit flow/views.tcl \
+			> $(LANE)/5_views_$$corner.log 2>&1; then tail -n 30 $(LANE)/5_views_$$corner.log; exit 1; fi; \
+	done
+
+$(LANE)/views/dfe_lane_ss.lib: $(LANE)/views/dfe_lane.lef
+
+$(TOP)/1_synth.v: $(LANE)/views/dfe_lane_ss.lib
+$(TOP)/2_floorplan.odb: $(LANE)/views/dfe_lane.lef
+
+flow-clean:
+	rm -rf $(LANE) $(TOP)

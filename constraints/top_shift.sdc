@@ -1,0 +1,75 @@
+# ==============================================================================
+# top_shift.sdc
+# Top scan shift mode constraints
+# ==============================================================================
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# The scan clock is applied at core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+
+# scan_en opens the AXI and lane clock gates, so every register shifts on the
+# scan clock and no divided clock exists in this mode.
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift: every scan flop takes SI and every clock gate passes the clock
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Boundary electrical
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [remove_from_collection [all_inputs] [get_ports core_clk]]
+set_load 4 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# 40% of the scan period on every port; the functional ports keep a budget
+# so that no output is left untimed while shifting
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival core_clk]
+
+set scan_inputs  [remove_from_collection [all_inputs] [get_ports {core_clk scan_en core_rst_n axi_rst_n}]]
+set scan_outputs [all_outputs]
+set_input_delay  {*}$scan -max 4000 $scan_inputs
+set_input_delay  {*}$scan -min 0    $scan_inputs
+set_output_delay {*}$scan -max 4000 $scan_outputs
+set_output_delay {*}$scan -min 0    $scan_outputs
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n axi_rst_n}]
+
+# Reset pins reach only the synchronizers' asynchronous clears; one core
+# period bounds the assertion wire.
+set_max_delay 903.3 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+
+# Assertion is asynchronous and release is resynchronized, so there is no
+# hold relation to the pin.
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

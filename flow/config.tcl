@@ -1,0 +1,99 @@
+# ==============================================================================
+# config.tcl
+# Platform files and flow settings for both levels
+# ==============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+set level    $::env(LEVEL)
+set revision $::env(REVISION)
+set build    $::env(BUILD_DIR)
+set threads  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# ------------------------------------------------------------------------------
+# Threshold flavours
+# ------------------------------------------------------------------------------
+
+# LVT comes first: flops, clock buffers, tie and fill cells are taken from it
+set vt_flavours {LVT RVT SLVT}
+set vt_tags     {LVT L RVT R SLVT SL}
+
+proc vt_tag {flavour} { return [dict get $::vt_tags $flavour] }
+
+# ------------------------------------------------------------------------------
+# Liberty by corner
+# ------------------------------------------------------------------------------
+
+# SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold
+set corners {ss ff}
+set corner_tags {ss SS ff FF}
+
+proc corner_libs {corner} {
+    set tag [dict get $::corner_tags $corner]
+    set files {}
+    foreach flavour $::vt_flavours {
+        foreach group {AO OA SIMPLE} {
+            lappend files $::lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
+        }
+        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+        lappend files $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    }
+    return $files
+}
+
+proc flop_lib {corner} {
+    set tag [dict get $::corner_tags $corner]
+    return $::lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set sram_master fakeram7_64x256
+set sram_lef    $lef_dir/fakeram7_64x256.lef
+set sram_lib    $lib_dir/fakeram7_64x256.lib
+
+# Lane views for the top, written from the placed lane one corner a session
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/$revision/lane/views"}]
+
+# ------------------------------------------------------------------------------
+# Physical libraries
+# ------------------------------------------------------------------------------
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_[vt_tag $flavour]_1x_220121a.lef
+}
+
+set site        asap7sc7p5t
+set site_width  0.054
+set row_height  0.270
+set tap_master  TAPCELL_ASAP7_75t_L
+set tie_hi      {TIEHIx1_ASAP7_75t_L H}
+set tie_lo      {TIELOx1_ASAP7_75t_L L}
+
+# ------------------------------------------------------------------------------
+# Cell selection
+# ------------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN and swap to SDFH
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set routing_layers [dict get {lane M2-M6 top M2-M7} $level]
+set clock_layers   [dict get {lane M4-M6 top M4-M7} $level]
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set design [dict get {lane dfe_lane top sentosa_dfe} $level]

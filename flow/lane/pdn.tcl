@@ -1,0 +1,26 @@
+# ==============================================================================
+# pdn.tcl
+# Lane power grid
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# Rails on M1 and M2, M5 and M6 straps, and the M6 straps as the lane's pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# Capture SRAMs
+# ------------------------------------------------------------------------------
+
+# The core's M5 straps cross the macros' M4 supply bars and drop vias onto them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}

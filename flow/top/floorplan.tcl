@@ -1,0 +1,58 @@
+# ==============================================================================
+# floorplan.tcl
+# Top outline, south band, north strip and lane row
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Lane abstract
+# ------------------------------------------------------------------------------
+
+set lane_master [[ord::get_db] findMaster dfe_lane]
+set lane_width  [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# From south to north: margin, band of 12 rows for the ADC and CDR buffers,
+# the lane row, the strip of 56 rows, margin. Lanes stand 10 um apart with a
+# 17 um margin at each end for the west pins and the east corner.
+set margin   0.540
+set band     [expr {12 * $row_height}]
+set strip    [expr {56 * $row_height}]
+set gap      1.080
+set channel  10.0
+set end_zone 17.0
+set lanes    8
+
+# Lane origins on 0.576 um in x and 0.192 um in y keep the lanes' M3 to M7
+# tracks on the top's
+set lane_pitch_x [expr {ceil(($lane_width + $channel) / 0.576) * 0.576}]
+set lane_y       [expr {ceil(($margin + $band + $gap) / 0.192) * 0.192}]
+set lane_x0      [expr {ceil($end_zone / 0.576) * 0.576}]
+
+set die_width  [expr {2 * $lane_x0 + ($lanes - 1) * $lane_pitch_x + $lane_width}]
+set die_width  [expr {$margin + ceil(($die_width - 2 * $margin) / $site_width) * $site_width + $margin}]
+set core_top   [expr {$lane_y + $lane_height + $gap + $strip}]
+set core_top   [expr {$margin + ceil(($core_top - $margin) / $row_height) * $row_height}]
+set die_height [expr {$core_top + $margin}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set cells [get_cells -filter "ref_name == dfe_lane" *u_lane$lane]
+    if {[llength $cells] != 1} { utl::error FLW 12 "lane $lane: [llength $cells] instances match *u_lane$lane" }
+    set name [get_full_name $cells]
+    place_macro -macro_name $name -orientation R0 -exact \
+        -location [list [expr {$lane_x0 + $lane * $lane_pitch_x}] $lane_y]
+    [$block findInst $name] setPlacementStatus FIRM
+}
