@@ -975,6 +975,8 @@ module top_tb;
           words++;
           word_edge = e;
         end
+      $display("refused host arm at edge %0d, engine capture seen full at edge %0d after %0d more valid words",
+               host_arm, r_edge, words);
       if (words == 128 && r_edge >= word_edge + 10)
         fail("the engine capture completed only after a restart by the refused host arm");
     end
@@ -1067,6 +1069,7 @@ module top_tb;
       end
     end
     checks++;
+    $display("core reset from edge %0d to %0d, held read accepted at edge %0d", assert_edge, release_edge, ar_edge);
     if (!r_expected) fail("read offered through the core reset never accepted");
     if (ar_edge < release_edge + 5 || ar_edge > release_edge + 16)
       fail($sformatf("read accepted at edge %0d, core reset released at edge %0d", ar_edge, release_edge));
@@ -1089,6 +1092,7 @@ module top_tb;
 
   // AXI reset alone, with a read outstanding
   task automatic run_axi_reset();
+    int release_edge;
     logic [1:0]  resp;
     logic [31:0] data;
     load_workload();
@@ -1110,6 +1114,7 @@ module top_tb;
       r_expected = 1'b0;
       wait_edges(8);
       after_axi_edge();
+      release_edge  = now;
       axi_rst_n     = 1'b1;
       s_axi_araddr  = ENGINE_CTRL;
       s_axi_arvalid = 1'b1;
@@ -1122,6 +1127,7 @@ module top_tb;
         end
       end
       if (!r_expected) fail("read offered as the AXI reset ended was not accepted");
+      $display("AXI reset round %0d ended at edge %0d, read accepted at edge %0d", round, release_edge, ar_edge);
       after_axi_edge();
       s_axi_arvalid = 1'b0;
       axi_read_finish(resp, data);
