@@ -928,12 +928,14 @@ module top_tb;
 
   // One engine pass on one lane, checked against the model
   task automatic run_adapt(input bit collide);
-    int lane = collide ? 5 : 6;
+    int lane  = collide ? 5 : 6;
+    int delay = 60;
     logic [31:0]  value, status;
     logic [143:0] samples;
     logic [1:0]   resp;
     logic [7:0]   host_h1;
     int start, host_arm;
+    if (!collide) void'($value$plusargs("lane=%d", lane));
     load_adapt(lane);
     reset_all();
     check_until[lane] = now;
@@ -953,7 +955,8 @@ module top_tb;
       read_samples(lane, 127, samples);
       expect_eq("host capture word 127 samples", samples, stim_word(lane, start + 127));
     end else begin
-      wait_until(stream_start[lane] + 60);
+      void'($value$plusargs("delay=%d", delay));
+      wait_until(stream_start[lane] + delay);
     end
 
     // Engine on this lane only, every group
@@ -992,6 +995,8 @@ module top_tb;
     end
     read_samples(lane, 1, samples);
     expect_eq("captured word 1 samples", samples, stim_word(lane, start + 1));
+    read_samples(lane, 100, samples);
+    expect_eq("captured word 100 samples", samples, stim_word(lane, start + 100));
 
     // Host write of h1 during the read phase is kept and then stepped
     host_h1 = config_mem[lane][1][7:0] + 8'h25;
