@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import sys
+from contextlib import contextmanager
 from dataclasses import replace
 from pathlib import Path
 
@@ -33,11 +34,21 @@ def write_hex(path, values, digits, seed):
     path.write_text("\n".join(lines) + "\n")
 
 
+def word_line(decisions, esigns):
+    return (pack(esigns, 1) << 48) | pack(decisions, 2)
+
+
+def write_words(directory, run, seed):
+    lines = [word_line(result.decisions, result.esigns) for _, _, result in run.words]
+    write_hex(directory / "words.hex", lines, 18, seed)
+
+
 def write_lane(directory, config, stim, seed, with_status=True):
     run = simulate(config, stim, DRAIN)
     write_hex(directory / "config.hex", config.words(), 8, seed)
     write_hex(directory / "stim.hex", [stim_word(edge) for edge in stim], 37, seed)
     write_hex(directory / "expect.hex", [line.word() for line in run.expect], 16, seed)
+    write_words(directory, run, seed)
     if any(edge.cap_arm for edge in stim):
         assert run.capture is not None, f"{directory.name}: capture did not complete"
         segments = []
@@ -240,6 +251,85 @@ def lane_saturate():
     print(f"{'lane_saturate_hold':28s} words {len(run.words):5d}")
 
 
+# The exact-rail case slices both rails against a threshold one step inside them, with
+# h[1] at 0, so that a rail off by one changes the decision of the symbol or of a later one.
+EXACT_CONFIG = LaneConfig(ffe_coef=pack([-128, -128, 0, 0], 8), tap_h1=0,
+                          tap_tail=pack([-60, 25, -35, 15], 8),
+                          thresh=make_thresh(-511, 0, 511), dlev=100,
+                          cdr_kp=3, cdr_ki=2, cdr_hold=0)
+EXACT_MINIMUM = 20
+
+
+def rail_words(rng, count):
+    """Samples at either ADC rail 30% of the time each, so that y and z reach their rails."""
+    words = []
+    for _ in range(count):
+        draw = rng.random(lane.SYMBOLS)
+        samples = np.where(draw < 0.3, channel.ADC_LOW,
+                           np.where(draw < 0.6, channel.ADC_HIGH,
+                                    rng.integers(channel.ADC_LOW, channel.ADC_HIGH + 1,
+                                                 lane.SYMBOLS)))
+        words.append(pack([int(value) for value in samples], lane.SAMPLE_BITS))
+    return words
+
+
+def decisions_of(config, words):
+    core = lane.LaneCore(config)
+    decisions = []
+    for word in words:
+        decisions += core.process(lane.unpack(word, lane.SAMPLE_BITS, lane.SYMBOLS, True)).decisions
+    return decisions
+
+
+@contextmanager
+def moved_rail(stage, rail, moved):
+    """Runs the model with one saturation rail of one stage moved, as a faulty design would."""
+    original = lane._saturate
+
+    def shifted(value, width, name, saturations):
+        clamped = original(value, width, name, saturations)
+        return moved if name == stage and clamped == rail != value else clamped
+
+    lane._saturate = shifted
+    try:
+        yield
+    finally:
+        lane._saturate = original
+
+
+def rail_sensitivity(config, words, stage, rail, moved):
+    """Decisions that change when the rail of a stage is moved by one step."""
+    reference = decisions_of(config, words)
+    with moved_rail(stage, rail, moved):
+        faulty = decisions_of(config, words)
+    return sum(a != b for a, b in zip(reference, faulty))
+
+
+def lane_exact():
+    seed = 106
+    config = EXACT_CONFIG
+    thresholds = config.thresholds
+    assert config.taps[1] == 0 and thresholds[0] == -511
+    assert lane.slice_symbol(-512, thresholds) != lane.slice_symbol(-511, thresholds)
+    assert lane.slice_symbol(511, thresholds) != lane.slice_symbol(510, thresholds)
+
+    rng = np.random.default_rng(seed)
+    words = rail_words(rng, 600)
+    stim = start(rng) + traffic(rng, words, gap_length)
+    run = write_lane(CASES / "lane_exact", config, stim, seed)
+    assert len(run.words) == 600
+
+    # Symbols on each rail, and the decisions a rail one step inward would change
+    low_rail = sum(value == -512 for _, _, result in run.words for value in result.z)
+    high_rail = sum(value == 511 for _, _, result in run.words for value in result.y)
+    low_changed = rail_sensitivity(config, words, "tail", -512, -511)
+    high_changed = rail_sensitivity(config, words, "ffe", 511, 510)
+    counts = (low_rail, high_rail, low_changed, high_changed)
+    assert min(counts) >= EXACT_MINIMUM, counts
+    print(f"{'lane_exact':28s} words {len(run.words):5d}  z at -512 {low_rail}, y at 511 "
+          f"{high_rail}, decisions changed by a moved rail {low_changed} and {high_changed}")
+
+
 # ------------------------------------------------------------------------------
 # Top scenarios
 # ------------------------------------------------------------------------------
@@ -254,6 +344,123 @@ def top_workload():
         run = write_lane(CASES / "top_workload" / f"lane{index}", config, stim, seed,
                          with_status=False)
         report(f"top_workload/lane{index}", run, stim, symbols)
+
+
+# ------------------------------------------------------------------------------
+# Stress configurations
+# ------------------------------------------------------------------------------
+
+CONFIG_FIELDS = (("ffe_coef", 32), ("tap_h1", 8), ("tap_tail", 32), ("thresh", 30),
+                 ("dlev", 9), ("cdr_kp", 3), ("cdr_ki", 3))
+
+# Lanes 4 to 7 take the complement of lanes 0 to 3 in every field, so every
+# configuration bit is 0 on one lane and 1 on another. The cdr_hold bit stays 0.
+STRESS_BASE = (
+    LaneConfig(ffe_coef=pack([-128, -128, 0x5A, -17], 8), tap_h1=15,
+               tap_tail=pack([127, -128, 90, -70], 8), thresh=make_thresh(-40, 90, -200),
+               dlev=140, cdr_kp=0, cdr_ki=6),
+    LaneConfig(ffe_coef=pack([-20, 65, 0x33, 0x0C], 8), tap_h1=0x5A,
+               tap_tail=pack([-110, 64, -33, 5], 8), thresh=make_thresh(-96, 0, 96),
+               dlev=32, cdr_kp=1, cdr_ki=4),
+    LaneConfig(ffe_coef=pack([51, 110, -1, 0x66], 8), tap_h1=-128 & 0xFF,
+               tap_tail=pack([100, -7, 12, -120], 8), thresh=make_thresh(-300, 10, 300),
+               dlev=0, cdr_kp=2, cdr_ki=7),
+    LaneConfig(ffe_coef=pack([-90, 37, 0x4B, 0x71], 8), tap_h1=77,
+               tap_tail=pack([60, 45, -100, 120], 8), thresh=make_thresh(200, -150, 20),
+               dlev=257, cdr_kp=3, cdr_ki=2),
+)
+
+# Saturations each lane's traffic must reach
+STRESS_TARGETS = {
+    0: ("ffe_high", "integ_low"),
+    2: ("integ_high",),
+    3: ("tail_high", "tail_low"),
+}
+STRESS_WORDS = 800
+
+
+def complement(config):
+    return LaneConfig(**{name: ~getattr(config, name) & ((1 << width) - 1)
+                         for name, width in CONFIG_FIELDS})
+
+
+def stuck_bits(configs):
+    """Configuration bits that hold the same value on every lane, as (field, bit, value)."""
+    stuck = []
+    for name, width in CONFIG_FIELDS:
+        values = [getattr(config, name) & ((1 << width) - 1) for config in configs]
+        for bit in range(width):
+            seen = {(value >> bit) & 1 for value in values}
+            if len(seen) == 1:
+                stuck.append((name, bit, seen.pop()))
+    return stuck
+
+
+def ordered(thresholds):
+    return thresholds[0] <= thresholds[1] <= thresholds[2]
+
+
+def gap_lengths(stim):
+    gaps = []
+    run_length = 0
+    for edge in stim:
+        if edge.adc_valid:
+            if run_length:
+                gaps.append(run_length)
+            run_length = 0
+        else:
+            run_length += 1
+    return gaps
+
+
+def stress_words(rng, count):
+    link = channel.random_channel(rng, rng.uniform(0.5, 2.0))
+    link = replace(link, scale=rng.uniform(6.0, 10.0))
+    symbols = channel.source(rng, lane.SYMBOLS * count)
+    return channel.words_of(link.run(symbols, rng))
+
+
+def saturations_of(config, words):
+    core = lane.LaneCore(config)
+    for word in words:
+        core.process(lane.unpack(word, lane.SAMPLE_BITS, lane.SYMBOLS, True))
+    return core.saturations
+
+
+def top_stress():
+    configs = list(STRESS_BASE) + [complement(config) for config in STRESS_BASE]
+    assert len(set(configs)) == top.LANES
+    assert not stuck_bits(configs), stuck_bits(configs)
+    assert sorted(config.cdr_kp for config in configs) == list(range(8))
+    assert sorted(config.cdr_ki for config in configs) == list(range(8))
+    assert all(config.cdr_hold == 0 for config in configs)
+    assert any(not ordered(config.thresholds) for config in configs)
+
+    reached = set()
+    for index, config in enumerate(configs):
+        seed = 501 + index
+        targets = STRESS_TARGETS.get(index, ())
+
+        # First traffic draw that reaches the lane's targets
+        for attempt in range(100):
+            rng = np.random.default_rng([seed, attempt])
+            words = stress_words(rng, STRESS_WORDS)
+            if all(saturations_of(config, words).get(name, 0) for name in targets):
+                break
+        lead = [idle(rng) for _ in range(4)]
+        stim = lead + traffic(rng, words, gap_length)
+        run = write_lane(CASES / "top_stress" / f"lane{index}", config, stim, seed)
+
+        saturations = run.core.saturations
+        gaps = gap_lengths(stim[len(lead):])
+        assert all(edge.rst_n for edge in stim) and len(run.words) == STRESS_WORDS
+        assert 1 in gaps and any(2 <= gap <= 7 for gap in gaps) and max(gaps) <= 7
+        assert all(saturations.get(name, 0) for name in targets), (index, saturations)
+        reached |= {name for name in SATURATIONS if saturations.get(name, 0)}
+        print(f"{f'top_stress/lane{index}':28s} words {len(run.words):5d}  draw {attempt}, "
+              f"edges {len(stim)}, saturations "
+              + " ".join(f"{name} {saturations.get(name, 0)}" for name in SATURATIONS))
+    assert reached == set(SATURATIONS), reached
 
 
 def top_adapt():
@@ -275,6 +482,7 @@ def top_adapt():
     write_hex(directory / "config.hex", config.words(), 8, seed)
     write_hex(directory / "stim.hex", [stim_word(edge) for edge in stim], 37, seed)
     run = simulate(config, stim, DRAIN)
+    write_words(directory, run, seed)
     report("top_adapt", run, stim, symbols)
 
     captured = [(result.samples, result.decisions, result.esigns) for _, _, result in run.words]
@@ -396,7 +604,9 @@ def main():
     lane_capture()
     lane_reset()
     lane_saturate()
+    lane_exact()
     top_workload()
+    top_stress()
     top_adapt()
     top_regs()
 

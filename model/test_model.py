@@ -5,10 +5,12 @@
 
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import generate_cases
 import lane
 import top
 from lane import (Edge, LaneConfig, LaneCore, capture_segments, cdr_update, ffe, gray,
@@ -183,6 +185,23 @@ def test_capture_window():
     assert run.capture[0].samples == [7] * 24 and run.capture[127].samples == [6] * 24
 
 
+def test_word_line_packing():
+    decisions = [3, 2] + [0] * 21 + [1]
+    esigns = [1] + [0] * 22 + [1]
+    assert f"{generate_cases.word_line(decisions, esigns):018x}" == "80000140000000000b"
+
+
+def test_word_line_matches_capture_segments():
+    generator = random.Random(11)
+    samples = [generator.randint(-32, 31) for _ in range(24)]
+    decisions = [generator.randint(0, 3) for _ in range(24)]
+    esigns = [generator.randint(0, 1) for _ in range(24)]
+    segments = capture_segments(samples, decisions, esigns)
+    line = generate_cases.word_line(decisions, esigns)
+    assert line & ((1 << 48) - 1) == segments[5] | (segments[6] << 32)
+    assert line >> 48 == segments[7]
+
+
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
@@ -205,6 +224,35 @@ def test_register_strobes():
     assert regs.write(0x0128, 1, 0xF) == top.DECERR and regs.read(0x0128) == (top.DECERR, 0)
     assert regs.write(0x8004, 1, 0xF) == top.SLVERR
     assert regs.write(0x0000, 0, 0xF) == top.OKAY and regs.read(0x0002) == (top.OKAY, 0x5DFE0300)
+
+
+# ------------------------------------------------------------------------------
+# Case generator checks
+# ------------------------------------------------------------------------------
+
+def test_moved_rail():
+    # y follows x[m + 1] at -32, and the tail of history index 0 pulls z[0..2] below -512
+    config = LaneConfig(ffe_coef=pack([16, 0, 0, 0], 8), tap_h1=0,
+                        tap_tail=pack([-128, -128, 0, 0], 8), thresh=make_thresh(-511, 0, 511))
+    words = [word_of([-32] * 24)]
+    assert generate_cases.decisions_of(config, words) == [0, 0, 0] + [1] * 21
+    with generate_cases.moved_rail("tail", -512, -511):
+        assert generate_cases.decisions_of(config, words) == [1] * 24
+    assert generate_cases.decisions_of(config, words)[:4] == [0, 0, 0, 1]
+    assert generate_cases.rail_sensitivity(config, words, "tail", -512, -511) == 3
+    assert generate_cases.rail_sensitivity(config, words, "ffe", 511, 510) == 0
+
+
+def test_stuck_bits():
+    base = LaneConfig()
+    assert generate_cases.stuck_bits([base, generate_cases.complement(base)]) == []
+    stuck = generate_cases.stuck_bits([base, base])
+    assert len(stuck) == 32 + 8 + 32 + 30 + 9 + 3 + 3
+    assert ("ffe_coef", 14, 1) in stuck and ("cdr_kp", 0, 0) in stuck
+    flipped = replace(base, dlev=base.dlev ^ 0x100)
+    assert generate_cases.stuck_bits([base, generate_cases.complement(base), flipped]) == []
+    assert generate_cases.stuck_bits([base, flipped]) == [
+        entry for entry in stuck if entry[0] != "dlev" or entry[1] != 8]
 
 
 if __name__ == "__main__":
