@@ -36,8 +36,8 @@ define openroad
 	echo "  $(3): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-report lane-views lane-check lane-flow
-.PHONY: top-synth top-floorplan top-pdn top-place top-report top-check top-flow flow-clean
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-report lane-views lane-check lane-picture lane-flow
+.PHONY: top-synth top-floorplan top-pdn top-place top-report top-check top-picture top-flow flow-clean
 
 lane-synth:     $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -47,6 +47,7 @@ lane-report:    $(LANE)/4_place.timing.txt
 lane-views:     $(LANE)/views/dfe_lane.lef
 lane-check:     $(LANE)/4_place.def
 	python3 scripts/check_floorplan.py --level lane --revision $(revision) $(LANE)/4_place.def
+lane-picture:   $(LANE)/4_place.png
 lane-flow: lane-report lane-check
 
 top-synth:     $(TOP)/1_synth.v
@@ -56,6 +57,7 @@ top-place:     $(TOP)/4_place.odb
 top-report:    $(TOP)/4_place.timing.txt
 top-check:     $(TOP)/4_place.def
 	python3 scripts/check_floorplan.py --level top --revision $(revision) $(TOP)/4_place.def
+top-picture:   $(TOP)/4_place.png
 top-flow: top-report top-check
 
 # ------------------------------------------------------------------------------
@@ -83,6 +85,9 @@ $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def: $(BUILD)/%/3_pdn.odb flow/place.t
 
 $(BUILD)/%/4_place.timing.txt: $(BUILD)/%/4_place.odb flow/report.tcl $(FLOW_COMMON)
 	$(call openroad,$*,flow/report.tcl,4_report)
+
+$(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/density_map.py
+	python3 flow/density_map.py --level $* $< $@
 
 # Lane views for the top, one openroad session a corner
 $(LANE)/views/dfe_lane.lef: $(LANE)/4_place.odb flow/views.tcl $(FLOW_COMMON) constraints/lane_func.sdc

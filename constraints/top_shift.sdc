@@ -41,7 +41,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Boundary electrical
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [remove_from_collection [all_inputs] [get_ports core_clk]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------
@@ -53,7 +53,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival core_clk]
 
-set scan_inputs  [remove_from_collection [all_inputs] [get_ports {core_clk scan_en core_rst_n axi_rst_n}]]
+set scan_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en core_rst_n axi_rst_n}} { lappend scan_inputs $port }
+}
 set scan_outputs [all_outputs]
 set_input_delay  {*}$scan -max 4000 $scan_inputs
 set_input_delay  {*}$scan -min 0    $scan_inputs

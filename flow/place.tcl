@@ -20,8 +20,21 @@ set_global_routing_layer_adjustment $routing_layers 0.25
 # Timing-driven placement rebuffers every net at each of its reweighting
 # points (18 minutes at 65,000 cells), so timing is left to the repair below.
 remove_buffers
+
+# The top's wide fanouts (the synchronized reset along the strip) get buffer
+# trees before placement. Left to repair_design after placement, the reset
+# became a line of 50 slew buffers. In the lane the same step added 12.7% of
+# area and cost 60 ps, so the lane goes without it.
+if {$level eq "top"} {
+    repair_design -pre_placement
+}
+
+# The top's routability estimate counts every net box over the lanes, where
+# only M7 is free, and reads most of the die as overflowed, so the top places
+# for wirelength alone.
 set density [dict get {lane 0.62 top 0.55} $level]
-global_placement -density $density -routability_driven -pad_left 1 -pad_right 1
+set routability [dict get {lane -routability_driven top -disable_routability_driven} $level]
+global_placement -density $density $routability -pad_left 1 -pad_right 1
 mark "global placement"
 
 # ------------------------------------------------------------------------------

@@ -167,8 +167,10 @@ def check_utilization(design, sizes, classes, target, tolerance, misses, notes):
             continue
         width, height = sizes[master]
         cells += width * height
-    tied = {term for net, terms in design.nets.items()
-            for term in terms if any(design.components.get(i, ("",))[0].startswith("TIELO") for i, _ in terms)}
+    tied = set()
+    for terms in design.nets.values():
+        if any(design.components.get(inst, ("",))[0].startswith("TIELO") for inst, _ in terms):
+            tied.update(terms)
     hold_pins = 0
     for net, terms in design.nets.items():
         for inst, term in terms:
@@ -297,23 +299,25 @@ def check_chains(design, level, misses, notes):
     loads = defaultdict(list)
     for net, terms in design.nets.items():
         loads[net] = terms
-    def next_step(net, depth=0):
-        # The next chain element on a net, looking through repair buffers
-        for inst, term in loads[net]:
-            master = design.components.get(inst, ("",))[0]
-            if inst == "PIN" and term.startswith("scan_out["):
-                return ("end", term)
-            if term == "SI" and master.startswith("SDFH"):
-                return (inst, "QN")
-            if master == LANE and term.startswith("scan_in["):
-                return (inst, term.replace("scan_in", "scan_out"))
-        if depth < 6:
+    def next_step(start):
+        # The next chain element behind a net, looking through repair buffers
+        queue, visited = [start], {start}
+        while queue:
+            net = queue.pop(0)
             for inst, term in loads[net]:
                 master = design.components.get(inst, ("",))[0]
-                if term == "A" and master.startswith(("BUF", "INV")) and (inst, "Y") in net_of:
-                    found = next_step(net_of[(inst, "Y")], depth + 1)
-                    if found:
-                        return found
+                if inst == "PIN" and term.startswith("scan_out["):
+                    return ("end", term)
+                if term == "SI" and master.startswith("SDFH"):
+                    return (inst, "QN")
+                if master == LANE and term.startswith("scan_in["):
+                    return (inst, term.replace("scan_in", "scan_out"))
+            for inst, term in loads[net]:
+                master = design.components.get(inst, ("",))[0]
+                after = net_of.get((inst, "Y"))
+                if term == "A" and master.startswith(("BUF", "INV")) and after and after not in visited:
+                    visited.add(after)
+                    queue.append(after)
         return None
 
     lengths = []
@@ -324,6 +328,7 @@ def check_chains(design, level, misses, notes):
             seen.add(net)
             step = next_step(net)
             if step is None:
+                notes.append(f"scan chain {chain} stops at net {net} after {flops} flops")
                 break
             if step[0] == "end":
                 lengths.append((chain, flops, step[1]))

@@ -26,10 +26,11 @@ set channel  10.0
 set end_zone 17.0
 set lanes    8
 
-# Lane origins on 0.576 um in x and 0.192 um in y keep the lanes' M3 to M7
-# tracks on the top's
+# Lane origins on 0.576 um in x keep the lanes' M3, M5 and M7 tracks, and so
+# their pins, on the top's. In y they sit on the 5.4 um strap pitch, so that
+# the lanes' M6 supply pins line up with the top's M6 and M8 straps.
 set lane_pitch_x [expr {ceil(($lane_width + $channel) / 0.576) * 0.576}]
-set lane_y       [expr {ceil(($margin + $band + $gap) / 0.192) * 0.192}]
+set lane_y       [expr {ceil(($margin + $band + $gap) / 5.4) * 5.4}]
 set lane_x0      [expr {ceil($end_zone / 0.576) * 0.576}]
 
 set die_width  [expr {2 * $lane_x0 + ($lanes - 1) * $lane_pitch_x + $lane_width}]
