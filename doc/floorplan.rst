@@ -1,0 +1,175 @@
+..
+   ============================================================================
+   floorplan.rst
+   Sentosa-DFE floorplan, clock, power and budget datasheet
+   ============================================================================
+
+=============================
+Sentosa-DFE Floorplan
+=============================
+
+1. Lane outline
+===============
+
+The lane is a tall rectangle sized for 52% utilization at base. Utilization is
+the standard-cell area of the scan-inserted netlist at floorplan, with an
+allowance of five BUFx2 hold buffers for every SRAM input pin that logic
+drives, over the row area left once the two SRAMs and their 2 um halos are cut
+out of the core. Tap and end cells are not counted. The figures of the sizing
+run (lane-place-50k, RTL at commit a0e24db with two FFE taps, flow at commit
+ca97db1) are given in the following table.
+
+=================================  ==================  =====================
+Item                               Value               Source
+=================================  ==================  =====================
+Mapped cells (2 SRAMs included)    50,015        lane-place-50k
+Flops, all swapped to SDFH         5,690
+Clock gates from synthesis         15
+Standard-cell area after swap      6,568.8 um2
+SRAM input pins driven by logic    448
+Hold buffer allowance              2,240 (163.3 um2)
+Row area after the SRAM cut        12,960.6 um2
+Utilization                        51.94%
+=================================  ==================  =====================
+
+The SRAM data bits 255 to 216 are tied low and need no hold buffers, so each
+macro has 224 driven inputs (216 data, 6 address, write and chip enables).
+The core is 1369 sites by 822 rows, 73.926 um by 221.94 um (1:3.0), inside a
+0.54 um margin that keeps the edge pins clear of the rows and straps. The die
+is 75.006 um by 223.02 um. Both revisions keep this outline. The outline is
+derived again whenever the base netlist changes by more than the tolerance of
+two points that CI allows.
+
+2. SRAM placement
+=================
+
+Both fakeram7_64x256 macros are unrotated (R0), so that their M4 pins face
+west, and stand flush with the east core edge. They are stacked about the
+core's mid-height, u_sram_lo (words 0 to 63) to the south at y = 64.704 um
+and u_sram_hi directly above it at y = 111.504 um, both at x = 41.216 um.
+The origins lie on the 48 nm M4 pitch, so that every pin meets a track. Rows
+are cut 2 um around the pair, which is also their placement halo.
+
+The front end of the pipeline (stages 1 to 4) fills the full width south of
+the macros and the back end (stages 5 to 7, the error slicer and the CDR loop)
+the full width north of them. The 38.7 um column west of the macros holds the
+capture logic and carries the stage 4 to 5 bus.
+
+3. Pins
+=======
+
+Every pin is placed by flow/lane/pins.tcl from one pin-order table, on M3 at
+the die edge. The pin sides are listed in the following table.
+
+=================================  ======  ================================
+Pins                               Edge    Arrangement
+=================================  ======  ================================
+``adc_data``                       south   6 bits a symbol at 0.36 um,
+                                           centred in symbol column j
+``adc_valid``                      south   between symbols 11 and 12
+``dec_data``                       north   2 bits a symbol at the centre of
+                                           column j, above ADC symbol j
+``core_clk``, ``rst_n``,           north   centre group
+``dec_valid``, ``cdr_code``
+``scan_in``, ``cfg_*``             north   west group, from the west corner
+``cap_*``, ``stat_*``,             north   east group, from the east corner
+``scan_en``, ``scan_out``
+=================================  ======  ================================
+
+The 24 symbol columns are 3.080 um wide and run from south to north, symbol 0
+to the west. North pins use slots every 0.18 um (5 M3 tracks).
+
+4. Top die
+==========
+
+The top places the eight lanes in one row, unrotated, between a south band of
+12 rows (3.24 um) and a north strip of 56 rows (15.12 um). The band holds the
+buffers of the ADC and CDR code ports. Each lane's slice of the strip, directly
+above it, holds its configuration registers, its clock gate and its capture
+read interface, with the AXI slave and register decoder at the west end and
+the LMS engine at the centre. The top's dimensions are given in the following
+table.
+
+=================================  ==================
+Item                               Value
+=================================  ==================
+Lane pitch                         85.248 um
+Channel between lanes              10.242 um
+West and east end zones            17.28 um
+Lane origin y                      5.4 um
+Die                                706.32 um by 244.89 um
+=================================  ==================
+
+Lane origins sit on a 0.576 um grid in x, so that the lanes' M3, M5 and M7
+tracks, and with them the lane pins, coincide with the top's. This rounding
+widens the channel from 10 um to 10.242 um, within the 12 um limit. In y the
+lanes sit on the 5.4 um strap pitch, so that their M6 supply pins line up
+with the top's M6 and M8 straps. ADC and decision pins
+stand straight below and above the lane pins that they feed, CDR code bits in
+gaps between ADC symbol columns, ``core_clk`` at the north centre, and the
+resets, ``axi_phase``, AXI and scan pins on the west edge from the north
+corner down, 0.192 um apart on M4.
+
+5. Clock tree
+=============
+
+The insertion delay from ``core_clk`` at the top pin to any register is at
+most 595 ps at SS with the 5% late derate. It is split as shown in the
+following table.
+
+=================================  ==========
+Share                              Budget
+=================================  ==========
+Top, lane clock gate included      200 ps
+Inside the lane                    360 ps
+Margin                             35 ps
+=================================  ==========
+
+Clock buffers are LVT and clock wires are estimated on M5
+(``set_wire_rc -clock -layer M5``) at both levels.
+
+6. Power grid and IR drop
+=========================
+
+The lane has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and M6 straps
+(0.288 um at 5.4 um). The M6 straps are the lane's supply pins. The M5 straps
+cross the SRAMs and drop vias onto their M4 supply bars. The top has the same
+rails and M5 and M6 straps in the strip, band and channels, and an M8 and M9
+mesh (1.6 um at 21.6 um) over the whole die. M6 and M8 both run east-west, so
+each M8 strap lies over an M6 strap of its own net and joins the lanes' M6
+pins by stacked vias where they overlap. Sparse M7 straps (0.544 um at
+21.6 um, about 2.5% of the M7 tracks) cross the M6 straps and pins
+everywhere else, because pdngen cannot join the strip and channel straps to
+M8 by overlap alone. The static drop limit of 2.5% of 0.7 V is shared as 0.75%
+(5.25 mV) inside the lane and 1.75% (12.25 mV) at the top.
+
+7. Lane port budgets
+====================
+
+Each lane port budget is the top's pin budget plus the top's own cells and
+wires on the way, counted from the mean clock arrival at the lane's
+registers. The derivation is given in the following table (ps, SS, derated).
+
+=====================  ========  ==========================================  ======
+Lane ports             Top pin   Added at the top                            Lane
+=====================  ========  ==========================================  ======
+``adc_*`` in           405       band buffer 25, band wire 15                445
+``dec_*`` out          360       strip buffer 25, strip wire 15              400
+``cdr_code`` out       450       strip buffer 25, M7 run of 180 um 55,       555
+                                 band buffer 25
+``rst_n``, ``cfg_*``,  none      top clock-to-output 60, strip wire and      130
+``cap_*``, ``stat_sel``          buffer 40, top-to-lane skew 30
+in, ``scan_in``
+``cap_*``,             none      skew 30, strip wire and buffer 40, read     200
+``stat_data`` out,               multiplexer 90, setup 40
+``scan_out``
+=====================  ========  ==========================================  ======
+
+The top's pins carry the budgets of the Sentosa-DFE Specification: ADC 405 ps
+in, decisions 360 ps out, CDR code 450 ps out, ``axi_phase`` 450 ps in
+against ``core_clk``, AXI 900 ps in and out against ``axi_clk``, and both
+resets a bound of one core period to the synchronizers. The top's scan pins
+keep only a bound of one cycle (a delay of 0) in functional mode, because
+they reach lanes up to 690 um from the west edge and carry no data while
+``scan_en`` is 0. In shift mode
+every port at both levels has 40% of the 10 ns scan period.
