@@ -1,0 +1,95 @@
+# Sentosa-DFE
+
+Sentosa-DFE is the receive equalizer of an 8-lane 400G PAM4 retimer DSP, built
+in ASAP7 for a core clock of 1.1068 GHz (903.3 ps). Each lane takes 24 six-bit
+ADC samples a cycle and returns 24 Gray-coded PAM4 decisions a cycle and a CDR
+phase code, through a 2-tap FFE, a preliminary slicer, tail cancellation of
+taps 2 to 5, a loop-unrolled tap-1 slicer bank with word-wide resolution, an
+error slicer, a Mueller-Muller phase detector and a 128-word capture buffer in
+two fakeram7_64x256 macros. The top holds the AXI4-Lite slave on a divided
+clock, the register map, a sign-sign LMS engine shared by the lanes and the
+lane clock-enable control. The lane partition `dfe_lane` is hardened once and
+placed eight times in the top `sentosa_dfe`.
+
+![Top placement: eight lanes in a row below the top's strip](runs/top-place-chain.png)
+
+The design is **not signed off**. The base revision is placed at both levels
+and its function is verified at RTL. Clock trees, routing and the full
+`signoff run` are the next work.
+
+## Targets and results
+
+The targets are the specification's. Figures come from the runs named, at
+the commit given; timing is at SS with 5% OCV and the specification's
+uncertainty.
+
+| Item | Target | Base revision | Source |
+|---|---|---|---|
+| Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | `signoff --only bench`, commit 6b06a73 |
+| Latency | at most 12 cycles | 10 | `signoff --only bench`, commit 6b06a73 |
+| Lane cells (FFE_TAPS 2) | about 26,000 | 50,015 mapped | run lane-place-50k, commit b39b747 |
+| Top own cells | about 12,000 | 12,187 mapped | run top-place-chain, commit b39b747 |
+| Lane placed WNS, ideal clock | at least -45 ps | -29.0 ps | run lane-place-50k, commit b39b747 |
+| Lane utilization | 52% | 51.94% | run lane-place-50k, commit b39b747 |
+| Top placed WNS, ideal clock | 0 ps | -635.4 ps (reset fanout chain) | run top-place-chain, commit b39b747 |
+| Channels between lanes | at most 12 um | 10.242 um | run top-place-chain, commit b39b747 |
+| Clock insertion | at most 595 ps | not measured (no tree yet) | |
+| SLVT share | at most 32% | not measured at placement | |
+| Idle power ratio | at most 15% | not measured | |
+| Static IR drop | 2.5% a rail (0.75% lane, 1.75% top) | not measured | |
+
+The lane is about twice its planned size at every FFE tap count (56,524
+mapped cells at two taps before the capture read port was reduced, 65,420 at
+three and 70,615 at four, all with the same synthesis script), so its
+outline was derived from the real netlist: 73.9 by 221.9 um of core. The
+function was neither padded nor cut to approach the estimate.
+
+## Status
+
+Closed:
+- Specification, interface description, plan review table.
+- Bit-exact Python reference model and its generated vectors.
+- Full RTL of both levels at the specification's clock.
+- Lane and top testbenches, every run passing on RTL; coverage passes at
+  both levels; lane mutants pass.
+- Flow through placement at both levels on the designed floorplans.
+
+Open (see `signoff/pending` and `tb/pending`):
+- Top mutants (22 of 30 and 12 of 20 caught on the last full draw).
+- Top placed timing (reset fanout), clock trees, routing, GDS and the full
+  sign-off run at both levels.
+- The final revision.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off),
+Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout, GNU make and Python 3 with numpy, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` checks the tools and calls it. It runs the model's self-test, the
+vector rebuild, `signoff run --only lock,design,bench,mutants` at both
+levels, the lane flow through placement with its views, `signoff run
+--early` on the placed lane and on the top's synthesized netlist, and the
+floorplan check with its rejection test.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification, interface, floorplan, integration notes, plan review |
+| `rtl/` | SystemVerilog of the lane (`rtl/lane`), the top (`rtl/top`) and wrappers (`rtl/lib`) |
+| `model/` | reference model and the vector generator |
+| `tests/cases/` | generated vectors (`model/generate_cases.py`) |
+| `tb/` | testbenches and the SRAM simulation model |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `scripts/` | the project's own checks |
+| `runs/` | run table and run records |
