@@ -48,7 +48,8 @@
       "+test=reset",
       "+test=saturate",
       "+test=saturate_hold",
-      "+test=cdr_hold"
+      "+test=cdr_hold",
+      "+test=exact"
     ]
   },
   "spec": "doc/spec.rst",

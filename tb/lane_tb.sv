@@ -645,7 +645,7 @@ module lane_tb;
 
     void'($value$plusargs("test=%s", test));
     case (test)
-      "workload", "gaps", "capture", "reset", "saturate", "saturate_hold":
+      "workload", "gaps", "capture", "reset", "saturate", "saturate_hold", "exact":
         case_dir = {"tests/cases/lane_", test, "/"};
       "capture_rearm":                                    case_dir = "tests/cases/lane_capture/";
       "cdr_hold":                                         case_dir = "tests/cases/lane_workload/";
