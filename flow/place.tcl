@@ -33,8 +33,8 @@ if {$level eq "top"} {
 # only M7 is free, and reads most of the die as overflowed, so the top places
 # for wirelength alone.
 set density [dict get {lane 0.62 top 0.55} $level]
-set routability [dict get {lane -routability_driven top -disable_routability_driven} $level]
-global_placement -density $density $routability -pad_left 1 -pad_right 1
+set routability [dict get {lane -routability_driven top {}} $level]
+global_placement -density $density {*}$routability -pad_left 1 -pad_right 1
 mark "global placement"
 
 # ------------------------------------------------------------------------------
