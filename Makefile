@@ -105,3 +105,14 @@ $(TOP)/2_floorplan.odb: $(LANE)/views/dfe_lane.lef
 
 flow-clean:
 	rm -rf $(LANE) $(TOP)
+
+# ==============================================================================
+# Back end, own checks and CI
+# ==============================================================================
+
+-include flow/backend.mk
+-include flow/checks.mk
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
