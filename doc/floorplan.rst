@@ -146,30 +146,6 @@ M8 by overlap alone. The static drop limit of 2.5% of 0.7 V is shared as 0.75%
 7. Lane port budgets
 ====================
 
-Each lane port budget is the top's pin budget plus the top's own cells and
-wires on the way, counted from the mean clock arrival at the lane's
-registers. The derivation is given in the following table (ps, SS, derated).
+The lane's port budgets are derived in the Sentosa-DFE Specification, section
+8.2, and are set in the lane's SDC of each mode.
 
-=====================  ========  ==========================================  ======
-Lane ports             Top pin   Added at the top                            Lane
-=====================  ========  ==========================================  ======
-``adc_*`` in           405       band buffer 25, band wire 15                445
-``dec_*`` out          360       strip buffer 25, strip wire 15              400
-``cdr_code`` out       450       strip buffer 25, M7 run of 180 um 55,       555
-                                 band buffer 25
-``rst_n``, ``cfg_*``,  none      top clock-to-output 60, strip wire and      130
-``cap_*``, ``stat_sel``          buffer 40, top-to-lane skew 30
-in, ``scan_in``
-``cap_*``,             none      skew 30, strip wire and buffer 40, read     200
-``stat_data`` out,               multiplexer 90, setup 40
-``scan_out``
-=====================  ========  ==========================================  ======
-
-The top's pins carry the budgets of the Sentosa-DFE Specification: ADC 405 ps
-in, decisions 360 ps out, CDR code 450 ps out, ``axi_phase`` 450 ps in
-against ``core_clk``, AXI 900 ps in and out against ``axi_clk``, and both
-resets a bound of one core period to the synchronizers. The top's scan pins
-keep only a bound of one cycle (a delay of 0) in functional mode, because
-they reach lanes up to 690 um from the west edge and carry no data while
-``scan_en`` is 0. In shift mode
-every port at both levels has 40% of the 10 ns scan period.

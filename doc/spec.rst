@@ -566,24 +566,29 @@ timed alone.
 8.2 Lane port budgets
 ---------------------
 
-The lane's port budgets are derived from the top's by adding the top's own
-buffer and wire delay on each path. They are given in the following table.
+The lane's port budgets are derived from the top's. Each is the top's pin
+budget plus the delay of the top's own cells and wires on the way, counted
+from the mean clock arrival at the lane's registers. Ports that meet a top
+register in the strip take that register's clock to output or setup, the
+strip wiring and the skew between the top's and the lane's trees. The
+derivation is given in the following table (ps, SS, derated).
 
-=========================  ==========  ==========================================
-Lane ports                 Budget      Derivation
-=========================  ==========  ==========================================
-adc_valid, adc_data        465 ps in   405 ps top budget, plus 60 ps for the band
-                                       buffer and the wire to the lane's south pin
-dec_valid, dec_data        420 ps out  360 ps top budget, plus 60 ps for the
-                                       strip buffer and wire
-cdr_code                   600 ps out  450 ps top budget, plus 150 ps for the
-                                       strip buffer, about 180 um of M7 and the
-                                       band buffer
-cfg_*, cap_* inputs,       300 ps in   top register in the strip, clock to
-stat_sel, rst_n                        output and wire
-cap_* outputs, stat_data   300 ps out  wire and setup of a top register in the
-                                       strip
-=========================  ==========  ==========================================
+=====================  ========  ==========================================  ======
+Lane ports             Top pin   Added at the top                            Lane
+=====================  ========  ==========================================  ======
+``adc_*`` in           405       band buffer 25, band wire 15                445
+``dec_*`` out          360       strip buffer 25, strip wire 15              400
+``cdr_code`` out       450       strip buffer 25, M7 run of 180 um 55,       555
+                                 band buffer 25
+``rst_n``, ``cfg_*``,  none      top clock to output 60, strip wire and      130
+``cap_*``, ``stat_sel``          buffer 40, top-to-lane skew 30
+in, ``scan_in``
+``cap_*``,             none      skew 30, strip wire and buffer 40, read     200
+``stat_data`` out,               multiplexer 90, setup 40
+``scan_out``
+=====================  ========  ==========================================  ======
+
+In shift mode every lane port has 40% of the 10 ns scan period.
 
 8.3 Other targets
 -----------------

@@ -44,17 +44,17 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[timing.port]]
 name     = "adc_*"
 modes    = ["func"]
-input_ns = [0.0, 0.465]
+input_ns = [0.0, 0.445]
 
 [[timing.port]]
 name      = "dec_*"
 modes     = ["func"]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = "cdr_code*"
 modes     = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.555]
 
 # ------------------------------------------------------------------------------
 # Scan
