@@ -573,20 +573,20 @@ register in the strip take that register's clock to output or setup, the
 strip wiring and the skew between the top's and the lane's trees. The
 derivation is given in the following table (ps, SS, derated).
 
-=====================  ========  ==========================================  ======
-Lane ports             Top pin   Added at the top                            Lane
-=====================  ========  ==========================================  ======
-``adc_*`` in           405       band buffer 25, band wire 15                445
-``dec_*`` out          360       strip buffer 25, strip wire 15              400
-``cdr_code`` out       450       strip buffer 25, M7 run of 180 um 55,       555
-                                 band buffer 25
-``rst_n``, ``cfg_*``,  none      top clock to output 60, strip wire and      130
-``cap_*``, ``stat_sel``          buffer 40, top-to-lane skew 30
+==========================  =========  ==========================================  ======
+Lane ports                  Top pin    Added at the top                            Lane
+==========================  =========  ==========================================  ======
+``adc_*`` in                405        band buffer 25, band wire 15                445
+``dec_*`` out               360        strip buffer 25, strip wire 15              400
+``cdr_code`` out            450        strip buffer 25, M7 run of 180 um 55,       555
+                                       band buffer 25
+``rst_n``, ``cfg_*``,       none       top clock to output 60, strip wire and      130
+``cap_*``, ``stat_sel``                buffer 40, top-to-lane skew 30
 in, ``scan_in``
-``cap_*``,             none      skew 30, strip wire and buffer 40, read     200
-``stat_data`` out,               multiplexer 90, setup 40
+``cap_*``,                  none       skew 30, strip wire and buffer 40, read     200
+``stat_data`` out,                     multiplexer 90, setup 40
 ``scan_out``
-=====================  ========  ==========================================  ======
+==========================  =========  ==========================================  ======
 
 In shift mode every lane port has 40% of the 10 ns scan period.
 
