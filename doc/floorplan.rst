@@ -22,7 +22,7 @@ ca97db1) are given in the following table.
 =================================  ==================  =====================
 Item                               Value               Source
 =================================  ==================  =====================
-Mapped cells (2 SRAMs included)    50,015        lane-place-50k
+Mapped cells (2 SRAMs included)    50,015              lane-place-50k
 Flops, all swapped to SDFH         5,690
 Clock gates from synthesis         15
 Standard-cell area after swap      6,568.8 um2
