@@ -55,9 +55,16 @@ module lane_ffe #(
   // x[5:4], so every product is three selected multiples and one add. The
   // multiples are registered copies of the configuration, so a coefficient
   // change reaches the data path one cycle late.
-  logic signed [7:0] coefficient  [FFE_TAPS];
-  logic signed [9:0] multiple     [FFE_TAPS][4];
-  logic signed [9:0] top_multiple [FFE_TAPS][4];
+  //
+  // Each group of symbol columns has its own copy of c, 3c and -c, which keeps
+  // the fanout of every copy inside its group. The copies are marked keep
+  // because synthesis would otherwise merge them into one broadcast register.
+  localparam int GROUPS        = 4;
+  localparam int GROUP_SYMBOLS = SYMBOLS / GROUPS;
+
+  logic signed [7:0]                          coefficient [FFE_TAPS];
+  logic [GROUPS-1:0][FFE_TAPS-1:0][3:0][9:0] multiple;
+  logic [GROUPS-1:0][FFE_TAPS-1:0][3:0][9:0] top_multiple;
 
   always_comb begin
     for (int k = 0; k < FFE_TAPS; k++) begin
@@ -65,12 +72,30 @@ module lane_ffe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < FFE_TAPS; k++) begin
-      for (int d = 0; d < 4; d++) begin
-        multiple[k][d]     <= 10'(d) * 10'(coefficient[k]);
-        top_multiple[k][d] <= 10'($signed(2'(d))) * 10'(coefficient[k]);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [FFE_TAPS-1:0][7:0] single;
+    logic [FFE_TAPS-1:0][9:0] triple;
+    logic [FFE_TAPS-1:0][8:0] negative;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < FFE_TAPS; k++) begin
+        single[k]   <= coefficient[k];
+        triple[k]   <= 10'(coefficient[k]) + (10'(coefficient[k]) <<< 1);
+        negative[k] <= -9'(coefficient[k]);
       end
+    end
+
+    // Digit d of x[3:0] takes d * c, the top digit takes its signed value times c
+    for (genvar k = 0; k < FFE_TAPS; k++) begin : g_tap
+      assign multiple[g][k][0]     = '0;
+      assign multiple[g][k][1]     = 10'($signed(single[k]));
+      assign multiple[g][k][2]     = 10'($signed(single[k])) <<< 1;
+      assign multiple[g][k][3]     = triple[k];
+      assign top_multiple[g][k][0] = '0;
+      assign top_multiple[g][k][1] = 10'($signed(single[k]));
+      assign top_multiple[g][k][2] = 10'($signed(negative[k])) <<< 1;
+      assign top_multiple[g][k][3] = 10'($signed(negative[k]));
     end
   end
 
@@ -94,9 +119,9 @@ module lane_ffe #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < FFE_TAPS; k++) begin
       for (int j = 0; j < SYMBOLS; j++) begin
-        product[k][j] <= 14'(multiple[k][tap_sample[k][j][1:0]])
-                       + (14'(multiple[k][tap_sample[k][j][3:2]]) <<< 2)
-                       + (14'(top_multiple[k][tap_sample[k][j][5:4]]) <<< 4);
+        product[k][j] <= 14'($signed(multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][1:0]]))
+                       + (14'($signed(multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][3:2]])) <<< 2)
+                       + (14'($signed(top_multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][5:4]])) <<< 4);
       end
     end
   end
