@@ -66,7 +66,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi_phase",
-      "+test=capture_collide"
+      "+test=capture_collide",
+      "+test=stress",
+      "+test=adapt_all"
     ]
   },
   "spec": "doc/spec.rst",

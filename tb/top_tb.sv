@@ -9,12 +9,14 @@ module top_tb;
 
   localparam int LANES      = 8;
   localparam int MAX_LINES  = 2048;
-  localparam int MAX_EDGES  = 24576;
+  localparam int MAX_EDGES  = 196608;
   localparam int DRAIN      = 20;
   localparam int NONE       = -1;
   localparam int PAUSE      = -2;
   localparam int MIN_CHECKS = 500;
   localparam int AXI_WAIT   = 200;
+  localparam int CAP_WORDS  = 128;
+  localparam int SYMBOLS    = 24;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -139,6 +141,8 @@ module top_tb;
   logic [32:0]  config_load [0:15];
   logic [96:0]  ops_mem     [0:2047];
   logic [32:0]  engine_mem  [0:8191];
+  logic [72:0]  words_load  [0:MAX_LINES-1];
+  logic [32:0]  status_load [0:7];
 
   logic [144:0] stim_mem   [LANES][MAX_LINES];
   logic [63:0]  expect_mem [LANES][MAX_LINES];
@@ -148,6 +152,14 @@ module top_tb;
   int           ops_lines;
   logic [7:0]   ffe_taps = '0;
   int           engine_lines;
+
+  // Decisions and error signs of every valid word, and where each word sits
+  logic [71:0]  words_mem  [LANES][MAX_LINES];
+  logic [31:0]  status_mem [LANES][5];
+  int           word_count [LANES];
+  int           word_line  [LANES][MAX_LINES];
+  int           line_word  [LANES][MAX_LINES];
+  int           word_edge  [LANES][MAX_LINES];
 
   // ---------------------------------------------------------------------------
   // Run state
@@ -206,7 +218,7 @@ module top_tb;
   endtask
 
   task automatic finish_run();
-    $display("%0d checks (%0d on lane outputs), %0d errors", checks, lane_checks, errors);
+    $display("%0d checks (%0d on lane outputs), %0d errors, %0d edges", checks, lane_checks, errors, edge_count);
     if (errors == 0 && checks < MIN_CHECKS)
       fail($sformatf("only %0d checks made", checks));
     if (errors == 0) $display("BENCH PASS");
@@ -214,8 +226,11 @@ module top_tb;
     $finish;
   endtask
 
+  // Only the stress rounds and the full engine round need the whole edge history
   initial begin
-    #(period_ns * (MAX_EDGES - 16));
+    int limit = 24560;
+    if ($test$plusargs("test=adapt_all") || $test$plusargs("test=stress")) limit = MAX_EDGES - 16;
+    #(period_ns * limit);
     fail("watchdog expired");
     finish_run();
   end
@@ -253,6 +268,37 @@ module top_tb;
     if (stim_lines[lane] == 0 || stim_lines[lane] + DRAIN >= MAX_LINES) fail({dir, "stim.hex length"});
     if (with_expect && expect_lines[lane] != stim_lines[lane] + DRAIN)
       fail($sformatf("%sexpect.hex has %0d lines for %0d stim lines", dir, expect_lines[lane], stim_lines[lane]));
+  endtask
+
+  // Decisions and error signs of every valid word, to rebuild captures
+  task automatic load_words(input int lane, input string dir);
+    int n = 0;
+    for (int i = 0; i < MAX_LINES; i++) words_load[i] = {1'b1, 72'h0};
+    $readmemh({dir, "words.hex"}, words_load);
+    while (n < MAX_LINES && !words_load[n][72]) begin
+      words_mem[lane][n] = words_load[n][71:0];
+      n++;
+    end
+    word_count[lane] = n;
+    n = 0;
+    for (int line = 0; line < MAX_LINES; line++) begin
+      line_word[lane][line] = NONE;
+      if (line < stim_lines[lane] && stim_mem[lane][line][144]) begin
+        line_word[lane][line] = n;
+        word_line[lane][n]    = line;
+        n++;
+      end
+    end
+    if (n != word_count[lane])
+      fail($sformatf("%swords.hex has %0d lines for %0d valid words", dir, word_count[lane], n));
+  endtask
+
+  // Status codes 0, 1, 2, 6 and 7 after the drain
+  task automatic load_status(input int lane, input string dir);
+    for (int i = 0; i < 8; i++) status_load[i] = {1'b1, 32'h0};
+    $readmemh({dir, "status.hex"}, status_load);
+    for (int i = 0; i < 5; i++) status_mem[lane][i] = status_load[i][31:0];
+    if (status_load[4][32] || !status_load[5][32]) fail({dir, "status.hex does not hold 5 lines"});
   endtask
 
   task automatic load_workload();
@@ -354,6 +400,7 @@ module top_tb;
     adc_data[144 * lane +: 144] = data;
     fed_line[lane][e] = line;
     last_fed[lane][e] = last_line[lane];
+    if (valid && line >= 0 && line_word[lane][line] >= 0) word_edge[lane][line_word[lane][line]] = e;
     valid_in[lane][e] = valid && line >= 0;
   endtask
 
@@ -564,16 +611,57 @@ module top_tb;
     read_expect(ID, OKAY, id_value());
   endtask
 
-  task automatic program_lane(input int lane);
+  // Register image of a lane's config.hex
+  function automatic logic [31:0] config_value(input int lane, input logic [15:0] offset);
     logic [31:0] thresh = config_mem[lane][3];
-    write_expect(lane_reg(lane, FFE_COEF),    config_mem[lane][0], OKAY);
-    write_expect(lane_reg(lane, DFE_H1),      {24'b0, config_mem[lane][1][7:0]}, OKAY);
-    write_expect(lane_reg(lane, DFE_TAIL),    config_mem[lane][2], OKAY);
-    write_expect(lane_reg(lane, THRESH_LOW),  {6'b0, thresh[19:10], 6'b0, thresh[9:0]}, OKAY);
-    write_expect(lane_reg(lane, THRESH_HIGH), {22'b0, thresh[29:20]}, OKAY);
-    write_expect(lane_reg(lane, DLEV),        {23'b0, config_mem[lane][4][8:0]}, OKAY);
-    write_expect(lane_reg(lane, CDR_CTRL),    {23'b0, config_mem[lane][7][0], 1'b0,
-                                               config_mem[lane][6][2:0], 1'b0, config_mem[lane][5][2:0]}, OKAY);
+    case (offset)
+      FFE_COEF:    return config_mem[lane][0];
+      DFE_H1:      return {24'b0, config_mem[lane][1][7:0]};
+      DFE_TAIL:    return config_mem[lane][2];
+      THRESH_LOW:  return {6'b0, thresh[19:10], 6'b0, thresh[9:0]};
+      THRESH_HIGH: return {22'b0, thresh[29:20]};
+      DLEV:        return {23'b0, config_mem[lane][4][8:0]};
+      CDR_CTRL:    return {23'b0, config_mem[lane][7][0], 1'b0, config_mem[lane][6][2:0], 1'b0,
+                           config_mem[lane][5][2:0]};
+      default:     return '0;
+    endcase
+  endfunction
+
+  task automatic program_lane(input int lane);
+    write_expect(lane_reg(lane, FFE_COEF),    config_value(lane, FFE_COEF), OKAY);
+    write_expect(lane_reg(lane, DFE_H1),      config_value(lane, DFE_H1), OKAY);
+    write_expect(lane_reg(lane, DFE_TAIL),    config_value(lane, DFE_TAIL), OKAY);
+    write_expect(lane_reg(lane, THRESH_LOW),  config_value(lane, THRESH_LOW), OKAY);
+    write_expect(lane_reg(lane, THRESH_HIGH), config_value(lane, THRESH_HIGH), OKAY);
+    write_expect(lane_reg(lane, DLEV),        config_value(lane, DLEV), OKAY);
+    write_expect(lane_reg(lane, CDR_CTRL),    config_value(lane, CDR_CTRL), OKAY);
+  endtask
+
+  task automatic verify_lane(input int lane);
+    logic [15:0] offsets [7] = '{FFE_COEF, DFE_H1, DFE_TAIL, THRESH_LOW, THRESH_HIGH, DLEV, CDR_CTRL};
+    foreach (offsets[i]) read_expect(lane_reg(lane, offsets[i]), OKAY, config_value(lane, offsets[i]));
+  endtask
+
+  // Every writable bit of every lane register written, and held at 0 and at 1
+  // while other bytes are written, through its own slice
+  task automatic walk_lane_registers(input int lane);
+    logic [15:0] offsets  [8] = '{FFE_COEF, DFE_H1, DFE_TAIL, THRESH_LOW, THRESH_HIGH, DLEV, CDR_CTRL, STAT_SEL};
+    logic [31:0] writable [8] = '{32'hFFFF_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h03FF_03FF,
+                                  32'h0000_03FF, 32'h0000_01FF, 32'h0000_0177, 32'h0000_0007};
+    logic [31:0] data     [8] = '{32'hFFFF_FFFF, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0};
+    logic [3:0]  strobes  [8] = '{4'hF, 4'h8, 4'h1, 4'h8, 4'h2, 4'h4, 4'h1, 4'hF};
+    logic [31:0] held, bytes;
+    logic [1:0]  resp;
+    foreach (offsets[i]) begin
+      held = '0;
+      foreach (strobes[k]) begin
+        bytes = {{8{strobes[k][3]}}, {8{strobes[k][2]}}, {8{strobes[k][1]}}, {8{strobes[k][0]}}};
+        held  = (held & ~bytes) | (data[k] & bytes);
+        axi_write(lane_reg(lane, offsets[i]), data[k], strobes[k], resp);
+        expect_eq($sformatf("write response of %h, strobes %h", lane_reg(lane, offsets[i]), strobes[k]), resp, OKAY);
+        read_expect(lane_reg(lane, offsets[i]), OKAY, held & writable[i]);
+      end
+    end
   endtask
 
   task automatic start_streams(input logic [7:0] mask, input int start);
@@ -1021,6 +1109,242 @@ module top_tb;
     write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Rebuilt captures and engine steps
+  // ---------------------------------------------------------------------------
+
+  // Segment of complete word `word` of a capture that starts at valid word `start`
+  function automatic logic [31:0] capture_segment(input int lane, input int start, input int word, input int seg);
+    int           index = start + word;
+    logic [143:0] samples;
+    logic [71:0]  result;
+    samples = stim_mem[lane][word_line[lane][index]][143:0];
+    result  = words_mem[lane][index];
+    case (seg)
+      0, 1, 2, 3: return samples[32 * seg +: 32];
+      4:          return {16'b0, samples[143:128]};
+      5:          return result[31:0];
+      6:          return {16'b0, result[47:32]};
+      default:    return {8'b0, result[71:48]};
+    endcase
+  endfunction
+
+  task automatic check_capture_word(input int lane, input int start, input int word);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    for (int seg = 0; seg < 8; seg++) begin
+      axi_read(window(lane, word, seg), resp, data);
+      expect_eq($sformatf("lane %0d window response, word %0d segment %0d", lane, word, seg), resp, OKAY);
+      expect_eq($sformatf("lane %0d captured word %0d segment %0d (valid word %0d)", lane, word, seg, start + word),
+                data, capture_segment(lane, start, word, seg));
+    end
+  endtask
+
+  // Capture start from word 0's samples, with room for 128 words
+  task automatic capture_start(input int lane, output int start);
+    logic [143:0] samples;
+    read_samples(lane, 0, samples);
+    start = find_start(lane, samples);
+    if (start < 0 || start + CAP_WORDS > word_count[lane]) begin
+      fail($sformatf("lane %0d capture word 0 is not the first of 128 stimulus words (start %0d)", lane, start));
+      start = NONE;
+    end
+  endtask
+
+  function automatic logic [7:0] saturated_step(input logic [7:0] value, input int delta);
+    int next = int'($signed(value)) + delta;
+    if (next > 127)  next = 127;
+    if (next < -128) next = -128;
+    return next[7:0];
+  endfunction
+
+  function automatic int sign_of(input int value);
+    return (value > 0) ? 1 : (value < 0) ? -1 : 0;
+  endfunction
+
+  // Coefficients after one pass over the capture that starts at valid word `start`
+  task automatic engine_pass(input int lane, input int start, input logic [3:0] groups,
+                             inout logic [31:0] coef, inout logic [31:0] h1,
+                             inout logic [31:0] tail, inout logic [31:0] dlev);
+    int acc_h [6];
+    int acc_c [4];
+    int acc_dlev = 0;
+    int level;
+    bit decision_high [CAP_WORDS * SYMBOLS];
+    bit error_low     [CAP_WORDS * SYMBOLS];
+    bit sample_high   [CAP_WORDS * SYMBOLS];
+    foreach (acc_h[k]) acc_h[k] = 0;
+    foreach (acc_c[k]) acc_c[k] = 0;
+
+    // Position 24w + j holds D[m], esign[m] and x[m + 1] for m = 24w + j - 1
+    for (int w = 0; w < CAP_WORDS; w++)
+      for (int j = 0; j < SYMBOLS; j++) begin
+        decision_high[SYMBOLS * w + j] = capture_segment(lane, start, w, 5 + j / 16)[2 * (j % 16) + 1];
+        error_low[SYMBOLS * w + j]     = capture_segment(lane, start, w, 7)[j];
+        sample_high[SYMBOLS * w + j]   = !capture_segment(lane, start, w, (6 * j + 5) / 32)[(6 * j + 5) % 32];
+      end
+
+    // Words 1 to 127
+    for (int p = SYMBOLS; p < CAP_WORDS * SYMBOLS; p++) begin
+      int s = error_low[p] ? -1 : 1;
+      for (int k = 1; k <= 5; k++) acc_h[k] += decision_high[p - k] ? s : -s;
+      acc_dlev += decision_high[p] ? s : -s;
+      for (int k = 0; k < 4 && k < int'(ffe_taps); k++)
+        if (k != 1) acc_c[k] += sample_high[p - k] ? s : -s;
+    end
+    $display("lane %0d pass from valid word %0d: A_h %0d %0d %0d %0d %0d, A_dlev %0d, A_c0 %0d A_c2 %0d A_c3 %0d",
+             lane, start, acc_h[1], acc_h[2], acc_h[3], acc_h[4], acc_h[5], acc_dlev, acc_c[0], acc_c[2], acc_c[3]);
+
+    if (groups[0])
+      for (int k = 0; k < 4 && k < int'(ffe_taps); k++)
+        if (k != 1) coef[8 * k +: 8] = saturated_step(coef[8 * k +: 8], -sign_of(acc_c[k]));
+    if (groups[1]) h1[7:0] = saturated_step(h1[7:0], sign_of(acc_h[1]));
+    if (groups[2])
+      for (int k = 2; k <= 5; k++) tail[8 * (k - 2) +: 8] = saturated_step(tail[8 * (k - 2) +: 8], sign_of(acc_h[k]));
+    if (groups[3]) begin
+      level = int'(dlev[8:0]) + sign_of(acc_dlev);
+      if (level < 0)   level = 0;
+      if (level > 511) level = 511;
+      dlev = 32'(level);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stress and full engine round
+  // ---------------------------------------------------------------------------
+
+  // Harsh configurations on all lanes at once, programmed and read back through AXI.
+  // The cases are rotated over the lanes with a core reset between rounds, so every
+  // lane instance meets every saturation, and the exact-rail case ends the run.
+  task automatic run_stress();
+    logic [2:0] codes [5] = '{3'd0, 3'd1, 3'd2, 3'd6, 3'd7};
+    for (int round = 0; round <= LANES; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        string dir = (round == LANES) ? "tests/cases/lane_exact/"
+                                      : $sformatf("tests/cases/top_stress/lane%0d/", (lane + round) % LANES);
+        load_lane(lane, dir, 1'b1);
+        load_status(lane, dir);
+      end
+      reset_all();
+      if (round == 0)
+        for (int lane = 0; lane < LANES; lane++) walk_lane_registers(lane);
+      for (int lane = 0; lane < LANES; lane++) begin
+        program_lane(lane);
+        verify_lane(lane);
+      end
+      start_streams(8'hFF, now + 4);
+      wait_streams(8'hFF);
+
+      read_expect(LANE_STATE, OKAY, 32'h0000_00FF);
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (codes[i]) begin
+          write_expect(lane_reg(lane, STAT_SEL), {29'b0, codes[i]}, OKAY);
+          read_expect(lane_reg(lane, STAT_DATA), OKAY, status_mem[lane][i]);
+        end
+        for (int code = 3; code <= 5; code++) begin
+          write_expect(lane_reg(lane, STAT_SEL), code, OKAY);
+          read_expect(lane_reg(lane, STAT_DATA), OKAY, 0);
+        end
+      end
+    end
+    if (lane_checks < 8 * 9 * 1400) fail("too few lane output checks");
+  endtask
+
+  // One engine round over all eight lanes, then a host capture restarted on each
+  task automatic run_adapt_all();
+    localparam logic [31:0] ENGINE_ALL = 32'h000F_FF01;
+    localparam int STAGGER = 500;
+    int   start       [LANES];
+    int   rearm_issue [LANES];
+    int   rearm_done  [LANES];
+    int   restart_words [3] = '{1, 64, 127};
+    logic [31:0] coef, h1, tail, dlev, value;
+    logic [143:0] samples;
+    for (int lane = 0; lane < LANES; lane++) begin
+      string dir = $sformatf("tests/cases/top_workload/lane%0d/", lane);
+      load_lane(lane, dir, 1'b1);
+      load_words(lane, dir);
+    end
+    reset_all();
+    for (int lane = 0; lane < LANES; lane++) program_lane(lane);
+
+    // Each lane starts streaming while the engine works on the lane before it.
+    // Its outputs are checked until the engine takes it, well ahead of the update.
+    start_streams(8'h01, now + 4);
+    write_expect(ENGINE_CTRL, ENGINE_ALL, OKAY);
+    for (int lane = 0; lane < LANES; lane++) begin
+      poll(ENGINE_STATUS, 32'h0000_000F, {28'b0, 3'(lane), 1'b1}, 3000,
+           $sformatf("engine never took lane %0d", lane), value);
+      check_until[lane] = now;
+      if (lane + 1 < LANES) start_streams(8'h01 << (lane + 1), now + STAGGER);
+
+      // The engine is switched off during the last pass, which still completes
+      if (lane == LANES - 1) write_expect(ENGINE_CTRL, ENGINE_ALL & ~32'h1, OKAY);
+
+      // Host window reads meet the engine's reads of the lane
+      poll(lane_reg(lane, CAP_CTRL), 32'h3, 32'h2, 1000, $sformatf("lane %0d engine capture never completed", lane),
+           value);
+      capture_start(lane, start[lane]);
+      if (start[lane] >= 0)
+        for (int word = 0; word < 4; word++) check_capture_word(lane, start[lane], word);
+    end
+    poll(ENGINE_STATUS, 32'hFFFF_FFFF, 32'h0008_000E, 3000, "engine round never ended", value);
+
+    // Captures left by the round, and the step of every coefficient group
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (start[lane] < 0) continue;
+      for (int word = 0; word < CAP_WORDS; word++) check_capture_word(lane, start[lane], word);
+      coef = config_value(lane, FFE_COEF);
+      h1   = config_value(lane, DFE_H1);
+      tail = config_value(lane, DFE_TAIL);
+      dlev = config_value(lane, DLEV);
+      engine_pass(lane, start[lane], 4'hF, coef, h1, tail, dlev);
+      read_expect(lane_reg(lane, FFE_COEF), OKAY, coef);
+      read_expect(lane_reg(lane, DFE_H1),   OKAY, h1);
+      read_expect(lane_reg(lane, DFE_TAIL), OKAY, tail);
+      read_expect(lane_reg(lane, DLEV),     OKAY, dlev);
+    end
+    read_expect(ENGINE_STATUS, OKAY, 32'h0008_000E);
+
+    // Streams replay from the first line with no reset, so their outputs are no longer checked
+    for (int lane = 0; lane < LANES; lane++) check_until[lane] = now;
+    start_streams(8'hFF, now + 2);
+    wait_edges(8);
+
+    // Host arm, then an arm again while the capture is busy
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_expect(lane_reg(lane, CAP_CTRL), 32'h1, OKAY);
+      read_expect(lane_reg(lane, CAP_CTRL), OKAY, 32'h1);
+      write_expect(lane_reg(lane, CAP_CTRL), 32'h1, OKAY);
+      rearm_issue[lane] = aw_edge;
+      rearm_done[lane]  = b_edge;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int first_edge, last_edge;
+      poll(lane_reg(lane, CAP_CTRL), 32'h3, 32'h2, 1000, $sformatf("lane %0d restarted capture never completed", lane),
+           value);
+      capture_start(lane, start[lane]);
+      if (start[lane] < 1) continue;
+      first_edge = word_edge[lane][start[lane]];
+      last_edge  = word_edge[lane][start[lane] + CAP_WORDS - 1];
+      $display("lane %0d: arm again accepted at edge %0d (response %0d), capture from the word fed at edge %0d, full read at %0d",
+               lane, rearm_issue[lane], rearm_done[lane], first_edge, r_edge);
+      checks++;
+      if (first_edge < rearm_issue[lane] - 2 || word_edge[lane][start[lane] - 1] > rearm_done[lane] + 8)
+        fail($sformatf("lane %0d capture did not restart at the second arm", lane));
+      if (r_edge <= last_edge)
+        fail($sformatf("lane %0d cap_full read at edge %0d, word 127 fed at edge %0d", lane, r_edge, last_edge));
+      foreach (restart_words[i]) begin
+        read_samples(lane, restart_words[i], samples);
+        checks++;
+        if (samples !== stim_word(lane, start[lane] + restart_words[i]))
+          fail($sformatf("lane %0d restarted capture word %0d samples %h, valid word %0d is %h", lane,
+                         restart_words[i], samples, start[lane] + restart_words[i],
+                         stim_word(lane, start[lane] + restart_words[i])));
+      end
+    end
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic run_core_reset();
     logic [1:0]  resp;
@@ -1204,6 +1528,8 @@ module top_tb;
       "core_reset":      run_core_reset();
       "axi_reset":       run_axi_reset();
       "axi_phase":       run_axi_phase();
+      "stress":          run_stress();
+      "adapt_all":       run_adapt_all();
       default:           fail({"unknown test ", test});
     endcase
     finish_run();
