@@ -62,9 +62,9 @@ module lane_ffe #(
   localparam int GROUPS        = 4;
   localparam int GROUP_SYMBOLS = SYMBOLS / GROUPS;
 
-  logic signed [7:0]                          coefficient [FFE_TAPS];
-  logic [GROUPS-1:0][FFE_TAPS-1:0][3:0][9:0] multiple;
-  logic [GROUPS-1:0][FFE_TAPS-1:0][3:0][9:0] top_multiple;
+  logic signed [7:0] coefficient  [FFE_TAPS];
+  logic signed [9:0] multiple     [GROUPS][FFE_TAPS][4];
+  logic signed [9:0] top_multiple [GROUPS][FFE_TAPS][4];
 
   always_comb begin
     for (int k = 0; k < FFE_TAPS; k++) begin
@@ -87,15 +87,17 @@ module lane_ffe #(
     end
 
     // Digit d of x[3:0] takes d * c, the top digit takes its signed value times c
-    for (genvar k = 0; k < FFE_TAPS; k++) begin : g_tap
-      assign multiple[g][k][0]     = '0;
-      assign multiple[g][k][1]     = 10'($signed(single[k]));
-      assign multiple[g][k][2]     = 10'($signed(single[k])) <<< 1;
-      assign multiple[g][k][3]     = triple[k];
-      assign top_multiple[g][k][0] = '0;
-      assign top_multiple[g][k][1] = 10'($signed(single[k]));
-      assign top_multiple[g][k][2] = 10'($signed(negative[k])) <<< 1;
-      assign top_multiple[g][k][3] = 10'($signed(negative[k]));
+    always_comb begin
+      for (int k = 0; k < FFE_TAPS; k++) begin
+        multiple[g][k][0]     = '0;
+        multiple[g][k][1]     = 10'($signed(single[k]));
+        multiple[g][k][2]     = 10'($signed(single[k])) <<< 1;
+        multiple[g][k][3]     = triple[k];
+        top_multiple[g][k][0] = '0;
+        top_multiple[g][k][1] = 10'($signed(single[k]));
+        top_multiple[g][k][2] = 10'($signed(negative[k])) <<< 1;
+        top_multiple[g][k][3] = 10'($signed(negative[k]));
+      end
     end
   end
 
@@ -119,9 +121,9 @@ module lane_ffe #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < FFE_TAPS; k++) begin
       for (int j = 0; j < SYMBOLS; j++) begin
-        product[k][j] <= 14'($signed(multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][1:0]]))
-                       + (14'($signed(multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][3:2]])) <<< 2)
-                       + (14'($signed(top_multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][5:4]])) <<< 4);
+        product[k][j] <= 14'(multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][1:0]])
+                       + (14'(multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][3:2]]) <<< 2)
+                       + (14'(top_multiple[j / GROUP_SYMBOLS][k][tap_sample[k][j][5:4]]) <<< 4);
       end
     end
   end
