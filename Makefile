@@ -92,7 +92,7 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/density_map.py
 # Lane views for the top, one openroad session a corner
 $(LANE)/views/dfe_lane.lef: $(LANE)/4_place.odb flow/views.tcl $(FLOW_COMMON) constraints/lane_func.sdc
 	@mkdir -p $(@D)
-	@for corner in ss ff; do \
+	@for corner in ss tt ff; do \
 		echo "openroad flow/views.tcl -> $(LANE)/5_views_$$corner.log"; \
 		if ! CORNER=$$corner $(call run_env,lane) openroad -no_init -no_splash -exit flow/views.tcl \
 			> $(LANE)/5_views_$$corner.log 2>&1; then tail -n 30 $(LANE)/5_views_$$corner.log; exit 1; fi; \

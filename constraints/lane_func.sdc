@@ -25,6 +25,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The SRAM has a typical view only, so its own delays carry 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
@@ -36,13 +40,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Boundary electrical
 # ------------------------------------------------------------------------------
 
-# The top drives every lane input from a buffer a few microns away. An input
-# slew stands in for a driving cell, which write_timing_model would fold into
-# every arc of the lane's view.
-set lane_inputs  [get_ports [list rst_n adc_* cfg_* cap_arm cap_rd_req cap_rd_word* cap_rd_seg* stat_sel* scan_in*]]
-set lane_outputs [all_outputs]
-set_input_transition 20 $lane_inputs
-set_load 4 $lane_outputs
+# The top drives every lane input from a buffer a few microns away. The view
+# for the top is written without the driving cell, because write_timing_model
+# would fold its delay into every arc of the lane's view.
+if {![info exists ::lane_view] || !$::lane_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -26,6 +26,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The SRAM has a typical view only, so its own delays carry 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
@@ -37,7 +41,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Boundary electrical
 # ------------------------------------------------------------------------------
 
-set_input_transition 20 [get_ports [list rst_n adc_* cfg_* cap_arm cap_rd_req cap_rd_word* cap_rd_seg* stat_sel* scan_in*]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -41,7 +41,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Boundary electrical
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -28,7 +28,7 @@ proc vt_tag {flavour} { return [dict get $::vt_tags $flavour] }
 
 # SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold
 set corners {ss ff}
-set corner_tags {ss SS ff FF}
+set corner_tags {ss SS tt TT ff FF}
 
 proc corner_libs {corner} {
     set tag [dict get $::corner_tags $corner]

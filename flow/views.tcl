@@ -7,6 +7,7 @@
 source flow/open.tcl
 set corner $::env(CORNER)
 load_stage 4_place.odb $corner
+set lane_view 1
 read_constraints func
 set_parasitics_model
 estimate_parasitics -placement

@@ -56,6 +56,47 @@ name      = "cdr_code*"
 modes     = ["func"]
 output_ns = [0.0, 0.555]
 
+[[timing.port]]
+name     = "cfg_*"
+modes    = ["func"]
+input_ns = [0.0, 0.130]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.130]
+
+[[timing.port]]
+name      = "cap_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.130]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.130]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.130]
+output_ns = [0.0, 0.200]
+
+# Every port has 40% of the scan period in shift mode
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The top's strip and band buffers drive the lane and load its outputs
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -41,7 +41,35 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "dfe_lane"
 lef  = "build/$revision/lane/views/dfe_lane.lef"
 gds  = "build/$revision/lane/6_final.gds"
-lib  = { slow = "build/$revision/lane/views/dfe_lane_ss.lib", fast = "build/$revision/lane/views/dfe_lane_ff.lib" }
+lib  = { slow = "build/$revision/lane/views/dfe_lane_ss.lib", typical = "build/$revision/lane/views/dfe_lane_tt.lib", fast = "build/$revision/lane/views/dfe_lane_ff.lib" }
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "axi_phase"
+modes    = ["func"]
+input_ns = [0.0, 0.450]
+
+# Scan pins carry nothing while scan_en is 0, so they keep a bound of one cycle
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# Every port has 40% of the scan period in shift mode
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4
 
 # ------------------------------------------------------------------------------
 # Resets
