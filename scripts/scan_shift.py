@@ -383,7 +383,7 @@ def main():
     parser.add_argument("--lane-db", type=Path, default=ROOT / "build/base/lane/4_place.odb")
     parser.add_argument("--top-db", type=Path, default=ROOT / "build/base/top/4_place.odb")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/scan")
-    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="expect one flop more on this chain than traced, so that it must fail")

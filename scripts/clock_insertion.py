@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# clock_insertion.py
+# Clock insertion delay to every flop, top and lanes flat
+# ==============================================================================
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+from flat_timing import Miss, add_inputs, resolve_inputs, run_session
+
+LIMIT_PS = 595.0
+CORNER = "ss"
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
+
+
+def check(args, limit, extra_sdc=None):
+    netlists, spefs, sdc = resolve_inputs(args)
+    log = args.out / f"insertion_{args.mode}_{CORNER}.log"
+    values, unannotated = run_session(netlists, spefs, sdc, CORNER, "insertion", log, extra_sdc)
+
+    unclocked = [entry[1] for entry in values if entry[0] == "unclocked"]
+    arrivals = defaultdict(list)
+    macros = []
+    for entry in values:
+        if entry[0] != "arrival":
+            continue
+        if len(entry) != 4:
+            raise Miss(f"unparsed arrival: {' '.join(entry)}")
+        pin, cell, arrival = entry[1], entry[2], float(entry[3])
+        if not SEQUENTIAL.match(cell):
+            macros.append((arrival, pin))
+            continue
+        group = pin.split("/")[0] if re.match(r"u_lane\d/", pin) else "top"
+        arrivals[group].append((arrival, pin))
+    if not arrivals:
+        raise Miss(f"no register clock pins found (log {log})")
+
+    print(f"      {'group':<8} {'flops':>7} {'min':>8} {'max':>8}   (ps at SS, late derate, limit {limit:.0f})")
+    worst = (float("-inf"), "")
+    for group in sorted(arrivals):
+        pins = sorted(arrivals[group])
+        status = "PASS" if pins[-1][0] <= limit else "FAIL"
+        print(f"{status}  {group:<8} {len(pins):7,} {pins[0][0]:8.1f} {pins[-1][0]:8.1f}")
+        worst = max(worst, pins[-1])
+    if macros:
+        latest = max(macros)
+        print(f"      macros   {len(macros):7,} {min(macros)[0]:8.1f} {latest[0]:8.1f}   (not judged)")
+    for line in unannotated:
+        print(f"      {line}")
+    for pin in unclocked[:10]:
+        print(f"      no clock at {pin}")
+
+    passed = worst[0] <= limit and not unclocked
+    status = "PASS" if passed else "FAIL"
+    print(f"{status}  worst insertion {worst[0]:.1f} ps at {worst[1]}, {len(unclocked)} register clock pins without clock")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock insertion delay from core_clk to every flop")
+    add_inputs(parser)
+    parser.add_argument("--self-test", action="store_true",
+                        help="add 600 ps of source latency and expect the check to fail")
+    args = parser.parse_args()
+    try:
+        if args.self_test:
+            args.out.mkdir(parents=True, exist_ok=True)
+            extra = args.out / "insertion_self_test.sdc"
+            extra.write_text("set_clock_latency -source 600 [get_clocks core_clk]\n")
+            if check(args, LIMIT_PS, extra):
+                print("FAIL  self-test: 600 ps of source latency passed")
+                return 1
+            print("PASS  self-test: 600 ps of source latency was rejected")
+            return 0
+        return 0 if check(args, LIMIT_PS) else 1
+    except Miss as miss:
+        print(f"FAIL  {miss}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

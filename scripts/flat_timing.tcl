@@ -1,0 +1,82 @@
+# ==============================================================================
+# flat_timing.tcl
+# Flat OpenSTA session over the top and its lanes
+# ==============================================================================
+
+set corner  $::env(FLAT_CORNER)
+set mode    $::env(FLAT_MODE)
+set report  $::env(FLAT_REPORT)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag     [dict get {ss SS ff FF} $corner]
+
+# ------------------------------------------------------------------------------
+# Libraries, one corner
+# ------------------------------------------------------------------------------
+
+foreach flavour {LVT RVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# ------------------------------------------------------------------------------
+# Netlists and constraints
+# ------------------------------------------------------------------------------
+
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design sentosa_dfe
+
+set lanes [get_cells -filter "ref_name == dfe_lane" *]
+puts "FLAT lanes [llength $lanes]"
+
+# Netlists from before the tree are timed with ideal clocks
+set ::clock_tree_built [expr {$::env(FLAT_IDEAL) ne "1"}]
+read_sdc $::env(FLAT_SDC)
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+    read_sdc $::env(FLAT_EXTRA_SDC)
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+if {$::env(FLAT_LANE_SPEF) ne ""} {
+    foreach lane $lanes {
+        read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
+    }
+}
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+}
+report_parasitic_annotation
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc ps {seconds} { return [format %.1f [expr {$seconds * 1e12}]] }
+
+if {$report eq "slack"} {
+    puts "FLAT setup_wns_ps [ps [sta::worst_slack_cmd max]]"
+    puts "FLAT setup_tns_ps [ps [sta::total_negative_slack_cmd max]]"
+    puts "FLAT hold_wns_ps [ps [sta::worst_slack_cmd min]]"
+    puts "FLAT hold_tns_ps [ps [sta::total_negative_slack_cmd min]]"
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+} else {
+    # Latest clock arrival at each register's clock pin, late derate included
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            puts "FLAT unclocked [get_full_name $pin]"
+            continue
+        }
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        puts "FLAT arrival [get_full_name $pin] $cell [ps [sta::time_ui_sta $arrival]]"
+    }
+}
+puts "FLAT done"
