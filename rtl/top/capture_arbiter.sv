@@ -21,30 +21,63 @@ module capture_arbiter #(
   input  logic [6:0]  host_word,
   input  logic [2:0]  host_seg,
   output logic        host_rsp,
+  output logic        host_valid,
+  output logic [31:0] host_data,
 
   // Lane read port
   output logic        cap_rd_req,
   output logic [6:0]  cap_rd_word,
   output logic [2:0]  cap_rd_seg,
-  input  logic        cap_rd_ack
+  input  logic        cap_rd_ack,
+  input  logic        cap_rd_valid,
+  input  logic [31:0] cap_rd_data
 );
 
+  logic                  host_request;
+  logic [6:0]            host_request_word;
+  logic [2:0]            host_request_seg;
   logic                  host_pending;
   logic                  issue_engine;
   logic                  issue_host;
   logic [READ_LATENCY:0] engine_tag;
+  logic                  host_answer;
+
+  // ==========================================================================
+  // Host request stage
+  // ==========================================================================
+
+  // The host request comes from the west end of the strip and is registered
+  // on entry to the slice. The word and segment copies are marked keep
+  // because synthesis would merge the eight slices' registers into one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_request <= 1'b0;
+    end else begin
+      host_request <= host_req;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    host_request_word <= host_word;
+    host_request_seg  <= host_seg;
+  end
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
 
   // A host request that meets an engine request waits one cycle, and the
   // engine is held off in that cycle.
   assign issue_engine  = engine_req & ~host_pending;
-  assign issue_host    = host_pending | (host_req & ~engine_req);
+  assign issue_host    = host_pending | (host_request & ~engine_req);
   assign engine_accept = issue_engine;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
     end else begin
-      host_pending <= host_req & issue_engine;
+      host_pending <= host_request & issue_engine;
     end
   end
 
@@ -65,8 +98,8 @@ module capture_arbiter #(
       cap_rd_word <= engine_word;
       cap_rd_seg  <= engine_seg;
     end else if (issue_host) begin
-      cap_rd_word <= host_word;
-      cap_rd_seg  <= host_seg;
+      cap_rd_word <= host_request_word;
+      cap_rd_seg  <= host_request_seg;
     end
   end
 
@@ -80,7 +113,23 @@ module capture_arbiter #(
     engine_tag <= {engine_tag[READ_LATENCY-1:0], issue_engine};
   end
 
-  assign engine_rsp = cap_rd_ack & engine_tag[READ_LATENCY];
-  assign host_rsp   = cap_rd_ack & ~engine_tag[READ_LATENCY];
+  assign engine_rsp  = cap_rd_ack & engine_tag[READ_LATENCY];
+  assign host_answer = cap_rd_ack & ~engine_tag[READ_LATENCY];
+
+  // The host response is registered in the slice and is 0 unless it answers,
+  // so the map can OR the slices.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rsp   <= 1'b0;
+      host_valid <= 1'b0;
+    end else begin
+      host_rsp   <= host_answer;
+      host_valid <= host_answer & cap_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    host_data <= host_answer ? cap_rd_data : 32'd0;
+  end
 
 endmodule

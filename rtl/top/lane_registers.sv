@@ -7,13 +7,13 @@ module lane_registers (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Host access
+  // Register bus from the map
+  input  logic        select,
   input  logic        write_en,
-  input  logic [3:0]  write_index,
+  input  logic [3:0]  index,
   input  logic [31:0] write_data,
   input  logic [3:0]  write_strb,
   input  logic        arm_en,
-  input  logic [3:0]  read_index,
   output logic [31:0] read_data,
 
   // Engine update of the adapted coefficients
@@ -50,6 +50,41 @@ module lane_registers (
   localparam logic [3:0] REG_STAT_DATA   = 4'd8;
   localparam logic [3:0] REG_CAP_CTRL    = 4'd9;
 
+  // ==========================================================================
+  // Bus stage
+  // ==========================================================================
+
+  // The bus is registered where it enters the slice, so no path crosses the
+  // strip and fans out in the same cycle. The copies of the index, data and
+  // strobes are marked keep because synthesis would merge the eight slices'
+  // registers into one.
+  logic        bus_select;
+  logic        bus_write;
+  logic [3:0]  bus_index;
+  logic [31:0] bus_data;
+  logic [3:0]  bus_strb;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_select <= 1'b0;
+      bus_write  <= 1'b0;
+    end else begin
+      bus_select <= select;
+      bus_write  <= write_en;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bus_index <= index;
+    bus_data  <= write_data;
+    bus_strb  <= write_strb;
+  end
+
+  // ==========================================================================
+  // Write decode
+  // ==========================================================================
+
   logic        write_ffe;
   logic        write_h1;
   logic        write_tail;
@@ -60,19 +95,19 @@ module lane_registers (
   logic        write_stat_sel;
   logic [31:0] write_bit;
 
-  assign write_ffe         = write_en && write_index == REG_FFE_COEF;
-  assign write_h1          = write_en && write_index == REG_DFE_H1;
-  assign write_tail        = write_en && write_index == REG_DFE_TAIL;
-  assign write_thresh_low  = write_en && write_index == REG_THRESH_LOW;
-  assign write_thresh_high = write_en && write_index == REG_THRESH_HIGH;
-  assign write_dlev        = write_en && write_index == REG_DLEV;
-  assign write_cdr         = write_en && write_index == REG_CDR_CTRL;
-  assign write_stat_sel    = write_en && write_index == REG_STAT_SEL;
+  assign write_ffe         = bus_write && bus_index == REG_FFE_COEF;
+  assign write_h1          = bus_write && bus_index == REG_DFE_H1;
+  assign write_tail        = bus_write && bus_index == REG_DFE_TAIL;
+  assign write_thresh_low  = bus_write && bus_index == REG_THRESH_LOW;
+  assign write_thresh_high = bus_write && bus_index == REG_THRESH_HIGH;
+  assign write_dlev        = bus_write && bus_index == REG_DLEV;
+  assign write_cdr         = bus_write && bus_index == REG_CDR_CTRL;
+  assign write_stat_sel    = bus_write && bus_index == REG_STAT_SEL;
 
   // Byte strobe of each bit
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      write_bit[b] = write_strb[b / 8];
+      write_bit[b] = bus_strb[b / 8];
     end
   end
 
@@ -88,7 +123,7 @@ module lane_registers (
     end else if (write_ffe) begin
       for (int b = 0; b < 32; b++) begin
         if (write_bit[b]) begin
-          cfg_ffe_coef[b] <= write_data[b];
+          cfg_ffe_coef[b] <= bus_data[b];
         end
       end
     end else if (update_en) begin
@@ -100,8 +135,8 @@ module lane_registers (
     if (!rst_n) begin
       cfg_tap_h1 <= 8'd0;
     end else if (write_h1) begin
-      if (write_strb[0]) begin
-        cfg_tap_h1 <= write_data[7:0];
+      if (bus_strb[0]) begin
+        cfg_tap_h1 <= bus_data[7:0];
       end
     end else if (update_en) begin
       cfg_tap_h1 <= update_tap_h1;
@@ -114,7 +149,7 @@ module lane_registers (
     end else if (write_tail) begin
       for (int b = 0; b < 32; b++) begin
         if (write_bit[b]) begin
-          cfg_tap_tail[b] <= write_data[b];
+          cfg_tap_tail[b] <= bus_data[b];
         end
       end
     end else if (update_en) begin
@@ -128,7 +163,7 @@ module lane_registers (
     end else if (write_dlev) begin
       for (int b = 0; b < 9; b++) begin
         if (write_bit[b]) begin
-          cfg_dlev[b] <= write_data[b];
+          cfg_dlev[b] <= bus_data[b];
         end
       end
     end else if (update_en) begin
@@ -146,10 +181,10 @@ module lane_registers (
     end else if (write_thresh_low) begin
       for (int b = 0; b < 10; b++) begin
         if (write_bit[b]) begin
-          cfg_thresh[b] <= write_data[b];
+          cfg_thresh[b] <= bus_data[b];
         end
         if (write_bit[16 + b]) begin
-          cfg_thresh[10 + b] <= write_data[16 + b];
+          cfg_thresh[10 + b] <= bus_data[16 + b];
         end
       end
     end
@@ -161,7 +196,7 @@ module lane_registers (
     end else if (write_thresh_high) begin
       for (int b = 0; b < 10; b++) begin
         if (write_bit[b]) begin
-          cfg_thresh[20 + b] <= write_data[b];
+          cfg_thresh[20 + b] <= bus_data[b];
         end
       end
     end
@@ -173,12 +208,12 @@ module lane_registers (
       cfg_cdr_ki   <= 3'd0;
       cfg_cdr_hold <= 1'b0;
     end else if (write_cdr) begin
-      if (write_strb[0]) begin
-        cfg_cdr_kp <= write_data[2:0];
-        cfg_cdr_ki <= write_data[6:4];
+      if (bus_strb[0]) begin
+        cfg_cdr_kp <= bus_data[2:0];
+        cfg_cdr_ki <= bus_data[6:4];
       end
-      if (write_strb[1]) begin
-        cfg_cdr_hold <= write_data[8];
+      if (bus_strb[1]) begin
+        cfg_cdr_hold <= bus_data[8];
       end
     end
   end
@@ -186,8 +221,8 @@ module lane_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_sel <= 3'd0;
-    end else if (write_stat_sel && write_strb[0]) begin
-      stat_sel <= write_data[2:0];
+    end else if (write_stat_sel && bus_strb[0]) begin
+      stat_sel <= bus_data[2:0];
     end
   end
 
@@ -203,21 +238,25 @@ module lane_registers (
   // Read select
   // ==========================================================================
 
-  // The index is held between accesses, so no enable is needed.
+  // Only the selected slice returns data, so the map can OR the slices.
   always_ff @(posedge clk) begin
-    case (read_index)
-      REG_FFE_COEF:    read_data <= cfg_ffe_coef;
-      REG_DFE_H1:      read_data <= {24'd0, cfg_tap_h1};
-      REG_DFE_TAIL:    read_data <= cfg_tap_tail;
-      REG_THRESH_LOW:  read_data <= {6'd0, cfg_thresh[19:10], 6'd0, cfg_thresh[9:0]};
-      REG_THRESH_HIGH: read_data <= {22'd0, cfg_thresh[29:20]};
-      REG_DLEV:        read_data <= {23'd0, cfg_dlev};
-      REG_CDR_CTRL:    read_data <= {23'd0, cfg_cdr_hold, 1'b0, cfg_cdr_ki, 1'b0, cfg_cdr_kp};
-      REG_STAT_SEL:    read_data <= {29'd0, stat_sel};
-      REG_STAT_DATA:   read_data <= stat_data;
-      REG_CAP_CTRL:    read_data <= {30'd0, cap_full, cap_busy};
-      default:         read_data <= 32'd0;
-    endcase
+    if (!bus_select) begin
+      read_data <= 32'd0;
+    end else begin
+      case (bus_index)
+        REG_FFE_COEF:    read_data <= cfg_ffe_coef;
+        REG_DFE_H1:      read_data <= {24'd0, cfg_tap_h1};
+        REG_DFE_TAIL:    read_data <= cfg_tap_tail;
+        REG_THRESH_LOW:  read_data <= {6'd0, cfg_thresh[19:10], 6'd0, cfg_thresh[9:0]};
+        REG_THRESH_HIGH: read_data <= {22'd0, cfg_thresh[29:20]};
+        REG_DLEV:        read_data <= {23'd0, cfg_dlev};
+        REG_CDR_CTRL:    read_data <= {23'd0, cfg_cdr_hold, 1'b0, cfg_cdr_ki, 1'b0, cfg_cdr_kp};
+        REG_STAT_SEL:    read_data <= {29'd0, stat_sel};
+        REG_STAT_DATA:   read_data <= stat_data;
+        REG_CAP_CTRL:    read_data <= {30'd0, cap_full, cap_busy};
+        default:         read_data <= 32'd0;
+      endcase
+    end
   end
 
 endmodule

@@ -8,6 +8,7 @@ module register_map #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [7:0]   slice_rst_n,
   input  logic         core_ready,
 
   // AXI slave, held until acknowledged
@@ -43,8 +44,8 @@ module register_map #(
   output logic [6:0]   cap_word,
   output logic [2:0]   cap_seg,
   input  logic [7:0]   cap_rsp,
-  input  logic [7:0]   cap_rd_valid,
-  input  logic [255:0] cap_rd_data,
+  input  logic [7:0]   cap_valid,
+  input  logic [255:0] cap_data,
 
   // Lane configuration
   output logic [255:0] cfg_ffe_coef,
@@ -86,9 +87,10 @@ module register_map #(
   typedef enum logic [2:0] {
     IDLE    = 3'd0,
     SELECT  = 3'd1,
-    COLLECT = 3'd2,
-    CAPTURE = 3'd3,
-    HOLD    = 3'd4
+    FETCH   = 3'd2,
+    COLLECT = 3'd3,
+    CAPTURE = 3'd4,
+    HOLD    = 3'd5
   } state_t;
 
   state_t state;
@@ -103,7 +105,6 @@ module register_map #(
   logic       in_lane_block;
   kind_t      kind;
   logic       write;
-  logic [2:0] lane;
   logic [7:0] lane_select;
   logic [3:0] index;
 
@@ -125,7 +126,6 @@ module register_map #(
     if (state == IDLE) begin
       kind        <= next_kind;
       write       <= host_write;
-      lane        <= host_addr[15] ? host_addr[14:12] : {host_addr[9], host_addr[7:6]};
       lane_select <= 8'd1 << (host_addr[15] ? host_addr[14:12] : {host_addr[9], host_addr[7:6]});
       index       <= host_addr[5:2];
       cap_word    <= host_addr[11:5];
@@ -172,7 +172,11 @@ module register_map #(
     end
   end
 
-  assign write_lane   = state == SELECT && write && kind == KIND_LANE && !refused;
+  // Only STAT_DATA and CAP_CTRL writes can be refused. STAT_DATA is read-only
+  // and a CAP_CTRL write only arms, so the lane write strobe leaves the refusal
+  // out and the arm checks the selected lane's own running and held bits. This
+  // keeps the lane state of a far slice off the path back to that slice.
+  assign write_lane   = state == SELECT && write && kind == KIND_LANE;
   assign write_global = state == SELECT && write && kind == KIND_GLOBAL;
 
   // ==========================================================================
@@ -207,13 +211,16 @@ module register_map #(
             cap_req <= lane_select;
             state   <= CAPTURE;
           end else if ((kind == KIND_GLOBAL || kind == KIND_LANE) && !write && !refused) begin
-            state <= COLLECT;
+            state <= FETCH;
           end else if (dropped || !host_req) begin
             state <= IDLE;
           end else begin
             host_ack <= 1'b1;
             state    <= HOLD;
           end
+        end
+        FETCH: begin
+          state <= COLLECT;
         end
         COLLECT, CAPTURE: begin
           if (state == COLLECT || |cap_rsp) begin
@@ -254,17 +261,20 @@ module register_map #(
   // Response
   // ==========================================================================
 
+  // Every slice returns 0 unless it answers, so the returns are ORed
   logic [31:0] global_read_data;
   logic [31:0] lane_read_data [8];
+  logic [31:0] lane_return;
   logic [31:0] capture_data;
   logic        capture_valid;
 
   always_comb begin
+    lane_return   = 32'd0;
     capture_data  = 32'd0;
-    capture_valid = 1'b0;
+    capture_valid = |cap_valid;
     for (int i = 0; i < 8; i++) begin
-      capture_data  = capture_data | (cap_rsp[i] ? cap_rd_data[32*i +: 32] : 32'd0);
-      capture_valid = capture_valid | (cap_rsp[i] & cap_rd_valid[i]);
+      lane_return  = lane_return | lane_read_data[i];
+      capture_data = capture_data | cap_data[32*i +: 32];
     end
   end
 
@@ -285,7 +295,7 @@ module register_map #(
           host_rdata <= 32'd0;
         end
         COLLECT: begin
-          host_rdata <= (kind == KIND_GLOBAL) ? global_read_data : lane_read_data[lane];
+          host_rdata <= (kind == KIND_GLOBAL) ? global_read_data : lane_return;
         end
         CAPTURE: begin
           if (|cap_rsp) begin
@@ -349,13 +359,13 @@ module register_map #(
   for (genvar i = 0; i < 8; i++) begin : g_lane
     lane_registers u_lane_registers (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (slice_rst_n[i]),
+      .select          (lane_select[i]),
       .write_en        (write_lane && lane_select[i]),
-      .write_index     (index),
+      .index           (index),
       .write_data      (host_wdata),
       .write_strb      (host_wstrb),
-      .arm_en          (write_lane && lane_select[i] && arm_write),
-      .read_index      (index),
+      .arm_en          (write_lane && lane_select[i] && arm_write && lane_running[i] && !engine_holds[i]),
       .read_data       (lane_read_data[i]),
       .update_en       (engine_update[i]),
       .update_ffe_coef (update_ffe_coef),

@@ -110,9 +110,14 @@ module sentosa_dfe (
 
   assign core_ready = ready_delay[3];
 
-  // One reset copy per lane, placed next to the lane
-  always_ff @(posedge core_clk) begin
-    lane_rst_n <= {8{core_reset_n}};
+  // One reset copy per lane slice, which resets the slice and is the lane's
+  // rst_n, so a lane leaves reset two cycles after the top. The copies are
+  // marked keep because synthesis would merge them into one.
+  for (genvar i = 0; i < 8; i++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_rst_n[i] <= core_reset_n;
+    end
   end
 
   // ==========================================================================
@@ -152,6 +157,8 @@ module sentosa_dfe (
   logic [6:0]   host_cap_word;
   logic [2:0]   host_cap_seg;
   logic [7:0]   host_cap_rsp;
+  logic [7:0]   host_cap_valid;
+  logic [255:0] host_cap_data;
   logic [7:0]   host_arm;
 
   axi_lite_slave u_axi_lite_slave (
@@ -190,6 +197,7 @@ module sentosa_dfe (
   ) u_register_map (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .slice_rst_n     (lane_rst_n),
     .core_ready      (core_ready),
     .host_req        (host_req),
     .host_write      (host_write),
@@ -219,8 +227,8 @@ module sentosa_dfe (
     .cap_word        (host_cap_word),
     .cap_seg         (host_cap_seg),
     .cap_rsp         (host_cap_rsp),
-    .cap_rd_valid    (cap_rd_valid),
-    .cap_rd_data     (cap_rd_data),
+    .cap_valid       (host_cap_valid),
+    .cap_data        (host_cap_data),
     .cfg_ffe_coef    (cfg_ffe_coef),
     .cfg_tap_h1      (cfg_tap_h1),
     .cfg_tap_tail    (cfg_tap_tail),
@@ -275,7 +283,7 @@ module sentosa_dfe (
   for (genvar i = 0; i < 8; i++) begin : g_lane
     lane_power_control u_lane_power_control (
       .core_clk       (core_clk),
-      .rst_n          (core_reset_n),
+      .rst_n          (lane_rst_n[i]),
       .scan_en        (scan_en),
       .enable_request (lane_enable[i]),
       .lane_clk       (lane_clk[i]),
@@ -285,7 +293,7 @@ module sentosa_dfe (
 
     capture_arbiter u_capture_arbiter (
       .clk           (core_clk),
-      .rst_n         (core_reset_n),
+      .rst_n         (lane_rst_n[i]),
       .engine_req    (engine_req && engine_holds[i]),
       .engine_word   (engine_word),
       .engine_seg    (engine_seg),
@@ -295,10 +303,14 @@ module sentosa_dfe (
       .host_word     (host_cap_word),
       .host_seg      (host_cap_seg),
       .host_rsp      (host_cap_rsp[i]),
+      .host_valid    (host_cap_valid[i]),
+      .host_data     (host_cap_data[32*i +: 32]),
       .cap_rd_req    (cap_rd_req[i]),
       .cap_rd_word   (cap_rd_word[7*i +: 7]),
       .cap_rd_seg    (cap_rd_seg[3*i +: 3]),
-      .cap_rd_ack    (cap_rd_ack[i])
+      .cap_rd_ack    (cap_rd_ack[i]),
+      .cap_rd_valid  (cap_rd_valid[i]),
+      .cap_rd_data   (cap_rd_data[32*i +: 32])
     );
   end
 
