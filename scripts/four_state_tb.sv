@@ -13,8 +13,9 @@ module four_state_top_tb;
 
   localparam real PERIOD_PS     = 903.3;
   localparam int  RESET_CYCLES  = 8;
-  // 2 synchronizer stages, 4 to core_ready, 2 lane reset registers, 2 to
-  // the lane outputs; the AXI side needs 2 AXI cycles, which fit inside
+  // Two synchronizer stages, four cycles to core_ready, two lane reset
+  // registers and two cycles to the lane outputs. The AXI synchronizer
+  // needs two AXI cycles, which fit inside.
   localparam int  SETTLE_CYCLES = 10;
   localparam int  CHECK_CYCLES  = 64;
 
@@ -132,7 +133,7 @@ module four_state_lane_tb;
   localparam real PERIOD_PS     = 903.3;
   localparam int  RESET_CYCLES  = 8;
   // Outputs reach their reset values from the second edge that samples
-  // rst_n low, and status two edges after stat_sel
+  // rst_n low, and the status two edges after stat_sel
   localparam int  RESET_OUTPUT_CYCLES = 2;
   localparam int  SETTLE_CYCLES = 4;
   localparam int  CHECK_CYCLES  = 64;
