@@ -80,7 +80,7 @@ def liberty_files():
     return files
 
 
-# Yosys builds a model of each cell from its Liberty functions; the clock
+# Yosys builds a model of each cell from its Liberty functions. The clock
 # gates, whose latch is a statetable, come from scripts/icg_cells.v.
 def cell_models(out_dir):
     models = out_dir / "cells.v"
@@ -174,7 +174,7 @@ INVERTER = re.compile(r"^INV")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L"}
 
 
-def next_stops(module, net, lane_chains):
+def next_stops(module, net):
     stops, seen, stack = [], set(), [(net, 0)]
     while stack:
         net, inversions = stack.pop()
@@ -207,7 +207,7 @@ def trace_chains(module, count, lane_chains=None):
     for chain in range(count):
         net, length, inversions, path = f"scan_in[{chain}]", 0, 0, []
         while True:
-            stops = next_stops(module, net, lane_chains)
+            stops = next_stops(module, net)
             if len(stops) != 1:
                 found = ", ".join(f"{kind} {where}" for kind, where, _, _ in stops) or "nothing"
                 raise Miss(f"{module.name} chain {chain}: net {net} reaches {found} after {length} flops")
