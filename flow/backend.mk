@@ -1,0 +1,64 @@
+# ==============================================================================
+# backend.mk
+# Clock tree, routing, ECO and stream-out targets
+# ==============================================================================
+
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_GDS      := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+BACKEND     := flow/backend.tcl $(FLOW_COMMON)
+
+.PHONY: lane-cts lane-route lane-eco lane-gds lane-layout top-cts top-route top-eco top-gds top-layout
+
+lane-cts:   $(LANE)/5_cts.odb
+lane-route: $(LANE)/6_route.odb $(LANE)/6_final.gds
+lane-eco:   $(LANE)/7_eco.odb $(LANE)/6_final.gds
+lane-gds:   $(LANE)/6_final.gds
+lane-layout: $(LANE)/6_final.png
+
+top-cts:    $(TOP)/5_cts.odb
+top-route:  $(TOP)/6_route.odb $(TOP)/6_final.gds
+top-eco:    $(TOP)/7_eco.odb $(TOP)/6_final.gds
+top-gds:    $(TOP)/6_final.gds
+top-layout: $(TOP)/6_final.png
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl $(BACKEND) constraints/%_func.sdc
+	$(call openroad,$*,flow/cts.tcl,5_cts)
+
+# The route stage also writes 6_final.odb, .def and .v, which the ECO rewrites
+$(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb flow/route.tcl $(BACKEND) constraints/%_func.sdc
+	$(call openroad,$*,flow/route.tcl,6_route)
+
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb flow/eco.tcl $(BACKEND) constraints/%_func.sdc
+	$(call openroad,$*,flow/eco.tcl,7_eco)
+
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_route.odb ;
+
+# ------------------------------------------------------------------------------
+# Stream-out
+# ------------------------------------------------------------------------------
+
+# KLayout finds the LEFs relative to the DEF, so the technology file is
+# written beside it. The SRAM has no layout in the kit and stays an empty
+# cell, which is a black box to the decks.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
+	@echo "klayout def2stream -> $(@D)/6_gds.log"
+	@start=$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) $(if $(filter top,$*),$(LANE)/views/dfe_lane.lef) \
+		--reference-dir $(@D) > $(@D)/6_gds.log 2>&1; \
+	if ! GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(if $(filter top,$*),sentosa_dfe,dfe_lane) \
+		-rd in_def=$< -rd in_files="$(KIT_GDS) $(if $(filter top,$*),$(LANE)/6_final.gds)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(@D)/6_gds.log 2>&1; then \
+		rm -f $@; tail -n 30 $(@D)/6_gds.log; exit 1; fi; \
+	echo "  6_gds: $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.gds flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd gds=$< -rd png=$@ -rd width=$(if $(filter top,$*),1400,360)

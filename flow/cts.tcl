@@ -1,0 +1,166 @@
+# ==============================================================================
+# cts.tcl
+# Clock tree, timing repair and legalization
+# ==============================================================================
+
+source flow/open.tcl
+source flow/backend.tcl
+load_stage 4_place.odb
+read_constraints func
+set_parasitics_model
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers 0.25
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder puts the SRAMs on a macro tree of their own and clocks them
+# well ahead of the flops. Their clock pins come off the net here and are hung
+# on a register leaf next to them once the tree stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# The root nets keep the default rule. A non-default rule on them stopped
+# repair_timing after the tree with ODB-0445 on this platform. Clusters of 30
+# within 60 um and half the balancing delay buffers took the latest flop
+# from 367 to 347 ps and the spread from 63 to 34 ps at SS.
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 60 \
+    -delay_buffer_derate 0.5 \
+    -apply_ndr none \
+    -repair_clock_nets
+mark "clock tree"
+
+# ------------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ------------------------------------------------------------------------------
+
+# Each SRAM takes its own leaf net, the one whose buffer stands nearest its
+# clock pin, so that it sees the flops' latency over a short wire. Leaves
+# behind a clock gate are passed over.
+proc behind_gate {inst} {
+    while {1} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
+    }
+}
+
+proc register_leaves {} {
+    set leaves {}
+    foreach register [sta::all_registers -clock_pins] {
+        set net [sta::sta_to_db_net [$register net]]
+        if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[behind_gate [$driver getInst]]} continue
+        dict set leaves [$net getName] [list $net [$driver getInst]]
+    }
+    return $leaves
+}
+
+set leaves [register_leaves]
+foreach name [dict keys $sram_clocks] {
+    set inst [$block findInst $name]
+    set pin [[$inst findITerm clk] getBBox]
+    set best ""
+    dict for {leaf entry} $leaves {
+        lassign $entry net buffer
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm clk] connect [lindex [dict get $leaves $best] 0]
+    dict unset leaves $best
+    utl::info FLW 60 "$name clock on $best"
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Constraints with the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival, which only exists now
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+set clock_report $build/5_cts.clock.txt
+set handle [open $clock_report w]
+puts $handle "before repair, ss late derated: [latency_summary [register_latencies ss]]"
+puts $handle "before repair, ff late derated: [latency_summary [register_latencies ff]]"
+puts $handle [format "before repair, setup wns_ps %.1f tns_ps %.1f, hold ff %.1f ss %.1f" \
+    [corner_slack ss max] [corner_tns ss max] [corner_slack ff min] [corner_slack ss min]]
+close $handle
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+mark "setup repair"
+
+# Hold is repaired to 14 ps at every corner: the 8 ps target plus 6 ps
+# for the lane's hold as seen in flat timing.
+repair_timing -hold -hold_margin 14
+mark "hold repair"
+
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+mark "detailed placement"
+
+global_connect
+check_supplies
+check_macros
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 5_cts
+report_clock_skew -setup -scenes ss > $build/5_cts.skew.rpt
+report_clock_latency -clocks core_clk -scenes ss >> $build/5_cts.skew.rpt
+
+set flops [register_latencies ss]
+set handle [open $clock_report a]
+puts $handle "after repair, ss late derated: [latency_summary $flops]"
+puts $handle "after repair, ff late derated: [latency_summary [register_latencies ff]]"
+foreach name [dict keys $sram_clocks] {
+    set pin [get_pins $name/clk]
+    set arrival [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    puts $handle [format "%s/clk ss late %.1f" $name [sta::time_sta_ui [$arrival arrival]]]
+}
+puts $handle [format "after repair, setup wns_ps %.1f tns_ps %.1f, hold ff %.1f ss %.1f" \
+    [corner_slack ss max] [corner_tns ss max] [corner_slack ff min] [corner_slack ss min]]
+close $handle
+
+write_db $build/5_cts.odb
