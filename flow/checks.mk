@@ -79,5 +79,5 @@ checks-self-test:
 		--threads $(CHECK_THREADS) --out build/checks/scan_self_test
 	python3 scripts/slvt_share.py --self-test
 	python3 scripts/compare_outlines.py --self-test $(LANE)/4_place.def
-	python3 scripts/flat_timing.py --self-test $(PLACED_FLAT)
+	python3 scripts/flat_timing.py --self-test $(PLACED_FLAT) --ideal-clocks
 	python3 scripts/clock_insertion.py --self-test $(PLACED_FLAT)
