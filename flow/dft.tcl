@@ -103,7 +103,13 @@ proc stitch_scan_chains {heads} {
         set old [$bterm getNet]
         $bterm disconnect
         $bterm connect $net
-        if {$old ne "NULL"} { remove_dangling_ties $old }
+
+        # The port's old net keeps its other loads under a name of its own, so
+        # that a netlist written later does not merge it with the port.
+        if {$old ne "NULL"} {
+            $old rename "scan_unstitched_$chain"
+            remove_dangling_ties $old
+        }
         lappend lengths [llength $order]
     }
     utl::info FLW 23 "scan: $chains chains of [lsort -integer -unique $lengths] flops"
