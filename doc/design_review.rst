@@ -16,15 +16,17 @@ every finding has since been fixed in the plan.
 1. Findings
 ===========
 
-The findings are listed in the following table. The fixes to the floorplan,
-the clock tree and the lane timing views (R6 and R8 to R10) are not yet
-written into the Sentosa-DFE Specification, so the table states them in
-full. No covering test or script has run yet, so every status is planned.
+The findings are listed in the following table. The floorplan, clock tree
+and budget fixes (R6 and R8 to R10) are in the Sentosa-DFE Specification,
+sections 6 to 8. A status of passes means that every covering run passes at
+the commit that the README names. Partly means that the runs passing so far
+cover the finding only in part, and open means that the covering check has
+not yet run on a routed design.
 
 ====  ========  ==================================  ==================================  ==================================  =======
 ID    Severity  Failing case                        Fix                                 Covered by                          Status
 ====  ========  ==================================  ==================================  ==================================  =======
-R1    serious   With ``adc_valid`` low in the       Causal FFE, a valid bit in every    lane ``test=gaps``, lane and top    planned
+R1    serious   With ``adc_valid`` low in the       Causal FFE, a valid bit in every    lane ``test=gaps``, lane and top    passes
                 cycle after word w, symbol 23 of w  stage of a pipeline that never      ``test=workload`` (latency figure)
                 was equalized from an invalid       stalls, and word-spanning
                 sample (an error of about 0.9 of    histories that advance only on
@@ -35,7 +37,7 @@ R1    serious   With ``adc_valid`` low in the       Causal FFE, a valid bit in e
                 the 12-cycle latency on any gap
                 and never drained on lane disable.
 
-R2    serious   A drain judged by ``dec_valid``     The engine aborts and releases the  top ``test=lane_disable``,          planned
+R2    serious   A drain judged by ``dec_valid``     The engine aborts and releases the  top ``test=lane_disable``,          passes
                 low stopped the clock with words    lane first, the gate closes 16      ``test=engine_abort``
                 still inside behind a one-cycle     cycles after ADC acceptance stops,
                 ADC gap, and they left first on     and status or capture accesses to
@@ -46,7 +48,7 @@ R2    serious   A drain judged by ``dec_valid``     The engine aborts and releas
                 a stopped lane returned frozen      section 4.
                 data with OKAY.
 
-R3    serious   A core reset two cycles after a     Transfers in flight at a core       lane ``test=reset``, top            planned
+R3    serious   A core reset two cycles after a     Transfers in flight at a core       lane ``test=reset``, top            passes
                 read was accepted left the read     reset complete with SLVERR, an AXI  ``test=core_reset``,
                 without a response. An AXI reset    reset drops any held response, the  ``test=axi_reset``, four-state
                 alone left a held response for the  slave accepts nothing until         reset simulation
@@ -57,7 +59,7 @@ R3    serious   A core reset two cycles after a     Transfers in flight at a cor
                 kept the synchronous lane reset     Specification, section 2.2.
                 from acting.
 
-R4    serious   Rows skewed by k (about 10) words   The wrapper holds the decisions     lane ``test=capture`` (every field  planned
+R4    serious   Rows skewed by k (about 10) words   The wrapper holds the decisions     lane ``test=capture`` (every field  passes
                 and no write mask: the last k       and error signs of the last k = 12  of 128 words against the model)
                 words of a capture had samples      words in registers (864 bits), and
                 without decisions or error signs,   the read port presents 128
@@ -66,7 +68,7 @@ R4    serious   Rows skewed by k (about 10) words   The wrapper holds the decisi
                 so only 118 of 128 words were       3.10.
                 complete.
 
-R5    serious   The raw ``axi_phase`` pin drove     ``axi_phase`` is registered in a    top ``test=axi_phase`` (phase held  planned
+R5    serious   The raw ``axi_phase`` pin drove     ``axi_phase`` is registered in a    top ``test=axi_phase`` (phase held  partly
                 the AXI clock gate. A phase held    leaf flop (``phase_q``), and a      two cycles, phase slip), sign-off
                 high for two cycles gave two AXI    toggling divider flop realigned to  timing of ``axi_phase`` at the top
                 edges 903.3 ps apart, so one write  it drives the gate, so ``axi_clk``  (``signoff run`` on the top
@@ -75,7 +77,7 @@ R5    serious   The raw ``axi_phase`` pin drove     ``axi_phase`` is registered 
                 before the mean clock arrival and   2.1.
                 left the port no usable budget.
 
-R6    serious   Every top port needs a buffer, but  A band of top rows about 3 um tall  sign-off electrical at the top      planned
+R6    serious   Every top port needs a buffer, but  A band of top rows about 3 um tall  sign-off electrical at the top      partly
                 the lanes filled the south edge     along the south edge, below the     (``signoff run`` on the top
                 and no top cell may stand over a    lanes, holds the buffers of the     configuration), floorplan check in
                 lane. Each of about 1,216 ADC and   ADC and CDR code ports.             CI
@@ -83,7 +85,7 @@ R6    serious   Every top port needs a buffer, but  A band of top rows about 3 u
                 um to the north strip and back on
                 M7.
 
-R7    moderate  A capture read could meet a         The read port has a valid flag, a   top ``test=capture_collide``        planned
+R7    moderate  A capture read could meet a         The read port has a valid flag, a   top ``test=capture_collide``        passes
                 capture write on the single-port    read while ``cap_full`` is 0 is
                 SRAM, and a fixed read latency      refused (SLVERR to the host), and
                 could then only drop the write or   the engine reads only after its
@@ -92,7 +94,7 @@ R7    moderate  A capture read could meet a         The read port has a valid fl
                                                     4.2, and Sentosa-DFE Interface
                                                     Description, section 4.
 
-R8    moderate  The first lane outline of 60 by     The outline is derived with the     utilization check in CI             planned
+R8    moderate  The first lane outline of 60 by     The outline is derived with the     utilization check in CI             passes
                 180 um gave 48% utilization at      SRAM halos subtracted and the SRAM  (``scripts/check_floorplan.py``),
                 base by the plan's own rule, and    hold buffers counted (first         density map of the first placement
                 52% rather than 56% after the       estimate 59 by 178 um), and the     in its run record (``runs/``)
@@ -100,7 +102,7 @@ R8    moderate  The first lane outline of 60 by     The outline is derived with 
                                                     for local density at the first
                                                     placement.
 
-R9    moderate  The insertion budget was not        Derated shares of 200 ps at the     insertion-delay script on flat      planned
+R9    moderate  The insertion budget was not        Derated shares of 200 ps at the     insertion-delay script on flat      open
                 derated. The 5% late derate turned  top (lane gate included) and 360    timing through the hierarchy
                 the planned 550 ps into 577.5 ps,   ps in the lane, with 35 ps margin   (``scripts/clock_insertion.py``)
                 and a 245 um trunk, a tap buffer    to 595 ps. Clock buffers are LVT,
@@ -108,7 +110,7 @@ R9    moderate  The insertion budget was not        Derated shares of 200 ps at 
                 top's 200 ps.                       and the top is balanced to the
                                                     routed lane's measured latency.
 
-R10   moderate  Flat timing reads hold inside a     Lane hold is repaired to 14 ps (8   flat timing script at the fast      planned
+R10   moderate  Flat timing reads hold inside a     Lane hold is repaired to 14 ps (8   flat timing script at the fast      open
                 block 4 to 6 ps worse than the      ps plus 6 ps), and lane timing      corner
                 block alone, and a view written     views are written with one corner   (``scripts/flat_timing.py``)
                 with ``set_driving_cell`` or with   loaded per run, from an SDC
