@@ -66,13 +66,13 @@ set_output_delay {*}$core -min 0   [get_ports cdr_code*]
 set_input_delay  {*}$core -max 450 [get_ports axi_phase]
 set_input_delay  {*}$core -min 0   [get_ports axi_phase]
 
-# The scan pins carry no data while scan_en is 0, so they take half a cycle
-# on each side of the pin here; the shift mode times them against the scan
-# clock.
-set_input_delay  {*}$core -max 450 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+# The scan pins carry no data while scan_en is 0 and run up to 690 um to the
+# far lanes, so they take only 50 ps outside the pin here; the shift mode
+# times them against the scan clock.
+set_input_delay  {*}$core -max 50 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0  [get_ports scan_in*]
+set_output_delay {*}$core -max 50 [get_ports scan_out*]
+set_output_delay {*}$core -min 0  [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # AXI interface

@@ -83,7 +83,9 @@ counted in core cycles from the release of the synchronized core reset.
 =====  ======================================================================
 Cycle  Event
 =====  ======================================================================
-0      register map, engine and lane clock-enable control leave reset
+0      register map and engine leave reset
+1      each lane's slice (configuration registers, clock-enable control and
+       capture arbiter) leaves reset
 2      every lane leaves reset
 4      ``core_ready`` is set and the AXI slave starts to accept transfers
 =====  ======================================================================

@@ -52,12 +52,12 @@ name     = "axi_phase"
 modes    = ["func"]
 input_ns = [0.0, 0.450]
 
-# Scan pins carry nothing while scan_en is 0, so they take half a cycle outside
+# Scan pins carry nothing while scan_en is 0, so they take 50 ps outside
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns  = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 
 # Every port has 40% of the scan period in shift mode
 [[timing.port]]
