@@ -8,6 +8,7 @@ import argparse
 import os
 import re
 import sys
+import tempfile
 from collections import defaultdict
 from pathlib import Path
 
@@ -346,39 +347,69 @@ def check_chains(design, level, misses, notes):
 # Main
 # ------------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description="check a placed DEF against the floorplan targets")
-    parser.add_argument("--level", choices=TARGETS, required=True)
-    parser.add_argument("--revision", default="base")
-    parser.add_argument("--floorplan", help="floorplan DEF for utilization; default: beside the placed DEF")
-    parser.add_argument("placed")
-    args = parser.parse_args()
-
+def check(level, revision, placed_path, floorplan_path):
     misses, notes = [], []
     try:
-        placed = Design(args.placed)
-        sizes, classes = read_lef_sizes(platform_lefs(args.level, args.placed))
-        floorplan_path = args.floorplan or str(Path(args.placed).with_name("2_floorplan.def"))
+        placed = Design(placed_path)
+        sizes, classes = read_lef_sizes(platform_lefs(level, placed_path))
+        floorplan_path = floorplan_path or str(Path(placed_path).with_name("2_floorplan.def"))
         floorplan = Design(floorplan_path)
-        target = TARGETS[args.level]
+        target = TARGETS[level]
         check_utilization(floorplan, sizes, classes,
-                          target["utilization"] if args.revision == "base" else None,
+                          target["utilization"] if revision == "base" else None,
                           target["tolerance"], misses, notes)
-        if args.level == "lane":
+        if level == "lane":
             check_srams(placed, sizes, misses)
-        check_pins(placed, args.level, sizes, misses)
-        check_layers(placed, args.level, misses)
-        check_chains(placed, args.level, misses, notes)
+        check_pins(placed, level, sizes, misses)
+        check_layers(placed, level, misses)
+        check_chains(placed, level, misses, notes)
     except (Miss, OSError, ValueError, KeyError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
-        return 2
+        return 2, []
 
     for note in notes:
         print(f"check_floorplan: {note}")
     for miss in misses:
         print(f"check_floorplan: MISS {miss}", file=sys.stderr)
-    print(f"check_floorplan: {args.level} {'FAIL' if misses else 'PASS'}, {len(misses)} misses")
-    return 1 if misses else 0
+    print(f"check_floorplan: {level} {'FAIL' if misses else 'PASS'}, {len(misses)} misses")
+    return (1 if misses else 0), misses
+
+
+# The first ADC pin is moved to the north edge of a copy of the placed DEF,
+# and the check must reject that copy for that pin.
+def self_test(level, revision, placed_path, floorplan_path):
+    text = Path(placed_path).read_text()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    pin = re.search(r"(- adc_data\[0\] \+ NET.*?\+ (?:FIXED|PLACED) \( (-?\d+) )(-?\d+)( \) )N", text, re.S)
+    if not die or not pin:
+        print("check_floorplan: self-test cannot find the die area or adc_data[0]", file=sys.stderr)
+        return 2
+    north = int(die.group(4)) - (int(pin.group(3)) - int(die.group(2)))
+    bad = text[:pin.start()] + pin.group(1) + str(north) + pin.group(4) + "S" + text[pin.end():]
+    floorplan_path = floorplan_path or str(Path(placed_path).with_name("2_floorplan.def"))
+    with tempfile.TemporaryDirectory() as folder:
+        bad_path = Path(folder) / "moved_pin.def"
+        bad_path.write_text(bad)
+        status, misses = check(level, revision, str(bad_path), floorplan_path)
+    if status == 1 and any("adc_data[0]" in miss for miss in misses):
+        print("check_floorplan: self-test PASS, the moved adc_data[0] was rejected")
+        return 0
+    print(f"check_floorplan: self-test FAIL, the moved pin gave status {status}", file=sys.stderr)
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check a placed DEF against the floorplan targets")
+    parser.add_argument("--level", choices=TARGETS, required=True)
+    parser.add_argument("--revision", default="base")
+    parser.add_argument("--floorplan", help="floorplan DEF for utilization; default: beside the placed DEF")
+    parser.add_argument("--self-test", action="store_true", help="expect a copy with a moved ADC pin to fail")
+    parser.add_argument("placed")
+    args = parser.parse_args()
+
+    if args.self_test:
+        return self_test(args.level, args.revision, args.placed, args.floorplan)
+    return check(args.level, args.revision, args.placed, args.floorplan)[0]
 
 
 if __name__ == "__main__":
