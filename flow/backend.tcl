@@ -105,9 +105,13 @@ proc write_final {} {
 # Fill
 # ------------------------------------------------------------------------------
 
+# Each flavour's own fill, since the placer matches the implant of the
+# neighbouring cells (DPL-0050 otherwise)
 set fill_cells {}
-foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${base}_ASAP7_75t_[vt_tag [lindex $vt_flavours 0]]
+foreach flavour $vt_flavours {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_[vt_tag $flavour]
+    }
 }
 
 # Router's markers in a detailed_route report

@@ -1,0 +1,125 @@
+# ==============================================================================
+# eco.tcl
+# Routed ECO round for the last setup, hold and slew misses
+# ==============================================================================
+
+source flow/open.tcl
+source flow/backend.tcl
+load_stage 6_route.odb
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_model
+set_thread_count 8
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Misses on the routed database
+# ------------------------------------------------------------------------------
+
+extract_and_read 7_eco.before
+set setup_before [corner_slack ss max]
+set tns_before   [corner_tns ss max]
+set hold_before  [corner_slack ff min]
+set drv_before   [slew_violations]
+utl::info FLW 80 [format "before: setup %.1f ps, tns %.1f ps, hold %.1f ps at ff, %d slew or load misses" \
+    $setup_before $tns_before $hold_before $drv_before]
+
+set block [ord::get_db_block]
+# Fill is taken out and put back, so it is left out of the comparison
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::fill_cells} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+set before [snapshot]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set needed [expr {$setup_before < 0 || $hold_before < 8 || $drv_before > 0}]
+if {$needed} {
+    remove_fillers
+    global_route -start_incremental
+
+    if {$drv_before > 0} { repair_design -slew_margin 10 -cap_margin 10 }
+    if {$setup_before < 0} { repair_timing -setup -setup_margin 5 -repair_tns 100 }
+    if {[corner_slack ff min] < 8} { repair_timing -hold -hold_margin 10 }
+
+    # Unchanged cells are locked, so that only new and resized ones move
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} continue
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
+            && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Every net on a changed or moved cell loses its wires and is routed again
+    set after [snapshot]
+    set nets {}
+    dict for {name cell} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $cell} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach name [dict keys $before] {
+        if {![dict exists $after $name]} { utl::info FLW 81 "removed $name" }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::info FLW 82 "[llength $changed] cells changed, [dict size $nets] nets to route again"
+
+    global_route -end_incremental -congestion_report_file $build/7_eco.congestion.rpt
+    filler_placement $fill_cells
+    check_placement
+    global_connect
+    detailed_route -output_drc $build/7_eco.drc.rpt -output_maze $build/7_eco.maze.log \
+        -drc_report_iter_step 10 -verbose 1
+    check_antennas
+    mark "eco route"
+} else {
+    utl::info FLW 83 "nothing to repair: 0 cells changed, 0 nets routed again"
+}
+
+# ------------------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------------------
+
+global_connect
+check_supplies
+write_db $build/7_eco.odb
+write_final
+
+if {$needed} { extract_and_read 7_eco }
+report_routed 7_eco
+set changes 0
+dict for {name cell} [snapshot] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $cell} { incr changes }
+}
+set handle [open $build/7_eco.summary.txt a]
+puts $handle [format "before wns_ps %.1f tns_ps %.1f hold_ff_ps %.1f slew_cap %d" \
+    $setup_before $tns_before $hold_before $drv_before]
+puts $handle "changed_cells $changes"
+puts $handle "router_markers [count_markers $build/7_eco.drc.rpt]"
+close $handle
