@@ -45,6 +45,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The lanes' timing views carry no slew limit on their pins, so a limit on the
+# whole design keeps repair from leaving a strip-long wire unbuffered.
+set_max_transition 250 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------

@@ -211,7 +211,7 @@ module top_tb;
     $error("%s", what);
   endtask
 
-  task automatic expect_eq(input string name, input logic [63:0] got, input logic [63:0] wanted);
+  task automatic expect_eq(input string name, input logic [191:0] got, input logic [191:0] wanted);
     checks++;
     if (got !== wanted)
       fail($sformatf("%s expected %h got %h", name, wanted, got));
