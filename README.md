@@ -11,38 +11,40 @@ clock, the register map, a sign-sign LMS engine shared by the lanes and the
 lane clock-enable control. The lane partition `dfe_lane` is hardened once and
 placed eight times in the top `sentosa_dfe`.
 
-![Top placement: eight lanes in a row below the top's strip](runs/top-place-chain.png)
+![Top placement: eight lanes in a row below the top's strip](runs/top-place-slices.png)
 
 The design is **not signed off**. The base revision is placed at both levels
-and its function is verified at RTL. Clock trees, routing and the full
-`signoff run` are the next work.
+with placed timing met, its function is verified at RTL, and the lane has a
+clock tree. Routing, GDS and the full `signoff run` are the next work.
 
 ## Targets and results
 
-The targets are the specification's. Figures come from the runs named, at
-the commit given; timing is at SS with 5% OCV and the specification's
-uncertainty.
+The targets are the specification's. Each figure names the run or check
+that made it and the commit it ran at. Timing is at SS with 5% OCV and the
+specification's uncertainty.
 
 | Item | Target | Base revision | Source |
 |---|---|---|---|
-| Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | `signoff --only bench`, commit 6b06a73 |
-| Latency | at most 12 cycles | 10 | `signoff --only bench`, commit 6b06a73 |
-| Lane cells (FFE_TAPS 2) | about 26,000 | 50,015 mapped | run lane-place-50k, commit b39b747 |
-| Top own cells | about 12,000 | 12,187 mapped | run top-place-chain, commit b39b747 |
-| Lane placed WNS, ideal clock | at least -45 ps | -29.0 ps | run lane-place-50k, commit b39b747 |
-| Lane utilization | 52% | 51.94% | run lane-place-50k, commit b39b747 |
-| Top placed WNS, ideal clock | 0 ps | -635.4 ps (reset fanout chain) | run top-place-chain, commit b39b747 |
-| Channels between lanes | at most 12 um | 10.242 um | run top-place-chain, commit b39b747 |
-| Clock insertion | at most 595 ps | not measured (no tree yet) | |
-| SLVT share | at most 32% | not measured at placement | |
+| Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | `signoff --only bench`, commit 3ceae97 |
+| Latency | at most 12 cycles | 10 | `signoff --only bench`, commit 3ceae97 |
+| Lane cells (FFE_TAPS 2) | about 26,000 | 50,801 mapped | run lane-place-groups, commit 9c276f9 |
+| Top own cells | about 12,000 | 13,841 mapped | run top-place-slices, commit 3ceae97 |
+| Lane placed WNS, ideal clock | at least -45 ps | +1.9 ps | run lane-place-groups, commit 9c276f9 |
+| Top placed WNS, ideal clock | 0 ps | +8.0 ps | run top-place-slices, commit 3ceae97 |
+| Lane utilization | 52% | 52.96% | run lane-place-groups, commit 9c276f9 |
+| Channels between lanes | at most 12 um | 10.242 um | run top-place-slices, commit 3ceae97 |
+| SLVT share, synthesized | at most 32% | lane 12.9%, top 21.7%, whole 13.2% | `scripts/slvt_share.py`, commit 3ceae97 |
+| Lane clock insertion, derated | 360 ps share of 595 ps | mean 364 ps, max 412 ps from the port (driving cell included) | run lane-cts-tree, commit 351b8b0 |
+| Lane hold after repair, FF | 14 ps | 13.8 ps | run lane-cts-tree, commit 351b8b0 |
 | Idle power ratio | at most 15% | not measured | |
 | Static IR drop | 2.5% a rail (0.75% lane, 1.75% top) | not measured | |
 
 The lane is about twice its planned size at every FFE tap count (56,524
 mapped cells at two taps before the capture read port was reduced, 65,420 at
 three and 70,615 at four, all with the same synthesis script), so its
-outline was derived from the real netlist: 73.9 by 221.9 um of core. The
-function was neither padded nor cut to approach the estimate.
+outline was derived from the real netlist: 73.9 by 221.9 um of core, and the
+top die is 706.3 by 244.9 um. The function was neither padded nor cut to
+approach the estimate.
 
 ## Status
 
@@ -50,14 +52,21 @@ Closed:
 - Specification, interface description, plan review table.
 - Bit-exact Python reference model and its generated vectors.
 - Full RTL of both levels at the specification's clock.
-- Lane and top testbenches, every run passing on RTL; coverage passes at
-  both levels; lane mutants pass.
-- Flow through placement at both levels on the designed floorplans.
+- Lane and top testbenches, every run passing on RTL, with coverage and
+  mutants passing at both levels (lane 30 of 30 and 20 of 20, top 30 of 30
+  and 18 of 20).
+- Flow through placement at both levels on the designed floorplans, placed
+  timing met at SS, the early sign-off of constraints passing at both
+  levels.
+- Own checks: four-state reset simulation, scan shift through every chain
+  (lane 8 chains, top 16), SLVT share, floorplan and outline comparison.
 
-Open (see `signoff/pending` and `tb/pending`):
-- Top mutants (22 of 30 and 12 of 20 caught on the last full draw).
-- Top placed timing (reset fanout), clock trees, routing, GDS and the full
-  sign-off run at both levels.
+Open:
+- Lane routing, then the top's tree and routing, GDS and the full sign-off
+  run at both levels; flat timing and insertion through the hierarchy on the
+  routed design; idle power and IR drop.
+- The lane's insertion share: 17 flops behind one clock gate arrive at up to
+  412 ps against the 360 ps share.
 - The final revision.
 
 ## Tools
