@@ -20,10 +20,10 @@ view.clear_layers()
 
 for name, (layer, datatype) in LAYERS.items():
     props = pya.LayerPropertiesNode()
-    props.source = f"{layer}/{datatype}@{index + 1}"
+    props.source = f"{layer}/{datatype}"
     props.fill_color = COLOURS[name]
     props.frame_color = COLOURS[name]
-    props.dither_pattern = 1
+    props.dither_pattern = 0
     props.width = 0
     view.insert_layer(view.end_layers(), props)
 
