@@ -72,3 +72,18 @@ The clock arrival grew by 19 ps on average once the clock wires were
 extracted rather than estimated on M5, so the tree now misses the lane's
 360 ps share at most flops. Not checked here: drc and lvs of the GDS, IR
 drop, power, and the shift mode's own timing.
+
+Sign-off (``signoff run signoff/lane.toml --only timing,layout``) on this
+layout passed placement, grid, macros, parasitics, corners, power,
+exceptions, constrained, sdc and ir, and failed the items below.
+
+.. code-block:: text
+
+   slew/func/SS: 5876 pins over; worst ...product[1][18]$_DFF_P_/SE 216.8 ns
+   setup/func/SS: -0.018818 ns, ...u_tail_cancel.z_data[191] to ...u_tap1_bank.map_data[155]; 9 of 12171 endpoints
+   hold/func/FF: -0.00639 ns, ...u_ffe.product[0][26] to u_capture.write_samples[126]/SI; 2 of 12171 endpoints
+   clocks slew/func/TT: 111.86 ps (at most 60), u_capture.write_history[48]/CLK; 47 of 5854 pins
+   rules/Metal_Spacing/M4: 1, u_sram.u_sram_lo and u_sram.read_hi[0] at 41.234 111.528 um
+
+The 47 slow clock pins are the capture write history behind ``_92359_``, an
+ICGx1 that drives its branch without a buffer of adequate size.
