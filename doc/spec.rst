@@ -463,9 +463,24 @@ The lane is a tall rectangle of about 1:3. Its outline is fixed by a
 standard-cell utilization of 52% at base, defined as the cell area of the
 scan-inserted netlist at floorplan, with the SRAM hold buffers counted,
 over the core area less the two SRAMs and their 2 um halos. The first
-estimate of 3,700 um2 of cells gives a core of about 59 by 178 um. The
-outline is re-derived from the first synthesis and then frozen, and the
-final revision keeps it at about 56%.
+estimate of 3,700 um2 of cells gave a core of about 59 by 178 um. The
+outline was derived again from the first synthesis at two FFE taps, as
+follows, and is now fixed for both revisions.
+
+=====================================  ================
+Item                                   Value
+=====================================  ================
+Cells after the scan swap              6,568.8 um2
+Hold buffers, 5 on each of 448 SRAM    163.3 um2
+inputs
+Row area at 52%                        12,960.6 um2
+Core (1:3.0)                           73.926 by 221.94 um
+Die                                    75.006 by 223.02 um
+=====================================  ================
+
+The netlist that is placed now (grouped FFE multiples) fills the same
+outline to 52.96%, inside the two points allowed. The final revision's 8%
+more logic will bring it to about 56%.
 
 Data flows from the ADC pins on the south edge to the decision pins on the
 north edge, as 24 symbol columns running south to north. The two SRAMs are
@@ -493,7 +508,12 @@ west end next to the AXI pins, and the engine is at the centre, so that no
 capture read path crosses more than four lane widths. A band of rows about
 3 um tall along the south edge holds the buffers of the ADC and CDR code
 ports, because every top port needs a buffer and no top cell can stand over
-a lane. The first estimate of the die is 585 by 205 um.
+a lane. The lanes stand on a pitch of 85.248 um, which is the lane die
+plus 10 um rounded up to the 0.576 um grid on which the lanes' M3, M5 and M7
+tracks meet the top's, so the channels are 10.242 um. With end zones of
+17.28 um, the lanes standing 5.4 um above the south edge over the band of
+3.24 um, and the strip of 15.12 um above them with the edge margins, the die
+is 706.32 by 244.89 um (first estimate 585 by 205 um, before the lane grew).
 
 The ADC and CDR code pins of lane ``i`` are on the south edge below it, and
 its decision pins on the north edge above it. ``core_clk`` is at the centre
