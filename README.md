@@ -54,7 +54,7 @@ Closed:
 - Full RTL of both levels at the specification's clock.
 - Lane and top testbenches, every run passing on RTL, with coverage and
   mutants passing at both levels (lane 30 of 30 and 20 of 20, top 30 of 30
-  and 18 of 20).
+  and 18 of 20 in the CI run of commit 6b4dc3c).
 - Flow through placement at both levels on the designed floorplans, placed
   timing met at SS, the early sign-off of constraints passing at both
   levels.
@@ -67,6 +67,11 @@ Open:
   routed design; idle power and IR drop.
 - The lane's insertion share: 17 flops behind one clock gate arrive at up to
   412 ps against the 360 ps share.
+- Two control mutants of the top survive: a sample-sign segment select of
+  the engine (`lms_engine.sv:258`), which one engine round exercises for
+  only some symbols, and `!arm` stuck at 1 in lane 2's capture, whose effect
+  is overwritten before `cap_full` and may be invisible at the ports (not
+  proved).
 - The final revision.
 
 ## Tools
@@ -82,7 +87,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-`.ci/run` checks the tools and calls it. It runs the model's self-test, the
+`.ci/run` checks the tools and calls it; it took 18 minutes at commit
+6b4dc3c on this machine's 15 cores. It runs the model's self-test, the
 vector rebuild, `signoff run --only lock,design,bench,mutants` at both
 levels, the lane flow through placement with its views, `signoff run
 --early` on the placed lane and on the top's synthesized netlist, and the
