@@ -44,11 +44,13 @@ two points that CI allows.
 =================
 
 Both fakeram7_64x256 macros are unrotated (R0), so that their M4 pins face
-west, and stand flush with the east core edge. They are stacked about the
-core's mid-height, u_sram_lo (words 0 to 63) to the south at y = 64.704 um
-and u_sram_hi directly above it at y = 111.504 um, both at x = 41.216 um.
-The origins lie on the 48 nm M4 pitch, so that every pin meets a track. Rows
-are cut 2 um around the pair, which is also their placement halo.
+west, and stand flush with the east core edge at x = 41.216 um. They are
+stacked about the core's mid-height with a gap of 2.016 um (42 M4 pitches)
+between them, u_sram_lo (words 0 to 63) to the south at y = 63.696 um and
+u_sram_hi above it at y = 112.512 um. Without the gap, the lowest west pin
+of the upper macro had no clean access on M4. The origins lie on the 48 nm
+M4 pitch, so that every pin meets a track. Rows are cut 2 um around each
+macro, which is also its placement halo, so the gap holds no rows.
 
 The front end of the pipeline (stages 1 to 4) fills the full width south of
 the macros and the back end (stages 5 to 7, the error slicer and the CDR loop)
