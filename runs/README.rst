@@ -24,9 +24,12 @@ top-place-prebuffer    b39b747  place    -158.8      -41,233      4.1         no
 lane-place-groups      9c276f9  place    +1.9        0.0          -7.6        1.84% tiles   none   7,014 um2
 top-place-slices       3ceae97  place    +8.0        0.0          3.9         not run       none   3,038 um2
 lane-cts-tree          351b8b0  cts      +6.2        0.0          13.8 (FF)   none          none   7,349 um2
+lane-route-first       f294ca9  route    -18.8       -61.0        -6.4 (FF)   none          1      7,449 um2
 =====================  =======  =======  ==========  ===========  ==========  ============  =====  ==========
 
 Hold is read at SS before any hold repair, except where FF is named, which
 is after hold repair at the fast corner. Overflow is the global placer's
-estimate of overflowed routing tiles; at the top it counts net boxes over the
-lanes and reads high. Cell area leaves out macros and well taps.
+estimate of overflowed routing tiles at placement and the global router's
+after it. At the top it counts net boxes over the lanes and reads high. Routed
+runs give the sign-off figures, and DRC there is the count of router markers.
+Cell area leaves out macros, well taps and fill.
