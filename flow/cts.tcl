@@ -30,6 +30,19 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# repair_design passes over a net held constant by case analysis, which left
+# one buffer driving all 5,706 SE pins. The case analysis is lifted while
+# scan_en gets its tree and restored with the func constraints below.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+read_constraints func
+mark "scan_en tree"
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 
@@ -98,6 +111,69 @@ foreach name [dict keys $sram_clocks] {
     dict unset leaves $best
     utl::info FLW 60 "$name clock on $best"
 }
+
+# ------------------------------------------------------------------------------
+# Leaves across the SRAMs
+# ------------------------------------------------------------------------------
+
+# The builder can give one leaf flops on both sides of the SRAM pair. The
+# wire then runs around the macros and the flops see over 100 ps of slew at
+# TT (capture write history behind _92359_). Such a leaf is split at the
+# widest gap between its sinks, and the far group gets a twin buffer on the
+# same parent net, so that both groups keep the leaf's depth.
+set leaf_span [$block micronsToDbu 80]
+set twins 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend sinks [list [$box yMin] [$box xMin] $iterm]
+    }
+    if {[llength $sinks] < 4} continue
+    set sinks [lsort -integer -index 0 $sinks]
+    set span [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+    if {$span <= $leaf_span} continue
+
+    set cut 1
+    set widest 0
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+        set gap [expr {[lindex $sinks $i 0] - [lindex $sinks [expr {$i - 1}] 0]}]
+        if {$gap > $widest} { set widest $gap; set cut $i }
+    }
+    set south [lrange $sinks 0 [expr {$cut - 1}]]
+    set north [lrange $sinks $cut end]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set far [expr {abs($buffer_y - [lindex $south 0 0]) < abs($buffer_y - [lindex $north end 0]) ? $north : $south}]
+
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        set sum_y [expr {$sum_y + [lindex $sink 0]}]
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    }
+    set name [$buffer getName]_twin
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $far {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    utl::info FLW 61 "[$net getName]: [llength $far] of [llength $sinks] sinks on $name"
+    incr twins
+}
+utl::info FLW 62 "$twins clock leaves split"
 
 detailed_placement
 estimate_parasitics -placement
