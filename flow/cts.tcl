@@ -199,6 +199,11 @@ close $handle
 # Repair
 # ------------------------------------------------------------------------------
 
+# Long wires get repeaters every 50 um first. Without them the path from
+# in_valid at the south edge to the status word counter at the north edge
+# stayed at -101 ps through repair_timing, and with them it closed.
+repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 mark "setup repair"
 
