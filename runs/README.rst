@@ -25,6 +25,7 @@ lane-place-groups      9c276f9  place    +1.9        0.0          -7.6        1.
 top-place-slices       3ceae97  place    +8.0        0.0          3.9         not run       none   3,038 um2
 lane-cts-tree          351b8b0  cts      +6.2        0.0          13.8 (FF)   none          none   7,349 um2
 lane-route-first       f294ca9  route    -18.8       -61.0        -6.4 (FF)   none          1      7,449 um2
+lane-route-gap         08b9697  grt      -29.5       -57.4        not read    none          none   7,459 um2
 =====================  =======  =======  ==========  ===========  ==========  ============  =====  ==========
 
 Hold is read at SS before any hold repair, except where FF is named, which
