@@ -14,19 +14,19 @@ lines, a layout or density picture and notes. Timing is at SS (0.63 V,
 gates in; placement runs use placement parasitics and ideal clocks. The runs
 are summarized in the following table.
 
-=====================  =======  =======  ==========  ===========  ==========  ============  =====  ==========
-Run                    Commit   Stage    WNS (ps)    TNS (ps)     Hold (ps)   Overflow      DRC    Cell area
-=====================  =======  =======  ==========  ===========  ==========  ============  =====  ==========
-lane-place-65k         ca97db1  place    -7.4        -111.0       -10.6       1.24% tiles   none   8,661 um2
-lane-place-50k         ca97db1  place    -29.0       -69.6        -4.8        1.91% tiles   none   6,968 um2
-top-place-chain        ca97db1  place    -635.4      -457,832     4.5         73.5% tiles   none   2,493 um2
-top-place-prebuffer    b39b747  place    -158.8      -41,233      4.1         not run       none   2,612 um2
-lane-place-groups      9c276f9  place    +1.9        0.0          -7.6        1.84% tiles   none   7,014 um2
-top-place-slices       3ceae97  place    +8.0        0.0          3.9         not run       none   3,038 um2
-lane-cts-tree          351b8b0  cts      +6.2        0.0          13.8 (FF)   none          none   7,349 um2
-lane-route-first       f294ca9  route    -18.8       -61.0        -6.4 (FF)   none          1      7,449 um2
-lane-route-gap         08b9697  grt      -29.5       -57.4        not read    none          none   7,459 um2
-=====================  =======  =======  ==========  ===========  ==========  ============  =====  ==========
+=====================  =======  =======  ==========  ===========  ==========  ============  ========  ==========
+Run                    Commit   Stage    WNS (ps)    TNS (ps)     Hold (ps)   Overflow      DRC       Cell area
+=====================  =======  =======  ==========  ===========  ==========  ============  ========  ==========
+lane-place-65k         ca97db1  place    -7.4        -111.0       -10.6       1.24% tiles   none      8,661 um2
+lane-place-50k         ca97db1  place    -29.0       -69.6        -4.8        1.91% tiles   none      6,968 um2
+top-place-chain        ca97db1  place    -635.4      -457,832     4.5         73.5% tiles   none      2,493 um2
+top-place-prebuffer    b39b747  place    -158.8      -41,233      4.1         not run       none      2,612 um2
+lane-place-groups      9c276f9  place    +1.9        0.0          -7.6        1.84% tiles   none      7,014 um2
+top-place-slices       3ceae97  place    +8.0        0.0          3.9         not run       none      3,038 um2
+lane-cts-tree          351b8b0  cts      +6.2        0.0          13.8 (FF)   none          none      7,349 um2
+lane-route-first       f294ca9  route    -18.8       -61.0        -6.4 (FF)   none          1         7,449 um2
+lane-route-gap         08b9697  grt      -31.8       -238.4       13.5 (FF)   none          not run   7,459 um2
+=====================  =======  =======  ==========  ===========  ==========  ============  ========  ==========
 
 Hold is read at SS before any hold repair, except where FF is named, which
 is after hold repair at the fast corner. Overflow is the global placer's

@@ -27,17 +27,19 @@ sign-off misses of lane-route-first.
   write history flops) and ``clknet_1_1_0__48012_``.
 
 The gated branch of ``_92359_`` was not short of drive at its root. The
-ICGx1 drives a BUFx12 that carries the branch's own tree of 8 leaves, and
-the slow pins of lane-route-first all hung on one leaf,
-``clknet_leaf_2__48012_``, whose buffer stood south of the SRAMs while 30 of
-its flops stood north of them. The gate was therefore left at ICGx1.
+ICGx1 drives a BUFx12 that carries the branch's own tree of 8 leaves. The
+slowest pins of lane-route-first (159.8 ps at SS with placement parasitics)
+hung on one leaf, ``clknet_leaf_2__48012_``, whose buffer stood south of
+the SRAMs while some of its 30 flops stood north of them. The gate was
+therefore left at ICGx1.
 
 The new placement (below, with the gap between the macros) came out 80 ps
-worse than that of lane-route-first (-2.5 ps), on one path from ``in_valid`` at the south
-edge to the word counter of the status block at the north edge (184 um,
-then 15 OR levels of the counter's carry). In the first attempt (flow at
-e12bd66) repair after the tree left it at -101.4 ps and repair at global
-route at -62.7 ps, so the route stage stopped there. With repeaters every
+worse than that of lane-route-first (-2.5 ps), on one path from
+``in_valid`` at the south edge to the word counter of the status block at
+the north edge (184 um, then 15 OR levels of the counter's carry). In the
+first attempt (flow at e12bd66) repair after the tree left it at -101.4 ps
+and setup repair at global route at -62.7 ps, and that attempt was stopped
+during hold repair. With repeaters every
 50 um ahead of setup repair (commit 08b9697) the tree stage took it to
 +0.4 ps, and hold repair with legalization brought it back to -20.9 ps. The
 lines below are from the two attempts.
@@ -52,6 +54,7 @@ lines below are from the two attempts.
    second attempt        after repair, setup wns_ps -20.9 tns_ps -31.7, hold ff 5.7 ss 29.8
                          global route Total 1764810 595744 33.76% 0 / 0 / 0
                          repair at global route: WNS -75.982 to -29.477, 3 endpoints
+   6_route.grt.txt       after repair wns_ps -31.8 tns_ps -238.4 hold_ff_ps 13.5 hold_ss_ps 36.6
 
 .. image:: lane-route-gap.png
    :alt: Placement density of lane-route-gap with the gap between the SRAMs
@@ -74,8 +77,8 @@ Nets driving SE pins                1                   111
 Clock pins over 60 ps at SS         182                 122
 Worst clock pin slew at SS (ps)     159.8               102.5
 Global route overflow               0                   0
-GRT setup before / after repair     -63.4 / 0.4         -76.0 / -29.5
-GRT hold at FF before repair (ps)   -34.8               -59.3
+GRT setup before / after repair     -63.4 / 0.4         -76.0 / -31.8
+GRT hold at FF before / after       -34.8 / 12.9        -57.4 / 13.5
 Cell area after CTS                 7,349 um2           7,459 um2
 ==================================  ==================  ==================
 
@@ -87,11 +90,12 @@ at TT, which these placement figures do not give.
 In the second attempt global route again left no overflow (33.76% usage),
 and repair with global-route parasitics took setup from -76.0 ps (the
 capture SRAM select) to -29.5 ps at 3 endpoints, all on the word counter.
-The route stage goes on to detailed routing only with setup within 20 ps,
-so it stopped at global route. Detailed routing, the ECO round,
+Hold repair after it left -31.8 ps (TNS -238.4 ps) and 13.5 ps of hold at
+FF. The route stage goes on to detailed routing only with setup within 20 ps,
+so it stopped at global route with FLW-0071. Detailed routing, the ECO round,
 stream-out and sign-off were therefore not run, and the M4 marker at the
 SRAMs, the routed clock slew at TT, the scan_en slew after routing and the
-hold at FF are unchecked on this layout. The word counter path must be met
+routed hold at FF are unchecked on this layout. The word counter path must be met
 before the lane is routed again, either by a register copy of ``in_valid``
 near the status block or by a region that keeps the counter near its
 enable.
