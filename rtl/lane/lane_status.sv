@@ -26,12 +26,23 @@ module lane_status #(
   // Valid word counter
   // ==========================================================================
 
+  // The input register stands at the south edge and the counter at the
+  // north edge, so the count enable is registered once on the way.
+  logic        word_count_valid;
   logic [31:0] word_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      word_count_valid <= 1'b0;
+    end else begin
+      word_count_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       word_count <= '0;
-    end else if (in_valid) begin
+    end else if (word_count_valid) begin
       word_count <= word_count + 32'd1;
     end
   end
