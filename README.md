@@ -14,8 +14,9 @@ placed eight times in the top `sentosa_dfe`.
 ![Top placement: eight lanes in a row below the top's strip](runs/top-place-slices.png)
 
 The design is **not signed off**. The base revision is placed at both levels
-with placed timing met, its function is verified at RTL, and the lane has a
-clock tree. Routing, GDS and the full `signoff run` are the next work.
+with placed timing met, its function is verified at RTL, and the lane has
+been taken through its clock tree and one detailed route. The full
+`signoff run` at either level has not been made yet.
 
 ## Targets and results
 
@@ -62,11 +63,20 @@ Closed:
   (lane 8 chains, top 16), SLVT share, floorplan and outline comparison.
 
 Open:
-- Lane routing, then the top's tree and routing, GDS and the full sign-off
-  run at both levels; flat timing and insertion through the hierarchy on the
-  routed design; idle power and IR drop.
-- The lane's insertion share: 17 flops behind one clock gate arrive at up to
-  412 ps against the 360 ps share.
+- The lane's first detailed route (run lane-route-first) failed sign-off
+  timing, electrical, clocks and routing checks, each listed with its figure
+  in `signoff/pending`. The flow now builds a scan-enable tree, splits wide
+  clock leaves and leaves 2 um between the SRAMs (commits 35513a1 and
+  e12bd66). The run on that flow (lane-route-gap) stopped at global route
+  at -31.8 ps on the status word counter's enable, which runs from the
+  south-edge input register to the north-edge counter; commit 28a22d6
+  registers it once on the way, and the lane has not been placed again
+  since, so the placed figures above are those of run lane-place-groups.
+- The top's tree and routing, GDS, the full sign-off run at both levels,
+  `make signoff`, flat timing and insertion through the hierarchy on routed
+  data, idle power and IR drop.
+- The lane's insertion share: the latest flops read 395 ps after the tree
+  against the 360 ps share (run lane-route-gap).
 - Two control mutants of the top survive: a sample-sign segment select of
   the engine (`lms_engine.sv:258`), which one engine round exercises for
   only some symbols, and `!arm` stuck at 1 in lane 2's capture, whose effect
