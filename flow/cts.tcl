@@ -208,6 +208,107 @@ read_constraints func
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Leaf slew
+# ------------------------------------------------------------------------------
+
+# Sign-off limits clock slew at TT to 60 ps. The routed lane of run
+# lane-route-balanced read 96.7 ps at 63 register clock pins, on leaves
+# whose estimated slew after the tree was already the highest (up to 112 ps
+# at SS, 107 ps at TT, for leaves of 18 to 31 sinks over up to 41 um). A
+# leaf over 50 ps at SS, about 37 ps at TT, is split in two across its
+# longer side: a twin buffer on the same parent net takes half of the
+# sinks, and each buffer stands at the centre of its half, so that both
+# halves keep the leaf's depth.
+set leaf_slew_limit 50.0
+set leaf_splits 0
+proc slow_leaves {limit} {
+    set worst {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set net [sta::sta_to_db_net [$pin net]]
+        if {$net eq "NULL"} continue
+        set slew [get_property $pin slew_max]
+        set name [$net getName]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} { dict set worst $name $slew }
+    }
+    set leaves {}
+    dict for {name slew} $worst {
+        if {$slew <= $limit} continue
+        set net [[ord::get_db_block] findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc centre_of {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        set sum_x [expr {$sum_x + [$box xMin]}]
+        set sum_y [expr {$sum_y + [$box yMin]}]
+    }
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+proc split_leaf {net} {
+    set block [ord::get_db_block]
+    set buffer [[$net getFirstOutput] getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] < 4} { return 0 }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        lappend xs [list [$box xMin] $sink]
+        lappend ys [list [$box yMin] $sink]
+    }
+    set xs [lsort -integer -index 0 $xs]
+    set ys [lsort -integer -index 0 $ys]
+    set width  [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+    set height [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
+    set order [expr {$width > $height ? $xs : $ys}]
+    set half [expr {[llength $order] / 2}]
+    set first {}
+    set second {}
+    foreach entry [lrange $order 0 [expr {$half - 1}]] { lappend first [lindex $entry 1] }
+    foreach entry [lrange $order $half end] { lappend second [lindex $entry 1] }
+
+    incr ::leaf_splits
+    set twin [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_split$::leaf_splits]
+    set twin_net [odb::dbNet_create $block clknet_leaf_split$::leaf_splits]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $second {
+        $sink disconnect
+        $sink connect $twin_net
+    }
+    $buffer setLocation {*}[centre_of $first]
+    $buffer setPlacementStatus PLACED
+    $twin setLocation {*}[centre_of $second]
+    $twin setPlacementStatus PLACED
+    return 1
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set leaves [slow_leaves $leaf_slew_limit]
+    if {![llength $leaves]} break
+    set split 0
+    foreach net $leaves { incr split [split_leaf $net] }
+    utl::info FLW 65 "leaf slew pass $pass: $split of [llength $leaves] leaves over $leaf_slew_limit ps at SS split"
+    detailed_placement
+    estimate_parasitics -placement
+}
+set leaves [slow_leaves $leaf_slew_limit]
+utl::info FLW 66 "[llength $leaves] leaves over $leaf_slew_limit ps at SS after splitting"
+
+
+# ------------------------------------------------------------------------------
 # Gated branches
 # ------------------------------------------------------------------------------
 
