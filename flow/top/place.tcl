@@ -32,8 +32,12 @@ foreach bterm [$block getBTerms] {
         utl::error FLW 40 "[$bterm getName]: the port buffer is not fed by a lane pin"
     }
 
-    set strip_buffer [odb::dbInst_create $block $run_master [$bterm getName]_strip]
-    set lane_net [odb::dbNet_create $block [$bterm getName]_lane]
+    # Bus brackets stay out of the new names. While these cells were named
+    # cdr_code[N]_strip, sign-off read 112 nets without full parasitics, as
+    # many as the nets on them, starting with the runs.
+    regexp {\[(\d+)\]} [$bterm getName] -> bit
+    set strip_buffer [odb::dbInst_create $block $run_master cdr_code${bit}_strip]
+    set lane_net [odb::dbNet_create $block cdr_code${bit}_lane]
     $lane_pin disconnect
     $lane_pin connect $lane_net
     [$strip_buffer findITerm A] connect $lane_net
@@ -47,3 +51,69 @@ foreach bterm [$block getBTerms] {
     incr runs
 }
 utl::info FLW 41 "$runs CDR code runs down the channels"
+
+# Each lane's ADC valid is gated by its power control state in the strip
+# (adc_valid & lane_running). Left to placement and repair, the gate stood
+# in a channel at mid-height, its repeaters in two channels, and the wire
+# between them ran round the lane: -302.3 ps at global route on lane 7. The
+# state now leaves the strip through a buffer above the channel west of the
+# lane and runs unbuffered down the channel to the gate, which stands in the
+# band under the lane's adc_valid pin, next to the port and its buffer.
+proc driven_by_port {net name} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $name} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set gates 0
+foreach lane_inst [$block getInsts] {
+    if {[[$lane_inst getMaster] getName] ne "dfe_lane"} continue
+    regexp {u_lane(\d+)} [$lane_inst getName] -> lane
+    set lane_pin [$lane_inst findITerm adc_valid]
+    set driver [[$lane_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} { utl::error FLW 42 "[$lane_inst getName]/adc_valid has no driver" }
+    set gate [$driver getInst]
+    set controls {}
+    set from_port 0
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[driven_by_port [$iterm getNet] "adc_valid\[$lane\]"]} {
+            incr from_port
+        } else {
+            lappend controls $iterm
+        }
+    }
+    if {$from_port != 1 || [llength $controls] != 1} {
+        utl::error FLW 43 "[$gate getName] ([[$gate getMaster] getName]) is not a two-input gate of adc_valid\[$lane\] and one control"
+    }
+    set control [lindex $controls 0]
+    set strip_buffer [odb::dbInst_create $block $run_master adc_valid_gate$lane\_strip]
+    set run [odb::dbNet_create $block adc_valid_gate$lane\_run]
+    [$strip_buffer findITerm A] connect [$control getNet]
+    $control disconnect
+    $control connect $run
+    [$strip_buffer findITerm Y] connect $run
+
+    set lane_box [$lane_inst getBBox]
+    set pin [$lane_pin getBBox]
+    set channel_x [expr {[$lane_box xMin] - [$block micronsToDbu 3.0]}]
+    place_on_grid $strip_buffer $channel_x [expr {[$lane_box yMax] + [$block micronsToDbu 1.5]}]
+    place_on_grid $gate [$pin xMin] [expr {$band_y + 2 * $row}]
+    $run setDoNotTouch 1
+    incr gates
+}
+if {$gates != 8} { utl::error FLW 44 "$gates lane ADC valid gates found" }
+utl::info FLW 45 "$gates lane ADC valid gates in the band, fed down the channels"
+
+# hilomap gives one tie cell a constant for the whole top, and the lanes'
+# precoding enable then hung on one tie net across the die (2.16 ns of slew
+# at SS in sign-off's timing group). Each load gets a tie cell of its own.
+repair_tie_fanout -separation 1.0 [lindex $tie_lo 0]/[lindex $tie_lo 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_hi 0]/[lindex $tie_hi 1]
