@@ -89,11 +89,14 @@ set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Routing layers
 # ------------------------------------------------------------------------------
 
-# The top's clock runs on M6 and M7, which have about 60% of M4's and M5's
-# resistance, because its trunk spans the die. The lane's tree stays on M4
-# to M6, since M6 is its top layer and carries its supply pins.
+# The top's clock takes M4 to M7. Held to M6 and M7, its routed leaves read
+# 246.9 ps of slew at TT, where global route estimates under 100 ps at SS,
+# and the lane's leaves, which reach down to M4, came out near their
+# estimate. The top's estimate stays on M6, which gave its routed mean
+# register arrival within 1 ps. The lane's tree stays on M4 to M6, since M6
+# is its top layer and carries its supply pins.
 set routing_layers [dict get {lane M2-M6 top M2-M7} $level]
-set clock_layers   [dict get {lane M4-M6 top M6-M7} $level]
+set clock_layers   [dict get {lane M4-M6 top M4-M7} $level]
 set clock_rc_layer [dict get {lane M5 top M6} $level]
 
 # ------------------------------------------------------------------------------
