@@ -51,26 +51,12 @@ proc snapshot {} {
 }
 set before [snapshot]
 
-# The nets of every cell, so that a net that loses a removed buffer is
-# routed again too, since its old wire still runs to the buffer's pin
-set cell_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_cells} continue
-    set names {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
-    }
-    dict set cell_nets [$inst getName] $names
-}
-
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# Port nets and their buffers stay as routed. The detailed route of an ECO
-# round still stops with broken nets (checkConnectivity), port nets among
-# them, for a cause not yet found, so the stage is left out of the chain.
+# Port nets and their buffers stay as they are, so that the port budgets
+# read before the round still hold.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -109,32 +95,49 @@ if {$needed} {
         }
     }
 
-    # Every net on a changed or moved cell loses its wires and is routed again
+    # Cells changed or moved, for the record
     set after [snapshot]
-    set nets {}
+    set moved 0
     dict for {name cell} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $cell} continue
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set nets [$net getName] $net
-        }
+        if {![dict exists $before $name] || [dict get $before $name] ne $cell} { incr moved }
     }
     foreach name [dict keys $before] {
-        if {[dict exists $after $name]} continue
-        utl::info FLW 81 "removed $name"
-        foreach net_name [dict get $cell_nets $name] {
-            set net [$block findNet $net_name]
-            if {$net ne "NULL"} { dict set nets $net_name $net }
+        if {![dict exists $after $name]} { utl::info FLW 81 "removed $name" }
+    }
+    utl::info FLW 82 "[llength $changed] cells changed, $moved changed or moved"
+    global_route -end_incremental
+
+    # Every signal wire is destroyed and the whole block is routed again on
+    # the kept guides. Three rounds that destroyed only the wires of changed
+    # and moved cells' nets stopped in the detailed router's connectivity
+    # check with up to 1,385 broken nets, untouched nets among them.
+    set rerouted 0
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+        if {[$net getITermCount] + [$net getBTermCount] >= 2 && [llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
         }
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    # A database written after its detailed route may keep guides for only
+    # part of its nets; the global route is then run again in full
+    if {[llength $unguided]} {
+        utl::warn FLW 87 "[llength $unguided] nets have no route guide, first: [lrange $unguided 0 4]; global route in full"
+        global_route -congestion_iterations 50 -allow_congestion
+        set unguided {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getITermCount] + [$net getBTermCount] >= 2 && [llength [$net getGuides]] == 0} {
+                lappend unguided [$net getName]
+            }
+        }
     }
-    utl::info FLW 82 "[llength $changed] cells changed, [dict size $nets] nets to route again"
-
-    global_route -end_incremental
+    if {[llength $unguided]} {
+        utl::error FLW 85 "[llength $unguided] nets have no route guide, first: [lrange $unguided 0 4]"
+    }
+    utl::info FLW 86 "$rerouted nets lose their wires and are routed again on their guides"
     filler_placement $fill_cells
     check_placement
     global_connect
