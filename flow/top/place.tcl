@@ -106,7 +106,12 @@ foreach lane_inst [$block getInsts] {
     set channel_x [expr {[$lane_box xMin] - [$block micronsToDbu 3.0]}]
     place_on_grid $strip_buffer $channel_x [expr {[$lane_box yMax] + [$block micronsToDbu 1.5]}]
     place_on_grid $gate [$pin xMin] [expr {$band_y + 2 * $row}]
+
+    # Repair would swap the gate's inputs and so take the run apart
+    # (ODB-0372), so the gate and the strip buffer stay as placed
     $run setDoNotTouch 1
+    $gate setDoNotTouch 1
+    $strip_buffer setDoNotTouch 1
     incr gates
 }
 if {$gates != 8} { utl::error FLW 44 "$gates lane ADC valid gates found" }
