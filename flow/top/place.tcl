@@ -108,10 +108,10 @@ foreach lane_inst [$block getInsts] {
     place_on_grid $gate [$pin xMin] [expr {$band_y + 2 * $row}]
 
     # Repair would swap the gate's inputs and so take the run apart
-    # (ODB-0372), so the gate and the strip buffer stay as placed
+    # (ODB-0372), so the gate stays as placed. The strip buffer stays free,
+    # since repair_design stops on a net with a dont-touch load (RSZ-3006).
     $run setDoNotTouch 1
     $gate setDoNotTouch 1
-    $strip_buffer setDoNotTouch 1
     incr gates
 }
 if {$gates != 8} { utl::error FLW 44 "$gates lane ADC valid gates found" }
