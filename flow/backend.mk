@@ -31,7 +31,11 @@ top-layout: $(TOP)/6_final.png
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/cts.tcl,5_cts)
 
-$(TOP)/5_cts.odb: $(call src,flow/top/clock.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
+# The top repairs hold in shift mode in a session of its own after the tree
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_func.sdc constraints/top_shift.sdc) $(BACKEND) \
+		$(call src,flow/top/clock.tcl flow/top/shift_hold.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
+	$(call openroad,top,flow/cts.tcl,5_cts)
+	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/route.tcl,6_route)
@@ -39,19 +43,14 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constrain
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/eco.tcl,7_eco)
 
-# The top repairs setup at SS and hold at FF in rounds of one corner each
+# The top's round repairs hold at FF alone, since with both corners loaded
+# the AXI clock's latency mixes them and reads false hold misses of up to
+# 200 ps on the AXI crossings. Its setup misses are left to the design.
 $(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl constraints/top_func.sdc) $(BACKEND)
-	$(call openroad,top,flow/eco.tcl,7_eco_ss,ECO_CORNER=ss ECO_OUTPUT=7_eco_ss)
-	$(call openroad,top,flow/eco.tcl,7_eco,ECO_CORNER=ff ECO_INPUT=7_eco_ss)
+	$(call openroad,top,flow/eco.tcl,7_eco,ECO_CORNER=ff)
 
-# The final database is the route's at both levels for now. Three ECO rounds
-# on the routed lane stopped in the detailed router's connectivity check
-# (1,385 broken nets in the last), so the ECO stage stays out of the chain
-# until that is solved; make lane-eco or top-eco runs it on its own, and it
-# then rewrites 6_final.*.
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_route.odb ;
-$(BUILD)/%/6_final.spef: $(BUILD)/%/6_route.odb
-	cp $(BUILD)/$*/6_route.spef $@
+# The ECO round writes the final database, netlist and parasitics
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/7_eco.odb ;
 
 # ------------------------------------------------------------------------------
 # Stream-out

@@ -4,12 +4,14 @@
 # ==============================================================================
 
 # Each CDR code bit leaves its lane on the north edge and the die on the
-# south edge. A strip buffer above the channel west of the lane drives one
-# unbuffered run straight down the channel to the port buffer in the band
-# below it. Left to repair, the run wandered through the strip and a channel
-# with two repeaters and missed the port budget by 75 ps. Runs placed over
-# the lanes found no vertical capacity there at global route, although M7
-# is free of the lane's obstructions, and stayed overflowed.
+# south edge. A strip buffer above the channel west of the lane drives a run
+# straight down the channel to the port buffer in the band below it. Left
+# to repair, the run wandered through the strip and a channel with two
+# repeaters and missed the port budget by 75 ps. Runs placed over the lanes
+# found no vertical capacity there at global route, although M7 is free of
+# the lane's obstructions, and stayed overflowed. Unbuffered, the 222 um run
+# read 0.79 ns of slew at the port buffer in sign-off, so it has two
+# repeaters in the channel, at a third and two thirds of its height.
 set block [ord::get_db_block]
 set run_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set core [$block getCoreArea]
@@ -23,6 +25,29 @@ proc place_on_grid {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# Repeaters between a run's driver and its net, evenly from y_from to y_to
+proc repeat_run {name driver run x y_from y_to} {
+    set block [ord::get_db_block]
+    set output [$driver findITerm Y]
+    $output disconnect
+    set net [odb::dbNet_create $block ${name}_segment0]
+    $output connect $net
+    $net setDoNotTouch 1
+    for {set step 1} {$step <= 2} {incr step} {
+        set repeater [odb::dbInst_create $block $::run_master ${name}_repeater$step]
+        [$repeater findITerm A] connect $net
+        if {$step < 2} {
+            set net [odb::dbNet_create $block ${name}_segment$step]
+            $net setDoNotTouch 1
+        } else {
+            set net $run
+        }
+        [$repeater findITerm Y] connect $net
+        place_on_grid $repeater $x [expr {$y_from + ($y_to - $y_from) * $step / 3}]
+        $repeater setDoNotTouch 1
+    }
+}
+
 foreach bterm [$block getBTerms] {
     if {![string match cdr_code* [$bterm getName]]} continue
     set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
@@ -33,8 +58,8 @@ foreach bterm [$block getBTerms] {
     }
 
     # Bus brackets stay out of the new names. While these cells were named
-    # cdr_code[N]_strip, sign-off read 112 nets without full parasitics, as
-    # many as the nets on them, starting with the runs.
+    # cdr_code[N]_strip, sign-off found 112 nets without full parasitics,
+    # the nets on them, and with plain names it finds none.
     regexp {\[(\d+)\]} [$bterm getName] -> bit
     set strip_buffer [odb::dbInst_create $block $run_master cdr_code${bit}_strip]
     set lane_net [odb::dbNet_create $block cdr_code${bit}_lane]
@@ -47,6 +72,7 @@ foreach bterm [$block getBTerms] {
     set channel_x [expr {[[[$lane_pin getInst] getBBox] xMin] - [$block micronsToDbu 3.0]}]
     place_on_grid $strip_buffer $channel_x [expr {[$pin yMax] + [$block micronsToDbu 1.5]}]
     place_on_grid $port_buffer $channel_x $band_y
+    repeat_run cdr_code$bit $strip_buffer $run $channel_x [expr {[$pin yMax] + [$block micronsToDbu 1.5]}] $band_y
     $run setDoNotTouch 1
     incr runs
 }
@@ -57,8 +83,9 @@ utl::info FLW 41 "$runs CDR code runs down the channels"
 # in a channel at mid-height, its repeaters in two channels, and the wire
 # between them ran round the lane: -302.3 ps at global route on lane 7. The
 # state now leaves the strip through a buffer above the channel west of the
-# lane and runs unbuffered down the channel to the gate, which stands in the
-# band under the lane's adc_valid pin, next to the port and its buffer.
+# lane and runs down the channel, repeated like the CDR code, to the gate,
+# which stands in the band under the lane's adc_valid pin, next to the port
+# and its buffer.
 proc driven_by_port {net name} {
     while {1} {
         foreach bterm [$net getBTerms] {
@@ -106,6 +133,7 @@ foreach lane_inst [$block getInsts] {
     set channel_x [expr {[$lane_box xMin] - [$block micronsToDbu 3.0]}]
     place_on_grid $strip_buffer $channel_x [expr {[$lane_box yMax] + [$block micronsToDbu 1.5]}]
     place_on_grid $gate [$pin xMin] [expr {$band_y + 2 * $row}]
+    repeat_run adc_valid_gate$lane $strip_buffer $run $channel_x [expr {[$lane_box yMax] + [$block micronsToDbu 1.5]}] $band_y
 
     # Repair would swap the gate's inputs and so take the run apart
     # (ODB-0372), so the gate stays as placed. The strip buffer stays free,
