@@ -32,13 +32,13 @@ proc repeat_run {name driver run x y_from y_to} {
     $output disconnect
     set net [odb::dbNet_create $block ${name}_segment0]
     $output connect $net
-    $net setDoNotTouch 1
+    set segments [list $net]
     for {set step 1} {$step <= 2} {incr step} {
         set repeater [odb::dbInst_create $block $::run_master ${name}_repeater$step]
         [$repeater findITerm A] connect $net
         if {$step < 2} {
             set net [odb::dbNet_create $block ${name}_segment$step]
-            $net setDoNotTouch 1
+            lappend segments $net
         } else {
             set net $run
         }
@@ -46,6 +46,7 @@ proc repeat_run {name driver run x y_from y_to} {
         place_on_grid $repeater $x [expr {$y_from + ($y_to - $y_from) * $step / 3}]
         $repeater setDoNotTouch 1
     }
+    foreach segment $segments { $segment setDoNotTouch 1 }
 }
 
 foreach bterm [$block getBTerms] {
