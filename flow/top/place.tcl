@@ -44,7 +44,6 @@ proc repeat_run {name driver run x y_from y_to} {
         }
         [$repeater findITerm Y] connect $net
         place_on_grid $repeater $x [expr {$y_from + ($y_to - $y_from) * $step / 3}]
-        $repeater setDoNotTouch 1
     }
     foreach segment $segments { $segment setDoNotTouch 1 }
 }
