@@ -28,6 +28,7 @@ lane-route-first       f294ca9  route    -18.8       -61.0        -6.4 (FF)   no
 lane-route-gap         08b9697  grt      -31.8       -238.4       13.5 (FF)   none          not run   7,459 um2
 lane-route-balanced    78937dd  route    -5.5        -10.8 (SO)   -2.6 (FF)   none          0         7,536 um2
 top-route-strip        6bb006e  route    -238.4      -75,255.1    -39.3 (FF)  none          0         see record
+lane-route-split       a298467  eco      +6.6 (SO)   0.0 (SO)     +8.0 (SO)   none          0         7,541 um2
 =====================  =======  =======  ==========  ===========  ==========  ============  ========  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner
