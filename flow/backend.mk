@@ -31,11 +31,12 @@ top-layout: $(TOP)/6_final.png
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/cts.tcl,5_cts)
 
-# The top repairs hold in shift mode in a session of its own after the tree
+# The top moves its port registers' clocks and repairs hold in shift mode
+# in a session of its own after the tree
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_func.sdc constraints/top_shift.sdc) $(BACKEND) \
-		$(call src,flow/top/clock.tcl flow/top/shift_hold.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
+		$(call src,flow/top/clock.tcl flow/top/after_tree.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
 	$(call openroad,top,flow/cts.tcl,5_cts)
-	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
+	$(call openroad,top,flow/top/after_tree.tcl,5_cts_after)
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/route.tcl,6_route)
