@@ -433,14 +433,19 @@ from word ``w - 1``. At the end of the pass, with ``sign(0) = 0``:
    c[k] <= sat_8(c[k] - sign(A_c[k]))
 
 The cursor tap ``c[1]`` is never adapted, because ``dlev`` sets the gain
-reference. The update is applied to the register's value at the cycle of
-the update. A disable of the lane during a pass makes the engine abort it
-without an update and move on.
+reference. The engine takes each step from the register's value in the
+last cycle of the pass. The lane's slice registers the update where it
+enters the slice and applies it at the edge after the pass ends. A host
+write that reaches the register at that edge or at the edge before takes
+effect, and the engine's step for that register is lost, so a host write is
+never overwritten by a step of an older value. A disable of the lane
+during a pass makes the engine abort it without an update and move on.
 
 A pass has a time limit of 4096 core cycles, which covers a capture at
-full rate and the reads with a wide margin. If the update has not been
-applied before the 4096th core edge after edge A at which the lane samples the
-engine's arm (section 3.9), the pass ends at that edge without an update.
+full rate and the reads with a wide margin. If the engine has not issued
+the update before the 4096th core edge after edge A at which the lane
+samples the engine's arm (section 3.9), the pass ends at that edge without
+an update.
 This happens when the lane is enabled but receives no ADC words, for
 example while its ADC starts. A pass ended by the limit is counted among
 the aborted passes and sets ENGINE_STATUS bit 4, and the lane field keeps

@@ -82,6 +82,35 @@ module lane_registers (
   end
 
   // ==========================================================================
+  // Update stage
+  // ==========================================================================
+
+  // The engine's update is broadcast from the centre of the strip and is
+  // registered here like the bus, so it is applied one cycle after the engine
+  // issues it. The value copies are marked keep for the same reason.
+  logic        update_apply;
+  logic [31:0] update_ffe_coef_q;
+  logic [7:0]  update_tap_h1_q;
+  logic [31:0] update_tap_tail_q;
+  logic [8:0]  update_dlev_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_apply <= 1'b0;
+    end else begin
+      update_apply <= update_en;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    update_ffe_coef_q <= update_ffe_coef;
+    update_tap_h1_q   <= update_tap_h1;
+    update_tap_tail_q <= update_tap_tail;
+    update_dlev_q     <= update_dlev;
+  end
+
+  // ==========================================================================
   // Write decode
   // ==========================================================================
 
@@ -116,7 +145,28 @@ module lane_registers (
   // ==========================================================================
 
   // A host write replaces the engine update of the same register in that
-  // cycle, including the bytes that it does not strobe.
+  // cycle, including the bytes that it does not strobe. The update was taken
+  // from the register a cycle earlier, so it is also dropped after a host
+  // write in that cycle, which would otherwise be lost.
+  logic ffe_written;
+  logic h1_written;
+  logic tail_written;
+  logic dlev_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ffe_written  <= 1'b0;
+      h1_written   <= 1'b0;
+      tail_written <= 1'b0;
+      dlev_written <= 1'b0;
+    end else begin
+      ffe_written  <= write_ffe;
+      h1_written   <= write_h1;
+      tail_written <= write_tail;
+      dlev_written <= write_dlev;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ffe_coef <= 32'h0000_4000;
@@ -126,8 +176,8 @@ module lane_registers (
           cfg_ffe_coef[b] <= bus_data[b];
         end
       end
-    end else if (update_en) begin
-      cfg_ffe_coef <= update_ffe_coef;
+    end else if (update_apply && !ffe_written) begin
+      cfg_ffe_coef <= update_ffe_coef_q;
     end
   end
 
@@ -138,8 +188,8 @@ module lane_registers (
       if (bus_strb[0]) begin
         cfg_tap_h1 <= bus_data[7:0];
       end
-    end else if (update_en) begin
-      cfg_tap_h1 <= update_tap_h1;
+    end else if (update_apply && !h1_written) begin
+      cfg_tap_h1 <= update_tap_h1_q;
     end
   end
 
@@ -152,8 +202,8 @@ module lane_registers (
           cfg_tap_tail[b] <= bus_data[b];
         end
       end
-    end else if (update_en) begin
-      cfg_tap_tail <= update_tap_tail;
+    end else if (update_apply && !tail_written) begin
+      cfg_tap_tail <= update_tap_tail_q;
     end
   end
 
@@ -166,8 +216,8 @@ module lane_registers (
           cfg_dlev[b] <= bus_data[b];
         end
       end
-    end else if (update_en) begin
-      cfg_dlev <= update_dlev;
+    end else if (update_apply && !dlev_written) begin
+      cfg_dlev <= update_dlev_q;
     end
   end
 

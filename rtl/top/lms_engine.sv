@@ -430,7 +430,7 @@ module lms_engine #(
   logic [31:0] held_tap_tail;
   logic [8:0]  held_dlev;
 
-  // The step is applied to the register value of the update cycle, so a host
+  // The step is taken from the register value of the update cycle, so a host
   // write during the pass is kept.
   always_comb begin
     held_ffe_coef = 32'd0;
