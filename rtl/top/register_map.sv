@@ -88,14 +88,16 @@ module register_map #(
     IDLE    = 3'd0,
     SELECT  = 3'd1,
     FETCH   = 3'd2,
-    COLLECT = 3'd3,
-    CAPTURE = 3'd4,
-    HOLD    = 3'd5
+    GATHER  = 3'd3,
+    COLLECT = 3'd4,
+    CAPTURE = 3'd5,
+    HOLD    = 3'd6
   } state_t;
 
   state_t state;
   logic   dropped;
   logic   stale;
+  logic   capture_seen;
 
   // ==========================================================================
   // Address decode
@@ -220,10 +222,13 @@ module register_map #(
           end
         end
         FETCH: begin
+          state <= GATHER;
+        end
+        GATHER: begin
           state <= COLLECT;
         end
         COLLECT, CAPTURE: begin
-          if (state == COLLECT || |cap_rsp) begin
+          if (state == COLLECT || capture_seen) begin
             if (dropped || !host_req) begin
               state <= IDLE;
             end else begin
@@ -261,22 +266,46 @@ module register_map #(
   // Response
   // ==========================================================================
 
-  // Every slice returns 0 unless it answers, so the returns are ORed
+  // Every slice returns 0 unless it answers, so the register and capture
+  // returns are ORed. Each half of the strip is ORed and registered on its
+  // own, because one cycle cannot cross the strip, the OR and the response
+  // mux. The capture response flags take the same extra cycle. A slice is
+  // selected only for lane register accesses, so that the register return of
+  // a window's lane does not enter the capture data.
   logic [31:0] global_read_data;
   logic [31:0] lane_read_data [8];
-  logic [31:0] lane_return;
-  logic [31:0] capture_data;
+  logic [31:0] west_return;
+  logic [31:0] east_return;
+  logic [31:0] west_return_q;
+  logic [31:0] east_return_q;
+  logic [31:0] gathered;
   logic        capture_valid;
 
   always_comb begin
-    lane_return   = 32'd0;
-    capture_data  = 32'd0;
-    capture_valid = |cap_valid;
-    for (int i = 0; i < 8; i++) begin
-      lane_return  = lane_return | lane_read_data[i];
-      capture_data = capture_data | cap_data[32*i +: 32];
+    west_return = 32'd0;
+    east_return = 32'd0;
+    for (int i = 0; i < 4; i++) begin
+      west_return = west_return | lane_read_data[i] | cap_data[32*i +: 32];
+      east_return = east_return | lane_read_data[4 + i] | cap_data[32*(4 + i) +: 32];
     end
   end
+
+  always_ff @(posedge clk) begin
+    west_return_q <= west_return;
+    east_return_q <= east_return;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_seen  <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      capture_seen  <= |cap_rsp;
+      capture_valid <= |cap_valid;
+    end
+  end
+
+  assign gathered = west_return_q | east_return_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,12 +324,12 @@ module register_map #(
           host_rdata <= 32'd0;
         end
         COLLECT: begin
-          host_rdata <= (kind == KIND_GLOBAL) ? global_read_data : lane_return;
+          host_rdata <= (kind == KIND_GLOBAL) ? global_read_data : gathered;
         end
         CAPTURE: begin
-          if (|cap_rsp) begin
+          if (capture_seen) begin
             host_resp  <= capture_valid ? RESP_OKAY : RESP_SLVERR;
-            host_rdata <= capture_data;
+            host_rdata <= gathered;
           end
         end
         default: begin
@@ -360,7 +389,7 @@ module register_map #(
     lane_registers u_lane_registers (
       .clk             (clk),
       .rst_n           (slice_rst_n[i]),
-      .select          (lane_select[i]),
+      .select          (lane_select[i] && kind == KIND_LANE),
       .write_en        (write_lane && lane_select[i]),
       .index           (index),
       .write_data      (host_wdata),
