@@ -128,9 +128,11 @@ Margin                             35 ps
 =================================  ==========
 
 Clock buffers are LVT. Clock wires are estimated on M5 in the lane and on
-M6 at the top (``set_wire_rc -clock -layer``), where the clock is routed on
-M6 and M7 because the trunk spans the die. The structure of both trees is
-described in the Sentosa-DFE Specification, section 7.
+M6 at the top (``set_wire_rc -clock -layer``). The lane's clock is routed on
+M4 to M6 and the top's on M4 to M7. A leaf whose estimated slew at SS
+exceeds 50 ps after the tree is split in two, which keeps the clock slew at
+TT under the 60 ps limit. The structure of both trees is described in the
+Sentosa-DFE Specification, section 7.
 
 6. Power grid and IR drop
 =========================

@@ -603,7 +603,11 @@ insertion delay in the lane's timing view. The clock gates below each tree
 until the mean latency of their registers equals that of the ungated
 registers. Inside the lane the tree starts at the north-centre clock pin.
 Clock buffers are LVT. Clock wires are estimated on M5 in the lane and on M6
-at the top, whose clock runs on M6 and M7.
+at the top. The lane's clock runs on M4 to M6 and the top's on M4 to M7.
+Leaves over 50 ps of estimated slew at SS are split in two. At the top,
+each register that drives an output port and stands more than 20 ps from
+the mean register arrival is moved to a nearby ungated leaf closer to the
+mean, so that the port register skew limit holds.
 
 The insertion delay from the ``core_clk`` pin to any flop is at most 595
 ps at the slow corner with the 5% late derate. It is shared as follows.
