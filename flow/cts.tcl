@@ -30,19 +30,6 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Scan enable tree
-# ------------------------------------------------------------------------------
-
-# repair_design passes over a net held constant by case analysis, which left
-# one buffer driving all 5,706 SE pins. The case analysis is lifted while
-# scan_en gets its tree and restored with the func constraints below.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-read_constraints func
-mark "scan_en tree"
-
-# ------------------------------------------------------------------------------
 # Lane clock gates at the top
 # ------------------------------------------------------------------------------
 
@@ -347,6 +334,16 @@ proc mean_time {times} {
     return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 
+# A gate takes its clock from a driver at most 50 um away. On the top's
+# strip, a gate moved up to a driver 224 um away read 0.67 ns of clock slew
+# in sign-off.
+proc far_from {gate driver} {
+    lassign [$gate getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set block [ord::get_db_block]
+    return [expr {abs($x - $driver_x) + abs($y - $driver_y) > [$block micronsToDbu 50]}]
+}
+
 proc balance_clock_gates {corner} {
     set block [ord::get_db_block]
     set groups [gated_latencies $corner]
@@ -378,6 +375,7 @@ proc balance_clock_gates {corner} {
                     set pin [get_pins [[$upstream getInst] getName]/[[$upstream getMTerm] getName]]
                     set time [rise_arrival $pin $corner]
                 }
+                if {$upstream ne "NULL" && [far_from $gate [$upstream getInst]]} continue
                 if {abs($time - $target) < $best_error} {
                     set best $net
                     set best_error [expr {abs($time - $target)}]
@@ -449,6 +447,18 @@ close $handle
 # in_valid at the south edge to the status word counter at the north edge
 # stayed at -101 ps through repair_timing, and with them it closed.
 protect_clock_nets
+
+# repair_design passes over a net held constant by case analysis, which left
+# one buffer driving all 5,706 SE pins. The case analysis is lifted while
+# scan_en gets its tree. The tree comes after the clock's, since the top's
+# lane clock gates move to the lane pins there, and their SE pins read
+# 0.64 ns of slew with a tree built before.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+read_constraints func
+mark "scan_en tree"
+
 repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100

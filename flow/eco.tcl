@@ -55,15 +55,17 @@ set before [snapshot]
 # Repair
 # ------------------------------------------------------------------------------
 
-# Port nets and their buffers stay as they are, so that the port budgets
-# read before the round still hold.
+# Port nets stay as they are, so that the port budgets read before the
+# round still hold. Cells are freed of the placement's dont-touch (the top's
+# ADC valid gates), since hold repair stopped with RSZ-3009 on a port
+# buffer's net whose only load was such a gate.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} { [$iterm getInst] setDoNotTouch 1 }
-    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
 }
 
 set needed [expr {$setup_before < 0 || $hold_before < 8 || $drv_before > 0}]
