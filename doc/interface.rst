@@ -178,8 +178,8 @@ Case                                                Outcome
 ==================================================  ==================================================
 Write and read offered in the same AXI cycle        The write is served first.
 Host write to a coefficient register at the edge    The host write takes effect and the engine's step
-at which the engine's update is applied, or one     for that register is lost.
-edge earlier
+at which the engine's update is applied, or at      for that register is lost.
+either of the two edges before
 Host write to a coefficient during a pass           The engine steps the value held at the end of the
                                                     pass, so the host write is kept.
 Host and engine capture reads of one lane in the    The engine's request goes first and the host's one

@@ -454,13 +454,16 @@ from word ``w - 1``. At the end of the pass, with ``sign(0) = 0``:
    c[k] <= sat_8(c[k] - sign(A_c[k]))
 
 The cursor tap ``c[1]`` is never adapted, because ``dlev`` sets the gain
-reference. The engine takes each step from the register's value in the
-last cycle of the pass. The lane's slice registers the update where it
-enters the slice and applies it at the edge after the pass ends. A host
-write that reaches the register at that edge or at the edge before takes
-effect, and the engine's step for that register is lost, so a host write is
-never overwritten by a step of an older value. A disable of the lane
-during a pass makes the engine abort it without an update and move on.
+reference. The engine decides the steps and registers them, with an update
+strobe for the lane, at edge E that ends the pass. Only these step flags
+and the strobe are sent to the lanes. The lane's slice registers them where
+they enter the slice at edge E+1 and steps its own registers at edge E+2.
+A host write that reaches a coefficient register at edge E, E+1 or E+2
+takes effect, and the engine's step for that register is lost. Every step
+that is applied is therefore taken from the register's value in the last
+cycle of the pass, and a host write is never overwritten by a step of an
+older value. A disable of the lane during a pass makes the engine abort it
+without an update and move on.
 
 A pass has a time limit of 4096 core cycles, which covers a capture at
 full rate and the reads with a wide margin. If the engine has not issued

@@ -16,12 +16,10 @@ module lane_registers (
   input  logic        arm_en,
   output logic [31:0] read_data,
 
-  // Engine update of the adapted coefficients
+  // Engine steps of the adapted coefficients
   input  logic        update_en,
-  input  logic [31:0] update_ffe_coef,
-  input  logic [7:0]  update_tap_h1,
-  input  logic [31:0] update_tap_tail,
-  input  logic [8:0]  update_dlev,
+  input  logic [9:0]  step_up,
+  input  logic [9:0]  step_down,
 
   // Lane
   input  logic [31:0] stat_data,
@@ -49,6 +47,10 @@ module lane_registers (
   localparam logic [3:0] REG_STAT_SEL    = 4'd7;
   localparam logic [3:0] REG_STAT_DATA   = 4'd8;
   localparam logic [3:0] REG_CAP_CTRL    = 4'd9;
+
+  localparam int FIELD_C    = 0;
+  localparam int FIELD_H    = 4;
+  localparam int FIELD_DLEV = 9;
 
   // ==========================================================================
   // Bus stage
@@ -85,14 +87,12 @@ module lane_registers (
   // Update stage
   // ==========================================================================
 
-  // The engine's update is broadcast from the centre of the strip and is
-  // registered here like the bus, so it is applied one cycle after the engine
-  // issues it. The value copies are marked keep for the same reason.
+  // The engine's strobe and step flags are broadcast from the centre of the
+  // strip and are registered here like the bus. The flag copies are marked
+  // keep for the same reason.
   logic        update_apply;
-  logic [31:0] update_ffe_coef_q;
-  logic [7:0]  update_tap_h1_q;
-  logic [31:0] update_tap_tail_q;
-  logic [8:0]  update_dlev_q;
+  logic [9:0]  step_up_q;
+  logic [9:0]  step_down_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,10 +104,8 @@ module lane_registers (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    update_ffe_coef_q <= update_ffe_coef;
-    update_tap_h1_q   <= update_tap_h1;
-    update_tap_tail_q <= update_tap_tail;
-    update_dlev_q     <= update_dlev;
+    step_up_q   <= step_up;
+    step_down_q <= step_down;
   end
 
   // ==========================================================================
@@ -144,26 +142,49 @@ module lane_registers (
   // Adapted coefficients
   // ==========================================================================
 
-  // A host write replaces the engine update of the same register in that
-  // cycle, including the bytes that it does not strobe. The update was taken
-  // from the register a cycle earlier, so it is also dropped after a host
-  // write in that cycle, which would otherwise be lost.
-  logic ffe_written;
-  logic h1_written;
-  logic tail_written;
-  logic dlev_written;
+  function automatic logic [7:0] step_tap(input logic [7:0] value, input logic up, input logic down);
+    logic [7:0] result;
+    result = value;
+    if (up && value != 8'h7F) begin
+      result = value + 8'd1;
+    end else if (down && value != 8'h80) begin
+      result = value - 8'd1;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [8:0] step_level(input logic [8:0] value, input logic up, input logic down);
+    logic [8:0] result;
+    result = value;
+    if (up && value != 9'd511) begin
+      result = value + 9'd1;
+    end else if (down && value != 9'd0) begin
+      result = value - 9'd1;
+    end
+    return result;
+  endfunction
+
+  // The step is applied to the register's present value two edges after the
+  // engine decided it. A host write in the last two edges before the step
+  // drops it, so the result is the step of the value that the engine saw.
+  // A host write at the step's own edge replaces it, including the bytes
+  // that it does not strobe.
+  logic [1:0] ffe_written;
+  logic [1:0] h1_written;
+  logic [1:0] tail_written;
+  logic [1:0] dlev_written;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ffe_written  <= 1'b0;
-      h1_written   <= 1'b0;
-      tail_written <= 1'b0;
-      dlev_written <= 1'b0;
+      ffe_written  <= 2'b00;
+      h1_written   <= 2'b00;
+      tail_written <= 2'b00;
+      dlev_written <= 2'b00;
     end else begin
-      ffe_written  <= write_ffe;
-      h1_written   <= write_h1;
-      tail_written <= write_tail;
-      dlev_written <= write_dlev;
+      ffe_written  <= {ffe_written[0], write_ffe};
+      h1_written   <= {h1_written[0], write_h1};
+      tail_written <= {tail_written[0], write_tail};
+      dlev_written <= {dlev_written[0], write_dlev};
     end
   end
 
@@ -176,8 +197,10 @@ module lane_registers (
           cfg_ffe_coef[b] <= bus_data[b];
         end
       end
-    end else if (update_apply && !ffe_written) begin
-      cfg_ffe_coef <= update_ffe_coef_q;
+    end else if (update_apply && ffe_written == 2'b00) begin
+      for (int k = 0; k < 4; k++) begin
+        cfg_ffe_coef[8*k +: 8] <= step_tap(cfg_ffe_coef[8*k +: 8], step_up_q[FIELD_C + k], step_down_q[FIELD_C + k]);
+      end
     end
   end
 
@@ -188,8 +211,8 @@ module lane_registers (
       if (bus_strb[0]) begin
         cfg_tap_h1 <= bus_data[7:0];
       end
-    end else if (update_apply && !h1_written) begin
-      cfg_tap_h1 <= update_tap_h1_q;
+    end else if (update_apply && h1_written == 2'b00) begin
+      cfg_tap_h1 <= step_tap(cfg_tap_h1, step_up_q[FIELD_H], step_down_q[FIELD_H]);
     end
   end
 
@@ -202,8 +225,10 @@ module lane_registers (
           cfg_tap_tail[b] <= bus_data[b];
         end
       end
-    end else if (update_apply && !tail_written) begin
-      cfg_tap_tail <= update_tap_tail_q;
+    end else if (update_apply && tail_written == 2'b00) begin
+      for (int k = 0; k < 4; k++) begin
+        cfg_tap_tail[8*k +: 8] <= step_tap(cfg_tap_tail[8*k +: 8], step_up_q[FIELD_H + 1 + k], step_down_q[FIELD_H + 1 + k]);
+      end
     end
   end
 
@@ -216,8 +241,8 @@ module lane_registers (
           cfg_dlev[b] <= bus_data[b];
         end
       end
-    end else if (update_apply && !dlev_written) begin
-      cfg_dlev <= update_dlev_q;
+    end else if (update_apply && dlev_written == 2'b00) begin
+      cfg_dlev <= step_level(cfg_dlev, step_up_q[FIELD_DLEV], step_down_q[FIELD_DLEV]);
     end
   end
 

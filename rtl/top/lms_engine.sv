@@ -30,16 +30,10 @@ module lms_engine #(
   input  logic [7:0]   rsp_valid,
   input  logic [255:0] rsp_data,
 
-  // Coefficient update of the held lane
-  input  logic [255:0] cfg_ffe_coef,
-  input  logic [63:0]  cfg_tap_h1,
-  input  logic [255:0] cfg_tap_tail,
-  input  logic [71:0]  cfg_dlev,
+  // Step decisions for the held lane's slice
   output logic [7:0]   update,
-  output logic [31:0]  update_ffe_coef,
-  output logic [7:0]   update_tap_h1,
-  output logic [31:0]  update_tap_tail,
-  output logic [8:0]   update_dlev
+  output logic [9:0]   step_up,
+  output logic [9:0]   step_down
 );
 
   localparam int SYMBOLS      = 24;
@@ -195,7 +189,6 @@ module lms_engine #(
   end
 
   assign status = {completed_passes, aborted_passes, 3'd0, timed_out, lane, state != IDLE};
-  assign update = (state == UPDATE && !time_out) ? holds & running : 8'd0;
 
   // ==========================================================================
   // Read requests
@@ -374,9 +367,6 @@ module lms_engine #(
   // Steps, fields c[0..3], h[1..5], dlev
   // ==========================================================================
 
-  logic [9:0] step_up;
-  logic [9:0] step_down;
-
   logic [ACCUMULATORS-1:0] above;
   logic [ACCUMULATORS-1:0] below;
 
@@ -414,48 +404,14 @@ module lms_engine #(
   // Update of the held lane
   // ==========================================================================
 
-  function automatic logic [7:0] step_tap(input logic [7:0] value, input logic up, input logic down);
-    logic [7:0] result;
-    result = value;
-    if (up && value != 8'h7F) begin
-      result = value + 8'd1;
-    end else if (down && value != 8'h80) begin
-      result = value - 8'd1;
-    end
-    return result;
-  endfunction
-
-  logic [31:0] held_ffe_coef;
-  logic [7:0]  held_tap_h1;
-  logic [31:0] held_tap_tail;
-  logic [8:0]  held_dlev;
-
-  // The step is taken from the register value of the update cycle, so a host
-  // write during the pass is kept.
-  always_comb begin
-    held_ffe_coef = 32'd0;
-    held_tap_h1   = 8'd0;
-    held_tap_tail = 32'd0;
-    held_dlev     = 9'd0;
-    for (int i = 0; i < 8; i++) begin
-      held_ffe_coef = held_ffe_coef | (holds[i] ? cfg_ffe_coef[32*i +: 32] : 32'd0);
-      held_tap_h1   = held_tap_h1 | (holds[i] ? cfg_tap_h1[8*i +: 8] : 8'd0);
-      held_tap_tail = held_tap_tail | (holds[i] ? cfg_tap_tail[32*i +: 32] : 32'd0);
-      held_dlev     = held_dlev | (holds[i] ? cfg_dlev[9*i +: 9] : 9'd0);
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      update_ffe_coef[8*k +: 8] = step_tap(held_ffe_coef[8*k +: 8], step_up[FIELD_C + k], step_down[FIELD_C + k]);
-      update_tap_tail[8*k +: 8] = step_tap(held_tap_tail[8*k +: 8], step_up[FIELD_H + 1 + k], step_down[FIELD_H + 1 + k]);
-    end
-    update_tap_h1 = step_tap(held_tap_h1, step_up[FIELD_H], step_down[FIELD_H]);
-    update_dlev   = held_dlev;
-    if (step_up[FIELD_DLEV] && held_dlev != 9'd511) begin
-      update_dlev = held_dlev + 9'd1;
-    end else if (step_down[FIELD_DLEV] && held_dlev != 9'd0) begin
-      update_dlev = held_dlev - 9'd1;
+  // Only the strobe and the step flags leave the engine, both from registers.
+  // Each slice steps its own coefficients, so no path gathers the slices'
+  // registers at the centre and sends them back in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update <= 8'd0;
+    end else begin
+      update <= (state == UPDATE && !time_out) ? holds & running : 8'd0;
     end
   end
 

@@ -143,10 +143,8 @@ module sentosa_dfe (
   logic [7:0]   engine_holds;
   logic [7:0]   engine_arm;
   logic [7:0]   engine_update;
-  logic [31:0]  update_ffe_coef;
-  logic [7:0]   update_tap_h1;
-  logic [31:0]  update_tap_tail;
-  logic [8:0]   update_dlev;
+  logic [9:0]   engine_step_up;
+  logic [9:0]   engine_step_down;
   logic         engine_req;
   logic [6:0]   engine_word;
   logic [2:0]   engine_seg;
@@ -195,50 +193,48 @@ module sentosa_dfe (
   register_map #(
     .FFE_TAPS (FFE_TAPS)
   ) u_register_map (
-    .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .slice_rst_n     (lane_rst_n),
-    .core_ready      (core_ready),
-    .host_req        (host_req),
-    .host_write      (host_write),
-    .host_addr       (host_addr),
-    .host_wdata      (host_wdata),
-    .host_wstrb      (host_wstrb),
-    .host_ack        (host_ack),
-    .host_resp       (host_resp),
-    .host_rdata      (host_rdata),
-    .lane_enable     (lane_enable),
-    .lane_running    (lane_running),
-    .lane_stopped    (lane_stopped),
-    .engine_enable   (engine_enable),
-    .engine_mask     (engine_mask),
-    .engine_adapt    (engine_adapt),
-    .engine_status   (engine_status),
-    .engine_holds    (engine_holds),
-    .engine_update   (engine_update),
-    .update_ffe_coef (update_ffe_coef),
-    .update_tap_h1   (update_tap_h1),
-    .update_tap_tail (update_tap_tail),
-    .update_dlev     (update_dlev),
-    .stat_data       (stat_data),
-    .cap_busy        (cap_busy),
-    .cap_full        (cap_full),
-    .cap_req         (host_cap_req),
-    .cap_word        (host_cap_word),
-    .cap_seg         (host_cap_seg),
-    .cap_rsp         (host_cap_rsp),
-    .cap_valid       (host_cap_valid),
-    .cap_data        (host_cap_data),
-    .cfg_ffe_coef    (cfg_ffe_coef),
-    .cfg_tap_h1      (cfg_tap_h1),
-    .cfg_tap_tail    (cfg_tap_tail),
-    .cfg_thresh      (cfg_thresh),
-    .cfg_dlev        (cfg_dlev),
-    .cfg_cdr_kp      (cfg_cdr_kp),
-    .cfg_cdr_ki      (cfg_cdr_ki),
-    .cfg_cdr_hold    (cfg_cdr_hold),
-    .stat_sel        (stat_sel),
-    .host_arm        (host_arm)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .slice_rst_n      (lane_rst_n),
+    .core_ready       (core_ready),
+    .host_req         (host_req),
+    .host_write       (host_write),
+    .host_addr        (host_addr),
+    .host_wdata       (host_wdata),
+    .host_wstrb       (host_wstrb),
+    .host_ack         (host_ack),
+    .host_resp        (host_resp),
+    .host_rdata       (host_rdata),
+    .lane_enable      (lane_enable),
+    .lane_running     (lane_running),
+    .lane_stopped     (lane_stopped),
+    .engine_enable    (engine_enable),
+    .engine_mask      (engine_mask),
+    .engine_adapt     (engine_adapt),
+    .engine_status    (engine_status),
+    .engine_holds     (engine_holds),
+    .engine_update    (engine_update),
+    .engine_step_up   (engine_step_up),
+    .engine_step_down (engine_step_down),
+    .stat_data        (stat_data),
+    .cap_busy         (cap_busy),
+    .cap_full         (cap_full),
+    .cap_req          (host_cap_req),
+    .cap_word         (host_cap_word),
+    .cap_seg          (host_cap_seg),
+    .cap_rsp          (host_cap_rsp),
+    .cap_valid        (host_cap_valid),
+    .cap_data         (host_cap_data),
+    .cfg_ffe_coef     (cfg_ffe_coef),
+    .cfg_tap_h1       (cfg_tap_h1),
+    .cfg_tap_tail     (cfg_tap_tail),
+    .cfg_thresh       (cfg_thresh),
+    .cfg_dlev         (cfg_dlev),
+    .cfg_cdr_kp       (cfg_cdr_kp),
+    .cfg_cdr_ki       (cfg_cdr_ki),
+    .cfg_cdr_hold     (cfg_cdr_hold),
+    .stat_sel         (stat_sel),
+    .host_arm         (host_arm)
   );
 
   // ==========================================================================
@@ -265,15 +261,9 @@ module sentosa_dfe (
     .req_accept      (engine_accept),
     .rsp_valid       (engine_rsp),
     .rsp_data        (cap_rd_data),
-    .cfg_ffe_coef    (cfg_ffe_coef),
-    .cfg_tap_h1      (cfg_tap_h1),
-    .cfg_tap_tail    (cfg_tap_tail),
-    .cfg_dlev        (cfg_dlev),
     .update          (engine_update),
-    .update_ffe_coef (update_ffe_coef),
-    .update_tap_h1   (update_tap_h1),
-    .update_tap_tail (update_tap_tail),
-    .update_dlev     (update_dlev)
+    .step_up         (engine_step_up),
+    .step_down       (engine_step_down)
   );
 
   // ==========================================================================
