@@ -18,6 +18,7 @@ module top_tb;
   localparam int CAP_WORDS    = 128;
   localparam int SYMBOLS      = 24;
   localparam int HAZARD_EDGES = 18000;
+  localparam int AXI_LEAD     = 4;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -215,6 +216,7 @@ module top_tb;
   bit  r_expected     = 1'b0;
   bit  stale_check    = 1'b1;
   int  aw_edge = -1, ar_edge = -1, b_edge = -1, r_edge = -1;
+  int  replay_offset = -1;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -1123,6 +1125,103 @@ module top_tb;
               step8(config_mem[lane][1][7:0], engine_mem[5 * start + 4][9:8]));
     expect_eq("ENGINE_STATUS after the pass", status[15:0], {8'h00, 4'b0, 3'(lane), status[0]});
     write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
+    if (collide) run_update_window(lane);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Host write against the engine update
+  // ---------------------------------------------------------------------------
+
+  // One pass from reset with the engine enabled at a fixed point of the
+  // stream, so that every replay ends its pass at the same edge.
+  task automatic replay_pass(input int lane, output int base);
+    reset_all();
+    check_until[lane] = now;
+    program_lane(lane);
+    start_streams(8'h01 << lane, now + 4);
+    wait_until(stream_start[lane] + 60);
+    write_expect(ENGINE_CTRL, 32'h000F_0001 | (32'h1 << (8 + lane)), OKAY);
+    base = aw_edge;
+    if (replay_offset < 0) replay_offset = base - stream_start[lane];
+    if (base - stream_start[lane] != replay_offset)
+      fail($sformatf("replayed pass enabled %0d edges into the stream, first one at %0d",
+                     base - stream_start[lane], replay_offset));
+  endtask
+
+  // Completed passes seen by a status read whose handshake is at edge `at`
+  task automatic status_at(input int at, output bit done);
+    logic [1:0]  resp;
+    logic [31:0] status;
+    while (now < at - AXI_LEAD) tick();
+    axi_read_start(ENGINE_STATUS);
+    if (ar_edge != at) fail($sformatf("status read placed at edge %0d, not %0d", ar_edge, at));
+    axi_read_finish(resp, status);
+    expect_eq("placed status read response", resp, OKAY);
+    done = status[31:16] != 0;
+  endtask
+
+  task automatic write_h1_at(input int lane, input int at, input logic [7:0] value);
+    logic [1:0] resp;
+    while (now < at - AXI_LEAD) tick();
+    axi_write(lane_reg(lane, DFE_H1), {24'b0, value}, 4'hF, resp);
+    expect_eq("placed h1 write response", resp, OKAY);
+    if (aw_edge != at) fail($sformatf("h1 write placed at edge %0d, not %0d", aw_edge, at));
+  endtask
+
+  // A read with its handshake at edge y sees a pass that ended at edge y+1 or
+  // earlier, and a write with its handshake at edge x reaches the register at
+  // edge x+3. Handshakes fall on every other edge, so once the first read y
+  // that sees the pass is known, the pass ended at y or y+1. A write at y-2
+  // then lands in the first or second edge of the window and must drop the
+  // step, and a write at y-4 lands before the window and must be stepped.
+  task automatic run_update_window(input int lane);
+    logic [31:0] value;
+    logic [7:0]  original, host_h1, stepped;
+    int base, low, high, middle;
+    bit done;
+
+    // Calibration pass, status polled until the pass completes
+    original = config_value(lane, DFE_H1);
+    replay_pass(lane, base);
+    low  = 0;
+    high = -1;
+    while (high < 0 && now - base < 3000) begin
+      read_ok(ENGINE_STATUS, value);
+      if (value[31:16] == 0) low = ar_edge - base;
+      else                   high = ar_edge - base;
+    end
+    if (high < 0) begin
+      fail("calibration pass never completed");
+      return;
+    end
+    read_ok(lane_reg(lane, DFE_H1), value);
+    if (value[7:0] == original)
+      fail("the calibration pass leaves h1 unchanged, so a dropped step cannot be seen");
+    host_h1 = original + 8'h25;
+    stepped = host_h1 + (value[7:0] - original);
+
+    // Narrow to the first read that sees the pass
+    while (high - low > 2) begin
+      middle = low + 2 * ((high - low) / 4);
+      replay_pass(lane, base);
+      status_at(base + middle, done);
+      if (done) high = middle;
+      else      low = middle;
+    end
+    $display("update window: pass enabled at offset %0d, first read to see it at +%0d", replay_offset, high);
+
+    // Write lands before the window, in it, and at or after the update
+    replay_pass(lane, base);
+    write_h1_at(lane, base + high - 4, host_h1);
+    read_expect(lane_reg(lane, DFE_H1), OKAY, {24'b0, stepped});
+    replay_pass(lane, base);
+    write_h1_at(lane, base + high - 2, host_h1);
+    read_expect(lane_reg(lane, DFE_H1), OKAY, {24'b0, host_h1});
+    replay_pass(lane, base);
+    write_h1_at(lane, base + high, host_h1);
+    read_expect(lane_reg(lane, DFE_H1), OKAY, {24'b0, host_h1});
+    write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
+    stream_on[lane] = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
