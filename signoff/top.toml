@@ -102,6 +102,6 @@ reason = "the top's own flops are swapped in and stitched between the lane chain
 # ------------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["u_lane*/cfg_precode_en"]
-reason = "the precoding enable register exists only in the final revision"
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave takes word addresses only, so the byte offset of a 32-bit access is not read"
