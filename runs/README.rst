@@ -29,6 +29,7 @@ lane-route-gap         08b9697  grt      -31.8       -238.4       13.5 (FF)   no
 lane-route-balanced    78937dd  route    -5.5        -10.8 (SO)   -2.6 (FF)   none          0         7,536 um2
 top-route-strip        6bb006e  route    -238.4      -75,255.1    -39.3 (FF)  none          0         see record
 lane-route-split       a298467  eco      +6.6 (SO)   0.0 (SO)     +8.0 (SO)   none          0         7,541 um2
+top-route-pipeline     2872e07  eco      -235.5 (SO) see record   -63.8 (SO)  none          0         4,258 um2
 =====================  =======  =======  ==========  ===========  ==========  ============  ========  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -11,51 +11,56 @@ clock, the register map, a sign-sign LMS engine shared by the lanes and the
 lane clock-enable control. The lane partition `dfe_lane` is hardened once and
 placed eight times in the top `sentosa_dfe`.
 
-![Routed top with its eight lanes (run top-route-strip)](runs/top-route-strip.png)
+![Routed top with its eight lanes (run top-route-pipeline)](runs/top-route-pipeline.png)
 
-The design is **not signed off**. The RTL of the base revision is frozen at
-commit f171bee. The lane has been routed and run through the full
-`signoff run`, which left a setup miss of 5.5 ps, a hold miss of 2.6 ps at
-FF and clock slew at TT open. The top has its
-clock tree on the routed lane's views. With a strip of 84 rows its global
-route overflowed (480 over 242 gcells after 50 iterations); with the
-present strip of 112 rows it routes globally without overflow but reads
--302.3 ps of setup on lane 7's ADC valid gate path (run top-route-strip).
-Its detailed route then ended with no router marker and its GDS was
-streamed. Sign-off's timing group alone on it reads -221.1 ps of setup at
-642 endpoints, hold misses of up to 25 ps, slew on the constant precoding
-enable, and 112 nets without full parasitics; the full sign-off run at the
-top has not been made.
+The lane is **signed off**: `signoff run signoff/lane.toml` ends in
+SIGNOFF PASS on the routed lane of run lane-route-split. The top is **not
+signed off**. Its full sign-off run on the routed top of run
+top-route-pipeline ended in SIGNOFF FAIL with 24 groups passed: slack,
+clocks and electrical are open and IR drop failed (see `signoff/pending`),
+and structure failed on its configuration and passes since.
+
+The lane RTL is frozen at commit f171bee (unchanged since 28a22d6). The top
+RTL changed after the freeze for reported timing misses: commits 69eb2c7
+and c111340 register the engine update where it enters each lane slice and
+take register reads through one more cycle (the routed top carries these),
+and commits 50e7172 and a0a3bbc let each slice step its own coefficients
+from registered step flags of the engine. The last change passes the bench,
+coverage and mutants and is not yet laid out.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run or check
 that made it. Timing is at SS with 5% OCV and the specification's
 uncertainty, read by `signoff run` unless another source is named. Run
-lane-route-balanced was built with the flow of commit 78937dd on RTL
-f171bee (lane RTL unchanged since 28a22d6), and run top-route-strip with
-the flow of commit 6bb006e on the same RTL; the bench, coverage, SLVT,
-reset structure and scan figures were read at commit f86ce55, and the idle
-power ratio at commit 36e5096. The open misses stand in `signoff/pending`.
+lane-route-split was built with the flow of commit 60fb8bd and its ECO
+round with that of commit a298467, on RTL f171bee. Run top-route-pipeline
+was built with the flow of commit 4379209 on RTL c111340 and its ECO round
+with that of commit 2872e07; its sign-off ran at commit bb33faf. The own
+checks were run at commit a0a3bbc on those databases. The open
+misses stand in `signoff/pending`.
 
-| Item | Target | Base revision | Source |
+| Item | Target | Result | Source |
 |---|---|---|---|
 | Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | bench workload runs |
 | Latency | at most 12 cycles | 10 | bench workload runs |
-| Lane cells (FFE_TAPS 2) | about 26,000 | 50,450 synthesized, 57,205 placed | lane sign-off, run lane-route-balanced |
-| Top own cells | about 12,000 | 13,842 synthesized | `scripts/slvt_share.py` |
-| Lane setup / hold | 0 ps / 0 ps | -5.5 ps (6 endpoints) / -2.6 ps at FF (1 endpoint) | lane sign-off, run lane-route-balanced |
-| Lane clock slew at TT | at most 60 ps | 96.7 ps at 63 of 5,854 pins | lane sign-off, run lane-route-balanced |
-| Lane static IR drop | 0.75% a rail | passes | lane sign-off, run lane-route-balanced |
-| Lane equivalence, LVS, DRC | clean | pass | lane sign-off, run lane-route-balanced |
-| Top placed setup, ideal clock | 0 ps | +8.8 ps | flow report, run top-route-strip |
-| Top setup after its clock tree / at global route | 0 ps | -8.5 ps / -302.3 ps (flow estimates) | run top-route-strip |
-| Top setup / hold, routed | 0 ps / 0 ps | -221.1 ps (642 endpoints) / -25.1 ps at FF | `signoff run --only timing`, run top-route-strip |
-| Insertion delay, core_clk pin to any flop | at most 595 ps | lane's latest register about 588 ps, top's latest 575.5 ps (tree-stage estimate) | run top-route-strip; not yet measured on routed data |
+| Lane cells (FFE_TAPS 2) | about 26,000 | 50,450 synthesized | lane sign-off, run lane-route-split |
+| Top own cells | about 12,000 | 13,740 synthesized (RTL c111340), 15,374 (RTL 50e7172) | synthesis logs |
+| Lane sign-off | SIGNOFF PASS | PASS (28 groups) | run lane-route-split |
+| Lane setup / hold | 0 ps / 0 ps | +6.6 ps / +8.0 ps | lane sign-off, run lane-route-split |
+| Lane clock slew at TT | at most 60 ps | 46.4 ps | lane sign-off, run lane-route-split |
+| Lane static IR drop | 0.75% a rail | 0.45% VDD, 0.38% VSS | lane sign-off, run lane-route-split |
+| Lane power at SS | none set | 39.8 mW | lane sign-off, run lane-route-split |
+| Top setup / hold, routed | 0 ps / 0 ps | -235.5 ps (579 endpoints) / func passes, shift -63.8 ps (50 endpoints) | top sign-off, run top-route-pipeline |
+| Top clock slew at TT | at most 60 ps | 62.8 ps at 1 of 3,467 pins | top sign-off, run top-route-pipeline |
+| Top port register skew | at most 45.2 ps | 113.4 ps at 10 of 17 registers | top sign-off, run top-route-pipeline |
+| Top static IR drop | 0.75% a rail | 3.70% VDD, 4.15% VSS (limit 1.75% at the top) | top sign-off, run top-route-pipeline |
+| Insertion delay, core_clk pin to any flop | at most 595 ps | lanes up to 555.9 ps, top registers up to 760.2 ps (estimate) | `scripts/clock_insertion.py` |
+| Flat setup / hold | 0 ps / 0 ps | -294.8 ps at SS / -44.3 ps at FF (estimate) | `scripts/flat_timing.py` |
 | Lane utilization | 52% | 52.96% at floorplan | run lane-place-groups |
 | Channels between lanes | at most 12 um | 10.242 um | top floorplan |
-| SLVT share | at most 32% | lane 13.6% synthesized, 10.1% final; top 22.1%; whole 13.9% | `scripts/slvt_share.py` |
-| Idle power ratio | at most 15% | 5.87% | `scripts/idle_power.py` on the routed lane and the top after its tree (no top parasitics yet) |
+| SLVT share | at most 32% | lane 10.06%, top 8.67%, whole 9.97% (final netlists) | `scripts/slvt_share.py` |
+| Idle power ratio | at most 15% | 6.81% | `scripts/idle_power.py` |
 
 The lane is about twice its planned size at every FFE tap count (56,524
 mapped cells at two taps before the capture read port was reduced, 65,420 at
@@ -70,50 +75,63 @@ Closed:
 - Specification, interface description, plan review tables (the plan review
   and a second review of five hazard cases, each with its covering run).
 - Bit-exact Python reference model and its generated vectors.
-- Full RTL of both levels, frozen at commit f171bee. Both reset pins are
-  synchronized on both edges by plain flops, and the engine gives up a pass
-  after 4096 cycles on a lane without ADC words.
-- Lane and top testbenches, every run passing on RTL (lane 13 runs, top 12
-  runs including the hazard run), coverage and mutants passing at both
-  levels; coverage now runs in CI.
-- Lane: placement, a clock tree with the clock gates balanced inside it,
-  routing with no router marker, GDS, timing views from the routed and
-  extracted lane, and the full sign-off run (see the run record).
+- Full RTL of both levels. Both reset pins are synchronized on both edges
+  by plain flops, and the engine gives up a pass after 4096 cycles on a
+  lane without ADC words.
+- Lane and top testbenches, every run passing on RTL (lane 13 runs, top 15
+  items), coverage and mutants passing at both levels, all in CI.
+- Lane: placement, a clock tree with its clock gates balanced inside it and
+  slow leaves split, routing, an ECO round that routes the whole lane again
+  on its guides, GDS, timing views from the final lane one corner a session,
+  and SIGNOFF PASS (run lane-route-split).
 - Top: floorplan with a 112-row strip, power grid to M9 with the bump feed
   points of `signoff/top_bumps.toml`, the designed clock structure (root
   buffer, symmetric lane trunk, lane gates at the lane pins, a register
-  delay line sized to the lane's latency), CDR code runs down the channels,
-  routing with no router marker and GDS (run top-route-strip).
-- Own checks: four-state reset simulation, scan shift through every chain
-  (all 8 lane chains and all 16 top chains of the final netlists pass), SLVT share, floorplan and
-  outline comparison, reset structure, bump feed points, idle power ratio,
-  flat timing and clock insertion scripts. `make signoff` builds both levels
-  to GDS and runs the command and these checks.
+  delay line sized to the lane's latency), CDR code and ADC valid runs down
+  the channels with repeaters, a tie cell for each constant lane pin,
+  routing with no router marker, an ECO round for hold at FF, GDS and the
+  full sign-off run (run top-route-pipeline). Every net has full parasitics.
+- Own checks, each run on the final databases: four-state reset
+  simulation, scan shift through every chain, SLVT share, reset structure
+  and idle power ratio pass; flat timing and clock insertion run and fail
+  (see below). Floorplan and outline comparison and bump feed points as
+  before. `make signoff` builds both levels to GDS and runs the command and
+  these checks.
 
 Open:
-- Lane: the last setup and hold misses and the clock slew at TT, listed with
-  their figures in `signoff/pending`. The ECO stage stopped three times in
-  its detailed route with broken nets, so both levels end at the route's
-  database until it is mended. Smaller leaf clusters or stronger leaf
-  buffers for the clock slew are not yet run.
-- Top: the full sign-off run has not been made. Its timing group alone
-  fails setup by 221 ps at 642 endpoints on the strip's buses, hold by up
-  to 25 ps, clock slew at TT (246.9 ps at 215 leaf pins of the register
-  tree, routed on M6 and M7 only) and port register skew (53.9 ps), slew on
-  the constant precoding enable, and finds 112 nets
-  without full parasitics, starting with the CDR code runs, whose cause is
-  not found. The path from each lane's power control state to its ADC
-  valid pin needs a designed run like the CDR code's (-302.3 ps at global
-  route on lane 7). The global router's incremental update stopped the
-  repair with GRT-0229, so the top repairs on placement parasitics. Flat
-  timing and clock insertion through the hierarchy on routed data and the
-  top's IR drop are not done. Over
-  the lanes, the global router found no vertical capacity for the CDR code
-  runs, which is not explained.
-- Two control mutants of the top survived in earlier runs: a sample-sign
-  segment select of the engine and `!arm` stuck at 1 in lane 2's capture.
+- Top setup: -235.5 ps at SS. The worst paths are the engine's update
+  (gathered from the eight slices, stepped and broadcast back along the
+  strip in one cycle), slice paths that the ECO's hold buffers lengthened,
+  the chain ends to scan_out, and lane resets to the lane clock gates. The
+  RTL of commit 50e7172 removes the engine's gather and is not yet laid
+  out.
+- Top hold in shift mode at the AXI inputs (-63.8 ps at SS), top port
+  register skew (113.4 ps at 10 of 17 registers) and one clock pin at
+  62.8 ps of slew at TT. The port register clock step and the 50 um limit
+  on clock gate moves came after this top's tree, and the tree stage with
+  them estimated the port registers within 14.6 ps of the mean on the same
+  placement; they have not been routed.
+- Top slew: 0.64 ns on a synthesis clock gate's clock pin, moved 224 um up
+  its branch, and 0.60 ns on the lane clock gates' SE pins, behind a
+  scan_en tree built before the gates moved. Both steps are changed in the
+  flow (commit 2872e07) and not yet routed.
+- Top static IR drop of 3.70% on VDD and 4.15% on VSS against 1.75%, worst
+  inside the lanes, which take their supply through sparse M7 straps.
+- Own checks on the routed levels: flat timing fails (setup -294.8 ps at
+  SS on the chain end to scan_out, hold -44.3 ps at FF on lane status to
+  slice read data), and the insertion delay to the top's registers reaches
+  760.2 ps against 595 ps, while every lane register is within 556 ps.
+  Both read 1,652 drivers without parasitics in the flat session, so their
+  figures are estimates.
+- The collision check added to test=capture_collide fails when the engine
+  step is never dropped, but passed on a copy whose drop window was one
+  edge shorter, so it does not pin the window's first edge.
+- Two control mutants survive: an engine sample-sign segment select
+  (lms_engine line 280) and `!arm` stuck at 1 in lane 2's capture.
 - `make signoff` has not been run end to end from a clean checkout; its
-  steps were run one at a time in this build.
+  steps were run one at a time in this build, and the top's route stage
+  stops at its global-route setup gate (-20 ps), so the top's routes were
+  resumed by hand (ROUTE_RESUME=1).
 - The final revision.
 
 ## Tools
@@ -129,7 +147,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-`.ci/run` checks the tools and calls it; it took 18 minutes on this
+`.ci/run` checks the tools and calls it; it took 20 minutes on this
 machine's 15 cores. It runs the model's self-test, the vector rebuild,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 lane flow through placement with early views, `signoff run --early` on the
