@@ -54,7 +54,7 @@ misses stand in `signoff/pending`.
 | Top setup / hold, routed | 0 ps / 0 ps | -235.5 ps (579 endpoints) / func passes, shift -63.8 ps (50 endpoints) | top sign-off, run top-route-pipeline |
 | Top clock slew at TT | at most 60 ps | 62.8 ps at 1 of 3,467 pins | top sign-off, run top-route-pipeline |
 | Top port register skew | at most 45.2 ps | 113.4 ps at 10 of 17 registers | top sign-off, run top-route-pipeline |
-| Top static IR drop | 0.75% a rail | 3.70% VDD, 4.15% VSS (limit 1.75% at the top) | top sign-off, run top-route-pipeline |
+| Top static IR drop | 1.75% a rail | 3.70% VDD, 4.15% VSS | top sign-off, run top-route-pipeline |
 | Insertion delay, core_clk pin to any flop | at most 595 ps | lanes up to 555.9 ps, top registers up to 760.2 ps (estimate) | `scripts/clock_insertion.py` |
 | Flat setup / hold | 0 ps / 0 ps | -294.8 ps at SS / -44.3 ps at FF (estimate) | `scripts/flat_timing.py` |
 | Lane utilization | 52% | 52.96% at floorplan | run lane-place-groups |
