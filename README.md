@@ -57,8 +57,8 @@ misses stand in `signoff/pending`.
 | Top static IR drop | 1.75% a rail | 3.70% VDD, 4.15% VSS | top sign-off, run top-route-pipeline |
 | Insertion delay, core_clk pin to any flop | at most 595 ps | lanes up to 555.9 ps, top registers up to 760.2 ps (estimate) | `scripts/clock_insertion.py` |
 | Flat setup / hold | 0 ps / 0 ps | -294.8 ps at SS / -44.3 ps at FF (estimate) | `scripts/flat_timing.py` |
-| Lane utilization | 52% | 52.96% at floorplan | run lane-place-groups |
-| Channels between lanes | at most 12 um | 10.242 um | top floorplan |
+| Lane utilization | 52% | 52.89% final (52.96% at floorplan) | `scripts/check_floorplan.py` on run lane-route-split |
+| Channels between lanes | at most 12 um | 10.242 um | `scripts/check_floorplan.py` on run top-route-pipeline (pass) |
 | SLVT share | at most 32% | lane 10.06%, top 8.67%, whole 9.97% (final netlists) | `scripts/slvt_share.py` |
 | Idle power ratio | at most 15% | 6.81% | `scripts/idle_power.py` |
 
