@@ -89,4 +89,8 @@ again on this netlist.
 The lane's stages up to the route were kept while later edits to shared
 flow files (the top's clock layers in the flow settings, top-only hold and
 placement steps) changed their content checksums. None of those edits acts
-at the lane.
+at the lane. Commit 2872e07 then changed the tree stage of both levels
+(clock gates move up only to a driver within 50 um, and the scan_en tree is
+built after the clock tree) and the ECO stage (cells freed of placement
+dont-touch). The signed-off lane was built before it, so a clean build
+gives a lane that has not been through sign-off.
