@@ -128,6 +128,9 @@ Open:
   edge shorter, so it does not pin the window's first edge.
 - Two control mutants survive: an engine sample-sign segment select
   (lms_engine line 280) and `!arm` stuck at 1 in lane 2's capture.
+- The signed-off lane was built before commit 2872e07 changed the tree
+  and ECO stages of both levels, so a clean build now gives a lane that has
+  not been through sign-off.
 - `make signoff` has not been run end to end from a clean checkout; its
   steps were run one at a time in this build, and the top's route stage
   stops at its global-route setup gate (-20 ps), so the top's routes were
