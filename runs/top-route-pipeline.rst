@@ -9,7 +9,8 @@ Run top-route-pipeline: pipelined returns, ECO round, sign-off
 ==============================================================
 
 Three tops were routed in this run, all on the lane of run
-lane-route-split and with the clock on M4 to M7. The first kept the RTL of
+lane-route-split (the first two on its views before its ECO round, the
+third on the views after it) and with the clock on M4 to M7. The first kept the RTL of
 commit f171bee. The second and third carry the RTL of commits 69eb2c7 and
 c111340, which register the engine update where it enters each lane slice
 and take register reads through one more cycle, with each half of the
@@ -30,18 +31,18 @@ The following changes went into all three tops.
   across the die had read 2.16 ns of slew.
 - Each lane's ADC valid gate stands in the band under the lane's pin, fed
   by a strip buffer down the channel west of the lane. The gate path had
-  read -302.3 ps at global route. The path no longer appears among the
-  misses.
+  read -302.3 ps at global route. Sign-off on the final top reads -46.8 ps
+  from lane 7's power control state to its ADC valid pin, and the other
+  lanes' paths pass.
 - The top clock is routed on M4 to M7 instead of M6 and M7. The worst clock
   slew at TT fell from 246.9 ps at 215 pins to 71.9 ps at 1 pin on the
   first top, and to 54.8 ps (no pin over) and 63.0 ps (1 pin) on the
   others.
 
-The second and third tops also have two repeaters on every CDR code and
-ADC valid run (the third only), a hold repair in shift mode after the tree
-(the third only), and the pipelined RTL. The first two runs' timing groups
-showed the unrepeated 222 um runs at 0.79 to 0.80 ns of slew at the port
-buffers once their parasitics were found.
+The third top also has two repeaters on every CDR code and ADC valid run
+and a hold repair in shift mode after the tree. The timing groups of the
+first two showed the unrepeated 222 um runs at 0.79 to 0.80 ns of slew at
+the port buffers once their parasitics were found.
 
 Timing groups on the routed tops
 --------------------------------
