@@ -102,7 +102,9 @@ Open:
 - Top setup: -235.5 ps at SS. The worst paths are the engine's update
   (gathered from the eight slices, stepped and broadcast back along the
   strip in one cycle), slice paths that the ECO's hold buffers lengthened,
-  the chain ends to scan_out, and lane resets to the lane clock gates. The
+  the chain ends to scan_out, lane resets to the lane clock gates, and
+  lane 7's ADC valid gate (-46.8 ps, from -302.3 ps at global route before
+  the gate moved to the band). The
   RTL of commit 50e7172 removes the engine's gather and is not yet laid
   out.
 - Top hold in shift mode at the AXI inputs (-63.8 ps at SS), top port
