@@ -171,3 +171,18 @@ partial ones, so the flat and insertion figures are estimates, and the
 idle power check named 311 such drivers. The lanes west of the root reach
 about 45 ps later than those east of it in the insertion check, although
 the trunk is symmetric by construction. This was not examined.
+
+A fourth top, on the RTL of commit a0a3bbc (slices stepping their own
+coefficients) with the flow of commit 2872e07, was started after the
+sign-off run and reached global route in this session. Its flow estimates
+read as follows, with the AXI crossings' setup in a session of both
+corners as pessimistic as noted above.
+
+.. code-block:: text
+
+   after the tree: setup wns_ps -14.9 tns_ps -154.2; port registers 4 of 13 moved, worst 20.1 ps from the mean 499.8 ps
+   shift mode hold ff -82.7 ps before its repair, 14.0 ps after
+   global route: before repair wns_ps -83.8 tns_ps -2273.3, after repair wns_ps -48.5 tns_ps -2111.8, no overflow
+
+The final top of the pipelined RTL read -150.6 ps (TNS -30.8 ns) at the
+same point. The fourth top was not routed through sign-off here.
