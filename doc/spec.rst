@@ -604,7 +604,8 @@ latency of the lane registers, taken as the arrival at the lane pin plus the
 insertion delay in the lane's timing view. The clock gates below each tree
 (the AXI divider's and those from synthesis) are moved within their tree
 until the mean latency of their registers equals that of the ungated
-registers. Inside the lane the tree starts at the north-centre clock pin.
+registers, taking their clock only from a driver within 50 um. Inside the
+lane the tree starts at the north-centre clock pin.
 Clock buffers are LVT. Clock wires are estimated on M5 in the lane and on M6
 at the top. The lane's clock runs on M4 to M6 and the top's on M4 to M7.
 Leaves over 50 ps of estimated slew at SS are split in two. At the top,
