@@ -185,4 +185,18 @@ corners as pessimistic as noted above.
    global route: before repair wns_ps -83.8 tns_ps -2273.3, after repair wns_ps -48.5 tns_ps -2111.8, no overflow
 
 The final top of the pipelined RTL read -150.6 ps (TNS -30.8 ns) at the
-same point. The fourth top was not routed through sign-off here.
+same point. The fourth top was then routed (no router marker, no ECO round)
+and sign-off's timing group alone (``--only timing``) read it as follows.
+
+.. code-block:: text
+
+   setup/func/SS: -0.05221 ns, lane_rst_n[7] to lane 7's clock gate enable; 33 of 8137 endpoints
+   hold/func/FF: -0.020199 ns, east_return_q[1] to lane 4's bus_data[26]/SI; 74 of 8135 endpoints
+   hold/shift/SS: -0.13309 ns, s_axi_awaddr[11] to the AXI slave's host_addr[11]; 54 of 8135 endpoints
+   port_skew/func/SS/core_clk: 0.15205 ns, u_lms_engine.acc[2][6] at 0.3304 against a mean of 0.4825; 2 of 16
+   electrical: no slew, capacitance or fanout miss; clock slew at TT within 60 ps
+
+Against the top of the sign-off run, setup improved from -235.5 to
+-52.2 ps and from 579 to 33 endpoints, and the slew misses are gone. The
+shift-mode hold repair after the tree did not survive routing at the AXI
+inputs. The fourth top has had no ECO round and no full sign-off run.

@@ -106,8 +106,10 @@ Open:
   lane 7's ADC valid gate (-46.8 ps, from -302.3 ps at global route before
   the gate moved to the band). The
   RTL of commit 50e7172 removes the engine's gather. A top on it with the
-  present flow read -48.5 ps at global route (flow estimate, against
-  -150.6 ps for the routed top) and has not been routed through sign-off.
+  present flow, routed without an ECO round, read -52.2 ps of setup at 33
+  endpoints, hold -20.2 ps at FF and -133.1 ps in shift mode, port register
+  skew 152.1 ps at 2 of 16 registers and no slew miss in sign-off's timing
+  group alone (run top-route-pipeline). It has had no full sign-off run.
 - Top hold in shift mode at the AXI inputs (-63.8 ps at SS), top port
   register skew (113.4 ps at 10 of 17 registers) and one clock pin at
   62.8 ps of slew at TT. The port register clock step and the 50 um limit
