@@ -56,3 +56,13 @@ min    = 24
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 12
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze for both revisions
+# ------------------------------------------------------------------------------
+
+# Die of 75.006 by 223.02 um, from 52% standard-cell utilization at base
+[[goal]]
+figure = "die_area_um2"
+min    = 16710
+max    = 16745

@@ -87,3 +87,14 @@ min    = 192
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 12
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze for both revisions
+# ------------------------------------------------------------------------------
+
+# Die of 706.32 by 260.28 um: eight lanes in one row with 10.242 um channels,
+# the north strip and the south band
+[[goal]]
+figure = "die_area_um2"
+min    = 183660
+max    = 184020
