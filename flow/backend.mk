@@ -28,27 +28,39 @@ top-layout: $(TOP)/6_final.png
 # Stages
 # ------------------------------------------------------------------------------
 
+# The top's clock crossings at SS and FF, one corner a session, after each
+# stage that repairs with both corners loaded
+define crossings
+@rm -f $(TOP)/$(1).crossings.txt
+$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ss,CORNER=ss STAGE=$(1))
+$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ff,CORNER=ff STAGE=$(1))
+endef
+
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/cts.tcl,5_cts)
 
-# The top moves its port registers' clocks and repairs hold in shift mode
-# in a session of its own after the tree
+# The top feeds its AXI gate and moves its port registers' clocks, and then
+# repairs hold in shift mode, each in a session of its own after the tree
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_func.sdc constraints/top_shift.sdc) $(BACKEND) \
-		$(call src,flow/top/clock.tcl flow/top/after_tree.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
+		$(call src,flow/top/clock.tcl flow/top/after_tree.tcl flow/top/shift_hold.tcl flow/top/crossings.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
 	$(call openroad,top,flow/cts.tcl,5_cts)
 	$(call openroad,top,flow/top/after_tree.tcl,5_cts_after)
+	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
+	$(call crossings,5_cts)
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/route.tcl,6_route)
 
+$(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call src,flow/route.tcl constraints/top_func.sdc flow/top/crossings.tcl) $(BACKEND)
+	$(call openroad,top,flow/route.tcl,6_route)
+	$(call crossings,6_route)
+
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/eco.tcl,7_eco)
 
-# The top's round repairs hold at FF alone, since with both corners loaded
-# the AXI clock's latency mixes them and reads false hold misses of up to
-# 200 ps on the AXI crossings. Its setup misses are left to the design.
-$(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl constraints/top_func.sdc) $(BACKEND)
-	$(call openroad,top,flow/eco.tcl,7_eco,ECO_CORNER=ff)
+$(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl constraints/top_func.sdc flow/top/crossings.tcl) $(BACKEND)
+	$(call openroad,top,flow/eco.tcl,7_eco)
+	$(call crossings,7_eco)
 
 # The ECO round writes the final database, netlist and parasitics
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/7_eco.odb ;

@@ -62,8 +62,13 @@ dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFFE_??_} 01 -cell {$_DFF_???_} 01 -cel
     -cell {$_DLATCH_?_} 01 -cell {$_DLATCH_???_} 01
 
 # Test enables are tied low here and joined to scan_en by the scan insertion step,
-# so that the netlist stays equivalent to the RTL.
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# so that the netlist stays equivalent to the RTL. The top's own registers keep
+# their enables as muxes. On its strip-wide tree each of its 23 gates clocked
+# its registers 70 to 135 ps after the free ones, and their enables, led by
+# core_ready, were the worst setup paths at global route.
+if {$level eq "lane"} {
+    clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+}
 
 # ------------------------------------------------------------------------------
 # Register names

@@ -1,16 +1,17 @@
 # ==============================================================================
 # after_tree.tcl
-# Top port register clocks and shift-mode hold
+# Top AXI gate feed and port register clocks
 # ==============================================================================
 
-# The top's steps after the tree run in a session of their own in shift
-# mode, since constraints read into a session add up. The clock arrivals
-# are the same in both modes.
+# Functional mode at SS alone. In shift mode OpenSTA passes no edge through
+# a clock gate whose SE is held at 1, which leaves the AXI and lane
+# registers without a clock, and with both corners loaded the AXI clock's
+# generated latency mixes them.
 source flow/open.tcl
 source flow/backend.tcl
-load_stage 5_cts.odb
+load_stage 5_cts.odb ss
 set ::clock_tree_built 1
-read_constraints shift
+read_constraints func
 set_parasitics_model
 estimate_parasitics -placement
 
@@ -18,22 +19,131 @@ set block [ord::get_db_block]
 set handle [open $build/5_cts.clock.txt a]
 
 # ------------------------------------------------------------------------------
+# AXI clock gate
+# ------------------------------------------------------------------------------
+
+source flow/top/clock.tcl
+protect_clock_nets
+
+# The clock gate above a clock net, through buffers and inverters, or ""
+proc clock_gate_above {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return $inst }
+        if {![string match BUF* $master] && ![string match INV* $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc gate_groups {} {
+    set groups [dict create "" {}]
+    dict for {pin time} [register_latencies ss] {
+        set gate [clock_gate_above [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+        dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] $time
+    }
+    return $groups
+}
+
+proc mean_of_list {times} {
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+# The AXI divider's gate stands at the west edge beside the AXI pins, on a
+# leaf of the register tree, so its registers see the clock a gate and a
+# subtree after the free registers (119 ps on a placed top). That put the
+# AXI inputs' shift-mode hold 110 to 133 ps short, and the AXI registers
+# over the insertion limit. The gate takes its clock instead from the
+# register tree's upstream net that, through a repeated feed of trunk
+# buffers, brings it closest to the free registers' mean without passing
+# it, and delay buffers in front of the gate take up the rest.
+set feed_step_ps 34.0
+set block [ord::get_db_block]
+set axi_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_axi_clock_gate* [$inst getName]]} {
+        lappend axi_gates $inst
+    }
+}
+if {[llength $axi_gates] != 1} { utl::error FLW 97 "[llength $axi_gates] AXI clock gates found" }
+set axi_gate [lindex $axi_gates 0]
+set axi_name [$axi_gate getName]
+set axi_clock [$axi_gate findITerm CLK]
+
+estimate_parasitics -placement
+set groups [gate_groups]
+set free [mean_of_list [dict get $groups ""]]
+set late [expr {[mean_of_list [dict get $groups $axi_name]] - $free}]
+set arrival [rise_arrival [get_pins $axi_name/CLK] ss]
+set target [expr {$arrival - $late}]
+puts $handle [format "AXI gate: registers %.1f ps after the free mean %.1f ps, clock pin at %.1f ps" $late $free $arrival]
+
+lassign [$axi_gate getLocation] gate_x gate_y
+set span [$block micronsToDbu $trunk_span_um]
+set best ""
+set best_time 0.0
+set net [$axi_clock getNet]
+while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    set pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+    lassign [$driver_inst getLocation] x y
+    set steps [expr {int(ceil((abs($x - $gate_x) + abs($y - $gate_y)) / double($span)))}]
+    set time [expr {[rise_arrival $pin ss] + max($steps, 1) * $feed_step_ps}]
+    if {$time <= $target && ($best eq "" || $time > $best_time)} {
+        set best $net
+        set best_x $x
+        set best_time $time
+    }
+    set master [[$driver_inst getMaster] getName]
+    if {![string match BUF* $master]} break
+    set net [[$driver_inst findITerm A] getNet]
+}
+if {$best eq ""} { utl::error FLW 98 "no upstream clock net reaches the AXI gate by [format %.1f $target] ps" }
+
+$best setDoNotTouch 0
+[$axi_clock getNet] setDoNotTouch 0
+$axi_clock disconnect
+set feed [trunk_buffer axi_gate_feed $best $best_x $gate_x [expr {$gate_y + [$block micronsToDbu 1.08]}]]
+$axi_clock connect $feed
+
+# Delay buffers close the rest, one at a time
+set delay_master [[ord::get_db] findMaster $delay_cell]
+set delays 0
+while {1} {
+    estimate_parasitics -placement
+    set groups [gate_groups]
+    set late [expr {[mean_of_list [dict get $groups $axi_name]] - [mean_of_list [dict get $groups ""]]}]
+    if {$late >= -$delay_half_step_ps || $delays >= 8} break
+    incr delays
+    set buffer [odb::dbInst_create $block $delay_master axi_gate_delay$delays]
+    set net [new_clock_net axi_gate_delay$delays]
+    [$buffer findITerm A] connect [$axi_clock getNet]
+    $axi_clock disconnect
+    [$buffer findITerm Y] connect $net
+    $axi_clock connect $net
+    place_cell $buffer [expr {$gate_x + $delays * [$block micronsToDbu 1.0]}] [expr {$gate_y - [$block micronsToDbu 1.08]}]
+}
+foreach net [$block getNets] {
+    if {[string match clknet_axi_gate* [$net getName]]} { $net setDoNotTouch 1 }
+}
+puts $handle [format "AXI gate: fed from %s, %d delay buffers, registers now %.1f ps from the free mean" \
+    [$best getName] $delays $late]
+mark "AXI clock gate feed"
+
+# ------------------------------------------------------------------------------
 # Port register clocks
 # ------------------------------------------------------------------------------
 
 # Sign-off wants the registers on port paths within 45 ps of the mean
-# register arrival. The chains' last flops, which drive scan_out, stood up
-# to 99 ps late on a routed top, so each one more than 20 ps off the mean
-# moves to the nearby ungated leaf whose registers come closest to it.
+# register arrival. The chains' last flops no longer drive scan_out in
+# functional mode, but port registers more than 20 ps off the mean still
+# move to the nearby ungated leaf whose registers come closest to them.
 proc leaf_driver_gated {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set master [[[$driver getInst] getMaster] getName]
-        if {[string match ICG* $master]} { return 1 }
-        if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
+    return [expr {[clock_gate_above $net] ne ""}]
 }
 
 set arrivals [register_latencies ss]
@@ -113,25 +223,10 @@ puts $handle [format "port registers: %d of %d moved to another leaf, worst %.1f
     $moved $port_registers $worst $mean]
 mark "port register clocks"
 
-# ------------------------------------------------------------------------------
-# Shift-mode hold
-# ------------------------------------------------------------------------------
+close $handle
 
-# In shift mode the AXI inputs are timed from the mean register arrival,
-# and their registers behind the AXI clock divider see the clock later, so
-# the routed top missed hold by up to 110 ps there (s_axi_awaddr to the AXI
-# slave's address register) with only func repaired
-protect_clock_nets
-set before [corner_slack ff min]
-repair_timing -hold -hold_margin 14
 detailed_placement
 check_placement
-estimate_parasitics -placement
-set after [corner_slack ff min]
-puts $handle [format "shift mode hold ff %.1f ps before its repair, %.1f ps after" $before $after]
-close $handle
-mark "shift mode hold repair"
-
 global_connect
 check_supplies
 write_db $build/5_cts.odb

@@ -150,3 +150,40 @@ utl::info FLW 45 "$gates lane ADC valid gates in the band, fed down the channels
 # at SS in sign-off's timing group). Each load gets a tie cell of its own.
 repair_tie_fanout -separation 1.0 [lindex $tie_lo 0]/[lindex $tie_lo 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_hi 0]/[lindex $tie_hi 1]
+
+# ------------------------------------------------------------------------------
+# Scan outputs
+# ------------------------------------------------------------------------------
+
+# Each scan_out leaves through an AND gate with scan_en beside its port
+# buffer. The outputs carry no data in functional mode, and without the gate
+# each chain's last flop counted as a port register there, up to 152 ps
+# from the mean register arrival on a routed top.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {$scan_enable eq ""} { utl::error FLW 46 "scan_en has no port buffer" }
+set scan_gates 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set port_net [$bterm getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL"} { utl::error FLW 47 "[$bterm getName] has no driver" }
+    set buffer [$driver getInst]
+    set ungated [odb::dbNet_create $block scan_out_ungated$chain]
+    $driver disconnect
+    $driver connect $ungated
+    set gate [odb::dbInst_create $block $and_master scan_out_gate$chain]
+    [$gate findITerm A] connect $ungated
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
+    lassign [$buffer getLocation] x y
+    place_on_grid $gate $x $y
+    incr scan_gates
+}
+if {$scan_gates != 16} { utl::error FLW 48 "$scan_gates scan output gates for 16 chains" }
+utl::info FLW 49 "$scan_gates scan outputs gated by scan_en"

@@ -79,6 +79,7 @@ module sentosa_dfe (
   logic [3:0] ready_delay;
   logic       core_ready;
   logic [7:0] lane_rst_n;
+  logic [7:0] gate_rst_n;
 
   reset_synchronizer u_core_reset_sync (
     .clk       (core_clk),
@@ -117,6 +118,16 @@ module sentosa_dfe (
     (* keep *)
     always_ff @(posedge core_clk) begin
       lane_rst_n[i] <= core_reset_n;
+    end
+  end
+
+  // Each lane clock gate's control takes a reset copy of its own. The slice
+  // copy fans out across the strip, and its path to the gate's enable, which
+  // is clocked from the lane trunk ahead of the registers, missed setup.
+  for (genvar i = 0; i < 8; i++) begin : g_gate_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      gate_rst_n[i] <= core_reset_n;
     end
   end
 
@@ -273,7 +284,7 @@ module sentosa_dfe (
   for (genvar i = 0; i < 8; i++) begin : g_lane
     lane_power_control u_lane_power_control (
       .core_clk       (core_clk),
-      .rst_n          (lane_rst_n[i]),
+      .rst_n          (gate_rst_n[i]),
       .scan_en        (scan_en),
       .enable_request (lane_enable[i]),
       .lane_clk       (lane_clk[i]),

@@ -1,0 +1,56 @@
+# ==============================================================================
+# crossings.tcl
+# Core and AXI clock crossings, one corner a session
+# ==============================================================================
+
+# Sessions with both corners leave the crossings out of repair (see the
+# functional constraints), so every stage that repairs is followed by this
+# check at SS and at FF. STAGE names the database, and its SPEF if one exists.
+source flow/open.tcl
+source flow/backend.tcl
+set corner $::env(CORNER)
+set stage  $::env(STAGE)
+load_stage $stage.odb $corner
+set ::clock_tree_built 1
+read_constraints func
+
+set spef $build/$stage.spef
+if {$stage eq "7_eco"} { set spef $build/6_final.spef }
+if {[file exists $spef]} {
+    read_spef $spef
+    set wires "extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "placement estimate"
+}
+
+# ------------------------------------------------------------------------------
+# Worst slack of each crossing
+# ------------------------------------------------------------------------------
+
+set sides [expr {$corner eq "ss" ? {max min} : {min}}]
+set report $build/$stage.crossings_$corner.rpt
+file delete -force $report
+set worst {}
+foreach side $sides {
+    foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+            -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} { utl::error FLW 100 "no $side path from $from to $to" }
+        set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+        lappend worst [list $side $from $to $slack]
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+            -format full_clock_expanded -digits 1 >> $report
+    }
+}
+
+set handle [open $build/$stage.crossings.txt a]
+set failed 0
+foreach entry $worst {
+    lassign $entry side from to slack
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    puts $handle [format "%s %s %s to %s %.1f ps (%s)" $corner $check $from $to $slack $wires]
+    if {$slack < 0} { incr failed }
+}
+close $handle
+if {$failed} { utl::error FLW 101 "$failed crossing checks miss at $corner, see $report" }
