@@ -29,11 +29,11 @@ top-layout: $(TOP)/6_final.png
 # ------------------------------------------------------------------------------
 
 # The top's clock crossings at SS and FF, one corner a session, after each
-# stage that repairs with both corners loaded
+# stage that repairs with both corners loaded; repaired for hold after the tree
 define crossings
 @rm -f $(TOP)/$(1).crossings.txt
-$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ss,CORNER=ss STAGE=$(1))
-$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ff,CORNER=ff STAGE=$(1))
+$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ss,CORNER=ss STAGE=$(1) REPAIR=$(2))
+$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ff,CORNER=ff STAGE=$(1) REPAIR=$(2))
 endef
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints/%_func.sdc) $(BACKEND)
@@ -46,7 +46,7 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_fun
 	$(call openroad,top,flow/cts.tcl,5_cts)
 	$(call openroad,top,flow/top/after_tree.tcl,5_cts_after)
 	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
-	$(call crossings,5_cts)
+	$(call crossings,5_cts,1)
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/route.tcl,6_route)

@@ -80,58 +80,62 @@ set arrival [rise_arrival [get_pins $axi_name/CLK] ss]
 set target [expr {$arrival - $late}]
 puts $handle [format "AXI gate: registers %.1f ps after the free mean %.1f ps, clock pin at %.1f ps" $late $free $arrival]
 
-lassign [$axi_gate getLocation] gate_x gate_y
-set span [$block micronsToDbu $trunk_span_um]
-set best ""
-set best_time 0.0
-set net [$axi_clock getNet]
-while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set driver_inst [$driver getInst]
-    set pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
-    lassign [$driver_inst getLocation] x y
-    set steps [expr {int(ceil((abs($x - $gate_x) + abs($y - $gate_y)) / double($span)))}]
-    set time [expr {[rise_arrival $pin ss] + max($steps, 1) * $feed_step_ps}]
-    if {$time <= $target && ($best eq "" || $time > $best_time)} {
-        set best $net
-        set best_x $x
-        set best_time $time
+if {$late < 15.0} {
+    puts $handle "AXI gate: within 15 ps of the free mean, left on its leaf"
+} else {
+    lassign [$axi_gate getLocation] gate_x gate_y
+    set span [$block micronsToDbu $trunk_span_um]
+    set best ""
+    set best_time 0.0
+    set net [$axi_clock getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        set pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+        lassign [$driver_inst getLocation] x y
+        set steps [expr {int(ceil((abs($x - $gate_x) + abs($y - $gate_y)) / double($span)))}]
+        set time [expr {[rise_arrival $pin ss] + max($steps, 1) * $feed_step_ps}]
+        if {$time <= $target && ($best eq "" || $time > $best_time)} {
+            set best $net
+            set best_x $x
+            set best_time $time
+        }
+        set master [[$driver_inst getMaster] getName]
+        if {![string match BUF* $master]} break
+        set net [[$driver_inst findITerm A] getNet]
     }
-    set master [[$driver_inst getMaster] getName]
-    if {![string match BUF* $master]} break
-    set net [[$driver_inst findITerm A] getNet]
-}
-if {$best eq ""} { utl::error FLW 98 "no upstream clock net reaches the AXI gate by [format %.1f $target] ps" }
+    if {$best eq ""} { utl::error FLW 98 "no upstream clock net reaches the AXI gate by [format %.1f $target] ps" }
 
-$best setDoNotTouch 0
-[$axi_clock getNet] setDoNotTouch 0
-$axi_clock disconnect
-set feed [trunk_buffer axi_gate_feed $best $best_x $gate_x [expr {$gate_y + [$block micronsToDbu 1.08]}]]
-$axi_clock connect $feed
-
-# Delay buffers close the rest, one at a time
-set delay_master [[ord::get_db] findMaster $delay_cell]
-set delays 0
-while {1} {
-    estimate_parasitics -placement
-    set groups [gate_groups]
-    set late [expr {[mean_of_list [dict get $groups $axi_name]] - [mean_of_list [dict get $groups ""]]}]
-    if {$late >= -$delay_half_step_ps || $delays >= 8} break
-    incr delays
-    set buffer [odb::dbInst_create $block $delay_master axi_gate_delay$delays]
-    set net [new_clock_net axi_gate_delay$delays]
-    [$buffer findITerm A] connect [$axi_clock getNet]
+    $best setDoNotTouch 0
+    [$axi_clock getNet] setDoNotTouch 0
     $axi_clock disconnect
-    [$buffer findITerm Y] connect $net
-    $axi_clock connect $net
-    place_cell $buffer [expr {$gate_x + $delays * [$block micronsToDbu 1.0]}] [expr {$gate_y - [$block micronsToDbu 1.08]}]
+    set feed [trunk_buffer axi_gate_feed $best $best_x $gate_x [expr {$gate_y + [$block micronsToDbu 1.08]}]]
+    $axi_clock connect $feed
+
+    # Delay buffers close the rest, one at a time
+    set delay_master [[ord::get_db] findMaster $delay_cell]
+    set delays 0
+    while {1} {
+        estimate_parasitics -placement
+        set groups [gate_groups]
+        set late [expr {[mean_of_list [dict get $groups $axi_name]] - [mean_of_list [dict get $groups ""]]}]
+        if {$late >= -$delay_half_step_ps || $delays >= 8} break
+        incr delays
+        set buffer [odb::dbInst_create $block $delay_master axi_gate_delay$delays]
+        set net [new_clock_net axi_gate_delay$delays]
+        [$buffer findITerm A] connect [$axi_clock getNet]
+        $axi_clock disconnect
+        [$buffer findITerm Y] connect $net
+        $axi_clock connect $net
+        place_cell $buffer [expr {$gate_x + $delays * [$block micronsToDbu 1.0]}] [expr {$gate_y - [$block micronsToDbu 1.08]}]
+    }
+    foreach net [$block getNets] {
+        if {[string match clknet_axi_gate* [$net getName]]} { $net setDoNotTouch 1 }
+    }
+    puts $handle [format "AXI gate: fed from %s, %d delay buffers, registers now %.1f ps from the free mean" \
+        [$best getName] $delays $late]
 }
-foreach net [$block getNets] {
-    if {[string match clknet_axi_gate* [$net getName]]} { $net setDoNotTouch 1 }
-}
-puts $handle [format "AXI gate: fed from %s, %d delay buffers, registers now %.1f ps from the free mean" \
-    [$best getName] $delays $late]
 mark "AXI clock gate feed"
 
 # ------------------------------------------------------------------------------
@@ -172,7 +176,17 @@ set search [$block micronsToDbu 60]
 set moved 0
 set port_registers 0
 set registers [port_registers]
-foreach name $registers {
+
+# Registers more than 40 ps after the mean move the same way. On one top the
+# core reset synchronizer's last stage stood 120 um from its leaf buffer and
+# saw the clock 138 ps late at global route, and its path to the lane reset
+# copies missed setup by 26 ps.
+set outliers {}
+dict for {pin time} $arrivals {
+    set name [string range $pin 0 end-4]
+    if {$time - $mean > 40.0 && $name ni $registers} { lappend outliers $name }
+}
+foreach name [concat $registers $outliers] {
     set pin "$name/CLK"
     if {![dict exists $arrivals $pin]} continue
     incr port_registers
@@ -219,7 +233,8 @@ foreach name $registers {
     set offset [expr {abs([rise_arrival [get_pins $pin] ss] - $mean)}]
     if {$offset > $worst} { set worst $offset }
 }
-puts $handle [format "port registers: %d of %d moved to another leaf, worst %.1f ps from the mean %.1f ps" \
+puts $handle [format "late registers: %d over 40 ps after the mean, first %s" [llength $outliers] [lrange $outliers 0 4]]
+puts $handle [format "port and late registers: %d of %d moved to another leaf, port registers worst %.1f ps from the mean %.1f ps" \
     $moved $port_registers $worst $mean]
 mark "port register clocks"
 

@@ -15,6 +15,7 @@ module capture_arbiter #(
   input  logic [2:0]  engine_seg,
   output logic        engine_accept,
   output logic        engine_rsp,
+  output logic [31:0] engine_data,
 
   // Host request, one at a time
   input  logic        host_req,
@@ -41,6 +42,7 @@ module capture_arbiter #(
   logic                  issue_host;
   logic [READ_LATENCY:0] engine_tag;
   logic                  host_answer;
+  logic                  engine_answer;
 
   // ==========================================================================
   // Host request stage
@@ -113,8 +115,25 @@ module capture_arbiter #(
     engine_tag <= {engine_tag[READ_LATENCY-1:0], issue_engine};
   end
 
-  assign engine_rsp  = cap_rd_ack & engine_tag[READ_LATENCY];
-  assign host_answer = cap_rd_ack & ~engine_tag[READ_LATENCY];
+  assign engine_answer = cap_rd_ack & engine_tag[READ_LATENCY];
+  assign host_answer   = cap_rd_ack & ~engine_tag[READ_LATENCY];
+
+  // The engine response is registered beside the lane as well. Taken
+  // straight from the lane's pins to the engine in the middle of the strip,
+  // the acknowledge of lane 6 missed setup by 46 ps at global route.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_rsp <= 1'b0;
+    end else begin
+      engine_rsp <= engine_answer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_answer) begin
+      engine_data <= cap_rd_data;
+    end
+  end
 
   // The host response is registered in the slice and is 0 unless it answers,
   // so the map can OR the slices.

@@ -161,6 +161,7 @@ module sentosa_dfe (
   logic [2:0]   engine_seg;
   logic [7:0]   engine_accept;
   logic [7:0]   engine_rsp;
+  logic [255:0] engine_data;
 
   logic [7:0]   host_cap_req;
   logic [6:0]   host_cap_word;
@@ -271,7 +272,7 @@ module sentosa_dfe (
     .req_seg         (engine_seg),
     .req_accept      (engine_accept),
     .rsp_valid       (engine_rsp),
-    .rsp_data        (cap_rd_data),
+    .rsp_data        (engine_data),
     .update          (engine_update),
     .step_up         (engine_step_up),
     .step_down       (engine_step_down)
@@ -300,6 +301,7 @@ module sentosa_dfe (
       .engine_seg    (engine_seg),
       .engine_accept (engine_accept[i]),
       .engine_rsp    (engine_rsp[i]),
+      .engine_data   (engine_data[32*i +: 32]),
       .host_req      (host_cap_req[i]),
       .host_word     (host_cap_word),
       .host_seg      (host_cap_seg),
