@@ -139,16 +139,70 @@ Sentosa-DFE Specification, section 7.
 
 The lane has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and M6 straps
 (0.288 um at 5.4 um). The M6 straps are the lane's supply pins. The M5 straps
-cross the SRAMs and drop vias onto their M4 supply bars. The top has the same
-rails and M5 and M6 straps in the strip, band and channels, M8 straps (1.6
-um at 21.6 um) and M9 straps (1.6 um at 10.8 um) over the whole die. Sparse
-M7 straps (0.544 um at 21.6 um, about 2.5% of the M7 tracks) cross the M6
-straps of the top and the lanes' M6 pins and take vias down to both and up
-to M8. The M8 straps lie over lane M6 pins of their own net but are not
-joined to them by stacked vias, whose M7 pads would run along every M8
-strap across the lanes. The
-static drop limit of 2.5% of 0.7 V is shared as 0.75%
-(5.25 mV) inside the lane and 1.75% (12.25 mV) at the top.
+cross the SRAMs and drop vias onto their M4 supply bars.
+
+The top keeps the lane's rails and M5 and M6 straps in the strip, band and
+channels, and adds M7, M8 and M9. Above M7 the top routes no signal, so M8
+and M9 are dense. The top's straps are listed in the following table, with
+the pitch between straps of one net.
+
+=======  ========  ========  =============================================
+Layer    Width     Pitch     Extent
+=======  ========  ========  =============================================
+M5       0.12 um   5.4 um    strip, band and channels
+M6       0.288 um  5.4 um    strip, band and channels
+M7       0.544 um  21.6 um   strip, band and channels
+M7       0.544 um  5.4 um    each lane and its 1 um halo
+M8       1.6 um    5.4 um    whole die
+M9       1.6 um    5.4 um    whole die
+=======  ========  ========  =============================================
+
+The lane's M7 straps belong to a grid of the lane instance, so they stand at
+the same place on every lane. The first VSS strap lies 4.607 um from the lane
+origin, and VDD follows 0.992 um to the east. A VSS and VDD pair therefore
+straddles the lane's centre line (x = 37.503 um) at 0.496 um on either side.
+Each lane strap takes a V6 array onto every lane pin of its net that it
+crosses and a V7 array up to every M8 strap of its net. The M8 pairs are
+centred on the lane's M6 pin pairs, so that every pin has an M8 strap of its
+net within 1.16 um. V6 cuts are spaced 0.078 um and V8 cuts 0.114 um, as the
+deck requires. M8 and M9 straps are 1.1 um apart, above the 1 um that the
+deck asks beside edges longer than 1 um (M8.S.8, M9.S.8).
+
+The routed base top uses M7 for signals only in the strip, between y = 228.6
+um and 254.4 um, where the straps of both nets at 21.6 um cover 5% of the
+layer. The dense M7 over the lanes takes no routing room.
+
+Each bump pad covers two or three M9 straps of its own net. The sign-off
+drop analysis feeds each covered strap at three points, at the pad's centre
+and 6 um above and below it, as listed in ``signoff/top_bumps.toml``.
+
+In the top's drop analysis a lane is one load, drawn at the middle of each
+of its M6 pins. With the former grid (M7 at 21.6 um, M8 at 21.6 um, M9 at
+10.8 um) most of the drop lay along those pins, between the nearest M7 strap
+and the pin's middle, and in the spreading of each bump's current through
+the sparse M8 and M9. Each grid was rebuilt on a copy of the routed base
+top and read by OpenROAD's static analysis with sign-off's layer
+resistances, bump points, workload power and 3 mW a SRAM. The worst drop of
+the die at 0.63 V is listed in the following table.
+
+=====================================  ===============  ===============
+Grid (M7 over lanes, M8, M9)           VDD              VSS
+=====================================  ===============  ===============
+21.6 um, 21.6 um, 10.8 um (former)     23.3 mV, 3.70%   26.1 mV, 4.15%
+21.6 um, 5.4 um, 5.4 um                13.6 mV, 2.16%   13.1 mV, 2.08%
+5.4 um centred, 21.6 um, 10.8 um       15.9 mV, 2.53%   15.8 mV, 2.52%
+5.4 um centred, 10.8 um, 5.4 um        7.7 mV, 1.23%    7.9 mV, 1.25%
+10.8 um centred, 5.4 um, 5.4 um        5.8 mV, 0.92%    6.5 mV, 1.03%
+5.4 um centred, 5.4 um, 5.4 um (used)  5.8 mV, 0.92%    6.4 mV, 1.02%
+=====================================  ===============  ===============
+
+With the grid in use the worst point moves out of the lanes into the strip's
+standard-cell rails, and the lanes' pins read at most 5.2 mV. Sign-off's ir
+group reads the same copy at 5.76 mV on VDD and 6.43 mV on VSS. The 5.4 um M7
+pitch over the lanes is kept, although 10.8 um reads nearly the same, because
+it feeds every lane pin every 5.4 um along its length, where the real load
+is spread. The limits and their sharing between the levels are given in the
+Sentosa-DFE Specification, section 7.
 
 7. Lane port budgets
 ====================

@@ -628,14 +628,54 @@ total                           595 ps
 The top's trees are balanced to the routed lane's measured latency, so that
 top-to-lane ports see little skew.
 
-The static IR drop limit of 2.5% of the 0.7 V supply for each rail is
-shared between the levels, since their drops add: 0.75% inside the lane
-and 1.75% at the top, with 3 mW taken for each SRAM. The top grid is fed
-from flip-chip bumps on M9. The bumps of each rail stand on a 50 um square
-grid, VDD from (25, 25) um and VSS from (50, 25) um, and each bump is a 16
-um square pad whose current enters the M9 straps below it. The M9 straps
-of each net repeat every 10.8 um, so that every pad covers at least one
-strap of its own net.
+The static IR drop of each rail is at most 2.5% of the supply, with the
+workload's power and 3 mW taken for each SRAM. Sign-off reads the drop at the
+slow corner, whose supply is 0.63 V, so every share is stated in mV of 0.63
+V. The lane and the top drops add, and the limit is shared between them as
+given in the following table.
+
+==========  ========  ==========
+Level       Share     At 0.63 V
+==========  ========  ==========
+lane        0.75%     4.73 mV
+top         1.75%     11.03 mV
+sum         2.50%     15.75 mV
+==========  ========  ==========
+
+The top's figure runs from the bumps to the lanes' M6 pins and stops there.
+In the top's analysis each lane is a single load, drawn at one node that is
+tied through 1 mOhm to the middle of every M6 pin of its net. The pins
+themselves are wires of the top's network, so the run along each pin from
+the M7 vias to its middle counts at the top, while the lane's M5 straps,
+rails and cells do not. The lane's own analysis holds its whole M6 pins at
+the supply and counts everything below them. The two figures cover separate
+parts of the path, so they add. Note that the point load at each pin's
+middle overstates the drop along the pin, and the lane's ideal pins
+understate it. With M7 straps every 5.4 um over the lanes, the run from the
+nearest vias to a pin's middle is at most 1.3 mV of the top's figure.
+
+The readings on the base revision are given in the following table. The
+lane figure is the lane's own sign-off. The top figure is sign-off's ir
+group on a copy of the routed base top whose grid was rebuilt as in the
+Sentosa-DFE Floorplan, section 6, fed at the bump points of
+``signoff/top_bumps.toml``. The sum takes the top's worst point, which lies
+among the strip's clock buffers, although the lanes' pins read at most 5.2
+mV.
+
+==========  ==================  ==================
+Level       VDD                 VSS
+==========  ==================  ==================
+lane        2.85 mV, 0.45%      2.40 mV, 0.38%
+top         5.76 mV, 0.91%      6.43 mV, 1.02%
+sum         8.61 mV, 1.37%      8.83 mV, 1.40%
+limit       15.75 mV, 2.50%     15.75 mV, 2.50%
+==========  ==================  ==================
+
+The top grid is fed from flip-chip bumps on M9. The bumps of each rail stand
+on a 50 um square grid, VDD from (25, 25) um and VSS from (50, 25) um, and
+each bump is a 16 um square pad whose current enters the M9 straps below it.
+The M9 straps of each net repeat every 5.4 um, so that every pad covers two
+or three straps of its own net.
 
 8. Budgets
 ==========

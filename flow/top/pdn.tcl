@@ -10,9 +10,9 @@
 # Rails and M5/M6 straps serve the strip, the band and the channels. Sparse M7
 # straps join them to the M8 and M9 mesh, which covers the whole die. Above M7
 # the top routes no signal, so M8 and M9 repeat every 5.4 um for each net. The
-# 1.1 um gap is the deck's spacing beside edges over 1 um long (M8.S.8, M9.S.8).
+# 1.1 um gap clears the deck's 1 um beside edges over 1 um long (M8.S.8, M9.S.8).
 # The M8 offset centres each VSS and VDD pair on a pair of lane M6 pins, so that
-# every lane pin has an M8 strap of its own net within 1.2 um.
+# every lane pin has an M8 strap of its own net within 1.16 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
