@@ -154,6 +154,8 @@ M6       0.288 um  5.4 um    strip, band and channels
 M7       0.544 um  21.6 um   strip, band and channels
 M7       0.544 um  5.4 um    each lane and its 1 um halo
 M8       1.6 um    5.4 um    whole die
+M8       0.7 um    one       south band, VSS
+M8       0.4 um    one       south band, VDD
 M9       1.6 um    5.4 um    whole die
 =======  ========  ========  =============================================
 
@@ -167,6 +169,12 @@ centred on the lane's M6 pin pairs, so that every pin has an M8 strap of its
 net within 1.16 um. V6 cuts are spaced 0.078 um and V8 cuts 0.114 um, as the
 deck requires. M8 and M9 straps are 1.1 um apart, above the 1 um that the
 deck asks beside edges longer than 1 um (M8.S.8, M9.S.8).
+
+The core's M7 straps in the south band below the lanes are cut at the lane
+halo and reach no 1.6 um M8 strap. The two narrow band straps join them to
+the grid. The VSS strap is placed by the grid script at y = 1.15 um, and
+pdngen adds the VDD strap at y = 3.156 um. Without the VSS strap, pdngen
+adds 0.4 um straps of both nets only 0.08 um apart.
 
 The routed base top uses M7 for signals only in the strip, between y = 228.6
 um and 254.4 um, where the straps of both nets at 21.6 um cover 5% of the
