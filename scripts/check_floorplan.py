@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -18,8 +19,9 @@ ROOT = Path(__file__).resolve().parent.parent
 # Targets
 # ------------------------------------------------------------------------------
 
+# Lane utilization by revision, derived in the specification's section 6.1
 TARGETS = {
-    "lane": {"utilization": 52.0, "tolerance": 2.0, "chains": 8,
+    "lane": {"utilization": {"base": 52.0, "final": 57.1}, "tolerance": 2.0, "chains": 8,
              "signal_layer": "M6", "supply_layer": "M6"},
     "top":  {"utilization": None, "tolerance": None, "chains": 16,
              "signal_layer": "M7", "supply_layer": "M9"},
@@ -180,10 +182,12 @@ def check_utilization(design, sizes, classes, target, tolerance, misses, notes):
                 hold_pins += 1
     rows = sum(row[2] * row[3] * 0.27 for row in design.rows)
     utilization = 100 * (cells + hold_pins * HOLD_BUFFERS_PER_PIN * BUFFER_AREA_UM2) / rows
-    notes.append(f"utilization {utilization:.2f}% ({cells:.0f} um2 of cells, "
-                 f"{hold_pins * HOLD_BUFFERS_PER_PIN} hold buffers, {rows:.0f} um2 of rows)")
+    band = "no band" if target is None else f"band {target - tolerance:.1f} to {target + tolerance:.1f}%"
+    notes.append(f"utilization {utilization:.2f}% ({cells:.1f} um2 of cells, "
+                 f"{hold_pins * HOLD_BUFFERS_PER_PIN} hold buffers, {rows:.1f} um2 of rows, {band})")
     if target is not None and abs(utilization - target) > tolerance:
         misses.append(f"utilization {utilization:.2f}% is outside {target} +- {tolerance}")
+    return utilization, rows
 
 
 def check_srams(design, sizes, misses):
@@ -343,6 +347,15 @@ def check_chains(design, level, misses, notes):
         misses.append(f"{complete} scan chains run from scan_in to scan_out, expected {want}")
 
 
+def band_centre(level, revision):
+    targets = TARGETS[level]["utilization"]
+    if targets is None:
+        return None
+    if revision not in targets:
+        raise Miss(f"no utilization band for revision {revision}")
+    return targets[revision]
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -355,8 +368,7 @@ def check(level, revision, placed_path, floorplan_path):
         floorplan_path = floorplan_path or str(Path(placed_path).with_name("2_floorplan.def"))
         floorplan = Design(floorplan_path)
         target = TARGETS[level]
-        check_utilization(floorplan, sizes, classes,
-                          target["utilization"] if revision == "base" else None,
+        check_utilization(floorplan, sizes, classes, band_centre(level, revision),
                           target["tolerance"], misses, notes)
         if level == "lane":
             check_srams(placed, sizes, misses)
@@ -375,8 +387,44 @@ def check(level, revision, placed_path, floorplan_path):
     return (1 if misses else 0), misses
 
 
+# A copy of the floorplan DEF with cells added or removed, so that the
+# utilization lands one point outside the band
+def resized_floorplan(level, revision, floorplan_path, above, folder):
+    text = Path(floorplan_path).read_text()
+    sizes, classes = read_lef_sizes(platform_lefs(level, floorplan_path))
+    utilization, rows = check_utilization(Design(floorplan_path), sizes, classes, None, None, [], [])
+    centre, tolerance = band_centre(level, revision), TARGETS[level]["tolerance"]
+    goal = centre + tolerance + 1 if above else centre - tolerance - 1
+    master = "SDFHx1_ASAP7_75t_L"
+    change = round((goal - utilization) / 100 * rows / (sizes[master][0] * sizes[master][1]))
+    header = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    if not header:
+        raise Miss(f"{floorplan_path}: no COMPONENTS section")
+    if change > 0:
+        body = "".join(f"    - self_test_fill_{index} {master} ;\n" for index in range(change))
+        text = text[:header.end()] + body + text[header.end():]
+    else:
+        records = list(re.finditer(rf"^\s*- \S+ {master}\b[^;]*;\n", text, re.M))[:-change]
+        if len(records) < -change:
+            raise Miss(f"{floorplan_path} holds {len(records)} {master}, {-change} are needed")
+        pieces, last = [], 0
+        for record in records:
+            pieces.append(text[last:record.start()])
+            last = record.end()
+        text = "".join(pieces) + text[last:]
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) + change} ;",
+                  text, count=1, flags=re.M)
+    path = Path(folder) / f"{'above' if above else 'below'}_band.def"
+    path.write_text(text)
+    print(f"check_floorplan: self-test {'added' if change > 0 else 'removed'} {abs(change)} {master} "
+          f"for a utilization near {goal:.1f}%")
+    return path
+
+
 # The first ADC pin is moved to the north edge of a copy of the placed DEF,
-# and the check must reject that copy for that pin.
+# and the check must reject that copy for that pin. A lane floorplan pushed
+# one point above and below its revision's utilization band must be rejected
+# for its utilization.
 def self_test(level, revision, placed_path, floorplan_path):
     text = Path(placed_path).read_text()
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -387,15 +435,35 @@ def self_test(level, revision, placed_path, floorplan_path):
     north = int(die.group(4)) - (int(pin.group(3)) - int(die.group(2)))
     bad = text[:pin.start()] + pin.group(1) + str(north) + pin.group(4) + "S" + text[pin.end():]
     floorplan_path = floorplan_path or str(Path(placed_path).with_name("2_floorplan.def"))
+    failed = 0
     with tempfile.TemporaryDirectory() as folder:
         bad_path = Path(folder) / "moved_pin.def"
         bad_path.write_text(bad)
         status, misses = check(level, revision, str(bad_path), floorplan_path)
-    if status == 1 and any("adc_data[0]" in miss for miss in misses):
-        print("check_floorplan: self-test PASS, the moved adc_data[0] was rejected")
-        return 0
-    print(f"check_floorplan: self-test FAIL, the moved pin gave status {status}", file=sys.stderr)
-    return 1
+        if status == 1 and any("adc_data[0]" in miss for miss in misses):
+            print("check_floorplan: self-test PASS, the moved adc_data[0] was rejected")
+        else:
+            print(f"check_floorplan: self-test FAIL, the moved pin gave status {status}", file=sys.stderr)
+            failed = 1
+
+        if TARGETS[level]["utilization"] is None:
+            print(f"check_floorplan: self-test, the {level} has no utilization band to test")
+            return failed
+        for above in (True, False):
+            try:
+                resized = resized_floorplan(level, revision, floorplan_path, above, folder)
+            except (Miss, OSError, KeyError) as error:
+                print(f"check_floorplan: self-test cannot resize the floorplan: {error}", file=sys.stderr)
+                return 2
+            status, misses = check(level, revision, placed_path, str(resized))
+            where = "above" if above else "below"
+            if status == 1 and [miss for miss in misses if miss.startswith("utilization")] == misses:
+                print(f"check_floorplan: self-test PASS, a floorplan {where} the band was rejected")
+            else:
+                print(f"check_floorplan: self-test FAIL, a floorplan {where} the band gave status {status}",
+                      file=sys.stderr)
+                failed = 1
+    return failed
 
 
 def main():
