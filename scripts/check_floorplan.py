@@ -21,7 +21,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Lane utilization by revision, derived in the specification's section 6.1
 TARGETS = {
-    "lane": {"utilization": {"base": 52.0, "final": 57.1}, "tolerance": 2.0, "chains": 8,
+    "lane": {"utilization": {"base": 52.0, "final": 57.0}, "tolerance": 2.0, "chains": 8,
              "signal_layer": "M6", "supply_layer": "M6"},
     "top":  {"utilization": None, "tolerance": None, "chains": 16,
              "signal_layer": "M7", "supply_layer": "M9"},
