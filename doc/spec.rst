@@ -30,18 +30,51 @@ unless a section says otherwise. The final revision (``final``) adds 1+D
 mod 4 precoding and error-burst counters in the lane (section 9). Both
 revisions keep the same outlines, pins and macro placement.
 
-The planned sizes are listed in the following table.
+The sizes are listed in the following table. The measured figures are the
+standard cells of the flat synthesized netlist, before scan insertion, hold
+repair and the clock tree, next to the first estimates that the outlines
+were planned from. The final revision has not been synthesized, so its
+figures are still the estimates.
 
-=====================  ============  ============  ===================
-Level                  Base cells    Final cells   Memories
-=====================  ============  ============  ===================
-lane                   26,000        28,000        2 x fakeram7_64x256
-top (own logic)        12,000        12,000        none
-whole design           220,000       236,000       16
-=====================  ============  ============  ===================
+=====================  ===========  ===========  ==============  ===================
+Level                  Estimate,    Estimate,    Synthesized,    Memories
+                       base         final        base
+=====================  ===========  ===========  ==============  ===================
+lane                   26,000       28,000       50,450          2 x fakeram7_64x256
+top (own logic)        12,000       12,000       15,366          none
+whole design           220,000      236,000      418,966         16
+=====================  ===========  ===========  ==============  ===================
 
-The FFE tap count ``FFE_TAPS`` (2 to 4, planned 3) sets the lane size and
-does not change throughput.
+The FFE has two taps (``FFE_TAPS`` = 2) in both revisions. The parameter
+accepts 2 to 4 and sets the lane size without changing throughput.
+
+The lane's cells by unit are listed in the following table for the base
+revision. The flow synthesizes the lane flat, so the table comes from a
+second synthesis of the same RTL with the flow's libraries, cell choices,
+clock gating and ABC script that keeps the unit hierarchy
+(``scripts/unit_cells.py``). Logic is not optimized across unit boundaries
+there, so the units add up to 57,712 cells, 14% more than the flat
+netlist. Area excludes the SRAMs.
+
+========================  ==============================  ========  ========  ======
+Unit                      Instance                        Cells     Area um2  Share
+========================  ==============================  ========  ========  ======
+Boundary registers        (``dfe_lane``)                       567     102.3    1.5%
+Error slicer z delay      u_equalizer                        1,920     321.9    4.6%
+FFE                       u_equalizer.u_ffe                 14,551   1,749.4   25.1%
+Preliminary slicer        u_equalizer.u_prelim_slicer        2,381     294.0    4.2%
+Tail cancellation         u_equalizer.u_tail_cancel         12,271   1,452.8   20.8%
+Tap-1 bank                u_equalizer.u_tap1_bank            7,782     914.3   13.1%
+Prefix resolution         u_equalizer.u_prefix_resolve       3,821     434.8    6.2%
+Final select              u_equalizer.u_final_select           486      56.2    0.8%
+Error slicer              u_equalizer.u_error_slicer         5,172     545.7    7.8%
+Phase detector            u_phase_detector                   1,265     149.1    2.1%
+CDR loop filter           u_cdr_filter                         789      90.0    1.3%
+Capture control           u_capture                          5,494     731.4   10.5%
+Capture SRAM wrapper      u_sram                               578      54.3    0.8%
+Status                    u_status                             635      81.8    1.2%
+Sum of units                                                57,712   6,977.9  100.0%
+========================  ==============================  ========  ========  ======
 
 2. Clocks, resets and modes
 ===========================
@@ -540,9 +573,29 @@ Core (1:3.0)                           73.926 by 221.94 um
 Die                                    75.006 by 223.02 um
 =====================================  ================
 
-The netlist that is placed now (grouped FFE multiples) fills the same
-outline to 52.96%, inside the two points allowed. The final revision's 8%
-more logic will bring it to about 56%.
+The floorplan check holds the utilization of each revision to a band of
+2 points either side of its target. The base netlist that is placed now
+fills the outline to 52.89%, on rows that lost some area when the SRAMs
+were set apart. The final revision adds about 8% of lane logic (28,000
+against 26,000 cells in the first estimates) and no SRAM inputs, which
+gives the final target as follows.
+
+=====================================  ==============  ==============
+Item                                   Base            Final
+=====================================  ==============  ==============
+Cells at floorplan                     6,651.9 um2     7,184.1 um2
+Hold buffers, 5 on each of 448 SRAM    163.3 um2       163.3 um2
+inputs
+Row area                               12,884.5 um2    12,884.5 um2
+Utilization                            52.89%          57.0%
+Band of the floorplan check            50% to 54%      55% to 59%
+=====================================  ==============  ==============
+
+The final band admits between 4.1% and 11.8% more cell area than the base
+netlist. Its lower edge lies one point above the base band, so a final
+build that lost ``REVISION_FINAL`` fails the check. The earlier netlist with
+grouped FFE multiples (6,700.6 um2 of cells) on the derived row area of
+12,960.6 um2 gives 57.1% by the same rule.
 
 Data flows from the ADC pins on the south edge to the decision pins on the
 north edge, as 24 symbol columns running south to north. The two SRAMs are
