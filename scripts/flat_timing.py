@@ -9,6 +9,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -38,6 +39,7 @@ def add_inputs(parser):
     parser.add_argument("--lane-db", type=Path, help="write the lane netlist from this database instead")
     parser.add_argument("--ideal-clocks", action="store_true", help="leave clocks ideal (netlists before the tree)")
     parser.add_argument("--mode", choices=["func", "shift"], default="func")
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/flat")
 
 
@@ -88,7 +90,7 @@ def call(command, env):
 
 
 # One corner a session, so that no latency mixes two corners
-def run_session(netlists, spefs, sdc, corner, report, log, extra_sdc=None, ideal=False):
+def run_session(args, netlists, spefs, sdc, corner, report, log, extra_sdc=None, ideal=False):
     if "FLOW_HOME" not in os.environ:
         raise Miss("FLOW_HOME is not set")
     tag = CORNER_TAGS[corner]
@@ -99,8 +101,9 @@ def run_session(netlists, spefs, sdc, corner, report, log, extra_sdc=None, ideal
     env = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=sdc.stem, FLAT_REPORT=report,
                FLAT_TOP_NETLIST=str(netlists["top"]), FLAT_LANE_NETLIST=str(netlists["lane"]),
                FLAT_TOP_SPEF=spef_paths["top"], FLAT_LANE_SPEF=spef_paths["lane"],
+               FLAT_ANNOTATION=str(log.with_suffix(".annotation.rpt")),
                FLAT_SDC=str(sdc), FLAT_EXTRA_SDC=str(extra_sdc or ""), FLAT_IDEAL="1" if ideal else "0")
-    result = call(["sta", "-no_splash", "-exit", str(SESSION)], env)
+    result = call(["sta", "-no_splash", "-threads", str(args.threads), "-exit", str(SESSION)], env)
     log.write_text(result.stdout + result.stderr)
 
     lines = (result.stdout + result.stderr).splitlines()
@@ -112,8 +115,56 @@ def run_session(netlists, spefs, sdc, corner, report, log, extra_sdc=None, ideal
         raise Miss(f"sta did not finish at {corner} (log {log})")
     if ["lanes", str(LANES)] not in values:
         raise Miss(f"the top at {corner} does not hold {LANES} linked lanes (log {log})")
-    unannotated = [line for line in lines if re.match(r"Found \d+ unannotated drivers", line)]
-    return values, unannotated
+    return values, annotation(values, corner, log)
+
+
+# ------------------------------------------------------------------------------
+# Parasitic annotation
+# ------------------------------------------------------------------------------
+
+class Annotation:
+    def __init__(self, unannotated, partial, loadless, missing):
+        self.unannotated = unannotated
+        self.partial = partial
+        self.loadless = loadless
+        self.missing = missing
+
+    @property
+    def passed(self):
+        return not self.missing and self.partial == 0
+
+    def lines(self):
+        kinds = Counter(re.sub(r"\d+", "N", re.sub(r"^u_lane\d+/", "", name)) for name, _ in self.loadless)
+        spread = ", ".join(f"{count:,} {kind}" for kind, count in kinds.most_common())
+        yield (f"{self.unannotated:,} drivers without parasitics, {len(self.loadless):,} of them "
+               f"without a load ({spread or 'none'}), {self.partial:,} partly annotated")
+        for name, kind in self.missing[:10]:
+            yield f"no parasitics at {name} ({kind})"
+        if len(self.missing) > 10:
+            yield f"and {len(self.missing) - 10:,} more drivers without parasitics"
+
+
+def annotation(values, corner, log):
+    if ["parasitics", "none"] in values:
+        return None
+    unannotated = int(number(values, "unannotated_drivers", corner))
+    partial = int(number(values, "partial_drivers", corner))
+    loadless = [(entry[1], entry[2]) for entry in values if entry[0] == "loadless"]
+    missing = [(entry[1], entry[2]) for entry in values if entry[0] == "unannotated"]
+    if len(loadless) + len(missing) != unannotated:
+        raise Miss(f"{unannotated} unannotated drivers at {corner}, "
+                   f"{len(loadless) + len(missing)} of them parsed (log {log})")
+    return Annotation(unannotated, partial, loadless, missing)
+
+
+def report_annotation(found, corner):
+    if found is None:
+        print(f"      {corner}: no parasitics read")
+        return True
+    status = "PASS" if found.passed else "FAIL"
+    for index, line in enumerate(found.lines()):
+        print(f"{status if index == 0 else '':4}  {corner}: {line}")
+    return found.passed
 
 
 def number(values, key, corner):
@@ -135,10 +186,10 @@ def check(args, corners, extra_sdc=None):
     clocks = "ideal" if args.ideal_clocks else "propagated"
     print(f"      {'corner':<7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}"
           f"   (ps, mode {args.mode}, {clocks} clocks)")
-    passed = True
+    slack_passed, annotated = True, True
     for corner in corners:
         log = args.out / f"{args.mode}_{corner}.log"
-        values, unannotated = run_session(netlists, spefs, sdc, corner, "slack", log, extra_sdc, args.ideal_clocks)
+        values, found = run_session(args, netlists, spefs, sdc, corner, "slack", log, extra_sdc, args.ideal_clocks)
         setup, setup_total = number(values, "setup_wns_ps", corner), number(values, "setup_tns_ps", corner)
         hold, hold_total = number(values, "hold_wns_ps", corner), number(values, "hold_tns_ps", corner)
 
@@ -146,21 +197,64 @@ def check(args, corners, extra_sdc=None):
         missed = hold < 0 or (corner == "ss" and setup < 0)
         status = "FAIL" if missed else "PASS"
         print(f"{status}  {corner:<7} {setup:10.1f} {setup_total:12.1f} {hold:10.1f} {hold_total:12.1f}")
-        for line in unannotated:
-            print(f"      {corner}: {line}")
-        passed &= not missed
-    return passed
+        annotated &= report_annotation(found, corner)
+        slack_passed &= not missed
+    return slack_passed, annotated
+
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+
+# The first lane net with one cell driver, cell loads and no port, cut out
+# of a copy of the lane parasitics
+def drop_lane_net(source, target):
+    text = Path(source).read_text()
+    names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:text.index("*D_NET")], re.M))
+    for block in re.finditer(r"^\*D_NET \*(\d+) .*?^\*END$\n?", text, re.M | re.S):
+        connections = re.findall(r"^\*([IP]) (\S+) ([IOB])", block.group(0), re.M)
+        drivers = [name for kind, name, way in connections if kind == "I" and way == "O"]
+        loads = [name for kind, name, way in connections if kind == "I" and way == "I"]
+        if any(kind == "P" for kind, _, _ in connections) or len(drivers) != 1 or not loads:
+            continue
+        instance, pin = drivers[0].split(":")
+        instance = names.get(instance.lstrip("*"), instance)
+        if not re.fullmatch(r"\w+", instance):
+            continue
+        Path(target).write_text(text[:block.start()] + text[block.end():])
+        return names.get(block.group(1), block.group(1)), f"{instance}/{pin}"
+    raise Miss(f"no plain lane net found in {source}")
 
 
 def self_test(args):
-    extra = args.out / "self_test.sdc"
     args.out.mkdir(parents=True, exist_ok=True)
+    netlists, spefs, _ = resolve_inputs(args)
+    if not spefs["lane"]:
+        raise Miss("the self-test needs the lane parasitics")
+    passed = True
+
+    print("      self-test: 2 ns of setup and hold uncertainty at SS")
+    extra = args.out / "self_test.sdc"
     extra.write_text("set_clock_uncertainty -setup 2000 [all_clocks]\nset_clock_uncertainty -hold 2000 [all_clocks]\n")
-    if check(args, ["ss"], extra):
-        print("FAIL  self-test: 2 ns of uncertainty passed")
-        return 1
-    print("PASS  self-test: 2 ns of setup and hold uncertainty was rejected")
-    return 0
+    slack_passed, _ = check(args, ["ss"], extra)
+    passed &= not slack_passed
+    print(f"{'FAIL' if slack_passed else 'PASS'}  self-test: 2 ns of uncertainty {'passed' if slack_passed else 'was rejected'}")
+
+    lane_spef = spefs["lane"].format(corner=CORNER_TAGS["ss"])
+    cut = args.out / "self_test_lane.spef"
+    net, driver = drop_lane_net(lane_spef, cut)
+    print(f"      self-test: lane net {net} (driver {driver}) removed from {lane_spef}")
+    log = args.out / "self_test_annotation.log"
+    sdc = ROOT / f"constraints/top_{args.mode}.sdc"
+    _, found = run_session(args, netlists, dict(spefs, lane=str(cut)), sdc, "ss", "slack", log)
+    report_annotation(found, "ss")
+    expected = {f"u_lane{lane}/{driver}" for lane in range(LANES)}
+    named = {name for name, _ in found.missing} if found else set()
+    caught = found is not None and not found.passed and named == expected
+    passed &= caught
+    print(f"{'PASS' if caught else 'FAIL'}  self-test: the removed net {'was' if caught else 'was not'} "
+          f"reported at exactly its {LANES} drivers")
+    return 0 if passed else 1
 
 
 def main():
@@ -168,12 +262,13 @@ def main():
     add_inputs(parser)
     parser.add_argument("--corners", nargs="+", choices=sorted(CORNER_TAGS), default=["ss", "ff"])
     parser.add_argument("--self-test", action="store_true",
-                        help="add 2 ns of uncertainty and expect the check to fail")
+                        help="expect failures on 2 ns of uncertainty and on a lane net without parasitics")
     args = parser.parse_args()
     try:
         if args.self_test:
             return self_test(args)
-        return 0 if check(args, args.corners) else 1
+        slack_passed, annotated = check(args, args.corners)
+        return 0 if slack_passed and annotated else 1
     except Miss as miss:
         print(f"FAIL  {miss}")
         return 1

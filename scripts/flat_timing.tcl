@@ -44,15 +44,73 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# The top goes first. read_spef on the top instance replaces the whole network
+# of every net it names, so a top read after the lanes drops the lane half of
+# each boundary net that the lane reads had joined to the top net.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+}
 if {$::env(FLAT_LANE_SPEF) ne ""} {
     foreach lane $lanes {
         read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
     }
 }
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-    read_spef $::env(FLAT_TOP_SPEF)
+
+# ------------------------------------------------------------------------------
+# Annotation
+# ------------------------------------------------------------------------------
+
+if {$::env(FLAT_TOP_SPEF) eq "" && $::env(FLAT_LANE_SPEF) eq ""} {
+    puts "FLAT parasitics none"
+} else {
+    set annotation $::env(FLAT_ANNOTATION)
+    report_parasitic_annotation -report_unannotated > $annotation
+    set stream [open $annotation]
+    set section ""
+    set unannotated {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+            puts "FLAT unannotated_drivers $count"
+            set section unannotated
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+            puts "FLAT partial_drivers $count"
+            set section partial
+        } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+            lappend unannotated $name
+        }
+    }
+    close $stream
+
+    # A driver with no load has no wire to extract. Such drivers are named and
+    # counted, and any other driver without parasitics is a miss.
+    foreach name $unannotated {
+        if {[string first / $name] < 0} {
+            set net  [get_nets -quiet $name]
+            set kind port
+        } else {
+            set pin  [get_pins -quiet $name]
+            if {$pin eq ""} {
+                puts "FLAT unannotated $name unresolved"
+                continue
+            }
+            set net  [get_nets -quiet -of_objects $pin]
+            set kind [get_property [get_cells -of_objects $pin] ref_name]
+        }
+        set loads 0
+        if {$net ne ""} {
+            foreach other [get_pins -quiet -of_objects $net] {
+                if {[get_full_name $other] ne $name} {
+                    incr loads
+                }
+            }
+        }
+        if {$loads == 0} {
+            puts "FLAT loadless $name $kind"
+        } else {
+            puts "FLAT unannotated $name $kind"
+        }
+    }
 }
-report_parasitic_annotation
 
 # ------------------------------------------------------------------------------
 # Reports
