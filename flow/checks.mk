@@ -8,15 +8,22 @@ BUILD         ?= build/$(revision)
 LANE          ?= $(BUILD)/lane
 TOP           ?= $(BUILD)/top
 CHECK_THREADS ?= 3
+CHECK_OUT     ?= build/checks
 OUTLINE_STAGE ?= 6_final
 CHECK_STAGE   ?= 6_final
 
+# Outlines of the base revision against the final one
+OUTLINE_BASE  ?= build/base
+OUTLINE_FINAL ?= build/final
+
 PLACED_FLAT := --lane-db $(LANE)/4_place.odb --top-db $(TOP)/4_place.odb --no-spef \
-               --out build/checks/flat_placed
+               --threads $(CHECK_THREADS) --out $(CHECK_OUT)/flat_placed
+ROUTED_FLAT := --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v \
+               --lane-spef $(LANE)/6_final.spef --top-spef $(TOP)/6_final.spef --threads $(CHECK_THREADS)
 
 .PHONY: checks checks-placed checks-self-test
 .PHONY: check-four-state check-reset check-scan-lane check-scan-top check-slvt
-.PHONY: check-outlines-lane check-outlines-top check-flat check-insertion
+.PHONY: check-outlines-lane check-outlines-top check-flat check-flat-func check-flat-shift check-insertion
 .PHONY: check-flat-placed check-insertion-placed
 
 # ------------------------------------------------------------------------------
@@ -47,19 +54,21 @@ check-scan-top:
 check-slvt:
 	python3 scripts/slvt_share.py --revision $(revision) --final
 
-# Base against final revision of one level
 check-outlines-lane check-outlines-top: check-outlines-%:
-	python3 scripts/compare_outlines.py build/base/$*/$(OUTLINE_STAGE).def build/final/$*/$(OUTLINE_STAGE).def
+	python3 scripts/compare_outlines.py $(OUTLINE_BASE)/$*/$(OUTLINE_STAGE).def $(OUTLINE_FINAL)/$*/$(OUTLINE_STAGE).def
 
 # ------------------------------------------------------------------------------
 # Flat timing on the routed levels
 # ------------------------------------------------------------------------------
 
-check-flat:
-	python3 scripts/flat_timing.py --revision $(revision)
+# Both fail on any driver without parasitics that has a load
+check-flat: check-flat-func check-flat-shift
+
+check-flat-func check-flat-shift: check-flat-%:
+	python3 scripts/flat_timing.py --revision $(revision) --mode $* --threads $(CHECK_THREADS) --out $(CHECK_OUT)/flat
 
 check-insertion:
-	python3 scripts/clock_insertion.py --revision $(revision)
+	python3 scripts/clock_insertion.py --revision $(revision) --threads $(CHECK_THREADS) --out $(CHECK_OUT)/flat
 
 # Placed netlists without parasitics, until routed results exist. Slack is
 # taken with ideal clocks there, since the lanes have no tree yet.
@@ -78,15 +87,18 @@ checks: check-four-state check-reset check-scan-lane check-scan-top check-slvt c
 checks-placed: CHECK_STAGE = 4_place
 checks-placed: check-four-state check-scan-lane check-scan-top check-slvt check-flat-placed check-insertion-placed
 
-# Each check fed a bad input must fail
+# Each check fed a bad input must fail. The timing self-tests need the routed
+# levels and their parasitics.
 checks-self-test:
 	python3 scripts/four_state_reset.py --self-test
 	python3 scripts/scan_shift.py --self-test --level lane --lane-db $(LANE)/4_place.odb \
-		--threads $(CHECK_THREADS) --out build/checks/scan_self_test
+		--threads $(CHECK_THREADS) --out $(CHECK_OUT)/scan_self_test
 	python3 scripts/slvt_share.py --self-test
-	python3 scripts/compare_outlines.py --self-test $(LANE)/4_place.def
-	python3 scripts/flat_timing.py --self-test $(PLACED_FLAT) --ideal-clocks
-	python3 scripts/clock_insertion.py --self-test $(PLACED_FLAT)
+	python3 scripts/check_floorplan.py --self-test --level lane --revision $(revision) $(LANE)/4_place.def
+	python3 scripts/compare_outlines.py --self-test $(LANE)/$(OUTLINE_STAGE).def --out $(CHECK_OUT)/outlines
+	python3 scripts/compare_outlines.py --self-test $(TOP)/$(OUTLINE_STAGE).def --out $(CHECK_OUT)/outlines
+	python3 scripts/flat_timing.py --self-test $(ROUTED_FLAT) --out $(CHECK_OUT)/flat_self_test
+	python3 scripts/clock_insertion.py --self-test $(ROUTED_FLAT) --out $(CHECK_OUT)/insertion_self_test
 
 # ------------------------------------------------------------------------------
 # Sign-off
