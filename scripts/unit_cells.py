@@ -18,20 +18,20 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 TIMEOUT_S = 3600
 
 NAMES = {
-    "dfe_lane":                       "Boundary registers",
-    "dfe_lane.u_equalizer":           "Error slicer z delay",
-    "dfe_lane.u_equalizer.u_ffe":     "FFE",
-    "dfe_lane.u_equalizer.u_prelim_slicer":  "Preliminary slicer",
-    "dfe_lane.u_equalizer.u_tail_cancel":    "Tail cancellation",
-    "dfe_lane.u_equalizer.u_tap1_bank":      "Tap-1 bank",
-    "dfe_lane.u_equalizer.u_prefix_resolve": "Prefix resolution",
-    "dfe_lane.u_equalizer.u_final_select":   "Final select",
-    "dfe_lane.u_equalizer.u_error_slicer":   "Error slicer",
-    "dfe_lane.u_phase_detector":      "Phase detector",
-    "dfe_lane.u_cdr_filter":          "CDR loop filter",
-    "dfe_lane.u_capture":             "Capture control",
-    "dfe_lane.u_sram":                "Capture SRAM wrapper",
-    "dfe_lane.u_status":              "Status",
+    "dfe_lane":                               "Boundary registers",
+    "dfe_lane.u_equalizer":                   "Error slicer z delay",
+    "dfe_lane.u_equalizer.u_ffe":             "FFE",
+    "dfe_lane.u_equalizer.u_prelim_slicer":   "Preliminary slicer",
+    "dfe_lane.u_equalizer.u_tail_cancel":     "Tail cancellation",
+    "dfe_lane.u_equalizer.u_tap1_bank":       "Tap-1 bank",
+    "dfe_lane.u_equalizer.u_prefix_resolve":  "Prefix resolution",
+    "dfe_lane.u_equalizer.u_final_select":    "Final select",
+    "dfe_lane.u_equalizer.u_error_slicer":    "Error slicer",
+    "dfe_lane.u_phase_detector":              "Phase detector",
+    "dfe_lane.u_cdr_filter":                  "CDR loop filter",
+    "dfe_lane.u_capture":                     "Capture control",
+    "dfe_lane.u_sram":                        "Capture SRAM wrapper",
+    "dfe_lane.u_status":                      "Status",
 }
 
 
