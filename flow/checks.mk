@@ -113,7 +113,7 @@ FAILED          := $(BUILD)/signoff.failed
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(BUILD) && rm -f $(FAILED)
+	@mkdir -p $(BUILD) && rm -f $(FAILED) && date +%s > $(BUILD)/signoff.start
 	$(MAKE) lane-gds lane-views || echo lane-flow >> $(FAILED)
 	$(MAKE) top-gds || echo top-flow >> $(FAILED)
 	python3 scripts/bump_sources.py $(TOP)/6_final.def --out $(TOP)/bumps.toml || echo bumps >> $(FAILED)
@@ -121,6 +121,8 @@ signoff:
 	signoff run signoff/lane.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo lane-signoff >> $(FAILED)
 	signoff run signoff/top.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo top-signoff >> $(FAILED)
 	$(MAKE) checks || echo checks >> $(FAILED)
+	$(if $(filter final,$(revision)),$(MAKE) check-outlines-lane check-outlines-top || echo outlines >> $(FAILED))
+	@echo "make signoff: $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s, flow THREADS=$(THREADS), signoff -j $(SIGNOFF_THREADS)"
 	@if [ -s $(FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
 
 .PHONY: check-idle-power
