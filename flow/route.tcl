@@ -45,12 +45,14 @@ if {!$resume} {
 
     # Long repair chains read worse here than at placement (the SRAM read select
     # lost 50 ps), so setup is repaired again before the wires are fixed. The
-    # top repairs on placement parasitics and routes again in full, since the
-    # global router's incremental update stopped its repair with GRT-0229
-    # (vertical edge usage 65535), with or without an incremental session.
+    # top repairs without an incremental session and routes again in full,
+    # since the global router's incremental update stopped its repair with
+    # GRT-0229 (vertical edge usage 65535). It keeps the global-route
+    # parasitics for the repair: on placement parasitics one top went from
+    # -114.0 to -48.2 ps and stopped at the gate below, and on these to -10.7 ps.
     if {[corner_slack ss max] < 0 || [corner_slack ff min] < 14} {
         set incremental [expr {$level ne "top"}]
-        if {$incremental} { global_route -start_incremental } else { estimate_parasitics -placement }
+        if {$incremental} { global_route -start_incremental }
         repair_timing -setup -setup_margin 5 -repair_tns 100
         repair_timing -hold -hold_margin 14
         detailed_placement
