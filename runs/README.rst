@@ -30,6 +30,7 @@ lane-route-balanced    78937dd  route    -5.5        -10.8 (SO)   -2.6 (FF)   no
 top-route-strip        6bb006e  route    -238.4      -75,255.1    -39.3 (FF)  none          0         see record
 lane-route-split       a298467  eco      +6.6 (SO)   0.0 (SO)     +8.0 (SO)   none          0         7,541 um2
 top-route-pipeline     2872e07  eco      -235.5 (SO) see record   -63.8 (SO)  none          0         4,258 um2
+lane-clean-base        773b76a  eco      +3.7 (SO)   0.0 (SO)     +8.5 (SO)   none          0         7,543 um2
 =====================  =======  =======  ==========  ===========  ==========  ============  ========  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -1,18 +1,18 @@
 name,figure,value
 lane-base,bench_latency_cycles,10
 lane-base,bench_symbols_per_cycle,24
-lane-base,cell_area_um2,7540.62
+lane-base,cell_area_um2,7543.28
 lane-base,core_area_um2,16407.1
 lane-base,die_area_um2,16727.8
 lane-base,excepted_endpoints,0
 lane-base,exceptions,2
-lane-base,hold_slack_ns,0.008048
+lane-base,hold_slack_ns,0.008475
 lane-base,period_ns,0.9033
-lane-base,power_mw,39.8065
-lane-base,setup_slack_ns,0.006562
+lane-base,power_mw,39.8017
+lane-base,setup_slack_ns,0.003693
 lane-base,synth_cells,50450
 lane-base,timed_endpoints,24606
-lane-base,wire_length_um,352649
+lane-base,wire_length_um,352301
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
 top-base,cell_area_um2,4257.91
