@@ -193,3 +193,49 @@ Idle power of the standard cells                 about 8 to 9% of full load
 Static IR drop inside the lane                   about 0.3% of its 0.75% share
                                                  (estimate)
 ===============================================  ==================================
+
+4. Review of the final revision
+===============================
+
+The final revision (the precoding decoder, the error-burst counters and the
+top register bits, rebuilt into the base outlines) and the budgets it lands
+on were reviewed from the requirements and the specification as they stood
+after RTL freeze. The decoder's place against the tap-1 loop, the error
+slicer, the phase detector, the capture buffer and the engine, valid gaps,
+lane stop and start, a change of ``cfg_precode_en`` in mid-traffic, the
+lane drain, the latency of 11 cycles and the pins were worked through
+without a fault. The findings are listed in the following table with the
+test or run that covers each.
+
+====  ========  ==================================  ==================================  ==================================
+ID    Severity  Failing case                        Fix                                 Covered by
+====  ========  ==================================  ==================================  ==================================
+F1    serious   The IR drop shares were stated on   The shares are stated in mV on      lane and top static IR drop runs
+                0.7 V but read on the 0.63 V of     0.63 V (4.73 mV in the lane, 11.03  of both revisions, with each
+                the slow corner, so the top's 23.3  mV at the top), the specification   rail's drop summed over the levels
+                mV reads 3.70%, not 3.33%. A final  shows where the top figure is       against 2.5%
+                lane at 5.0 mV meets 0.75% of 0.7   measured, and the final lane's
+                V and fails 0.75% of 0.63 V.        drop is taken with its own power.
+                                                    Sentosa-DFE Specification, section
+                                                    7.
+
+F2    moderate  The final lane fills the fixed      The final utilization is stated     floorplan check
+                outline to about 57% (6,700.6 um2   with its derivation, the floorplan  (``scripts/check_floorplan.py``)
+                of base cells plus 8% and 163.3     check holds the final revision to   on the final lane, with its band
+                um2 of hold buffers over 12,960.6   a band of its own, and FFE_TAPS is  for the final revision
+                um2 of rows), not 56%, and the      2 in both revisions. Sentosa-DFE
+                check set no target for it, so a    Specification, sections 6.1 and
+                60% netlist would pass. Three FFE   9.1.
+                taps, still called planned, would
+                fill it to about 67%.
+
+F3    moderate  A word sampled at edge N with       The final revision's drop window    lane ``test=reset`` on both
+                ``rst_n`` first sampled 0 at N+9    is N to N+9, and ``dec_valid``      revisions
+                is delivered at base, but in the    clears at the second edge after
+                final revision the decoder's        ``rst_n`` is sampled 0, as at
+                output register loads it at N+10,   base, with the decoder's valid bit
+                the edge at which reset clears its  under synchronous reset.
+                valid bit. A valid flop without     Sentosa-DFE Specification, section
+                reset instead moves the edge at     9.4.
+                which ``dec_valid`` clears.
+====  ========  ==================================  ==================================  ==================================

@@ -78,7 +78,8 @@ cfg_dlev            in     9       expected level amplitude
 cfg_cdr_kp          in     3       CDR proportional gain exponent
 cfg_cdr_ki          in     3       CDR integral gain exponent
 cfg_cdr_hold        in     1       holds the CDR state
-cfg_precode_en      in     1       final revision only; unread at base
+cfg_precode_en      in     1       final revision: decodes ``dec_data``
+                                   (Specification, section 9.2); unread at base
 cap_arm             in     1       starts a capture
 cap_busy            out    1       capture in progress
 cap_full            out    1       a complete capture is held
@@ -159,6 +160,16 @@ Offset   Name            Type  Reset        Fields
 
 Taps of FFE_COEF from ``FFE_TAPS`` upward are stored but unused.
 
+In the final revision, STAT_SEL also controls the burst counters of
+status codes 4 and 5 (Sentosa-DFE Specification, section 9.3). A write that
+changes STAT_SEL from another code to 4 or 5 holds both counters and
+restarts them, and STAT_DATA then shows the held values until the next such
+write. A STAT_DATA read that the host issues after the response of its
+STAT_SEL write always shows the newly selected code, because the write
+reaches the lane at least three core cycles before the read samples
+``stat_data``. A lane reset, and so a core reset, clears the counters and
+the held values.
+
 3.4 Capture window
 ------------------
 
@@ -200,4 +211,13 @@ reset (Specification, section 2.2)                  ``core_ready`` fell, else SL
 AXI reset while the register map holds a response   The response is dropped and never reaches the bus.
 Transfer in the first cycle after a reset ends      Accepted and completed normally (after
                                                     ``core_ready`` for the core reset).
+Final revision: burst counter hold at the edge at   The word is counted after the hold, in the
+which a word's counts are added                     restarted counters. No word is lost or counted
+                                                    twice.
+Final revision: STAT_SEL written with 4 or 5        No hold. STAT_DATA shows the values held
+while it holds 4 or 5                               before.
+Final revision: PRECODE written while words are     Each word is decoded or passed through whole,
+in flight                                           by the rule of Specification, section 9.5.
+Final revision: PRECODE written while the lane      The new setting applies to every word after the
+is not RUNNING                                      lane restarts.
 ==================================================  ==================================================

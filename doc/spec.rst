@@ -367,8 +367,8 @@ Code  ``stat_data``
 1     valid words since reset (32-bit, wrapping)
 2     error signs set since reset (32-bit, wrapping)
 3     ``cap_full`` at bit 1, ``cap_busy`` at bit 0
-4     final revision: error bursts; base: 0
-5     final revision: longest burst; base: 0
+4     final revision: held burst count (section 9.3); base: 0
+5     final revision: held longest burst (section 9.3); base: 0
 6     ``phi`` of the last valid word, sign-extended
 7     ``FFE_TAPS`` at 3:0, revision at 7:4 (0 base, 1 final)
 ====  ===========================================================
@@ -379,8 +379,8 @@ Code  ``stat_data``
 ``rst_n`` is synchronous and active low. A word with ``adc_valid`` 1 at the
 first edge at which ``rst_n`` is sampled 1 is processed normally. A word
 sampled at edge N is dropped if ``rst_n`` is sampled 0 at any edge from N
-to N+8, so words sampled while ``rst_n`` is 0 and words in flight are
-lost. Reset clears every valid bit,
+to N+8 (N+9 in the final revision, section 9.4), so words sampled while
+``rst_n`` is 0 and words in flight are lost. Reset clears every valid bit,
 every history and counter, the CDR state, and the capture and read port
 state. ``dec_valid``, ``cap_busy``, ``cap_full``, ``cap_rd_ack`` and
 ``cap_rd_valid`` are 0 and ``cdr_code`` is 0 from the second edge after
@@ -705,9 +705,149 @@ gating high in the tree is kept to the lane gates.
 9. Final revision
 =================
 
-The final revision adds, inside the lane, a 1+D mod 4 precoding decoder
-after the final select, enabled by ``cfg_precode_en``, with its own output
-register, so the latency becomes 11 cycles. The decoded symbol is
-``(D[m] + D[m-1]) mod 4``, where ``D[m-1]`` of the first symbol comes from
-the previous valid word. It also adds error-burst counters on status codes
-4 and 5. At base ``cfg_precode_en`` is unread and codes 4 and 5 read 0.
+9.1 Additions
+-------------
+
+The final revision adds a 1+D mod 4 precoding decoder and two error-burst
+counters to the lane, and a PRECODE register bit a lane to the top. It uses
+only pins that exist at base, and both revisions use ``FFE_TAPS`` = 2. Every
+behaviour of sections 2 to 8 is unchanged unless this section states
+otherwise. The revision is visible in status code 7 (bits 7:4 read 1) and in
+bits 7:0 of the ID register (1).
+
+The equalizer, error slicer, phase detector, CDR loop, capture buffer and
+engine all keep working on the resolved decisions ``D`` of section 3.5. Only
+the word on ``dec_data`` is decoded. The added registers of the lane are
+listed in the following table, with edges counted as in section 3.1.
+
+=====  ========================================================  ===========
+Edge   Register contents                                         Stage
+=====  ========================================================  ===========
+N+9    final select, Gray code (undecoded, no longer at the      7
+       pins)
+N+10   decoder, output register (``dec_valid``, ``dec_data``)    8
+N+10   error signs and error flags                               error
+N+11   burst summary of the word                                 error
+N+12   burst counters                                            error
+=====  ========================================================  ===========
+
+A word sampled at edge N therefore has ``dec_valid`` 1 and its symbols on
+``dec_data`` when sampled at edge N+11, which is 11 cycles of the limit of
+12. ``cdr_code`` keeps its timing of section 3.8.
+
+9.2 Precoding decoder
+---------------------
+
+The output symbol of symbol ``m`` is the Gray code (section 3.6) of
+
+.. code-block:: text
+
+   E[m] = (D[m] + D[m-1]) mod 4     word decoded
+   E[m] = D[m]                      word not decoded
+
+A word sampled at edge N is decoded when ``cfg_precode_en`` is sampled 1 at
+edge N+9 and is not decoded when it is sampled 0. A word is always decoded
+or passed through as a whole.
+
+``D[m-1]`` of symbol 0 is the resolved decision on symbol 23 of the previous
+valid word, the value that the last-decision register held for the final
+select. The decoder carries ``D``, not ``E``, so the carried symbol does
+not depend on ``cfg_precode_en``. The cases that could disturb it are as
+follows.
+
+- A gap in ``adc_valid`` leaves the carried symbol unchanged, so the first
+  word after the gap is decoded against the last word before it.
+- While the lane clock is stopped the carried symbol holds. The drain of
+  section 4.3 delivers every accepted word before the clock stops, so the
+  first word after the lane restarts is decoded against the last word
+  before the stop.
+- A lane reset sets the carried symbol to 0 (``D[-1]`` of section 3.5).
+- A change of ``cfg_precode_en`` takes effect at a word boundary. The first
+  word decoded after a change from 0 to 1 is decoded against the resolved
+  decision of the last undecoded word, so its first symbol is correct. No
+  word is lost or repeated and ``dec_valid`` does not change.
+
+9.3 Error flags and burst counters
+----------------------------------
+
+A symbol is flagged as an error when its equalized value lies at least half
+way to a neighbouring PAM4 level, with ``err[m]`` and ``dlev`` as in section
+3.7:
+
+.. code-block:: text
+
+   flag[m] = (err[m] >= dlev and D[m] < 3) or (err[m] <= -dlev and D[m] > 0)
+
+A burst is a maximal run of consecutive flagged symbols in the symbol
+sequence of section 3.2. Gaps in ``adc_valid`` and a stopped lane clock do
+not end a run, and a lane reset does. A burst starts at symbol ``m`` when
+``flag[m]`` is 1 and ``flag[m-1]`` is 0, with ``flag`` taken as 0 before the
+first symbol after a reset. The lane keeps the counters in the following
+table, which count whether or not the words are decoded.
+
+==========  =====  ==========================================================
+Counter     Bits   Counts
+==========  =====  ==========================================================
+bursts      16     bursts that started, saturating at 65,535
+longest     16     length in symbols of the longest burst, a burst still in
+                   progress included, saturating at 65,535
+==========  =====  ==========================================================
+
+The lane also holds the length of the run in progress, saturating at
+65,535, so that a burst spanning several words counts once and with its
+whole length. The counters are updated at edge N+12 for a word sampled at
+edge N.
+
+The host reads the counters through held copies. A hold takes place at edge
+S+1 when ``stat_sel`` is sampled as 4 or 5 at edge S, ``rst_n`` is sampled 1
+at edge S, and at edge S-1 ``stat_sel`` was sampled as another code or
+``rst_n`` was sampled 0. At the hold edge the held copies take the counter
+values that include every word updated up to edge S, and both counters
+restart from 0. A word whose update falls on the hold edge itself is counted
+in the restarted counters, so no word is lost or counted twice. The run in
+progress is kept, so a burst that spans a hold is counted once, in the
+interval in which it started, and its length so far counts toward the
+longest burst of every interval that it reaches. The status codes show the
+held copies:
+
+====  ===========================================================
+Code  ``stat_data``
+====  ===========================================================
+4     held bursts at 15:0, 0 at 31:16
+5     held longest burst at 15:0, 0 at 31:16
+====  ===========================================================
+
+With the timing of section 3.11, the held copies of a hold at edge S+1 are
+on ``stat_data`` when sampled at edge S+2. They change only at the next
+hold, so a read never meets a counter update. Moving ``stat_sel`` between
+codes 4 and 5 takes no hold, so both codes show the same interval, and
+reselecting a code that is already selected takes none either.
+
+A lane reset with ``rst_n`` sampled 0 at edge R clears the counters, the
+held copies and the run in progress at edge R+1. Only words sampled after
+the last such edge R are counted, and codes 4 and 5 read 0 from edge R+3
+until the next hold.
+
+9.4 Lane reset
+--------------
+
+Section 3.12 applies with the drop window extended by the decoder stage. A
+word sampled at edge N is dropped if ``rst_n`` is sampled 0 at any edge from
+N to N+9, because reset clears the decoder's valid bit at the edge after it
+is sampled. ``dec_valid`` is 0 from the second edge after ``rst_n`` is
+sampled 0, as at base.
+
+A word delivered with ``rst_n`` sampled 0 at edge N+10 or N+11 is not
+counted by the burst counters, which the same reset clears.
+
+9.5 Top
+-------
+
+PRECODE (Sentosa-DFE Interface Description, section 3.3) drives the lane's
+``cfg_precode_en``. A write that the register map samples at edge S
+(section 4.1) reaches the lane pin after edge S+2, so it applies to every
+word sampled at the top's ADC pins at edge S-6 or later. A write while the
+lane is not RUNNING applies to every word after the lane restarts. The
+lane clock-enable control is unchanged. Its drain of 16 cycles covers the
+decoder and the counter updates at edge N+12, so every accepted word is
+delivered and counted before the clock stops.
