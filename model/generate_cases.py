@@ -19,8 +19,10 @@ import top
 from lane import Edge, LaneConfig, make_thresh, pack, simulate, stim_word
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+FINAL_CASES = CASES / "final"
 DRAIN = 20
 STATUS_CODES = (0, 1, 2, 6, 7)
+FINAL_STATUS_CODES = (0, 1, 2, 4, 5, 6, 7)
 
 
 # ------------------------------------------------------------------------------
@@ -43,11 +45,18 @@ def write_words(directory, run, seed):
     write_hex(directory / "words.hex", lines, 18, seed)
 
 
-def write_lane(directory, config, stim, seed, with_status=True):
-    run = simulate(config, stim, DRAIN)
+# Final revision lines carry cfg_precode_en at stim bit 147 and stat_sel at 150:148,
+# and the expected stat_data of codes 4 and 5 at expect bits 95:64 with its care bit
+# at 96. The base formats are the low bits of these.
+def write_lane(directory, config, stim, seed, with_status=True, revision=lane.BASE):
+    run = simulate(config, stim, DRAIN, revision)
+    stim_digits, expect_digits, codes = (38, 25, FINAL_STATUS_CODES) if revision else \
+        (37, 16, STATUS_CODES)
     write_hex(directory / "config.hex", config.words(), 8, seed)
-    write_hex(directory / "stim.hex", [stim_word(edge) for edge in stim], 37, seed)
-    write_hex(directory / "expect.hex", [line.word() for line in run.expect], 16, seed)
+    write_hex(directory / "stim.hex", [stim_word(edge, revision) for edge in stim],
+              stim_digits, seed)
+    write_hex(directory / "expect.hex", [line.word(revision) for line in run.expect],
+              expect_digits, seed)
     write_words(directory, run, seed)
     if any(edge.cap_arm for edge in stim):
         assert run.capture is not None, f"{directory.name}: capture did not complete"
@@ -56,7 +65,7 @@ def write_lane(directory, config, stim, seed, with_status=True):
             segments += lane.capture_segments(result.samples, result.decisions, result.esigns)
         write_hex(directory / "capture.hex", segments, 8, seed)
     if with_status:
-        write_hex(directory / "status.hex", [run.status[code] for code in STATUS_CODES], 8, seed)
+        write_hex(directory / "status.hex", [run.status[code] for code in codes], 8, seed)
     return run
 
 
@@ -89,11 +98,22 @@ def start(rng):
     return [idle(rng, rst_n=0) for _ in range(4)]
 
 
-def lane_channel(rng, count, strength=1.0, kp=2, ki=1):
+def precoded(symbols):
+    """1+D mod 4 precoding of a transmitted sequence, from a history of 0."""
+    sent = []
+    previous = 0
+    for symbol in symbols:
+        previous = (int(symbol) - previous) % 4
+        sent.append(previous)
+    return np.array(sent)
+
+
+def lane_channel(rng, count, strength=1.0, kp=2, ki=1, precode=False):
     link = channel.random_channel(rng, strength)
     config = channel.design(link, rng, kp=kp, ki=ki)
     symbols = channel.source(rng, lane.SYMBOLS * count)
-    words = channel.words_of(link.run(symbols, rng))
+    sent = precoded(symbols) if precode else symbols
+    words = channel.words_of(link.run(sent, rng))
     return config, symbols, words
 
 
@@ -107,7 +127,8 @@ def symbol_error_rate(run, stim, symbols):
         previous = index
         if first or tag is None:
             continue
-        for j, decision in enumerate(result.decisions):
+        decisions = result.decoded if stim[index].precode_en else result.decisions
+        for j, decision in enumerate(decisions):
             total += 1
             errors += decision != symbols[lane.SYMBOLS * tag + j + 4]
     return errors, total
@@ -119,17 +140,32 @@ def report(name, run, stim, symbols):
           f"  SER {errors / total:.2e}")
 
 
+def case_root(revision):
+    return FINAL_CASES if revision else CASES
+
+
+def case_name(name, revision):
+    return f"final/{name}" if revision else name
+
+
+def set_precode(stim, value):
+    for edge in stim:
+        edge.precode_en = int(value)
+    return stim
+
+
 # ------------------------------------------------------------------------------
 # Lane scenarios
 # ------------------------------------------------------------------------------
 
-def lane_workload():
+def lane_workload(revision=lane.BASE):
     seed = 101
+    precode = bool(revision)
     rng = np.random.default_rng(seed)
-    config, symbols, words = lane_channel(rng, 3000, kp=2, ki=1)
-    stim = start(rng) + traffic(rng, words, lambda r: 0)
-    run = write_lane(CASES / "lane_workload", config, stim, seed)
-    report("lane_workload", run, stim, symbols)
+    config, symbols, words = lane_channel(rng, 3000, kp=2, ki=1, precode=precode)
+    stim = set_precode(start(rng) + traffic(rng, words, lambda r: 0), precode)
+    run = write_lane(case_root(revision) / "lane_workload", config, stim, seed, revision=revision)
+    report(case_name("lane_workload", revision), run, stim, symbols)
 
 
 def gap_length(rng):
@@ -141,20 +177,22 @@ def gap_length(rng):
     return int(rng.integers(2, 8))
 
 
-def lane_gaps():
+def lane_gaps(revision=lane.BASE):
     seed = 102
+    precode = bool(revision)
     rng = np.random.default_rng(seed)
-    config, symbols, words = lane_channel(rng, 900, kp=3, ki=2)
-    stim = start(rng) + traffic(rng, words, gap_length)
-    run = write_lane(CASES / "lane_gaps", config, stim, seed)
-    report("lane_gaps", run, stim, symbols)
+    config, symbols, words = lane_channel(rng, 900, kp=3, ki=2, precode=precode)
+    stim = set_precode(start(rng) + traffic(rng, words, gap_length), precode)
+    run = write_lane(case_root(revision) / "lane_gaps", config, stim, seed, revision=revision)
+    report(case_name("lane_gaps", revision), run, stim, symbols)
 
 
-def lane_capture():
+def lane_capture(revision=lane.BASE):
     seed = 103
     arm = 100
+    precode = bool(revision)
     rng = np.random.default_rng(seed)
-    config, symbols, words = lane_channel(rng, 700, kp=2, ki=1)
+    config, symbols, words = lane_channel(rng, 700, kp=2, ki=1, precode=precode)
 
     # Words sit on the arm edge and the next one, so both boundaries are exercised
     stim = start(rng)
@@ -168,9 +206,10 @@ def lane_capture():
         stim.append(word_edge(words, index))
         index += 1
     stim[arm].cap_arm = 1
+    set_precode(stim, precode)
 
-    run = write_lane(CASES / "lane_capture", config, stim, seed)
-    report("lane_capture", run, stim, symbols)
+    run = write_lane(case_root(revision) / "lane_capture", config, stim, seed, revision=revision)
+    report(case_name("lane_capture", revision), run, stim, symbols)
 
 
 def lane_reset():
@@ -217,7 +256,7 @@ def saturate_stimulus(rng):
     return words
 
 
-def lane_saturate():
+def lane_saturate(revision=lane.BASE):
     seed = 105
 
     # Unordered thresholds and unused upper FFE bytes
@@ -238,17 +277,20 @@ def lane_saturate():
             break
     stim = start(rng) + [Edge(adc_valid=1, adc_data=word) for word in words]
 
-    run = write_lane(CASES / "lane_saturate", config, stim, seed)
+    root = case_root(revision)
+    run = write_lane(root / "lane_saturate", config, stim, seed, revision=revision)
     saturations = run.core.saturations
     assert all(saturations.get(name, 0) for name in SATURATIONS), saturations
-    print(f"{'lane_saturate':28s} words {len(run.words):5d}  draw {attempt}, saturations "
-          + " ".join(f"{name} {saturations[name]}" for name in SATURATIONS))
+    print(f"{case_name('lane_saturate', revision):28s} words {len(run.words):5d}  draw {attempt}, "
+          "saturations " + " ".join(f"{name} {saturations[name]}" for name in SATURATIONS))
 
-    # The same traffic with the loop held, since the configuration is static within a case
+    # The same traffic with the loop held, since the configuration is static within a case.
+    # The final revision decodes this one, and passes the other through.
     held = replace(config, cdr_hold=1)
-    run = write_lane(CASES / "lane_saturate_hold", held, stim, seed)
+    run = write_lane(root / "lane_saturate_hold", held, set_precode(stim, revision), seed,
+                     revision=revision)
     assert run.status[0] == 0
-    print(f"{'lane_saturate_hold':28s} words {len(run.words):5d}")
+    print(f"{case_name('lane_saturate_hold', revision):28s} words {len(run.words):5d}")
 
 
 # The exact-rail case slices both rails against a threshold one step inside them, with
@@ -305,7 +347,7 @@ def rail_sensitivity(config, words, stage, rail, moved):
     return sum(a != b for a, b in zip(reference, faulty))
 
 
-def lane_exact():
+def lane_exact(revision=lane.BASE):
     seed = 106
     config = EXACT_CONFIG
     thresholds = config.thresholds
@@ -316,7 +358,7 @@ def lane_exact():
     rng = np.random.default_rng(seed)
     words = rail_words(rng, 600)
     stim = start(rng) + traffic(rng, words, gap_length)
-    run = write_lane(CASES / "lane_exact", config, stim, seed)
+    run = write_lane(case_root(revision) / "lane_exact", config, stim, seed, revision=revision)
     assert len(run.words) == 600
 
     # Symbols on each rail, and the decisions a rail one step inward would change
@@ -326,24 +368,267 @@ def lane_exact():
     high_changed = rail_sensitivity(config, words, "ffe", 511, 510)
     counts = (low_rail, high_rail, low_changed, high_changed)
     assert min(counts) >= EXACT_MINIMUM, counts
-    print(f"{'lane_exact':28s} words {len(run.words):5d}  z at -512 {low_rail}, y at 511 "
+    print(f"{case_name('lane_exact', revision):28s} words {len(run.words):5d}  z at -512 {low_rail}, y at 511 "
           f"{high_rail}, decisions changed by a moved rail {low_changed} and {high_changed}")
+
+
+# ------------------------------------------------------------------------------
+# Final revision: decoder and burst counters
+# ------------------------------------------------------------------------------
+
+# With the cursor tap alone, no tail, h[1] at 0, dlev 82 and thresholds at the
+# midpoints, a symbol is flagged exactly when its cursor sample is 0, and a sample
+# of 31 gives level 3 with no error. So bursts are laid out in the samples.
+DIRECT_CONFIG = LaneConfig(ffe_coef=pack([0, 127, 0, 0], 8), tap_h1=0, tap_tail=0,
+                           thresh=make_thresh(-164, 0, 164), dlev=82, cdr_kp=2, cdr_ki=1)
+HIGH = 31
+
+
+def direct_samples(rng, count, runs, longest=60):
+    """Nonzero samples with runs of zeros, each run a burst of flagged symbols."""
+    samples = rng.integers(-32, 31, count)
+    samples[samples >= 0] += 1
+    for _ in range(runs):
+        draw = rng.random()
+        length = int(rng.integers(1, 4) if draw < 0.5 else rng.integers(4, 31) if draw < 0.8
+                     else rng.integers(25, longest + 1))
+        first = int(rng.integers(0, count - length))
+        samples[first:first + length] = 0
+    return samples
+
+
+def sample_words(samples):
+    return channel.words_of(np.asarray(samples))
+
+
+def select_stream(rng, count, codes, longest):
+    """stat_sel values for count edges, as segments of random codes and lengths."""
+    stream = []
+    while len(stream) < count:
+        stream += [int(rng.choice(codes))] * int(rng.integers(1, longest + 1))
+    return stream[:count]
+
+
+def hold_edges(stim):
+    """Edges at which the burst counters are held, for a stimulus reset only at its start."""
+    group = [edge.stat_sel in lane.BURST_CODES for edge in stim]
+    resets = [not edge.rst_n for edge in stim]
+    return [k for k in range(2, len(stim))
+            if group[k - 1] and not resets[k - 1] and (not group[k - 2] or resets[k - 2])]
+
+
+def counted(run):
+    """Words in the order of their counter updates, with the update edge."""
+    return [(index + lane.COUNT_LATENCY, result) for index, _, result in run.words]
+
+
+def spans_hold(run, holds):
+    updates = counted(run)
+    spans = 0
+    for k in holds:
+        before = [result for edge, result in updates if edge < k]
+        after = [result for edge, result in updates if edge >= k]
+        spans += bool(before and after and before[-1].flags[-1] and after[0].flags[0])
+    return spans
+
+
+def check_direct_flags(run, stim):
+    """Every flag of a word follows its cursor samples, so the case lays out its bursts."""
+    previous = 0
+    last = -1
+    for index, _, result in run.words:
+        if any(not edge.rst_n for edge in stim[last + 1:index + 1]):
+            previous = 0
+        last = index
+        samples = lane.unpack(stim[index].adc_data, lane.SAMPLE_BITS, lane.SYMBOLS, True)
+        cursor = [previous] + samples[:-1]
+        assert result.flags == [int(x == 0) for x in cursor], index
+        previous = samples[-1]
+
+
+def lane_precode():
+    seed = 107
+    rng = np.random.default_rng(seed)
+    words = sample_words(direct_samples(rng, lane.SYMBOLS * 700, 160))
+    stim = start(rng) + traffic(rng, words, gap_length)
+
+    # Precoding changes at random edges, and status codes in short segments
+    enable = 1
+    for index, edge in enumerate(stim):
+        if index > 8 and rng.random() < 0.03:
+            enable ^= 1
+        edge.precode_en = enable
+    codes = select_stream(rng, len(stim) - 4, [0, 1, 2, 3, 4, 5, 6, 7, 4, 5, 4, 5], 30)
+    for edge, code in zip(stim[4:], codes):
+        edge.stat_sel = code
+
+    run = write_lane(FINAL_CASES / "lane_precode", DIRECT_CONFIG, stim, seed,
+                     revision=lane.FINAL)
+    check_direct_flags(run, stim)
+
+    # The events the case must hold
+    holds = hold_edges(stim)
+    updates = {edge for edge, _ in counted(run)}
+    pairs = list(zip(run.words, run.words[1:]))
+    def precode_of(index):
+        return stim[min(index + lane.PRECODE_EDGE, len(stim) - 1)].precode_en
+
+    switched = [(a, b) for a, b in pairs if precode_of(a[0]) != precode_of(b[0])]
+    turned_on = [b for a, b in switched if precode_of(b[0])]
+    selects = [edge.stat_sel for edge in stim]
+    events = {
+        "hold on an update edge": sum(k in updates for k in holds),
+        "burst across a hold": spans_hold(run, holds),
+        "burst across a gap": sum(b[0] - a[0] > 1 and a[2].flags[-1] and b[2].flags[0]
+                                  for a, b in pairs),
+        "word wholly flagged": sum(all(result.flags) for _, _, result in run.words),
+        "precode change between adjacent words": sum(b[0] - a[0] == 1 for a, b in switched),
+        "precode change in a gap": sum(b[0] - a[0] > 1 for a, b in switched),
+        "decoding on against a nonzero symbol": sum(result.previous != 0 for _, _, result in turned_on),
+        "code 4 to 5": sum(a == 4 and b == 5 for a, b in zip(selects, selects[1:])),
+        "code 5 to 4": sum(a == 5 and b == 4 for a, b in zip(selects, selects[1:])),
+    }
+    assert all(events.values()), events
+    print(f"{'final/lane_precode':28s} words {len(run.words):5d}  holds {len(holds)}, "
+          + ", ".join(f"{name} {value}" for name, value in events.items()))
+
+
+def lane_bursts():
+    seed = 108
+    rng = np.random.default_rng(seed)
+    limit = lane.COUNT_LIMIT
+
+    # Random bursts, then 12 bursts a word until the count saturates, then one burst
+    # until its length saturates, then random bursts again
+    opening = direct_samples(rng, lane.SYMBOLS * 40, 12)
+    alternate = [HIGH, 0] * (lane.SYMBOLS // 2) * 5500
+    solid = [0] * (lane.SYMBOLS * 2800)
+    closing = direct_samples(rng, lane.SYMBOLS * 40, 8, longest=20)
+    closing[:5] = HIGH
+    words = sample_words(np.concatenate([opening, alternate, solid, closing]))
+
+    def rare_gap(generator):
+        return 1 if generator.random() < 0.02 else 0
+
+    stim = start(rng) + traffic(rng, words, rare_gap) + [idle(rng) for _ in range(40)]
+    set_precode(stim, 1)
+
+    # Holds after the opening, late in the solid burst and after the closing words, each
+    # on code 4 and then 5. The solid burst spans the second hold, so the third shows
+    # its saturated length with the closing words' bursts alone.
+    word_edges = [index for index, edge in enumerate(stim) if edge.adc_valid]
+    holds = (word_edges[40], word_edges[40 + 5500 + 2770], len(stim) - 20)
+    for first in holds:
+        for offset in range(20):
+            stim[first + offset].stat_sel = 4 if offset < 10 else 5
+
+    run = write_lane(FINAL_CASES / "lane_bursts", DIRECT_CONFIG, stim, seed,
+                     revision=lane.FINAL)
+    check_direct_flags(run, stim)
+
+    def shown(first):
+        return [(stim[index - 2].stat_sel, line.stat_data)
+                for index, line in enumerate(run.expect)
+                if line.care_stat and first + 2 <= index < first + 22]
+
+    late = shown(holds[1])
+    closing_held = shown(holds[2])
+    assert late and all(value == limit for _, value in late), late
+    assert {value for code, value in closing_held if code == 5} == {limit}, closing_held
+    assert 0 < min(value for code, value in closing_held if code == 4) < 100, closing_held
+    assert run.status[4] == 0 and run.status[5] == 0, run.status
+    print(f"{'final/lane_bursts':28s} words {len(run.words):5d}  held at saturation on "
+          f"{len(late)} edges, closing bursts {closing_held[0][1]}")
+
+
+def isolated(rng, reset_after, tail=24):
+    """A word with a burst, alone between idle edges, and a one-edge reset reset_after
+    edges after it."""
+    samples = direct_samples(rng, lane.SYMBOLS, 0)
+    samples[5:12] = 0
+    edges = [idle(rng) for _ in range(14)]
+    edges.append(Edge(adc_valid=1, adc_data=sample_words(samples)[0]))
+    edges += [idle(rng) for _ in range(tail)]
+    edges[14 + reset_after].rst_n = 0
+    return edges
+
+
+def final_lane_reset():
+    seed = 109
+    rng = np.random.default_rng(seed)
+    words = sample_words(direct_samples(rng, lane.SYMBOLS * 500, 100))
+
+    def sparse_gap(generator):
+        return 1 if generator.random() < 0.1 else 0
+
+    # Traffic, then lone words with a reset pulse 8 to 12 edges after each, a long reset
+    # in traffic, and a pulse on a valid word
+    stim = start(rng)
+    next_word = 0
+
+    def run_traffic(count):
+        nonlocal next_word
+        part = traffic(rng, words[next_word:next_word + count], sparse_gap)
+        for edge in part:
+            if edge.tag is not None:
+                edge.tag += next_word
+        next_word += count
+        return part
+
+    lone = {}
+    stim += run_traffic(80)
+    for offset in (9, 10, 11, 8, 12):
+        lone[len(stim) + 14] = offset
+        stim += isolated(rng, offset)
+        stim += run_traffic(30)
+    long_reset = len(stim) + 20
+    stim += run_traffic(60)
+    for edge in stim[long_reset:long_reset + 5]:
+        edge.rst_n = 0
+    stim += run_traffic(60)
+    pulse = next(index for index in range(len(stim) - 40, len(stim)) if stim[index].adc_valid)
+    stim[pulse].rst_n = 0
+    stim += run_traffic(40)
+    set_precode(stim, 1)
+
+    # Code 4 selected and held through the long reset, other holds every 40 to 60 edges
+    code = 0
+    for index, edge in enumerate(stim):
+        if index % 50 == 0:
+            code = 4 if code == 0 else 0
+        edge.stat_sel = 4 if long_reset - 10 <= index <= long_reset + 30 else code
+
+    run = write_lane(FINAL_CASES / "lane_reset", DIRECT_CONFIG, stim, seed, with_status=False,
+                     revision=lane.FINAL)
+    check_direct_flags(run, stim)
+
+    # Lone words: dropped up to a pulse at N+9, delivered from N+10, counted from N+12
+    delivered = {index: result for index, _, result in run.words}
+    for index, offset in lone.items():
+        assert (index in delivered) == (offset >= 10), (index, offset)
+        assert offset < 10 or sum(delivered[index].flags) >= 7, (index, offset)
+    print(f"{'final/lane_reset':28s} words {len(run.words):5d}  lone words with a pulse at "
+          + ", ".join(f"N+{offset} {'kept' if index in delivered else 'dropped'}"
+                      for index, offset in lone.items()))
 
 
 # ------------------------------------------------------------------------------
 # Top scenarios
 # ------------------------------------------------------------------------------
 
-def top_workload():
+def top_workload(revision=lane.BASE):
+    # The final revision decodes the odd lanes, set before traffic starts
     for index in range(top.LANES):
         seed = 201 + index
+        precode = bool(revision) and index % 2 == 1
         rng = np.random.default_rng(seed)
         config, symbols, words = lane_channel(rng, 1500, kp=int(rng.integers(1, 5)),
-                                              ki=int(rng.integers(0, 4)))
+                                              ki=int(rng.integers(0, 4)), precode=precode)
         stim = [idle(rng) for _ in range(4)] + traffic(rng, words, lambda r: 0)
-        run = write_lane(CASES / "top_workload" / f"lane{index}", config, stim, seed,
-                         with_status=False)
-        report(f"top_workload/lane{index}", run, stim, symbols)
+        set_precode(stim, precode)
+        run = write_lane(case_root(revision) / "top_workload" / f"lane{index}", config, stim,
+                         seed, with_status=False, revision=revision)
+        report(case_name(f"top_workload/lane{index}", revision), run, stim, symbols)
 
 
 # ------------------------------------------------------------------------------
@@ -427,7 +712,7 @@ def saturations_of(config, words):
     return core.saturations
 
 
-def top_stress():
+def top_stress(revision=lane.BASE):
     configs = list(STRESS_BASE) + [complement(config) for config in STRESS_BASE]
     assert len(set(configs)) == top.LANES
     assert not stuck_bits(configs), stuck_bits(configs)
@@ -449,7 +734,9 @@ def top_stress():
                 break
         lead = [idle(rng) for _ in range(4)]
         stim = lead + traffic(rng, words, gap_length)
-        run = write_lane(CASES / "top_stress" / f"lane{index}", config, stim, seed)
+        set_precode(stim, revision and index in (1, 2, 5, 6))
+        run = write_lane(case_root(revision) / "top_stress" / f"lane{index}", config, stim, seed,
+                         revision=revision)
 
         saturations = run.core.saturations
         gaps = gap_lengths(stim[len(lead):])
@@ -457,16 +744,17 @@ def top_stress():
         assert 1 in gaps and any(2 <= gap <= 7 for gap in gaps) and max(gaps) <= 7
         assert all(saturations.get(name, 0) for name in targets), (index, saturations)
         reached |= {name for name in SATURATIONS if saturations.get(name, 0)}
-        print(f"{f'top_stress/lane{index}':28s} words {len(run.words):5d}  draw {attempt}, "
+        print(f"{case_name(f'top_stress/lane{index}', revision):28s} words {len(run.words):5d}  draw {attempt}, "
               f"edges {len(stim)}, saturations "
               + " ".join(f"{name} {saturations.get(name, 0)}" for name in SATURATIONS))
     assert reached == set(SATURATIONS), reached
 
 
-def top_adapt():
+def top_adapt(revision=lane.BASE):
     seed = 301
+    precode = bool(revision)
     rng = np.random.default_rng(seed)
-    tuned, symbols, words = lane_channel(rng, 900, kp=2, ki=1)
+    tuned, symbols, words = lane_channel(rng, 900, kp=2, ki=1, precode=precode)
 
     # FFE, h[1] and dlev pulled away from the tuned values, so that their steps are
     # certain, while the tail stays tuned and its steps depend on the capture start
@@ -477,13 +765,15 @@ def top_adapt():
                         tap_tail=tuned.tap_tail, thresh=tuned.thresh, dlev=tuned.dlev - 5,
                         cdr_kp=2, cdr_ki=1)
 
-    directory = CASES / "top_adapt"
-    stim = [idle(rng) for _ in range(4)] + traffic(rng, words, lambda r: 0)
+    # The engine works on the resolved decisions, so the final revision decodes this lane
+    directory = case_root(revision) / "top_adapt"
+    stim = set_precode([idle(rng) for _ in range(4)] + traffic(rng, words, lambda r: 0), precode)
     write_hex(directory / "config.hex", config.words(), 8, seed)
-    write_hex(directory / "stim.hex", [stim_word(edge) for edge in stim], 37, seed)
-    run = simulate(config, stim, DRAIN)
+    write_hex(directory / "stim.hex", [stim_word(edge, revision) for edge in stim],
+              38 if revision else 37, seed)
+    run = simulate(config, stim, DRAIN, revision)
     write_words(directory, run, seed)
-    report("top_adapt", run, stim, symbols)
+    report(case_name("top_adapt", revision), run, stim, symbols)
 
     captured = [(result.samples, result.decisions, result.esigns) for _, _, result in run.words]
     lines = []
@@ -493,14 +783,15 @@ def top_adapt():
         lines += [result.ffe_coef, result.dfe_h1, result.dfe_tail, result.dlev,
                   result.signs_word()]
     write_hex(directory / "engine.hex", lines, 8, seed)
-    print(f"{'top_adapt/engine':28s} passes {len(lines) // 5}, distinct sign words "
+    print(f"{case_name('top_adapt/engine', revision):28s} passes {len(lines) // 5}, distinct sign words "
           f"{len(set(lines[4::5]))}")
 
 
-def top_regs():
+def top_regs(revision=lane.BASE):
     seed = 401
     rng = np.random.default_rng(seed)
-    regs = top.RegisterMap()
+    regs = top.RegisterMap(revision=revision)
+    registers = top.lane_registers(revision)
     ops = []
 
     def read(address):
@@ -514,8 +805,8 @@ def top_regs():
     def random_data():
         return int(rng.integers(0, 1 << 32, dtype=np.int64))
 
-    lane_offsets = [offset for offset in top.LANE_REGISTERS if offset != 0x20]
-    rw_offsets = [offset for offset, register in top.LANE_REGISTERS.items()
+    lane_offsets = [offset for offset in registers if offset != 0x20]
+    rw_offsets = [offset for offset, register in registers.items()
                   if register.kind == "RW" and register.name != "CAP_CTRL"]
 
     def lane_address(index, offset):
@@ -571,8 +862,9 @@ def top_regs():
     # Unmapped addresses
     unmapped = [0x0014, 0x0018, 0x0020, 0x0044, 0x0080, 0x00FC, 0x00FF,
                 0x0300, 0x0304, 0x0400, 0x0FFC, 0x1000, 0x4000, 0x7FF0, 0x7FFC, 0x7FFF]
-    for index in range(top.LANES):
-        unmapped.append(lane_address(index, 0x28))
+    if not revision:
+        for index in range(top.LANES):
+            unmapped.append(lane_address(index, 0x28))
     for offset in (0x2C, 0x30, 0x34, 0x38, 0x3C):
         unmapped.append(lane_address(0, offset))
         unmapped.append(lane_address(int(rng.integers(1, top.LANES)), offset))
@@ -588,14 +880,14 @@ def top_regs():
     # Reset values restored
     for index in range(top.LANES):
         for offset in rw_offsets:
-            write(lane_address(index, offset), top.LANE_REGISTERS[offset].reset)
+            write(lane_address(index, offset), registers[offset].reset)
     read_all()
 
     lines = [(op << 92) | ((address & 0xFFFF) << 76) | (data << 44) | (strobe << 40)
              | (response << 36) | rdata
              for op, address, data, strobe, response, rdata in ops]
-    write_hex(CASES / "top_regs" / "ops.hex", lines, 24, seed)
-    print(f"{'top_regs':28s} operations {len(ops)}")
+    write_hex(case_root(revision) / "top_regs" / "ops.hex", lines, 24, seed)
+    print(f"{case_name('top_regs', revision):28s} operations {len(ops)}")
 
 
 def main():
@@ -609,6 +901,19 @@ def main():
     top_stress()
     top_adapt()
     top_regs()
+
+    lane_workload(lane.FINAL)
+    lane_gaps(lane.FINAL)
+    lane_capture(lane.FINAL)
+    final_lane_reset()
+    lane_saturate(lane.FINAL)
+    lane_exact(lane.FINAL)
+    lane_precode()
+    lane_bursts()
+    top_workload(lane.FINAL)
+    top_stress(lane.FINAL)
+    top_adapt(lane.FINAL)
+    top_regs(lane.FINAL)
 
 
 if __name__ == "__main__":

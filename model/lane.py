@@ -12,8 +12,15 @@ CDR_LATENCY      = 14
 DROP_WINDOW      = 8
 CDR_OPEN         = 16
 CAPTURE_WORDS    = 128
-REVISION         = 0
 FFE_TAPS         = 2
+
+# Revisions and the final revision's decoder and counters
+BASE             = 0
+FINAL            = 1
+PRECODE_EDGE     = 9
+COUNT_LATENCY    = 12
+COUNT_LIMIT      = 0xFFFF
+BURST_CODES      = (4, 5)
 
 
 # ------------------------------------------------------------------------------
@@ -48,6 +55,18 @@ def slice_symbol(value, thresholds):
 
 def gray(decision):
     return decision ^ (decision >> 1)
+
+
+def error_flag(value, decision, dlev):
+    """A symbol whose value lies at least half way to a neighbouring level."""
+    error = value - dlev * level(decision)
+    return int((error >= dlev and decision < 3) or (error <= -dlev and decision > 0))
+
+
+def decode(decisions, previous):
+    """1+D mod 4 decoding, previous being D of the symbol before the first."""
+    earlier = [previous] + decisions[:-1]
+    return [(d + e) % 4 for d, e in zip(decisions, earlier)]
 
 
 def pack(values, width):
@@ -193,16 +212,62 @@ class WordResult:
     decisions: list
     esigns:    list
     phi:       int
+    previous:  int = 0
+    flags:     list = None
 
     @property
     def dec_data(self):
         return pack([gray(d) for d in self.decisions], 2)
 
+    @property
+    def decoded(self):
+        return decode(self.decisions, self.previous)
+
+    def output(self, precode):
+        symbols = self.decoded if precode else self.decisions
+        return pack([gray(d) for d in symbols], 2)
+
+
+# ------------------------------------------------------------------------------
+# Error-burst counters
+# ------------------------------------------------------------------------------
+
+class BurstCounter:
+    """Burst count and longest burst since the last hold, with the run in progress."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.bursts = 0
+        self.longest = 0
+        self.run = 0
+        self.held = (0, 0)
+
+    def add(self, flags):
+        for flag in flags:
+            if not flag:
+                self.run = 0
+                continue
+            if self.run == 0:
+                self.bursts = min(COUNT_LIMIT, self.bursts + 1)
+            self.run = min(COUNT_LIMIT, self.run + 1)
+            self.longest = max(self.longest, self.run)
+
+    def hold(self):
+        self.held = (self.bursts, self.longest)
+        self.bursts = 0
+        self.longest = 0
+
 
 class LaneCore:
-    def __init__(self, config):
+    def __init__(self, config, revision=BASE):
         self.config = config
+        self.revision = revision
         self.saturations = {}
+
+        # Counted by simulate, at the edges of the counter updates and holds
+        self.bursts = BurstCounter()
         self.reset()
 
     def reset(self):
@@ -215,6 +280,7 @@ class LaneCore:
         self.word_count = 0
         self.error_count = 0
         self.last_phi = 0
+        self.bursts.reset()
 
     def _count(self, name, hit):
         if hit:
@@ -233,6 +299,8 @@ class LaneCore:
         # Tap-1 resolution and error slicer
         decisions, v = resolve(z, taps[1], thresholds, self.last_decision)
         esigns = [1 if value - config.dlev * level(d) < 0 else 0 for value, d in zip(v, decisions)]
+        flags = [error_flag(value, d, config.dlev) for value, d in zip(v, decisions)]
+        previous = self.last_decision
 
         # Phase detector and loop filter
         phi = phase_error(decisions, esigns, self.last_decision, self.last_esign)
@@ -251,7 +319,7 @@ class LaneCore:
         self.word_count = (self.word_count + 1) & 0xFFFFFFFF
         self.error_count = (self.error_count + sum(esigns)) & 0xFFFFFFFF
         self.last_phi = phi
-        return WordResult(list(samples), y, prelim, z, v, decisions, esigns, phi)
+        return WordResult(list(samples), y, prelim, z, v, decisions, esigns, phi, previous, flags)
 
     @property
     def cdr_code(self):
@@ -263,10 +331,10 @@ class LaneCore:
             1: self.word_count,
             2: self.error_count,
             3: 0,
-            4: 0,
-            5: 0,
+            4: self.bursts.bursts if self.revision else 0,
+            5: self.bursts.longest if self.revision else 0,
             6: self.last_phi & 0xFFFFFFFF,
-            7: (REVISION << 4) | self.config.ffe_taps,
+            7: (self.revision << 4) | self.config.ffe_taps,
         }
         return values[code]
 
@@ -277,11 +345,13 @@ class LaneCore:
 
 @dataclass
 class Edge:
-    rst_n:     int = 1
-    cap_arm:   int = 0
-    adc_valid: int = 0
-    adc_data:  int = 0
-    tag:       object = None
+    rst_n:      int = 1
+    cap_arm:    int = 0
+    adc_valid:  int = 0
+    adc_data:   int = 0
+    tag:        object = None
+    precode_en: int = 0
+    stat_sel:   int = 0
 
 
 @dataclass
@@ -291,10 +361,15 @@ class ExpectLine:
     care_cdr:  int
     cdr_code:  int
     dec_data:  int
+    care_stat: int = 0
+    stat_data: int = 0
 
-    def word(self):
-        return ((self.care_dec << 63) | (self.dec_valid << 62) | (self.care_cdr << 61)
+    def word(self, revision=BASE):
+        line = ((self.care_dec << 63) | (self.dec_valid << 62) | (self.care_cdr << 61)
                 | (self.cdr_code << 48) | self.dec_data)
+        if revision:
+            line |= (self.care_stat << 96) | (self.stat_data << 64)
+        return line
 
 
 @dataclass
@@ -306,22 +381,32 @@ class LaneRun:
     core:     LaneCore = None
 
 
-def stim_word(edge):
-    return (edge.rst_n << 146) | (edge.cap_arm << 145) | (edge.adc_valid << 144) | edge.adc_data
+def stim_word(edge, revision=BASE):
+    line = (edge.rst_n << 146) | (edge.cap_arm << 145) | (edge.adc_valid << 144) | edge.adc_data
+    if revision:
+        line |= (edge.stat_sel << 148) | (edge.precode_en << 147)
+    return line
 
 
-def simulate(config, stim, drain=20):
-    edges = list(stim) + [Edge() for _ in range(drain)]
+def simulate(config, stim, drain=20, revision=BASE):
+    # Drain edges keep the last precoding enable and status select
+    last = stim[-1] if stim else Edge()
+    edges = list(stim) + [Edge(precode_en=last.precode_en, stat_sel=last.stat_sel)
+                          for _ in range(drain)]
     count = len(edges)
     resets = [index for index, edge in enumerate(edges) if not edge.rst_n]
+    latency = DECISION_LATENCY + revision
+    window = DROP_WINDOW + revision
+
+    def clean(first, last):
+        return all(edges[e].rst_n for e in range(first, min(last + 1, count)))
 
     def kept(n):
-        if not edges[n].adc_valid:
-            return False
-        return all(edges[e].rst_n for e in range(n, min(n + DROP_WINDOW + 1, count)))
+        return bool(edges[n].adc_valid) and clean(n, n + window)
 
-    core = LaneCore(config)
+    core = LaneCore(config, revision)
     decisions_at = {}
+    counted_at = {}
     snapshots = []
     words = []
     capture = None
@@ -335,7 +420,13 @@ def simulate(config, stim, drain=20):
             continue
         if kept(index):
             result = core.process(unpack(edge.adc_data, SAMPLE_BITS, SYMBOLS, True))
-            decisions_at[index + DECISION_LATENCY] = result.dec_data
+            if revision:
+                precode = edges[min(index + PRECODE_EDGE, count - 1)].precode_en
+                decisions_at[index + latency] = result.output(precode)
+                if clean(index, index + COUNT_LATENCY - 1):
+                    counted_at[index + COUNT_LATENCY] = result.flags
+            else:
+                decisions_at[index + latency] = result.dec_data
             snapshots.append((index, core.phase >> 9))
             words.append((index, edge.tag, result))
             if capture_words is not None and len(capture_words) < CAPTURE_WORDS:
@@ -345,6 +436,27 @@ def simulate(config, stim, drain=20):
         if edge.cap_arm:
             capture = None
             capture_words = []
+
+    # Burst counters and their holds, edge by edge. stat_data sampled at edge E shows
+    # the held values after edge E-1 for the code sampled at edge E-2.
+    held_at = {}
+    if revision:
+        bursts = core.bursts
+        bursts.reset()
+        selected = False
+        for index in range(1, count):
+            before = edges[index - 1]
+            if not before.rst_n:
+                bursts.reset()
+                selected = False
+                continue
+            chosen = before.stat_sel in BURST_CODES
+            if chosen and not selected:
+                bursts.hold()
+            if index in counted_at:
+                bursts.add(counted_at[index])
+            selected = chosen
+            held_at[index] = bursts.held
 
     # Output timing and care rules. cdr_code is left open from R+1 to R+16 after a reset
     # edge R, except while no word after the reset can be reflected yet, where it is 0.
@@ -364,8 +476,13 @@ def simulate(config, stim, drain=20):
         care_cdr = int(index >= 2 and (not open_window or empty))
         care_dec = int(index >= 2)
         valid = int(index in decisions_at)
-        expect.append(ExpectLine(care_dec, valid, care_cdr, code,
-                                 decisions_at.get(index, 0)))
+        line = ExpectLine(care_dec, valid, care_cdr, code, decisions_at.get(index, 0))
+        if revision and index >= 2 and index - 1 in held_at:
+            select = edges[index - 2].stat_sel
+            if select in BURST_CODES:
+                line.care_stat = 1
+                line.stat_data = held_at[index - 1][BURST_CODES.index(select)]
+        expect.append(line)
 
     status = {code: core.status(code) for code in range(8)}
     return LaneRun(expect, words, capture, status, core)

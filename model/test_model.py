@@ -248,6 +248,162 @@ def test_register_strobes():
 
 
 # ------------------------------------------------------------------------------
+# Final revision
+# ------------------------------------------------------------------------------
+
+FULL_SCALE = word_of([31] * 24)
+
+
+def final_stim(edges, precode=1, stat_sel=0):
+    stim = reset_edges() + edges
+    for edge in stim:
+        edge.precode_en = precode
+        edge.stat_sel = stat_sel
+    return stim
+
+
+def test_decode():
+    assert lane.decode([1, 2, 3, 0], 2) == [3, 3, 1, 3]
+    assert lane.decode([0, 0, 3, 3], 0) == [0, 0, 3, 2]
+
+
+def test_error_flag():
+    # dlev 10: levels -30, -10, 10, 30 and flags from the midpoints toward a neighbour
+    assert [lane.error_flag(v, 0, 10) for v in (-21, -20, -40)] == [0, 1, 0]
+    assert [lane.error_flag(v, 3, 10) for v in (21, 20, 45)] == [0, 1, 0]
+    assert [lane.error_flag(v, 1, 10) for v in (-1, 0, -19, -20)] == [0, 1, 0, 1]
+    assert [lane.error_flag(v, 2, 10) for v in (1, 0, 19, 20)] == [0, 1, 0, 1]
+
+
+def test_burst_counter():
+    counter = lane.BurstCounter()
+    counter.add([1, 1, 0, 1])
+    counter.add([1, 1, 0, 0])
+    assert (counter.bursts, counter.longest, counter.run) == (2, 3, 0)
+
+    # A burst across a hold counts once, with its whole length in the new interval
+    counter.add([0, 1, 1])
+    counter.hold()
+    assert counter.held == (3, 3) and (counter.bursts, counter.longest) == (0, 0)
+    counter.add([1, 1, 0])
+    assert (counter.bursts, counter.longest) == (0, 4)
+    counter.hold()
+    counter.add([0, 1])
+    assert counter.held == (0, 4) and (counter.bursts, counter.longest) == (1, 1)
+
+
+def test_burst_saturation():
+    counter = lane.BurstCounter()
+    counter.add([1, 0] * 65540)
+    assert counter.bursts == 65535 and counter.longest == 1
+    counter.add([1] * 70000)
+    assert counter.run == 65535 and counter.longest == 65535 and counter.bursts == 65535
+    counter.hold()
+    counter.add([1, 0, 1])
+    assert (counter.bursts, counter.longest) == (1, 65535)
+
+
+def test_final_latency_and_precode_edge():
+    # The word at edge 9 resolves to 2 then 3, decoded against a carried 0 to 2, 1, 2, ...
+    # It leaves at edge 20 and is decoded only by the enable sampled at edge 18.
+    decoded = pack([3, 1] + [3] * 22, 2)
+    for precode_edge, expected in ((18, decoded), (17, 0xAAAAAAAAAAAB), (19, 0xAAAAAAAAAAAB)):
+        stim = final_stim([Edge() for _ in range(5)] + [Edge(adc_valid=1, adc_data=FULL_SCALE)]
+                          + [Edge() for _ in range(14)], precode=0)
+        stim[precode_edge].precode_en = 1
+        run = simulate(LaneConfig(), stim, revision=lane.FINAL)
+        valid = [e.dec_valid for e in run.expect]
+        assert valid.index(1) == 20 and sum(valid) == 1
+        assert run.expect[20].dec_data == expected, (precode_edge, hex(run.expect[20].dec_data))
+
+
+def test_final_reset_window():
+    word = Edge(adc_valid=1, adc_data=FULL_SCALE)
+    for revision, reset_edge, kept in ((lane.FINAL, 19, False), (lane.BASE, 19, True),
+                                       (lane.FINAL, 20, True)):
+        stim = reset_edges() + [Edge() for _ in range(6)] + [word] + [Edge() for _ in range(14)]
+        stim[reset_edge] = Edge(rst_n=0)
+        run = simulate(LaneConfig(), stim, revision=revision)
+        assert sum(e.dec_valid for e in run.expect) == int(kept), (revision, reset_edge)
+
+
+def test_carried_symbol():
+    # The second word is decoded against the first word's last decision (2) across a gap,
+    # and the word after a reset against 0. Symbol 0 of the second word is 3 from the
+    # first word's last sample.
+    first = word_of([0] * 23 + [31])
+    second = word_of([0] * 24)
+    stim = final_stim([Edge(adc_valid=1, adc_data=first), Edge(), Edge(),
+                       Edge(adc_valid=1, adc_data=second)]
+                      + [Edge() for _ in range(12)] + [Edge(rst_n=0), Edge(rst_n=0)]
+                      + [Edge(adc_valid=1, adc_data=second)] + [Edge() for _ in range(12)])
+    run = simulate(LaneConfig(), stim, revision=lane.FINAL)
+    results = [result for _, _, result in run.words]
+    assert [r.previous for r in results] == [0, 2, 0]
+    assert results[1].decisions == [3] + [2] * 23
+    assert results[1].decoded == [1, 1] + [0] * 22
+    assert results[2].decoded == [2] + [0] * 23
+
+
+def test_hold_and_update_edge():
+    # Words at edges 4 and 5 update at 16 and 17. The first holds two bursts (symbol 0
+    # from the zero history, symbols 4 and 5), the second one. stat_sel is 4 from edge 16,
+    # so the hold is at 17 and the second word is counted after it. Code 5 at edge 30
+    # holds again at 31.
+    config = replace(generate_cases.DIRECT_CONFIG)
+    one = [31] * 24
+    one[3:5] = [0, 0]
+    two = [31] * 24
+    two[10] = 0
+    stim = final_stim([Edge(adc_valid=1, adc_data=word_of(one)),
+                       Edge(adc_valid=1, adc_data=word_of(two))] + [Edge() for _ in range(30)])
+    for edge in stim[16:26]:
+        edge.stat_sel = 4
+    for edge in stim[26:]:
+        edge.stat_sel = 1
+    stim[30].stat_sel = 5
+    run = simulate(config, stim, revision=lane.FINAL)
+    care = [(index, line.stat_data) for index, line in enumerate(run.expect) if line.care_stat]
+    assert care == [(index, 2) for index in range(18, 28)] + [(32, 1)]
+    assert run.status[4] == 0 and run.status[5] == 0
+
+
+def test_final_counts_after_reset():
+    # A word delivered with a reset at N+10 or N+11 is not counted. Alone, it holds two
+    # bursts, one from the zero sample history after reset.
+    word = [31] * 24
+    word[6] = 0
+    for reset_after, bursts in ((10, 0), (11, 0), (12, 0), (13, 0), (None, 2)):
+        stim = final_stim([Edge(adc_valid=1, adc_data=word_of(word))] + [Edge() for _ in range(20)])
+        if reset_after is not None:
+            stim[4 + reset_after].rst_n = 0
+        run = simulate(generate_cases.DIRECT_CONFIG, stim, revision=lane.FINAL)
+        assert sum(e.dec_valid for e in run.expect) == 1
+        assert run.status[4] == bursts, (reset_after, run.status[4])
+
+
+def test_final_status_and_registers():
+    run = simulate(LaneConfig(), reset_edges(), revision=lane.FINAL)
+    assert run.status[7] == 0x12
+    assert simulate(LaneConfig(), reset_edges()).status[7] == 0x02
+    regs = top.RegisterMap(revision=lane.FINAL)
+    assert regs.read(0x0000) == (top.OKAY, 0x5DFE0201)
+    assert regs.write(0x01E8, 0xFFFFFFFF, 0x1) == top.OKAY
+    assert regs.read(0x01E8) == (top.OKAY, 1) and regs.read(0x0128) == (top.OKAY, 0)
+    assert regs.write(0x01E8, 0, 0xE) == top.OKAY and regs.read(0x01E8) == (top.OKAY, 1)
+    assert regs.read(0x012C) == (top.DECERR, 0)
+
+
+def test_final_formats():
+    edge = Edge(rst_n=1, adc_valid=1, adc_data=5, precode_en=1, stat_sel=6)
+    assert lane.stim_word(edge) == (1 << 146) | (1 << 144) | 5
+    assert lane.stim_word(edge, lane.FINAL) == (6 << 148) | (1 << 147) | (1 << 146) | (1 << 144) | 5
+    line = lane.ExpectLine(1, 1, 0, 3, 7, care_stat=1, stat_data=0xFFFF)
+    assert line.word() == (3 << 62) | (3 << 48) | 7
+    assert line.word(lane.FINAL) == (1 << 96) | (0xFFFF << 64) | (3 << 62) | (3 << 48) | 7
+
+
+# ------------------------------------------------------------------------------
 # Case generator checks
 # ------------------------------------------------------------------------------
 

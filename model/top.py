@@ -5,7 +5,7 @@
 
 from dataclasses import dataclass
 
-from lane import SYMBOLS, CAPTURE_WORDS, FFE_TAPS, REVISION, pack, sat, signed, unpack
+from lane import BASE, SYMBOLS, CAPTURE_WORDS, FFE_TAPS, pack, sat, signed, unpack
 
 OKAY   = 0
 SLVERR = 2
@@ -51,6 +51,13 @@ LANE_REGISTERS = {
     0x24: Register("CAP_CTRL",      "RW", 0x00000000, 0x00000000),
 }
 
+FINAL_LANE_REGISTERS = dict(LANE_REGISTERS)
+FINAL_LANE_REGISTERS[0x28] = Register("PRECODE", "RW", 0x00000000, 0x00000001)
+
+
+def lane_registers(revision=BASE):
+    return FINAL_LANE_REGISTERS if revision else LANE_REGISTERS
+
 
 def strobe_mask(strobe):
     return pack([0xFF if (strobe >> byte) & 1 else 0 for byte in range(4)], 8)
@@ -59,14 +66,15 @@ def strobe_mask(strobe):
 class RegisterMap:
     """Register contents and responses with every lane RUNNING, the engine idle and no capture."""
 
-    def __init__(self, ffe_taps=FFE_TAPS):
+    def __init__(self, ffe_taps=FFE_TAPS, revision=BASE):
         self.ffe_taps = ffe_taps
+        self.registers = lane_registers(revision)
         self.values = {}
         for offset, register in GLOBAL_REGISTERS.items():
             self.values[offset] = register.reset
-        self.values[0x00] = (ID_MAGIC << 16) | (ffe_taps << 8) | REVISION
+        self.values[0x00] = (ID_MAGIC << 16) | (ffe_taps << 8) | revision
         for lane in range(LANES):
-            for offset, register in LANE_REGISTERS.items():
+            for offset, register in self.registers.items():
                 self.values[LANE_BASE + LANE_STRIDE * lane + offset] = register.reset
         self.running = 0xFF
         self.cap_status = [0] * LANES
@@ -79,8 +87,8 @@ class RegisterMap:
             return "global", None, GLOBAL_REGISTERS[address]
         if LANE_BASE <= address < LANE_BASE + LANE_STRIDE * LANES:
             lane, offset = divmod(address - LANE_BASE, LANE_STRIDE)
-            if offset in LANE_REGISTERS:
-                return "lane", lane, LANE_REGISTERS[offset]
+            if offset in self.registers:
+                return "lane", lane, self.registers[offset]
             return None, None, None
         if address >= WINDOW_BASE:
             return "window", (address - WINDOW_BASE) >> 12, None
