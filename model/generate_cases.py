@@ -462,8 +462,26 @@ def lane_precode():
     for edge, code in zip(stim[4:], codes):
         edge.stat_sel = code
 
+    # A burst of 21 that ends with its word, held on the next word's update edge. The
+    # next word starts unflagged, so the following interval's longest burst is 1.
+    stim += [idle(rng) for _ in range(20)]
+    ending = [HIGH] * lane.SYMBOLS
+    ending[2:23] = [0] * 21
+    single = [HIGH] * lane.SYMBOLS
+    single[9] = 0
+    tail = len(stim)
+    stim += [Edge(adc_valid=1, adc_data=word) for word in sample_words(ending + single * 4)]
+    stim += [idle(rng) for _ in range(30)]
+    for index in range(tail - 20, len(stim)):
+        stim[index].precode_en = 1
+        stim[index].stat_sel = 4 if tail + 12 <= index < tail + 22 else 0
+    for edge in stim[tail + 30:tail + 40]:
+        edge.stat_sel = 5
+
     run = write_lane(FINAL_CASES / "lane_precode", DIRECT_CONFIG, stim, seed,
                      revision=lane.FINAL)
+    shown = [line.stat_data for line in run.expect[tail + 32:tail + 42]]
+    assert shown == [1] * 10, shown
     check_direct_flags(run, stim)
 
     # The events the case must hold
