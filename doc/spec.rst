@@ -770,13 +770,19 @@ follows.
 9.3 Error flags and burst counters
 ----------------------------------
 
-A symbol is flagged as an error when its equalized value lies at least half
-way to a neighbouring PAM4 level, with ``err[m]`` and ``dlev`` as in section
+A symbol is flagged as an error when its equalized value lies at least a
+quarter of the level spacing (``2 * dlev``) away from its decided level,
+toward a neighbouring PAM4 level, with ``err[m]`` and ``dlev`` as in section
 3.7:
 
 .. code-block:: text
 
-   flag[m] = (err[m] >= dlev and D[m] < 3) or (err[m] <= -dlev and D[m] > 0)
+   flag[m] = (2 * err[m] >= dlev and D[m] < 3) or (2 * err[m] <= -dlev and D[m] > 0)
+
+A flag marks a symbol of low margin, which includes every wrong decision
+whose value lies within a quarter of the spacing of its threshold. A
+margin of half the spacing would flag only values that reach a threshold
+placed at the midpoint between levels, so it is not used.
 
 A burst is a maximal run of consecutive flagged symbols in the symbol
 sequence of section 3.2. Gaps in ``adc_valid`` and a stopped lane clock do
