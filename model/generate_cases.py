@@ -377,17 +377,20 @@ def lane_exact(revision=lane.BASE):
 # ------------------------------------------------------------------------------
 
 # With the cursor tap alone, no tail, h[1] at 0, dlev 82 and thresholds at the
-# midpoints, a symbol is flagged exactly when its cursor sample is 0, and a sample
-# of 31 gives level 3 with no error. So bursts are laid out in the samples.
+# midpoints, y is 127x/16 and a sample from the CLEAR set below lies within 41 of
+# a level, or beyond an outer one, so it is never flagged. A sample of 0 gives
+# level 2 with an error of -82 and is flagged, and 31 gives level 3 with no error.
+# So bursts are laid out in the samples.
 DIRECT_CONFIG = LaneConfig(ffe_coef=pack([0, 127, 0, 0], 8), tap_h1=0, tap_tail=0,
                            thresh=make_thresh(-164, 0, 164), dlev=82, cdr_kp=2, cdr_ki=1)
+CLEAR = np.array(list(range(-32, -25)) + list(range(-15, -5)) + list(range(6, 16))
+                 + list(range(26, 32)))
 HIGH = 31
 
 
 def direct_samples(rng, count, runs, longest=60):
-    """Nonzero samples with runs of zeros, each run a burst of flagged symbols."""
-    samples = rng.integers(-32, 31, count)
-    samples[samples >= 0] += 1
+    """Samples that raise no flag, with runs of zeros, each run a burst of flags."""
+    samples = CLEAR[rng.integers(0, len(CLEAR), count)]
     for _ in range(runs):
         draw = rng.random()
         length = int(rng.integers(1, 4) if draw < 0.5 else rng.integers(4, 31) if draw < 0.8

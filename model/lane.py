@@ -58,9 +58,9 @@ def gray(decision):
 
 
 def error_flag(value, decision, dlev):
-    """A symbol whose value lies at least half way to a neighbouring level."""
+    """A symbol whose value lies a quarter of the level spacing toward a neighbour."""
     error = value - dlev * level(decision)
-    return int((error >= dlev and decision < 3) or (error <= -dlev and decision > 0))
+    return int((2 * error >= dlev and decision < 3) or (2 * error <= -dlev and decision > 0))
 
 
 def decode(decisions, previous):

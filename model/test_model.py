@@ -268,11 +268,14 @@ def test_decode():
 
 
 def test_error_flag():
-    # dlev 10: levels -30, -10, 10, 30 and flags from the midpoints toward a neighbour
-    assert [lane.error_flag(v, 0, 10) for v in (-21, -20, -40)] == [0, 1, 0]
-    assert [lane.error_flag(v, 3, 10) for v in (21, 20, 45)] == [0, 1, 0]
-    assert [lane.error_flag(v, 1, 10) for v in (-1, 0, -19, -20)] == [0, 1, 0, 1]
-    assert [lane.error_flag(v, 2, 10) for v in (1, 0, 19, 20)] == [0, 1, 0, 1]
+    # dlev 10: levels -30, -10, 10, 30, flagged from 5 away toward a neighbour
+    assert [lane.error_flag(v, 0, 10) for v in (-26, -25, -40)] == [0, 1, 0]
+    assert [lane.error_flag(v, 3, 10) for v in (26, 25, 45)] == [0, 1, 0]
+    assert [lane.error_flag(v, 1, 10) for v in (-6, -5, -14, -15)] == [0, 1, 0, 1]
+    assert [lane.error_flag(v, 2, 10) for v in (14, 15, 6, 5)] == [0, 1, 0, 1]
+
+    # dlev 11 flags from 6 away, half of 11 rounded up
+    assert [lane.error_flag(v, 1, 11) for v in (-6, -5, -16, -17)] == [0, 1, 0, 1]
 
 
 def test_burst_counter():
