@@ -88,6 +88,15 @@ module dfe_lane #(
   logic [47:0]  err_decision;
   logic [23:0]  err_sign;
 
+  // The final revision's additions stand behind REVISION_FINAL rather than a
+  // parameter, so that the base revision elaborates as it did before them and
+  // keeps its netlist.
+`ifdef REVISION_FINAL
+  logic         select_valid;
+  logic [47:0]  select_data;
+  logic [23:0]  err_flag;
+`endif
+
   lane_equalizer #(
     .FFE_TAPS     (FFE_TAPS)
   ) u_equalizer (
@@ -100,13 +109,44 @@ module dfe_lane #(
     .cfg_tap_tail (tap_tail),
     .cfg_thresh   (thresh),
     .cfg_dlev     (dlev),
+`ifdef REVISION_FINAL
+    .dec_valid    (select_valid),
+    .dec_data     (select_data),
+`else
     .dec_valid    (dec_valid),
     .dec_data     (dec_data),
+`endif
     .err_valid    (err_valid),
     .err_decision (err_decision),
+`ifdef REVISION_FINAL
+    .err_flag     (err_flag),
+`endif
     .err_sign     (err_sign)
   );
 
+`ifdef REVISION_FINAL
+  // ==========================================================================
+  // Precoding decoder
+  // ==========================================================================
+
+  // Registered at the boundary like every other configuration input
+  logic precode_en;
+
+  always_ff @(posedge core_clk) begin
+    precode_en <= cfg_precode_en;
+  end
+
+  lane_precode_decoder u_precode_decoder (
+    .clk          (core_clk),
+    .rst_n        (lane_reset_n),
+    .precode_en   (precode_en),
+    .in_valid     (select_valid),
+    .in_data      (select_data),
+    .dec_valid    (dec_valid),
+    .dec_data     (dec_data)
+  );
+
+`endif
   // ==========================================================================
   // Phase detector and CDR loop filter
   // ==========================================================================
@@ -186,6 +226,19 @@ module dfe_lane #(
   // Status
   // ==========================================================================
 
+`ifdef REVISION_FINAL
+  logic [15:0] burst_status;
+
+  lane_burst_counter u_burst_counter (
+    .clk          (core_clk),
+    .rst_n        (lane_reset_n),
+    .flag_valid   (err_valid),
+    .flag         (err_flag),
+    .select       (status_select),
+    .burst_status (burst_status)
+  );
+
+`endif
   lane_status #(
     .FFE_TAPS     (FFE_TAPS)
   ) u_status (
@@ -199,6 +252,9 @@ module dfe_lane #(
     .phase        (phase),
     .cap_busy     (cap_busy),
     .cap_full     (cap_full),
+`ifdef REVISION_FINAL
+    .burst_status (burst_status),
+`endif
     .select       (status_select),
     .stat_data    (stat_data)
   );
@@ -207,10 +263,15 @@ module dfe_lane #(
   // Scan and unused inputs
   // ==========================================================================
 
-  // The chains are stitched after synthesis, so the scan ports stay open here
+  // The chains are stitched after synthesis, so the scan ports stay open here.
+  // Only the final revision reads cfg_precode_en.
   logic unused_inputs;
 
   assign scan_out      = '0;
+`ifdef REVISION_FINAL
+  assign unused_inputs = ^{scan_en, scan_in};
+`else
   assign unused_inputs = ^{scan_en, scan_in, cfg_precode_en};
+`endif
 
 endmodule

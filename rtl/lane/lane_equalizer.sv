@@ -19,6 +19,9 @@ module lane_equalizer #(
   output logic [47:0]  dec_data,
   output logic         err_valid,
   output logic [47:0]  err_decision,
+`ifdef REVISION_FINAL
+  output logic [23:0]  err_flag,
+`endif
   output logic [23:0]  err_sign
 );
 
@@ -155,6 +158,9 @@ module lane_equalizer #(
     .cfg_dlev     (cfg_dlev),
     .err_valid    (err_valid),
     .err_decision (err_decision),
+`ifdef REVISION_FINAL
+    .err_flag     (err_flag),
+`endif
     .err_sign     (err_sign)
   );
 

@@ -14,6 +14,9 @@ module lane_error_slicer (
   input  logic [8:0]   cfg_dlev,
   output logic         err_valid,
   output logic [47:0]  err_decision,
+`ifdef REVISION_FINAL
+  output logic [23:0]  err_flag,
+`endif
   output logic [23:0]  err_sign
 );
 
@@ -80,5 +83,35 @@ module lane_error_slicer (
       err_valid <= dec_valid;
     end
   end
+
+`ifdef REVISION_FINAL
+  // ==========================================================================
+  // Error flags (edge N+10)
+  // ==========================================================================
+
+  // A symbol is flagged when 2 * err reaches dlev toward a neighbouring
+  // level. dlev is registered like its level products.
+  logic signed [13:0] dlev_positive;
+  logic signed [13:0] dlev_negative;
+  logic signed [13:0] error_doubled [SYMBOLS];
+
+  always_ff @(posedge clk) begin
+    dlev_positive <= 14'($signed({1'b0, cfg_dlev}));
+    dlev_negative <= -14'($signed({1'b0, cfg_dlev}));
+  end
+
+  always_comb begin
+    for (int j = 0; j < SYMBOLS; j++) begin
+      error_doubled[j] = $signed({error[j], 1'b0});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SYMBOLS; j++) begin
+      err_flag[j] <= (error_doubled[j] >= dlev_positive && decision[j + 1] != 2'd3)
+                  || (error_doubled[j] <= dlev_negative && decision[j + 1] != 2'd0);
+    end
+  end
+`endif
 
 endmodule

@@ -16,11 +16,18 @@ module lane_status #(
   input  logic [15:0]        phase,
   input  logic               cap_busy,
   input  logic               cap_full,
+`ifdef REVISION_FINAL
+  input  logic [15:0]        burst_status,
+`endif
   input  logic [2:0]         select,
   output logic [31:0]        stat_data
 );
 
+`ifdef REVISION_FINAL
+  localparam logic [3:0] REVISION = 4'd1;
+`else
   localparam logic [3:0] REVISION = 4'd0;
+`endif
 
   // ==========================================================================
   // Valid word counter
@@ -103,6 +110,10 @@ module lane_status #(
       3'd1:    stat_data <= word_count;
       3'd2:    stat_data <= sign_count;
       3'd3:    stat_data <= {30'd0, cap_full, cap_busy};
+`ifdef REVISION_FINAL
+      3'd4:    stat_data <= 32'(burst_status);
+      3'd5:    stat_data <= 32'(burst_status);
+`endif
       3'd6:    stat_data <= 32'(phi);
       3'd7:    stat_data <= {24'd0, REVISION, 4'(FFE_TAPS)};
       default: stat_data <= '0;

@@ -34,6 +34,9 @@ module lane_registers (
   output logic [2:0]  cfg_cdr_ki,
   output logic        cfg_cdr_hold,
   output logic [2:0]  stat_sel,
+`ifdef REVISION_FINAL
+  output logic        cfg_precode_en,
+`endif
   output logic        host_arm
 );
 
@@ -47,6 +50,9 @@ module lane_registers (
   localparam logic [3:0] REG_STAT_SEL    = 4'd7;
   localparam logic [3:0] REG_STAT_DATA   = 4'd8;
   localparam logic [3:0] REG_CAP_CTRL    = 4'd9;
+`ifdef REVISION_FINAL
+  localparam logic [3:0] REG_PRECODE     = 4'd10;
+`endif
 
   localparam int FIELD_C    = 0;
   localparam int FIELD_H    = 4;
@@ -309,6 +315,24 @@ module lane_registers (
     end
   end
 
+`ifdef REVISION_FINAL
+  // ==========================================================================
+  // Precoding enable
+  // ==========================================================================
+
+  logic write_precode;
+
+  assign write_precode = bus_write && bus_index == REG_PRECODE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_precode_en <= 1'b0;
+    end else if (write_precode && bus_strb[0]) begin
+      cfg_precode_en <= bus_data[0];
+    end
+  end
+`endif
+
   // ==========================================================================
   // Read select
   // ==========================================================================
@@ -329,6 +353,9 @@ module lane_registers (
         REG_STAT_SEL:    read_data <= {29'd0, stat_sel};
         REG_STAT_DATA:   read_data <= stat_data;
         REG_CAP_CTRL:    read_data <= {30'd0, cap_full, cap_busy};
+`ifdef REVISION_FINAL
+        REG_PRECODE:     read_data <= {31'd0, cfg_precode_en};
+`endif
         default:         read_data <= 32'd0;
       endcase
     end

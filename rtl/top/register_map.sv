@@ -55,6 +55,9 @@ module register_map #(
   output logic [23:0]  cfg_cdr_ki,
   output logic [7:0]   cfg_cdr_hold,
   output logic [23:0]  stat_sel,
+`ifdef REVISION_FINAL
+  output logic [7:0]   cfg_precode_en,
+`endif
   output logic [7:0]   host_arm
 );
 
@@ -68,12 +71,20 @@ module register_map #(
   localparam logic [3:0] GLOBAL_ENGINE_CTRL   = 4'd3;
   localparam logic [3:0] GLOBAL_ENGINE_STATUS = 4'd4;
 
+`ifdef REVISION_FINAL
+  localparam logic [3:0] LANE_LAST_REG = 4'd10;
+`else
   localparam logic [3:0] LANE_LAST_REG = 4'd9;
+`endif
   localparam logic [3:0] REG_STAT_DATA = 4'd8;
   localparam logic [3:0] REG_CAP_CTRL  = 4'd9;
 
   localparam logic [15:0] ID_CODE  = 16'h5DFE;
+`ifdef REVISION_FINAL
+  localparam logic [7:0]  REVISION = 8'd1;
+`else
   localparam logic [7:0]  REVISION = 8'd0;
+`endif
 
   typedef enum logic [1:0] {
     KIND_NONE   = 2'd0,
@@ -409,6 +420,9 @@ module register_map #(
       .cfg_cdr_ki      (cfg_cdr_ki[3*i +: 3]),
       .cfg_cdr_hold    (cfg_cdr_hold[i]),
       .stat_sel        (stat_sel[3*i +: 3]),
+`ifdef REVISION_FINAL
+      .cfg_precode_en  (cfg_precode_en[i]),
+`endif
       .host_arm        (host_arm[i])
     );
   end

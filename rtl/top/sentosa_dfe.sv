@@ -68,6 +68,9 @@ module sentosa_dfe (
   logic [23:0]  cfg_cdr_ki;
   logic [7:0]   cfg_cdr_hold;
   logic [23:0]  stat_sel;
+`ifdef REVISION_FINAL
+  logic [7:0]   cfg_precode_en;
+`endif
 
   // ==========================================================================
   // Clocks and resets
@@ -234,6 +237,9 @@ module sentosa_dfe (
     .cfg_cdr_ki       (cfg_cdr_ki),
     .cfg_cdr_hold     (cfg_cdr_hold),
     .stat_sel         (stat_sel),
+`ifdef REVISION_FINAL
+    .cfg_precode_en   (cfg_precode_en),
+`endif
     .host_arm         (host_arm)
   );
 
@@ -313,6 +319,14 @@ module sentosa_dfe (
   // Lanes
   // ==========================================================================
 
+  // Only the final revision has the PRECODE registers. The base revision ties
+  // the pins with a literal, so that its netlist stays as it was.
+`ifdef REVISION_FINAL
+  `define LANE_PRECODE(i) cfg_precode_en[i]
+`else
+  `define LANE_PRECODE(i) 1'b0
+`endif
+
   logic [7:0]   lane0_scan_out;
   logic [7:0]   lane1_scan_out;
   logic [7:0]   lane2_scan_out;
@@ -338,7 +352,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[2:0]),
     .cfg_cdr_ki     (cfg_cdr_ki[2:0]),
     .cfg_cdr_hold   (cfg_cdr_hold[0]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(0)),
     .cap_arm        (cap_arm[0]),
     .cap_busy       (cap_busy[0]),
     .cap_full       (cap_full[0]),
@@ -371,7 +385,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[5:3]),
     .cfg_cdr_ki     (cfg_cdr_ki[5:3]),
     .cfg_cdr_hold   (cfg_cdr_hold[1]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(1)),
     .cap_arm        (cap_arm[1]),
     .cap_busy       (cap_busy[1]),
     .cap_full       (cap_full[1]),
@@ -404,7 +418,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[8:6]),
     .cfg_cdr_ki     (cfg_cdr_ki[8:6]),
     .cfg_cdr_hold   (cfg_cdr_hold[2]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(2)),
     .cap_arm        (cap_arm[2]),
     .cap_busy       (cap_busy[2]),
     .cap_full       (cap_full[2]),
@@ -437,7 +451,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[11:9]),
     .cfg_cdr_ki     (cfg_cdr_ki[11:9]),
     .cfg_cdr_hold   (cfg_cdr_hold[3]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(3)),
     .cap_arm        (cap_arm[3]),
     .cap_busy       (cap_busy[3]),
     .cap_full       (cap_full[3]),
@@ -470,7 +484,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[14:12]),
     .cfg_cdr_ki     (cfg_cdr_ki[14:12]),
     .cfg_cdr_hold   (cfg_cdr_hold[4]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(4)),
     .cap_arm        (cap_arm[4]),
     .cap_busy       (cap_busy[4]),
     .cap_full       (cap_full[4]),
@@ -503,7 +517,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[17:15]),
     .cfg_cdr_ki     (cfg_cdr_ki[17:15]),
     .cfg_cdr_hold   (cfg_cdr_hold[5]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(5)),
     .cap_arm        (cap_arm[5]),
     .cap_busy       (cap_busy[5]),
     .cap_full       (cap_full[5]),
@@ -536,7 +550,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[20:18]),
     .cfg_cdr_ki     (cfg_cdr_ki[20:18]),
     .cfg_cdr_hold   (cfg_cdr_hold[6]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(6)),
     .cap_arm        (cap_arm[6]),
     .cap_busy       (cap_busy[6]),
     .cap_full       (cap_full[6]),
@@ -569,7 +583,7 @@ module sentosa_dfe (
     .cfg_cdr_kp     (cfg_cdr_kp[23:21]),
     .cfg_cdr_ki     (cfg_cdr_ki[23:21]),
     .cfg_cdr_hold   (cfg_cdr_hold[7]),
-    .cfg_precode_en (1'b0),
+    .cfg_precode_en (`LANE_PRECODE(7)),
     .cap_arm        (cap_arm[7]),
     .cap_busy       (cap_busy[7]),
     .cap_full       (cap_full[7]),
@@ -595,5 +609,7 @@ module sentosa_dfe (
   assign scan_out[11:10] = {lane5_scan_out[7], lane5_scan_out[3]};
   assign scan_out[13:12] = {lane6_scan_out[7], lane6_scan_out[3]};
   assign scan_out[15:14] = {lane7_scan_out[7], lane7_scan_out[3]};
+
+`undef LANE_PRECODE
 
 endmodule
