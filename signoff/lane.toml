@@ -3,9 +3,8 @@
 # Sign-off configuration of the lane partition
 # ==============================================================================
 
-include = "signoff/lane.limits.toml"
+include = ["signoff/lane.limits.toml", "signoff/lane-$revision.toml"]
 name    = "lane-$revision"
-design  = "designs/lane.json"
 
 [vars]
 revision = "base"
@@ -110,11 +109,6 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["cfg_precode_en"]
-reason = "the precoding decoder exists only in the final revision"
 
 [[allow]]
 what   = "unread_input"

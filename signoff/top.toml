@@ -3,9 +3,8 @@
 # Sign-off configuration of the top level
 # ==============================================================================
 
-include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
+include = ["signoff/top.limits.toml", "signoff/top_bumps.toml", "signoff/top-$revision.toml"]
 name    = "top-$revision"
-design  = "designs/top.json"
 patience = 4
 
 [vars]

@@ -1,0 +1,6 @@
+# ==============================================================================
+# top-base.toml
+# Top sign-off items of the base revision
+# ==============================================================================
+
+design = "designs/top.json"
