@@ -33,17 +33,16 @@ revisions keep the same outlines, pins and macro placement.
 The sizes are listed in the following table. The measured figures are the
 standard cells of the flat synthesized netlist, before scan insertion, hold
 repair and the clock tree, next to the first estimates that the outlines
-were planned from. The final revision has not been synthesized, so its
-figures are still the estimates.
+were planned from. The top's figure counts its own cells without the lanes.
 
-=====================  ===========  ===========  ==============  ===================
-Level                  Estimate,    Estimate,    Synthesized,    Memories
-                       base         final        base
-=====================  ===========  ===========  ==============  ===================
-lane                   26,000       28,000       50,450          2 x fakeram7_64x256
-top (own logic)        12,000       12,000       15,366          none
-whole design           220,000      236,000      418,966         16
-=====================  ===========  ===========  ==============  ===================
+=====================  ===========  ===========  ==============  ==============  ===================
+Level                  Estimate,    Estimate,    Synthesized,    Synthesized,    Memories
+                       base         final        base            final
+=====================  ===========  ===========  ==============  ==============  ===================
+lane                   26,000       28,000       50,450          54,141          2 x fakeram7_64x256
+top (own logic)        12,000       12,000       16,823          16,847          none
+whole design           220,000      236,000      420,423         449,975         16
+=====================  ===========  ===========  ==============  ==============  ===================
 
 The FFE has two taps (``FFE_TAPS`` = 2) in both revisions. The parameter
 accepts 2 to 4 and sets the lane size without changing throughput.
