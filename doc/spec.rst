@@ -532,10 +532,11 @@ Host accesses to the status or capture of a lane that is not RUNNING
 complete with SLVERR, from the edge at which the lane leaves RUNNING.
 Configuration registers stay accessible. The AXI slave carries one transfer
 at a time, so no host read can be in flight at a lane when its clock stops.
-An engine capture read already sent to the lane is answered within 6 core
+An engine capture read already sent to the lane is answered within 7 core
 cycles of the edge at which the lane leaves RUNNING (the arbiter's request
-register, the lane's input register, the read from Q to Q+4 and the
-engine's response register), which is well inside the 16-cycle drain. The
+register, the lane's input register, the read from Q to Q+4, the arbiter's
+response register and the engine's response register), which is well
+inside the 16-cycle drain. The
 low-power state is every lane STOPPED, the engine disabled and the AXI
 slave idle.
 
@@ -653,17 +654,24 @@ lanes' clock pins. The second branch is a short delay line of buffers that
 feeds the tree of the top's own registers. The line is sized at the clock
 tree stage so that the mean latency of the top's registers equals the mean
 latency of the lane registers, taken as the arrival at the lane pin plus the
-insertion delay in the lane's timing view. The clock gates below each tree
-(the AXI divider's and those from synthesis) are moved within their tree
-until the mean latency of their registers equals that of the ungated
-registers, taking their clock only from a driver within 50 um. Inside the
-lane the tree starts at the north-centre clock pin.
+insertion delay in the lane's timing view. The top infers no clock gates
+in synthesis, so its only gate below the register tree is the AXI
+divider's. That gate stands beside the AXI pins at the west edge and takes
+its clock from the register tree's first net through a line of trunk
+buffers, with delay buffers in front, so that the AXI registers' mean
+latency meets that of the other registers. The lane's gates from synthesis
+are moved within its tree until the mean latency of their registers equals
+that of the ungated registers, taking their clock only from a driver within
+50 um. Inside the lane the tree starts at the north-centre clock pin.
 Clock buffers are LVT. Clock wires are estimated on M5 in the lane and on M6
 at the top. The lane's clock runs on M4 to M6 and the top's on M4 to M7.
 Leaves over 50 ps of estimated slew at SS are split in two. At the top,
 each register that drives an output port and stands more than 20 ps from
-the mean register arrival is moved to a nearby ungated leaf closer to the
-mean, so that the port register skew limit holds.
+the mean register arrival, and each register more than 40 ps after it, is
+moved to a nearby ungated leaf closer to the mean, so that the port
+register skew limit holds. The top's ``scan_out`` pins leave through an AND
+gate with ``scan_en``, so that the chains' last flops drive no output in
+functional mode.
 
 The insertion delay from the ``core_clk`` pin to any flop is at most 595
 ps at the slow corner with the 5% late derate. It is shared as follows.
