@@ -106,18 +106,3 @@ set_max_delay 903.3 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n
 
 # Both edges are resynchronized, so there is no hold relation to the pin.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
-
-# ------------------------------------------------------------------------------
-# Flow sessions with both corners
-# ------------------------------------------------------------------------------
-
-# With the slow and fast corners loaded in one OpenROAD session, the AXI
-# clock's generated latency is taken from one corner for both, and the
-# crossings between core_clk and axi_clk read up to 200 ps of false setup and
-# hold misses. Such sessions leave the crossings out of repair, and the flow
-# times them in sessions of one corner after each stage (flow/top/crossings.tcl).
-# Sign-off loads one corner at a time and never sets lane_views.
-if {[info exists ::lane_views] && [llength [sta::scenes]] > 1} {
-    set_false_path -from [get_clocks core_clk] -to [get_clocks axi_clk]
-    set_false_path -from [get_clocks axi_clk] -to [get_clocks core_clk]
-}

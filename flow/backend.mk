@@ -21,7 +21,7 @@ lane-layout: $(LANE)/6_final.png
 top-cts:    $(TOP)/5_cts.odb
 top-route:  $(TOP)/6_route.odb
 top-eco:    $(TOP)/7_eco.odb
-top-gds:    $(TOP)/6_final.gds $(TOP)/6_final.spef
+top-gds:    $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/7_eco.crossings.txt
 top-layout: $(TOP)/6_final.png
 
 # ------------------------------------------------------------------------------
@@ -29,11 +29,12 @@ top-layout: $(TOP)/6_final.png
 # ------------------------------------------------------------------------------
 
 # The top's clock crossings at SS and FF, one corner a session, after each
-# stage that repairs with both corners loaded; repaired for hold after the tree
+# stage: repaired for hold after the tree, reported after routing, and
+# required to meet after the ECO round
 define crossings
 @rm -f $(TOP)/$(1).crossings.txt
-$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ss,CORNER=ss STAGE=$(1) REPAIR=$(2))
-$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ff,CORNER=ff STAGE=$(1) REPAIR=$(2))
+$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ss,CORNER=ss STAGE=$(1) REPAIR=$(2) CHECK=$(3))
+$(call openroad,top,flow/top/crossings.tcl,$(1)_crossings_ff,CORNER=ff STAGE=$(1) REPAIR=$(2) CHECK=$(3))
 endef
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints/%_func.sdc) $(BACKEND)
@@ -46,21 +47,24 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_fun
 	$(call openroad,top,flow/cts.tcl,5_cts)
 	$(call openroad,top,flow/top/after_tree.tcl,5_cts_after)
 	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
-	$(call crossings,5_cts,1)
+	$(call crossings,5_cts,1,1)
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/route.tcl,6_route)
 
 $(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call src,flow/route.tcl constraints/top_func.sdc flow/top/crossings.tcl) $(BACKEND)
 	$(call openroad,top,flow/route.tcl,6_route)
-	$(call crossings,6_route)
+	$(call crossings,6_route,0,0)
 
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/eco.tcl,7_eco)
 
-$(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl constraints/top_func.sdc flow/top/crossings.tcl) $(BACKEND)
+$(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl constraints/top_func.sdc) $(BACKEND)
 	$(call openroad,top,flow/eco.tcl,7_eco)
-	$(call crossings,7_eco)
+
+# A miss here fails the build without taking the ECO database with it
+$(TOP)/7_eco.crossings.txt: $(TOP)/7_eco.odb $(call src,flow/top/crossings.tcl)
+	$(call crossings,7_eco,0,1)
 
 # The ECO round writes the final database, netlist and parasitics
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/7_eco.odb ;
