@@ -155,7 +155,7 @@ repair_tie_fanout -separation 1.0 [lindex $tie_hi 0]/[lindex $tie_hi 1]
 # Scan outputs
 # ------------------------------------------------------------------------------
 
-# Each scan_out leaves through an AND gate with scan_en beside its port
+# Each scan_out leaves through an AND gate with scan_en ahead of its port
 # buffer. The outputs carry no data in functional mode, and without the gate
 # each chain's last flop counted as a port register there, up to 152 ps
 # from the mean register arrival on a routed top.
@@ -170,17 +170,18 @@ if {$scan_enable eq ""} { utl::error FLW 46 "scan_en has no port buffer" }
 set scan_gates 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
-    set port_net [$bterm getNet]
-    set driver [$port_net getFirstOutput]
+    set driver [[$bterm getNet] getFirstOutput]
     if {$driver eq "NULL"} { utl::error FLW 47 "[$bterm getName] has no driver" }
     set buffer [$driver getInst]
-    set ungated [odb::dbNet_create $block scan_out_ungated$chain]
-    $driver disconnect
-    $driver connect $ungated
+    set input [$buffer findITerm A]
+    set chain_end [$input getNet]
+    set gated [odb::dbNet_create $block scan_out_gated$chain]
+    $input disconnect
+    $input connect $gated
     set gate [odb::dbInst_create $block $and_master scan_out_gate$chain]
-    [$gate findITerm A] connect $ungated
+    [$gate findITerm A] connect $chain_end
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gated
     lassign [$buffer getLocation] x y
     place_on_grid $gate $x $y
     incr scan_gates

@@ -8,6 +8,10 @@ source flow/backend.tcl
 load_stage 5_cts.odb
 set ::clock_tree_built 1
 read_constraints shift
+
+# scan_en is left free here, since with it held at 1 OpenSTA passes no edge
+# through the clock gates, and the AXI and lane registers would have no clock
+unset_case_analysis [get_ports scan_en]
 set_parasitics_model
 estimate_parasitics -placement
 set handle [open $build/5_cts.clock.txt a]
@@ -16,8 +20,8 @@ set handle [open $build/5_cts.clock.txt a]
 # Shift-mode hold
 # ------------------------------------------------------------------------------
 
-# The registers behind a clock gate have no clock in this mode (see
-# after_tree.tcl), so the AXI inputs' hold rests on the AXI gate's feed.
+# The AXI inputs are timed from the mean register arrival in this mode,
+# and a routed top missed hold there by 0.1 ps with the AXI gate fed early
 protect_clock_nets
 set before [corner_slack ff min]
 repair_timing -hold -hold_margin 14
