@@ -17,8 +17,14 @@ module top_tb;
   localparam int AXI_WAIT     = 200;
   localparam int CAP_WORDS    = 128;
   localparam int SYMBOLS      = 24;
-  localparam int HAZARD_EDGES = 18000;
+  localparam int HAZARD_EDGES = 20000;
   localparam int AXI_LEAD     = 4;
+  localparam int REPEATED     = -3;
+
+  // Turns of the processes that run tests and parts of tests
+  localparam int TURN_UPDATE_WINDOW = 10;
+  localparam int TURN_REPEAT_PASS   = 11;
+  localparam int TURN_RUN           = 20;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -186,10 +192,14 @@ module top_tb;
   int errors = 0;
   int checks = 0;
   int now    = 0;
+  int process_turn = NONE;
+  int part_turn    = NONE;
+  int part_lane    = NONE;
 
   // Lane streams
   bit  stream_on    [LANES];
   bit  junk_feed    [LANES];
+  bit  repeat_feed  [LANES];
   bit  cut_mode     [LANES];
   bit  cut_found    [LANES];
   int  cut_edge     [LANES];
@@ -205,6 +215,17 @@ module top_tb;
   bit  valid_in     [LANES][MAX_EDGES];
   logic [7:0] valid_out [MAX_EDGES];
   int  lane_checks  = 0;
+
+  // Word of the engine pass on a repeated word. At the reset taps with h = 0
+  // and dlev = 0 the lane gives y = 4x, so every decision and error sign follows
+  // from one sample. The sample signs change 12 times around the word, which
+  // makes A_c[0] and A_h[1] zero. Sample 21 is positive while bit 3 of every
+  // other segment of the word is 1, so a sample sign taken from a wrong segment
+  // moves c[0].
+  localparam int REPEAT_SAMPLES [24] = '{9, -20, -7, 17, 4, -12, -30, 25, -3, 14, -18, 3,
+                                         -9, 22, 6, 30, 12, -25, -1, 19, 10, 5, 27, 2};
+  logic [143:0] repeat_word;
+  initial foreach (REPEAT_SAMPLES[j]) repeat_word[6 * j +: 6] = 6'(REPEAT_SAMPLES[j]);
 
   // AXI monitor
   logic [40:0] axi_out_at  [MAX_EDGES];
@@ -404,6 +425,9 @@ module top_tb;
     if (junk_feed[lane]) begin
       valid = 1'b1;
       data  = stim_mem[lane][e % stim_lines[lane]][143:0];
+    end else if (repeat_feed[lane]) begin
+      valid = 1'b1;
+      data  = repeat_word;
     end else if (stream_on[lane] && e >= stream_start[lane] && e != gap_edge[lane] &&
                  line_next[lane] < stim_lines[lane] + DRAIN) begin
       line = line_next[lane];
@@ -606,6 +630,7 @@ module top_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       stream_on[lane]    = 1'b0;
       junk_feed[lane]    = 1'b0;
+      repeat_feed[lane]  = 1'b0;
       cut_mode[lane]     = 1'b0;
       cut_found[lane]    = 1'b0;
       cut_edge[lane]     = -1;
@@ -1125,7 +1150,9 @@ module top_tb;
               step8(config_mem[lane][1][7:0], engine_mem[5 * start + 4][9:8]));
     expect_eq("ENGINE_STATUS after the pass", status[15:0], {8'h00, 4'b0, 3'(lane), status[0]});
     write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
-    if (collide) run_update_window(lane);
+    part_lane = lane;
+    part_turn = collide ? TURN_UPDATE_WINDOW : TURN_REPEAT_PASS;
+    wait (part_turn == NONE);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1133,8 +1160,10 @@ module top_tb;
   // ---------------------------------------------------------------------------
 
   // One pass from reset with the engine enabled at a fixed point of the
-  // stream, so that every replay ends its pass at the same edge.
-  task automatic replay_pass(input int lane, output int base);
+  // stream, so that every replay ends its pass at the same edge. A shifted
+  // replay slips the host AXI clock by one core cycle after the enable, so
+  // that its transfers fall on the other parity of core edges.
+  task automatic replay_pass(input int lane, input bit shifted, output int base);
     reset_all();
     check_until[lane] = now;
     program_lane(lane);
@@ -1146,6 +1175,12 @@ module top_tb;
     if (base - stream_start[lane] != replay_offset)
       fail($sformatf("replayed pass enabled %0d edges into the stream, first one at %0d",
                      base - stream_start[lane], replay_offset));
+    if (shifted) begin
+      align_off_from = now;
+      align_off_to   = now + 16;
+      slips_requested++;
+      wait_edges(16);
+    end
   endtask
 
   // Completed passes seen by a status read whose handshake is at edge `at`
@@ -1170,19 +1205,19 @@ module top_tb;
 
   // A read with its handshake at edge y sees a pass that ended at edge y+1 or
   // earlier, and a write with its handshake at edge x reaches the register at
-  // edge x+3. Handshakes fall on every other edge, so once the first read y
-  // that sees the pass is known, the pass ended at y or y+1. A write at y-2
-  // then lands in the first or second edge of the window and must drop the
-  // step, and a write at y-4 lands before the window and must be stepped.
+  // edge x+3. Handshakes fall on every other edge, so the first read y that
+  // sees the pass leaves two edges for its end. A read on the other parity, in
+  // a shifted replay, leaves one, the update edge E. Writes then land at E-1,
+  // which must be stepped, and at E, E+1 and E+2, which must drop the step.
   task automatic run_update_window(input int lane);
     logic [31:0] value;
     logic [7:0]  original, host_h1, stepped;
-    int base, low, high, middle;
+    int base, low, high, middle, update;
     bit done;
 
     // Calibration pass, status polled until the pass completes
     original = config_value(lane, DFE_H1);
-    replay_pass(lane, base);
+    replay_pass(lane, 1'b0, base);
     low  = 0;
     high = -1;
     while (high < 0 && now - base < 3000) begin
@@ -1200,26 +1235,35 @@ module top_tb;
     host_h1 = original + 8'h25;
     stepped = host_h1 + (value[7:0] - original);
 
-    // Narrow to the first read that sees the pass
+    // Narrow to the first read that sees the pass, then one read on the other parity
     while (high - low > 2) begin
       middle = low + 2 * ((high - low) / 4);
-      replay_pass(lane, base);
+      replay_pass(lane, 1'b0, base);
       status_at(base + middle, done);
       if (done) high = middle;
       else      low = middle;
     end
-    $display("update window: pass enabled at offset %0d, first read to see it at +%0d", replay_offset, high);
+    replay_pass(lane, 1'b1, base);
+    status_at(base + high - 1, done);
+    update = done ? high : high + 1;
+    if (!done) begin
+      replay_pass(lane, 1'b1, base);
+      status_at(base + high + 1, done);
+      checks++;
+      if (!done) fail($sformatf("a read at +%0d sees the pass and one at +%0d does not", high, high + 1));
+    end
+    $display("update window: pass enabled at offset %0d, first read to see it at +%0d, update edge +%0d",
+             replay_offset, high, update);
 
-    // Write lands before the window, in it, and at or after the update
-    replay_pass(lane, base);
-    write_h1_at(lane, base + high - 4, host_h1);
-    read_expect(lane_reg(lane, DFE_H1), OKAY, {24'b0, stepped});
-    replay_pass(lane, base);
-    write_h1_at(lane, base + high - 2, host_h1);
-    read_expect(lane_reg(lane, DFE_H1), OKAY, {24'b0, host_h1});
-    replay_pass(lane, base);
-    write_h1_at(lane, base + high, host_h1);
-    read_expect(lane_reg(lane, DFE_H1), OKAY, {24'b0, host_h1});
+    // Writes that land just before the update edge and in each edge of the window
+    for (int landing = update - 1; landing <= update + 2; landing++) begin
+      replay_pass(lane, (landing - 3 - high) % 2 != 0, base);
+      write_h1_at(lane, base + landing - 3, host_h1);
+      read_ok(lane_reg(lane, DFE_H1), value);
+      $display("h1 write of %h landing at update edge %0d reads %h", host_h1, landing - update, value[7:0]);
+      expect_eq($sformatf("h1 after a write landing at update edge %0d", landing - update), value,
+                {24'b0, (landing < update) ? stepped : host_h1});
+    end
     write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
     stream_on[lane] = 1'b0;
   endtask
@@ -1277,6 +1321,104 @@ module top_tb;
     return (value > 0) ? 1 : (value < 0) ? -1 : 0;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Engine pass over one repeated word
+  // ---------------------------------------------------------------------------
+
+  // Symbol j is m = 24w + j - 1, equalized from sample j - 1
+  function automatic int repeat_decision(input int j);
+    int v = 4 * REPEAT_SAMPLES[(j + SYMBOLS - 1) % SYMBOLS];
+    return (v >= 64) ? 3 : (v >= 0) ? 2 : (v >= -64) ? 1 : 0;
+  endfunction
+
+  function automatic logic [31:0] repeat_segment(input int seg);
+    logic [47:0] decisions;
+    logic [23:0] esigns;
+    for (int j = 0; j < SYMBOLS; j++) begin
+      decisions[2 * j +: 2] = 2'(repeat_decision(j));
+      esigns[j]             = REPEAT_SAMPLES[(j + SYMBOLS - 1) % SYMBOLS] < 0;
+    end
+    case (seg)
+      0, 1, 2, 3: return repeat_word[32 * seg +: 32];
+      4:          return {16'b0, repeat_word[143:128]};
+      5:          return decisions[31:0];
+      6:          return {16'b0, decisions[47:32]};
+      default:    return {8'b0, esigns};
+    endcase
+  endfunction
+
+  function automatic logic [47:0] repeat_gray();
+    logic [47:0] code;
+    for (int j = 0; j < SYMBOLS; j++) begin
+      logic [1:0] d = 2'(repeat_decision(j));
+      code[2 * j +: 2] = {d[1], d[1] ^ d[0]};
+    end
+    return code;
+  endfunction
+
+  function automatic logic [31:0] pass_segment(input int lane, input int start, input int word, input int seg);
+    if (start == REPEATED) return repeat_segment(seg);
+    return capture_segment(lane, start, word, seg);
+  endfunction
+
+  // Passes on lane 1 until the engine is switched off. Only dlev steps, and
+  // dlev up to 3 leaves every error sign of the word as it is at 0. The lane
+  // of the last pass gets the word too, so that a pass the engine began on it
+  // completes before the limit.
+  task automatic run_repeat_pass(input int previous);
+    localparam int LANE = 1;
+    localparam logic [31:0] GROUPS = 32'h000B_0000;
+    int words [3] = '{0, 77, 127};
+    logic [31:0] coef = 32'h0000_4000, h1 = '0, tail = '0, dlev = '0;
+    logic [31:0] value, status;
+    logic [1:0]  resp;
+    int passes;
+    repeat_feed[previous] = 1'b1;
+    poll(ENGINE_STATUS, 32'h1, 32'h0, 3000, "engine never went idle after the last pass", status);
+    repeat_feed[previous] = 1'b0;
+
+    check_until[LANE] = now;
+    write_expect(lane_reg(LANE, FFE_COEF),    coef, OKAY);
+    write_expect(lane_reg(LANE, DFE_H1),      h1, OKAY);
+    write_expect(lane_reg(LANE, DFE_TAIL),    tail, OKAY);
+    write_expect(lane_reg(LANE, THRESH_LOW),  32'h0000_03C0, OKAY);
+    write_expect(lane_reg(LANE, THRESH_HIGH), 32'h0000_0040, OKAY);
+    write_expect(lane_reg(LANE, DLEV),        dlev, OKAY);
+    repeat_feed[LANE] = 1'b1;
+    wait_edges(40);
+    for (int i = 0; i < 24; i++) begin
+      tick();
+      expect_eq("lane 1 dec_valid on the repeated word", dec_valid[LANE], 1);
+      expect_eq("lane 1 dec_data on the repeated word", dec_data[48 * LANE +: 48], repeat_gray());
+    end
+
+    read_ok(ENGINE_STATUS, status);
+    passes = status[31:16];
+    write_expect(ENGINE_CTRL, GROUPS | 32'h1 | (32'h1 << (8 + LANE)), OKAY);
+    poll(ENGINE_STATUS, 32'hFFFF_0000, 32'(passes + 1) << 16, 3000, "pass on the repeated word never completed",
+         status);
+    write_expect(ENGINE_CTRL, GROUPS, OKAY);
+    poll(ENGINE_STATUS, 32'h1, 32'h0, 3000, "engine never went idle", status);
+    passes = status[31:16] - passes;
+    $display("%0d passes on the repeated word", passes);
+    checks++;
+    if (passes < 1 || passes > 3) fail($sformatf("%0d passes on the repeated word", passes));
+    for (int i = 0; i < passes; i++) engine_pass(LANE, REPEATED, 4'b1011, coef, h1, tail, dlev);
+
+    foreach (words[i])
+      for (int seg = 0; seg < 8; seg++) begin
+        axi_read(window(LANE, words[i], seg), resp, value);
+        expect_eq($sformatf("repeated word capture response, word %0d segment %0d", words[i], seg), resp, OKAY);
+        expect_eq($sformatf("repeated word capture, word %0d segment %0d", words[i], seg), value,
+                  repeat_segment(seg));
+      end
+    read_expect(lane_reg(LANE, FFE_COEF), OKAY, coef);
+    read_expect(lane_reg(LANE, DFE_H1),   OKAY, h1);
+    read_expect(lane_reg(LANE, DFE_TAIL), OKAY, tail);
+    read_expect(lane_reg(LANE, DLEV),     OKAY, dlev);
+    repeat_feed[LANE] = 1'b0;
+  endtask
+
   // Coefficients after one pass over the capture that starts at valid word `start`
   task automatic engine_pass(input int lane, input int start, input logic [3:0] groups,
                              inout logic [31:0] coef, inout logic [31:0] h1,
@@ -1294,9 +1436,9 @@ module top_tb;
     // Position 24w + j holds D[m], esign[m] and x[m + 1] for m = 24w + j - 1
     for (int w = 0; w < CAP_WORDS; w++)
       for (int j = 0; j < SYMBOLS; j++) begin
-        decision_high[SYMBOLS * w + j] = capture_segment(lane, start, w, 5 + j / 16)[2 * (j % 16) + 1];
-        error_low[SYMBOLS * w + j]     = capture_segment(lane, start, w, 7)[j];
-        sample_high[SYMBOLS * w + j]   = !capture_segment(lane, start, w, (6 * j + 5) / 32)[(6 * j + 5) % 32];
+        decision_high[SYMBOLS * w + j] = pass_segment(lane, start, w, 5 + j / 16)[2 * (j % 16) + 1];
+        error_low[SYMBOLS * w + j]     = pass_segment(lane, start, w, 7)[j];
+        sample_high[SYMBOLS * w + j]   = !pass_segment(lane, start, w, (6 * j + 5) / 32)[(6 * j + 5) % 32];
       end
 
     // Words 1 to 127
@@ -2292,18 +2434,57 @@ module top_tb;
     run_steps();
   endtask
 
-  // The four hazard tests in turn, each from a reset with the workload loaded.
+  // Lane 2 armed by the host and armed again after 40 words, with a word on
+  // every edge: the capture restarts at the second arm and holds complete words
+  // from there on
+  task automatic hazard_capture_rearm();
+    localparam int LANE = 2;
+    int words [8] = '{0, 1, 11, 12, 63, 64, 115, 127};
+    int start, second_issue, second_done;
+    load_words(LANE, $sformatf("tests/cases/top_workload/lane%0d/", LANE));
+    queue_program(LANE);
+    run_steps();
+    start_streams(8'h01 << LANE, now + 4);
+    wait_edges(100);
+
+    queue_write(lane_reg(LANE, CAP_CTRL), 32'h1, OKAY);
+    queue_read(lane_reg(LANE, CAP_CTRL), OKAY, 32'h1, 32'h3, "after the first arm");
+    run_steps();
+    wait_edges(24);
+    queue_write(lane_reg(LANE, CAP_CTRL), 32'h1, OKAY);
+    run_steps();
+    second_issue = aw_edge;
+    second_done  = b_edge;
+    queue_read(lane_reg(LANE, CAP_CTRL), OKAY, 32'h1, 32'h3, "after the second arm");
+    queue_poll(lane_reg(LANE, CAP_CTRL), 32'h3, 32'h2, 600, "restarted capture never completed");
+    run_steps();
+
+    find_capture(LANE, start);
+    if (start < 1) return;
+    $display("lane %0d: second arm accepted at edge %0d (response %0d), capture from the word fed at edge %0d",
+             LANE, second_issue, second_done, word_edge[LANE][start]);
+    checks++;
+    if (word_edge[LANE][start] < second_issue - 2 || word_edge[LANE][start - 1] > second_done + 8)
+      fail("lane 2 capture did not restart at the second arm");
+    foreach (words[i]) queue_capture_word(LANE, start, words[i]);
+    run_steps();
+  endtask
+
+  // The hazard tests in turn, each from a reset with the workload loaded.
   // Every test runs in a process of its own, because GCC takes far longer on
-  // one C++ coroutine that holds them all than on four small ones.
-  int hazard_turn = NONE;
+  // one C++ coroutine that holds them all than on several small ones. Long
+  // parts of other tests are run in the same way.
+  task automatic take_turn(input int turn);
+    process_turn = turn;
+    wait (process_turn == NONE);
+  endtask
 
   task automatic run_hazards(input string name);
-    string names [4] = '{"disable_read", "reset_race", "engine_timeout", "axi_reset_inflight"};
+    string names [5] = '{"disable_read", "reset_race", "engine_timeout", "axi_reset_inflight", "capture_rearm"};
     foreach (names[i]) begin
       if (name != "hazards" && name != names[i]) continue;
       current     = names[i];
-      hazard_turn = i;
-      wait (hazard_turn == NONE);
+      take_turn(i);
       $display("%s done at edge %0d, %0d errors", current, now, errors);
     end
   endtask
@@ -2314,58 +2495,140 @@ module top_tb;
   endtask
 
   initial begin
-    wait (hazard_turn == 0);
+    wait (process_turn == 0);
     hazard_setup();
     hazard_disable_read();
-    hazard_turn = NONE;
+    process_turn = NONE;
   end
 
   initial begin
-    wait (hazard_turn == 1);
+    wait (process_turn == 1);
     hazard_setup();
     hazard_reset_race();
-    hazard_turn = NONE;
+    process_turn = NONE;
   end
 
   initial begin
-    wait (hazard_turn == 2);
+    wait (process_turn == 2);
     hazard_setup();
     hazard_engine_timeout();
-    hazard_turn = NONE;
+    process_turn = NONE;
   end
 
   initial begin
-    wait (hazard_turn == 3);
+    wait (process_turn == 3);
     hazard_setup();
     hazard_axi_reset_inflight();
-    hazard_turn = NONE;
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == 4);
+    hazard_setup();
+    hazard_capture_rearm();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (part_turn == TURN_UPDATE_WINDOW);
+    run_update_window(part_lane);
+    part_turn = NONE;
+  end
+
+  initial begin
+    wait (part_turn == TURN_REPEAT_PASS);
+    run_repeat_pass(part_lane);
+    part_turn = NONE;
   end
 
   // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
 
+  // Each test runs in a process of its own, for the reason given above
+  string runs [11] = '{"workload", "regs", "lane_disable", "engine_abort", "adapt", "capture_collide",
+                       "core_reset", "axi_reset", "axi_phase", "stress", "adapt_all"};
+
   initial begin
     void'($value$plusargs("test=%s", test));
     current = test;
     trace   = $test$plusargs("trace");
-    case (test)
-      "workload":        run_workload();
-      "regs":            run_regs();
-      "lane_disable":    run_lane_disable();
-      "engine_abort":    run_engine_abort();
-      "adapt":           run_adapt(1'b0);
-      "capture_collide": run_adapt(1'b1);
-      "core_reset":      run_core_reset();
-      "axi_reset":       run_axi_reset();
-      "axi_phase":       run_axi_phase();
-      "stress":          run_stress();
-      "adapt_all":       run_adapt_all();
-      "hazards", "disable_read", "reset_race", "engine_timeout", "axi_reset_inflight":
-                         run_hazards(test);
-      default:           fail({"unknown test ", test});
-    endcase
+    if (test inside {"hazards", "disable_read", "reset_race", "engine_timeout", "axi_reset_inflight",
+                     "capture_rearm"}) begin
+      run_hazards(test);
+    end else begin
+      int turn = NONE;
+      foreach (runs[i]) if (runs[i] == test) turn = TURN_RUN + i;
+      if (turn == NONE) fail({"unknown test ", test});
+      else              take_turn(turn);
+    end
     finish_run();
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 0);
+    run_workload();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 1);
+    run_regs();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 2);
+    run_lane_disable();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 3);
+    run_engine_abort();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 4);
+    run_adapt(1'b0);
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 5);
+    run_adapt(1'b1);
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 6);
+    run_core_reset();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 7);
+    run_axi_reset();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 8);
+    run_axi_phase();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 9);
+    run_stress();
+    process_turn = NONE;
+  end
+
+  initial begin
+    wait (process_turn == TURN_RUN + 10);
+    run_adapt_all();
+    process_turn = NONE;
   end
 
 endmodule
