@@ -14,6 +14,19 @@ module lane_tb;
   localparam int CAP_WORDS  = 128;
   localparam int MIN_CHECKS = 2000;
 
+  // The final revision decodes in one more stage and drops a word for a reset
+  // up to one edge later
+`ifdef REVISION_FINAL
+  localparam bit FINAL = 1'b1;
+`else
+  localparam bit FINAL = 1'b0;
+`endif
+  localparam int LATENCY      = 10 + FINAL;
+  localparam int DROP_WINDOW  = 8 + FINAL;
+  localparam int PRECODE_EDGE = 9;
+  localparam int STIM_BITS    = 152;
+  localparam int EXPECT_BITS  = 100;
+
   // ---------------------------------------------------------------------------
   // Clock and edge count
   // ---------------------------------------------------------------------------
@@ -82,8 +95,8 @@ module lane_tb;
   // Every array is one bit wider than its lines and preset with that bit set,
   // so the lines that $readmemh filled can be counted.
   logic [32:0]  config_mem  [0:15];
-  logic [148:0] stim_mem    [0:MAX_LINES-1];
-  logic [64:0]  expect_mem  [0:MAX_LINES-1];
+  logic [STIM_BITS:0]   stim_mem   [0:MAX_LINES-1];
+  logic [EXPECT_BITS:0] expect_mem [0:MAX_LINES-1];
   logic [32:0]  capture_mem [0:1023];
   logic [32:0]  status_mem  [0:15];
   logic [72:0]  words_mem   [0:MAX_LINES-1];
@@ -105,6 +118,7 @@ module lane_tb;
   logic [2:0]   sel_at        [MAX_EDGES];
   bit           full_at       [MAX_EDGES];
   bit           dec_valid_at  [MAX_EDGES];
+  bit           precode_at    [MAX_EDGES];
   int           word_at       [MAX_EDGES];
 
   // ---------------------------------------------------------------------------
@@ -112,6 +126,7 @@ module lane_tb;
   // ---------------------------------------------------------------------------
 
   string test = "workload";
+  string root;
   string case_dir;
 
   int errors        = 0;
@@ -132,6 +147,8 @@ module lane_tb;
   bit cdr_moved     = 1'b0;
   logic [6:0] cdr_held = '0;
 
+  int held_checks    = 0;
+  bit held_saturated = 1'b0;
   int refused_reads  = 0;
   int accepted_reads = 0;
   int data_reads     = 0;
@@ -191,8 +208,8 @@ module lane_tb;
       status_mem[i] = {1'b1, 32'h0};
     end
     for (int i = 0; i < MAX_LINES; i++) begin
-      stim_mem[i]   = {1'b1, 148'h0};
-      expect_mem[i] = {1'b1, 64'h0};
+      stim_mem[i]   = {1'b1, STIM_BITS'(0)};
+      expect_mem[i] = {1'b1, EXPECT_BITS'(0)};
     end
     for (int i = 0; i < 1024; i++) capture_mem[i] = {1'b1, 32'h0};
 
@@ -203,13 +220,13 @@ module lane_tb;
     if (test == "capture" || test == "capture_rearm")
       $readmemh({dir, "capture.hex"}, capture_mem);
     for (int i = 0; i < MAX_LINES; i++) words_mem[i] = {1'b1, 72'h0};
-    if (test == "capture_gap") $readmemh({dir, "words.hex"}, words_mem);
+    if (word_test()) $readmemh({dir, "words.hex"}, words_mem);
 
     config_lines = count_config();
     stim_lines = 0;
-    while (stim_lines < MAX_LINES && !stim_mem[stim_lines][148]) stim_lines++;
+    while (stim_lines < MAX_LINES && !stim_mem[stim_lines][STIM_BITS]) stim_lines++;
     expect_lines = 0;
-    while (expect_lines < MAX_LINES && !expect_mem[expect_lines][64]) expect_lines++;
+    while (expect_lines < MAX_LINES && !expect_mem[expect_lines][EXPECT_BITS]) expect_lines++;
     capture_lines = 0;
     while (capture_lines < 1024 && !capture_mem[capture_lines][32]) capture_lines++;
     status_lines = 0;
@@ -226,9 +243,14 @@ module lane_tb;
     if ((test == "capture" || test == "capture_rearm") && capture_lines != 1024)
       fail($sformatf("capture.hex has %0d lines", capture_lines));
     if (stim_lines + DRAIN + 4000 > MAX_EDGES) fail("scenario too long for the edge history");
-    if (test == "capture_gap" && word_lines != valid_lines())
+    if (word_test() && word_lines != valid_lines())
       fail($sformatf("words.hex has %0d lines for %0d valid words", word_lines, valid_lines()));
   endtask
+
+  // Tests whose decisions are checked word by word against words.hex
+  function automatic bit word_test();
+    return test == "capture_gap" || test == "precode" || test == "bursts";
+  endfunction
 
   function automatic int valid_lines();
     int n = 0;
@@ -247,12 +269,13 @@ module lane_tb;
     cfg_cdr_hold = config_mem[7][0];
   endtask
 
-  // Status codes 0, 1, 2, 6 and 7 in that order, or all eight codes
+  // Status codes 0, 1, 2, 6 and 7 in that order, with 4 and 5 after 2 in the
+  // final revision's files
   function automatic bit status_known(input logic [2:0] code, output logic [31:0] value);
     value = '0;
-    if (status_lines >= 8) begin
-      value = status_mem[code][31:0];
-      return 1'b1;
+    if (status_lines == 7) begin
+      value = status_mem[(code < 3) ? code : code - 1][31:0];
+      return code != 3'd3;
     end
     case (code)
       3'd0: value = status_mem[0][31:0];
@@ -276,7 +299,7 @@ module lane_tb;
     if (!rst_at[edge_index]) begin
       cap_state      = CAP_IDLE;
       cap_check_from = edge_index + 2;
-      while (word_queue.size() > 0 && word_queue[$] >= edge_index - 8) void'(word_queue.pop_back());
+      while (word_queue.size() > 0 && word_queue[$] >= edge_index - DROP_WINDOW) void'(word_queue.pop_back());
       return;
     end
 
@@ -370,9 +393,14 @@ module lane_tb;
 
   task automatic check_stream();
     int line = now - scenario;
-    logic [63:0] wanted;
+    logic [96:0] wanted;
     if (!stream_check || line < 0 || line >= expect_lines) return;
-    wanted = expect_mem[line][63:0];
+    wanted = expect_mem[line][96:0];
+    if (wanted[96]) begin
+      held_checks++;
+      if (wanted[79:64] == 16'hFFFF) held_saturated = 1'b1;
+      expect_eq($sformatf("stat_data of code %0d, line %0d", sel_at[now - 2], line), stat_data, wanted[95:64]);
+    end
     if (wanted[63]) begin
       expect_eq($sformatf("dec_valid, line %0d", line), dec_valid, wanted[62]);
       if (wanted[62])
@@ -393,11 +421,23 @@ module lane_tb;
     if (now - first < latency_min) latency_min = now - first;
     if (now - first > latency_max) latency_max = now - first;
     if (word_check && word_at[first] >= 0) begin
+      logic [47:0] decisions = words_mem[word_at[first]][47:0];
+      logic [1:0]  previous  = (word_at[first] > 0) ? words_mem[word_at[first] - 1][47:46] : 2'd0;
+      if (FINAL && precode_at[first + PRECODE_EDGE]) decisions = decoded(decisions, previous);
       word_checks++;
-      expect_eq($sformatf("dec_data of valid word %0d", word_at[first]), dec_data,
-                gray_word(words_mem[word_at[first]][47:0]));
+      expect_eq($sformatf("dec_data of valid word %0d", word_at[first]), dec_data, gray_word(decisions));
     end
   endtask
+
+  // 1+D mod 4, with the last decision of the word before
+  function automatic logic [47:0] decoded(input logic [47:0] decisions, input logic [1:0] previous);
+    logic [47:0] symbols;
+    for (int j = 0; j < 24; j++) begin
+      symbols[2 * j +: 2] = decisions[2 * j +: 2] + previous;
+      previous = decisions[2 * j +: 2];
+    end
+    return symbols;
+  endfunction
 
   function automatic logic [47:0] gray_word(input logic [47:0] decisions);
     logic [47:0] code;
@@ -405,6 +445,21 @@ module lane_tb;
       code[2 * j +: 2] = {decisions[2 * j + 1], decisions[2 * j + 1] ^ decisions[2 * j]};
     return code;
   endfunction
+
+  function automatic bit burst_code(input logic [2:0] code);
+    return code == 3'd4 || code == 3'd5;
+  endfunction
+
+  // The burst counters are held at the edge after this one
+  function automatic bit hold_at(input int e);
+    return e > 0 && burst_code(sel_at[e]) && rst_at[e] && !(burst_code(sel_at[e - 1]) && rst_at[e - 1]);
+  endfunction
+
+  // The base revision has no burst counters
+  task automatic check_burst_codes();
+    if (FINAL || now < 2 || !burst_code(sel_at[now - 2])) return;
+    expect_eq($sformatf("status code %0d at base", sel_at[now - 2]), stat_data, 0);
+  endtask
 
   task automatic check_status();
     logic [31:0] wanted;
@@ -414,9 +469,15 @@ module lane_tb;
     if (code == 3'd3) begin
       expect_eq("status code 3", stat_data, {30'b0, cap_full, cap_busy});
     end else if (code == 3'd4 || code == 3'd5) begin
-      if (status_known(3'd7, wanted) && wanted[7:4] == 4'd0)
-        expect_eq($sformatf("status code %0d", code), stat_data, 0);
+      // The first hold after the scenario shows its counts, and later ones 0
+      int holds = 0;
+      for (int e = status_from; e <= now - 2; e++) if (hold_at(e)) holds++;
+      if (FINAL && holds == 1 && status_known(code, wanted))
+        expect_eq($sformatf("status code %0d at the first hold", code), stat_data, wanted);
+      else if (FINAL && holds > 1)
+        expect_eq($sformatf("status code %0d at a later hold", code), stat_data, 0);
     end else if (status_known(code, wanted) && !(code == 3'd0 && test == "cdr_hold")) begin
+      if (code == 3'd7) wanted[7:4] = 4'(FINAL);
       expect_eq($sformatf("status code %0d", code), stat_data, wanted);
     end
     if (code == 3'd0)
@@ -455,6 +516,7 @@ module lane_tb;
     check_stream();
     check_words_out();
     check_status();
+    check_burst_codes();
     if (test == "cdr_hold") check_hold();
   endtask
 
@@ -472,6 +534,7 @@ module lane_tb;
     valid_at[now] = valid;
     data_at[now]  = data;
     sel_at[now]   = stat_sel;
+    precode_at[now] = cfg_precode_en;
     word_at[now]  = -1;
     history_end   = now + 1;
   endtask
@@ -506,17 +569,25 @@ module lane_tb;
     for (int line = 0; line < stim_lines; line++)
       if (arm_stim < 0 && stim_mem[line][145]) arm_stim = line;
 
+    // The drain keeps the last line's precoding enable and status select
     for (int line = 0; line < stim_lines + DRAIN; line++) begin
-      logic [147:0] word;
+      logic [150:0] word;
       bit arm;
       sample_edge();
-      word = (line < stim_lines) ? stim_mem[line][147:0] : {1'b0, 1'b1, 146'b0};
+      if (line < stim_lines) word = stim_mem[line][150:0];
+      else                   word = {stim_mem[stim_lines - 1][150:147], 3'b100, 144'b0};
       arm  = word[145] || extra_arm[line];
 
       if (test == "cdr_hold")
         cfg_cdr_hold = (line < hold_release) || (line >= hold_again);
 
+      cfg_precode_en = word[147];
+      stat_sel       = word[150:148];
       drive(word[146], arm, word[144], word[143:0]);
+      if (word_check && word[144] && word[146]) begin
+        word_at[now] = word_next;
+        word_next++;
+      end
 
       // Reads: before any capture, through the capture and after it
       if ((test == "capture" || test == "capture_rearm") && arm_stim >= 0 && line >= arm_stim - 60) begin
@@ -593,8 +664,8 @@ module lane_tb;
   endtask
 
   task automatic read_status();
-    logic [2:0] codes [20] = '{3'd7, 3'd0, 3'd1, 3'd2, 3'd6, 3'd3, 3'd7, 3'd5, 3'd1, 3'd4,
-                               3'd6, 3'd0, 3'd2, 3'd3, 3'd1, 3'd7, 3'd2, 3'd0, 3'd6, 3'd6};
+    logic [2:0] codes [20] = '{3'd7, 3'd0, 3'd1, 3'd2, 3'd6, 3'd3, 3'd7, 3'd5, 3'd4, 3'd1,
+                               3'd4, 3'd6, 3'd0, 3'd2, 3'd3, 3'd1, 3'd5, 3'd2, 3'd0, 3'd6};
     status_check = 1'b1;
     status_from  = now + 1;
     for (int i = 0; i < 24; i++) begin
@@ -741,6 +812,7 @@ module lane_tb;
       if (dec_valid_at[e]) words++;
     $display("FIGURE symbols_per_cycle %0.2f", 24.0 * words / best_length);
     $display("FIGURE latency_cycles %0d", latency_min);
+    expect_eq("latency", latency_min, LATENCY);
     if (words != best_length)
       fail($sformatf("%0d decision words over a window of %0d valid input words", words, best_length));
   endtask
@@ -781,11 +853,13 @@ module lane_tb;
     end
 
     void'($value$plusargs("test=%s", test));
+    root = FINAL ? "tests/cases/final/" : "tests/cases/";
     case (test)
       "workload", "gaps", "capture", "reset", "saturate", "saturate_hold", "exact":
-        case_dir = {"tests/cases/lane_", test, "/"};
-      "capture_rearm":                                    case_dir = "tests/cases/lane_capture/";
-      "cdr_hold", "capture_gap":                          case_dir = "tests/cases/lane_workload/";
+        case_dir = {root, "lane_", test, "/"};
+      "capture_rearm":                                    case_dir = {root, "lane_capture/"};
+      "cdr_hold", "capture_gap":                          case_dir = {root, "lane_workload/"};
+      "precode", "bursts":                                case_dir = {"tests/cases/final/lane_", test, "/"};
       default: begin
         fail({"unknown test ", test});
         finish_run();
@@ -832,6 +906,10 @@ module lane_tb;
     end
 
     // Scenario
+    if (word_test()) begin
+      stream_check = FINAL;
+      word_check   = 1'b1;
+    end
     run_scenario();
     if (test == "cdr_hold" && !cdr_moved) fail("cdr_code never moved while the hold was released");
 
@@ -851,10 +929,18 @@ module lane_tb;
     if (test == "workload") report_figures();
     if (captures_done == 0 && (test == "capture" || test == "capture_rearm"))
       fail("no capture completed");
-    if (captures_done < 2 && test == "reset")
+    // The final revision's reset case has fewer than 128 words between its pulses
+    if (!FINAL && captures_done < 2 && test == "reset")
       fail($sformatf("%0d captures completed between the reset pulses", captures_done));
     if ((test == "capture" || test == "capture_rearm") && refused_reads < 100)
       fail($sformatf("only %0d refused reads", refused_reads));
+    if (latency_max >= 0 && (latency_min != LATENCY || latency_max != LATENCY))
+      fail($sformatf("latency from %0d to %0d, not %0d", latency_min, latency_max, LATENCY));
+    if (word_test() && word_checks < word_lines - 12)
+      fail($sformatf("%0d of %0d decision words checked", word_checks, word_lines));
+    if (FINAL && (test == "precode" || test == "bursts" || test == "reset") && held_checks < 40)
+      fail($sformatf("only %0d held burst counts checked", held_checks));
+    if (FINAL && test == "bursts" && !held_saturated) fail("no held count at 65,535 checked");
     finish_run();
   end
 

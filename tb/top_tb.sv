@@ -17,8 +17,21 @@ module top_tb;
   localparam int AXI_WAIT     = 200;
   localparam int CAP_WORDS    = 128;
   localparam int SYMBOLS      = 24;
-  localparam int HAZARD_EDGES = 20000;
+  localparam int HAZARD_EDGES = 22000;
   localparam int AXI_LEAD     = 4;
+
+  // The final revision decodes in one more lane stage and has a PRECODE
+  // register a lane
+`ifdef REVISION_FINAL
+  localparam bit    FINAL = 1'b1;
+  localparam string CASES = "tests/cases/final/";
+`else
+  localparam bit    FINAL = 1'b0;
+  localparam string CASES = "tests/cases/";
+`endif
+  localparam int LATENCY     = 10 + FINAL;
+  localparam int STIM_BITS   = 152;
+  localparam int EXPECT_BITS = 100;
   localparam int REPEATED     = -3;
 
   // Turns of the processes that run tests and parts of tests
@@ -47,6 +60,7 @@ module top_tb;
   localparam logic [15:0] STAT_SEL      = 16'h1C;
   localparam logic [15:0] STAT_DATA     = 16'h20;
   localparam logic [15:0] CAP_CTRL      = 16'h24;
+  localparam logic [15:0] PRECODE       = 16'h28;
 
   function automatic logic [15:0] lane_reg(input int lane, input logic [15:0] offset);
     return 16'h0100 + 16'h0040 * lane[15:0] + offset;
@@ -157,15 +171,15 @@ module top_tb;
   // ---------------------------------------------------------------------------
 
   // One bit wider than the lines and preset with that bit, to count the lines
-  logic [148:0] stim_load   [0:MAX_LINES-1];
-  logic [64:0]  expect_load [0:MAX_LINES-1];
+  logic [STIM_BITS:0]   stim_load   [0:MAX_LINES-1];
+  logic [EXPECT_BITS:0] expect_load [0:MAX_LINES-1];
   logic [32:0]  config_load [0:15];
   logic [96:0]  ops_mem     [0:2047];
   logic [32:0]  engine_mem  [0:8191];
   logic [72:0]  words_load  [0:MAX_LINES-1];
   logic [32:0]  status_load [0:7];
 
-  logic [144:0] stim_mem   [LANES][MAX_LINES];
+  logic [147:0] stim_mem   [LANES][MAX_LINES];
   logic [63:0]  expect_mem [LANES][MAX_LINES];
   logic [31:0]  config_mem [LANES][9];
   int           stim_lines   [LANES];
@@ -176,7 +190,7 @@ module top_tb;
 
   // Decisions and error signs of every valid word, and where each word sits
   logic [71:0]  words_mem  [LANES][MAX_LINES];
-  logic [31:0]  status_mem [LANES][5];
+  logic [31:0]  status_mem [LANES][7];
   int           word_count [LANES];
   int           word_line  [LANES][MAX_LINES];
   int           line_word  [LANES][MAX_LINES];
@@ -210,6 +224,7 @@ module top_tb;
   int  line_next    [LANES];
   int  last_line    [LANES];
   int  gap_edge     [LANES];
+  bit  pause_at     [LANES][MAX_EDGES];
   int  fed_line     [LANES][MAX_EDGES];
   int  last_fed     [LANES][MAX_EDGES];
   bit  valid_in     [LANES][MAX_EDGES];
@@ -281,21 +296,21 @@ module top_tb;
   task automatic load_lane(input int lane, input string dir, input bit with_expect);
     int n = 0;
     for (int i = 0; i < MAX_LINES; i++) begin
-      stim_load[i]   = {1'b1, 148'h0};
-      expect_load[i] = {1'b1, 64'h0};
+      stim_load[i]   = {1'b1, STIM_BITS'(0)};
+      expect_load[i] = {1'b1, EXPECT_BITS'(0)};
     end
     for (int i = 0; i < 16; i++) config_load[i] = {1'b1, 32'h0};
     $readmemh({dir, "stim.hex"}, stim_load);
     $readmemh({dir, "config.hex"}, config_load);
     if (with_expect) $readmemh({dir, "expect.hex"}, expect_load);
 
-    while (n < MAX_LINES && !stim_load[n][148]) begin
-      stim_mem[lane][n] = stim_load[n][144:0];
+    while (n < MAX_LINES && !stim_load[n][STIM_BITS]) begin
+      stim_mem[lane][n] = stim_load[n][147:0];
       n++;
     end
     stim_lines[lane] = n;
     n = 0;
-    while (n < MAX_LINES && !expect_load[n][64]) begin
+    while (n < MAX_LINES && !expect_load[n][EXPECT_BITS]) begin
       expect_mem[lane][n] = expect_load[n][63:0];
       n++;
     end
@@ -332,23 +347,25 @@ module top_tb;
       fail($sformatf("%swords.hex has %0d lines for %0d valid words", dir, word_count[lane], n));
   endtask
 
-  // Status codes 0, 1, 2, 6 and 7 after the drain
+  // Status codes 0, 1, 2, 6 and 7 after the drain, with 4 and 5 after 2 in the final revision
   task automatic load_status(input int lane, input string dir);
+    int lines = FINAL ? 7 : 5;
     for (int i = 0; i < 8; i++) status_load[i] = {1'b1, 32'h0};
     $readmemh({dir, "status.hex"}, status_load);
-    for (int i = 0; i < 5; i++) status_mem[lane][i] = status_load[i][31:0];
-    if (status_load[4][32] || !status_load[5][32]) fail({dir, "status.hex does not hold 5 lines"});
+    for (int i = 0; i < lines; i++) status_mem[lane][i] = status_load[i][31:0];
+    if (status_load[lines - 1][32] || !status_load[lines][32])
+      fail($sformatf("%sstatus.hex does not hold %0d lines", dir, lines));
   endtask
 
   task automatic load_workload();
     for (int lane = 0; lane < LANES; lane++)
-      load_lane(lane, $sformatf("tests/cases/top_workload/lane%0d/", lane), 1'b1);
+      load_lane(lane, $sformatf("%stop_workload/lane%0d/", CASES, lane), 1'b1);
   endtask
 
   task automatic load_adapt(input int lane);
-    load_lane(lane, "tests/cases/top_adapt/", 1'b0);
+    load_lane(lane, {CASES, "top_adapt/"}, 1'b0);
     for (int i = 0; i < 8192; i++) engine_mem[i] = {1'b1, 32'h0};
-    $readmemh("tests/cases/top_adapt/engine.hex", engine_mem);
+    $readmemh({CASES, "top_adapt/engine.hex"}, engine_mem);
     engine_lines = 0;
     while (engine_lines < 8192 && !engine_mem[engine_lines][32]) engine_lines++;
     if (engine_lines < 5 || engine_lines % 5 != 0) fail($sformatf("engine.hex has %0d lines", engine_lines));
@@ -372,8 +389,8 @@ module top_tb;
   task automatic take_cut(input int lane, input int e, input int line);
     cut_found[lane] = 1'b1;
     cut_mode[lane]  = 1'b0;
-    cut_edge[lane]  = e - 10;
-    for (int x = e - 10; x < e; x++) begin
+    cut_edge[lane]  = e - LATENCY;
+    for (int x = e - LATENCY; x < e; x++) begin
       fed_line[lane][x] = PAUSE;
       last_fed[lane][x] = line - 1;
     end
@@ -391,16 +408,18 @@ module top_tb;
     if (e < check_from[lane] || e > check_until[lane]) return;
     lane_checks++;
 
-    k = fed_at(lane, e - 10);
-    if (k >= 0 && k + 10 < expect_lines[lane]) begin
-      x = expect_mem[lane][k + 10];
+    k = fed_at(lane, e - LATENCY);
+    if (k >= 0 && k + LATENCY < expect_lines[lane]) begin
+      x = expect_mem[lane][k + LATENCY];
       if (x[63]) begin
         if (cut_mode[lane] && x[62] && got_valid === 1'b0) begin
           take_cut(lane, e, k);
         end else begin
-          expect_eq($sformatf("lane %0d dec_valid, line %0d", lane, k + 10), got_valid, x[62]);
-          if (x[62])
-            expect_eq($sformatf("lane %0d dec_data, line %0d", lane, k + 10), got_data, x[47:0]);
+          expect_eq($sformatf("lane %0d dec_valid, line %0d", lane, k + LATENCY), got_valid, x[62]);
+          if (x[62] && toggled[lane])
+            note_mode(lane, k, got_data);
+          else if (x[62])
+            expect_eq($sformatf("lane %0d dec_data, line %0d", lane, k + LATENCY), got_data, x[47:0]);
         end
       end
     end else begin
@@ -418,6 +437,50 @@ module top_tb;
     end
   endtask
 
+  // Lanes whose PRECODE changes in traffic: each word is matched against its
+  // decisions passed through and decoded, and the match is kept by word
+  localparam int PASSED = 0;
+  localparam int DECODED = 1;
+  localparam int EITHER = 2;
+
+  bit toggled [LANES];
+  int mode_of [LANES][MAX_LINES];
+
+  function automatic logic [47:0] gray_of(input logic [47:0] decisions);
+    logic [47:0] code;
+    for (int j = 0; j < SYMBOLS; j++)
+      code[2 * j +: 2] = {decisions[2 * j + 1], decisions[2 * j + 1] ^ decisions[2 * j]};
+    return code;
+  endfunction
+
+  // 1+D mod 4, with the last decision of the word before
+  function automatic logic [47:0] decoded_of(input logic [47:0] decisions, input logic [1:0] previous);
+    logic [47:0] symbols;
+    for (int j = 0; j < SYMBOLS; j++) begin
+      symbols[2 * j +: 2] = decisions[2 * j +: 2] + previous;
+      previous = decisions[2 * j +: 2];
+    end
+    return symbols;
+  endfunction
+
+  task automatic note_mode(input int lane, input int line, input logic [47:0] got);
+    int          word = line_word[lane][line];
+    logic [47:0] decisions, passed, decoded;
+    if (word < 0) begin
+      fail($sformatf("lane %0d word out for line %0d, which holds none", lane, line));
+      return;
+    end
+    decisions = words_mem[lane][word][47:0];
+    passed    = gray_of(decisions);
+    decoded   = gray_of(decoded_of(decisions, (word > 0) ? words_mem[lane][word - 1][47:46] : 2'd0));
+    checks++;
+    if (got == passed && got == decoded) mode_of[lane][word] = EITHER;
+    else if (got == passed)              mode_of[lane][word] = PASSED;
+    else if (got == decoded)             mode_of[lane][word] = DECODED;
+    else fail($sformatf("lane %0d word %0d is %h, neither %h passed through nor %h decoded", lane, word, got,
+                        passed, decoded));
+  endtask
+
   task automatic drive_lane(input int lane, input int e);
     bit           valid = 1'b0;
     logic [143:0] data  = '0;
@@ -428,7 +491,7 @@ module top_tb;
     end else if (repeat_feed[lane]) begin
       valid = 1'b1;
       data  = repeat_word;
-    end else if (stream_on[lane] && e >= stream_start[lane] && e != gap_edge[lane] &&
+    end else if (stream_on[lane] && e >= stream_start[lane] && e != gap_edge[lane] && !pause_at[lane][e] &&
                  line_next[lane] < stim_lines[lane] + DRAIN) begin
       line = line_next[lane];
       line_next[lane]++;
@@ -623,7 +686,7 @@ module top_tb;
   // ---------------------------------------------------------------------------
 
   function automatic logic [31:0] id_value();
-    return {16'h5DFE, ffe_taps, 8'h00};
+    return {16'h5DFE, ffe_taps, 8'(FINAL)};
   endfunction
 
   task automatic reset_all();
@@ -631,6 +694,7 @@ module top_tb;
       stream_on[lane]    = 1'b0;
       junk_feed[lane]    = 1'b0;
       repeat_feed[lane]  = 1'b0;
+      toggled[lane]      = 1'b0;
       cut_mode[lane]     = 1'b0;
       cut_found[lane]    = 1'b0;
       cut_edge[lane]     = -1;
@@ -654,6 +718,10 @@ module top_tb;
     read_expect(ID, OKAY, id_value());
   endtask
 
+  function automatic logic [31:0] code7_value();
+    return {24'b0, 4'(FINAL), ffe_taps[3:0]};
+  endfunction
+
   // Register image of a lane's config.hex
   function automatic logic [31:0] config_value(input int lane, input logic [15:0] offset);
     logic [31:0] thresh = config_mem[lane][3];
@@ -666,6 +734,7 @@ module top_tb;
       DLEV:        return {23'b0, config_mem[lane][4][8:0]};
       CDR_CTRL:    return {23'b0, config_mem[lane][7][0], 1'b0, config_mem[lane][6][2:0], 1'b0,
                            config_mem[lane][5][2:0]};
+      PRECODE:     return {31'b0, stim_mem[lane][0][147]};
       default:     return '0;
     endcase
   endfunction
@@ -678,11 +747,13 @@ module top_tb;
     write_expect(lane_reg(lane, THRESH_HIGH), config_value(lane, THRESH_HIGH), OKAY);
     write_expect(lane_reg(lane, DLEV),        config_value(lane, DLEV), OKAY);
     write_expect(lane_reg(lane, CDR_CTRL),    config_value(lane, CDR_CTRL), OKAY);
+    if (FINAL) write_expect(lane_reg(lane, PRECODE), config_value(lane, PRECODE), OKAY);
   endtask
 
   task automatic verify_lane(input int lane);
     logic [15:0] offsets [7] = '{FFE_COEF, DFE_H1, DFE_TAIL, THRESH_LOW, THRESH_HIGH, DLEV, CDR_CTRL};
     foreach (offsets[i]) read_expect(lane_reg(lane, offsets[i]), OKAY, config_value(lane, offsets[i]));
+    if (FINAL) read_expect(lane_reg(lane, PRECODE), OKAY, config_value(lane, PRECODE));
   endtask
 
   // Every writable bit of every lane register written, and held at 0 and at 1
@@ -779,6 +850,7 @@ module top_tb;
       symbols += 24 * $countones(valid_out[e]);
     $display("FIGURE symbols_per_cycle %0.2f", real'(symbols) / best_length);
     $display("FIGURE latency_cycles %0d", latency);
+    expect_eq("latency", latency, LATENCY);
     expect_eq("decision symbols over the sustained window", symbols, 192 * best_length);
   endtask
 
@@ -809,7 +881,7 @@ module top_tb;
     int n = 0;
     load_workload();
     for (int i = 0; i < 2048; i++) ops_mem[i] = {1'b1, 96'h0};
-    $readmemh("tests/cases/top_regs/ops.hex", ops_mem);
+    $readmemh({CASES, "top_regs/ops.hex"}, ops_mem);
     while (n < 2048 && !ops_mem[n][96]) n++;
     ops_lines = n;
     if (ops_lines < 100) fail($sformatf("ops.hex has %0d lines", ops_lines));
@@ -931,13 +1003,13 @@ module top_tb;
     write_expect(lane_reg(LANE, STAT_SEL), 32'd7, OKAY);
     read_expect(lane_reg(LANE, STAT_SEL), OKAY, 32'd7);
     write_expect(lane_reg(LANE + 1, STAT_SEL), 32'd7, OKAY);
-    read_expect(lane_reg(LANE + 1, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    read_expect(lane_reg(LANE + 1, STAT_DATA), OKAY, code7_value());
 
     // Re-enable and resume from the first word that was not accepted
     write_expect(LANE_ENABLE, 32'h0000_00FF, OKAY);
     poll(LANE_STATE, 32'h0000_FFFF, 32'h0000_00FF, 200, "lane never RUNNING again", value);
     read_expect(lane_reg(LANE, CAP_CTRL), OKAY, 0);
-    read_expect(lane_reg(LANE, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    read_expect(lane_reg(LANE, STAT_DATA), OKAY, code7_value());
     stream_start[LANE] = now + 2;
     stream_on[LANE]    = 1'b1;
 
@@ -1473,12 +1545,42 @@ module top_tb;
   // Harsh configurations on all lanes at once, programmed and read back through AXI.
   // The cases are rotated over the lanes with a core reset between rounds, so every
   // lane instance meets every saturation, and the exact-rail case ends the run.
+  // Burst counts held three times a lane while the first round's traffic
+  // runs, each read twice and with the longest burst of the same interval
+  task automatic hold_in_traffic(output int bursts [LANES], output int longest [LANES]);
+    logic [31:0] first, again, length;
+    foreach (bursts[lane]) begin
+      bursts[lane]  = 0;
+      longest[lane] = 0;
+    end
+    for (int turn = 0; turn < 3; turn++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_expect(lane_reg(lane, STAT_SEL), 32'd4, OKAY);
+        read_ok(lane_reg(lane, STAT_DATA), first);
+        read_ok(lane_reg(lane, STAT_DATA), again);
+        write_expect(lane_reg(lane, STAT_SEL), 32'd5, OKAY);
+        read_ok(lane_reg(lane, STAT_DATA), length);
+        write_expect(lane_reg(lane, STAT_SEL), 32'd0, OKAY);
+        expect_eq($sformatf("lane %0d held bursts read again in traffic", lane), again, first);
+        if (!FINAL) begin
+          expect_eq("held bursts at base", first, 0);
+          expect_eq("held longest burst at base", length, 0);
+        end
+        bursts[lane] += first;
+        if (length > longest[lane]) longest[lane] = length;
+      end
+  endtask
+
   task automatic run_stress();
-    logic [2:0] codes [5] = '{3'd0, 3'd1, 3'd2, 3'd6, 3'd7};
+    logic [2:0] codes [$];
+    int bursts [LANES], longest [LANES];
+    logic [31:0] value;
+    if (FINAL) codes = '{3'd0, 3'd1, 3'd2, 3'd4, 3'd5, 3'd6, 3'd7};
+    else       codes = '{3'd0, 3'd1, 3'd2, 3'd6, 3'd7};
     for (int round = 0; round <= LANES; round++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        string dir = (round == LANES) ? "tests/cases/lane_exact/"
-                                      : $sformatf("tests/cases/top_stress/lane%0d/", (lane + round) % LANES);
+        string dir = (round == LANES) ? {CASES, "lane_exact/"}
+                                      : $sformatf("%stop_stress/lane%0d/", CASES, (lane + round) % LANES);
         load_lane(lane, dir, 1'b1);
         load_status(lane, dir);
       end
@@ -1490,13 +1592,25 @@ module top_tb;
         verify_lane(lane);
       end
       start_streams(8'hFF, now + 4);
+      if (round == 0) hold_in_traffic(bursts, longest);
       wait_streams(8'hFF);
 
+      // Held intervals add up to the stream's bursts, and the longest is among them
       read_expect(LANE_STATE, OKAY, 32'h0000_00FF);
       for (int lane = 0; lane < LANES; lane++) begin
         foreach (codes[i]) begin
           write_expect(lane_reg(lane, STAT_SEL), {29'b0, codes[i]}, OKAY);
-          read_expect(lane_reg(lane, STAT_DATA), OKAY, status_mem[lane][i]);
+          if (round == 0 && FINAL && codes[i] inside {3'd4, 3'd5}) begin
+            read_ok(lane_reg(lane, STAT_DATA), value);
+            if (codes[i] == 3'd4)
+              expect_eq($sformatf("lane %0d bursts over four held intervals", lane), bursts[lane] + value,
+                        status_mem[lane][i]);
+            else
+              expect_eq($sformatf("lane %0d longest burst over four held intervals", lane),
+                        (value > longest[lane]) ? value : longest[lane], status_mem[lane][i]);
+          end else begin
+            read_expect(lane_reg(lane, STAT_DATA), OKAY, status_mem[lane][i]);
+          end
         end
         for (int code = 3; code <= 5; code++) begin
           write_expect(lane_reg(lane, STAT_SEL), code, OKAY);
@@ -1518,7 +1632,7 @@ module top_tb;
     logic [31:0] coef, h1, tail, dlev, value;
     logic [143:0] samples;
     for (int lane = 0; lane < LANES; lane++) begin
-      string dir = $sformatf("tests/cases/top_workload/lane%0d/", lane);
+      string dir = $sformatf("%stop_workload/lane%0d/", CASES, lane);
       load_lane(lane, dir, 1'b1);
       load_words(lane, dir);
     end
@@ -1724,7 +1838,7 @@ module top_tb;
 
     read_expect(lane_reg(1, STAT_SEL), OKAY, 32'd7);
     read_expect(lane_reg(4, STAT_SEL), OKAY, 32'd3);
-    read_expect(lane_reg(1, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    read_expect(lane_reg(1, STAT_DATA), OKAY, code7_value());
     read_expect(lane_reg(0, FFE_COEF), OKAY, config_mem[0][0]);
     write_expect(ENGINE_CTRL, 32'h000F_0000, OKAY);
     wait_streams(8'hFF);
@@ -1755,7 +1869,7 @@ module top_tb;
 
       write_expect(lane_reg(round, STAT_SEL), 32'd7, OKAY);
       read_expect(lane_reg(round, STAT_SEL), OKAY, 32'd7);
-      read_expect(lane_reg(round, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+      read_expect(lane_reg(round, STAT_DATA), OKAY, code7_value());
     end
 
     // An event with the bus idle, then a transfer at once
@@ -1822,6 +1936,7 @@ module top_tb;
   function automatic void queue_program(input int lane);
     logic [15:0] offsets [7] = '{FFE_COEF, DFE_H1, DFE_TAIL, THRESH_LOW, THRESH_HIGH, DLEV, CDR_CTRL};
     foreach (offsets[i]) queue_write(lane_reg(lane, offsets[i]), config_value(lane, offsets[i]), OKAY);
+    if (FINAL) queue_write(lane_reg(lane, PRECODE), config_value(lane, PRECODE), OKAY);
   endfunction
 
   function automatic void queue_capture_word(input int lane, input int start, input int word);
@@ -2011,7 +2126,7 @@ module top_tb;
     refused[4] = window(LANE, 0, 0);
     refused[5] = lane_reg(LANE, STAT_DATA);
     refused[6] = window(LANE, 64, 2);
-    load_words(LANE, $sformatf("tests/cases/top_workload/lane%0d/", LANE));
+    load_words(LANE, $sformatf("%stop_workload/lane%0d/", CASES, LANE));
     for (int lane = 0; lane < LANES; lane++) queue_program(lane);
     run_steps();
     start_streams(8'hFF, now + 4);
@@ -2023,7 +2138,7 @@ module top_tb;
     run_steps();
     find_capture(LANE, start);
     if (start >= 0) queue_capture_word(LANE, start, 9);
-    queue_read(lane_reg(LANE, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    queue_read(lane_reg(LANE, STAT_DATA), OKAY, code7_value());
     queue_coefficients(LANE, original, '0);
     run_steps();
     last_values(original);
@@ -2056,7 +2171,7 @@ module top_tb;
     queue_write(ENGINE_CTRL, 32'h000F_0000, OKAY);
     queue_write(LANE_ENABLE, 32'h0000_00FF, OKAY);
     queue_poll(LANE_STATE, 32'h0000_FFFF, 32'h0000_00FF, 200, "lane never RUNNING again");
-    queue_read(lane_reg(LANE, STAT_DATA), OKAY, {28'b0, ffe_taps[3:0]});
+    queue_read(lane_reg(LANE, STAT_DATA), OKAY, code7_value());
     queue_read(lane_reg(LANE, CAP_CTRL), OKAY, '0, 32'hFFFF_FFFC, "reserved bits after the enable");
     run_steps();
     stream_start[LANE] = now + 2;
@@ -2262,7 +2377,7 @@ module top_tb;
     int adapted [2] = '{LANE - 1, LANE + 1};
     int sampled [4] = '{0, 42, 84, 126};
     int start, since, last_idle = -1, first_busy = -1, last_running = -1, first_ended = -1;
-    foreach (adapted[i]) load_words(adapted[i], $sformatf("tests/cases/top_workload/lane%0d/", adapted[i]));
+    foreach (adapted[i]) load_words(adapted[i], $sformatf("%stop_workload/lane%0d/", CASES, adapted[i]));
     for (int lane = 0; lane < LANES; lane++) queue_program(lane);
     run_steps();
 
@@ -2370,7 +2485,7 @@ module top_tb;
     bit answered;
     logic [31:0] value;
     logic [1:0]  resp;
-    load_words(LANE, $sformatf("tests/cases/top_workload/lane%0d/", LANE));
+    load_words(LANE, $sformatf("%stop_workload/lane%0d/", CASES, LANE));
     queue_program(LANE);
     run_steps();
     start_streams(8'h01 << LANE, now + 4);
@@ -2441,7 +2556,7 @@ module top_tb;
     localparam int LANE = 2;
     int words [8] = '{0, 1, 11, 12, 63, 64, 115, 127};
     int start, second_issue, second_done;
-    load_words(LANE, $sformatf("tests/cases/top_workload/lane%0d/", LANE));
+    load_words(LANE, $sformatf("%stop_workload/lane%0d/", CASES, LANE));
     queue_program(LANE);
     run_steps();
     start_streams(8'h01 << LANE, now + 4);
@@ -2470,6 +2585,78 @@ module top_tb;
     run_steps();
   endtask
 
+  // PRECODE of lane 1, decoded from reset in the final revision's workload,
+  // cleared and set again, and that of lane 2 set and cleared, in traffic. A
+  // write with its handshake at edge x is sampled by the register map at edge
+  // x+1, so it applies from the word fed at edge x-5. The first two writes
+  // have that word and the one before it adjacent, after a two-edge ADC gap,
+  // and the last two have the gap just before that word. At base every write
+  // is refused with DECERR and every word passes through.
+  task automatic hazard_precode_toggle();
+    int lanes  [4] = '{1, 2, 1, 2};
+    bit values [4] = '{1'b0, 1'b1, 1'b1, 1'b0};
+    int gaps   [4] = '{-3, -3, -2, -2};
+    int applied [4];
+    int start, at, changes, decoded_words;
+    logic [1:0] resp;
+    foreach (lanes[i]) load_words(lanes[i], $sformatf("%stop_workload/lane%0d/", CASES, lanes[i]));
+    for (int lane = 1; lane <= 2; lane++) begin
+      for (int word = 0; word < word_count[lane]; word++) mode_of[lane][word] = NONE;
+      toggled[lane] = 1'b1;
+      queue_program(lane);
+    end
+    run_steps();
+    start_streams(8'h06, now + 4);
+    start = now + 4;
+
+    // Writes on the host's own edges, 150 edges apart
+    at = next_axi_edge + 200;
+    foreach (lanes[i]) begin
+      applied[i] = at - 5;
+      wait_until(at - 12);
+      pause_at[lanes[i]][applied[i] + gaps[i]]     = 1'b1;
+      pause_at[lanes[i]][applied[i] + gaps[i] + 1] = 1'b1;
+      while (now < at - AXI_LEAD) tick();
+      axi_write(lane_reg(lanes[i], PRECODE), {31'b0, values[i]}, 4'hF, resp);
+      expect_eq($sformatf("lane %0d PRECODE write response", lanes[i]), resp, FINAL ? OKAY : DECERR);
+      checks++;
+      if (aw_edge != at) fail($sformatf("PRECODE write placed at edge %0d, not %0d", aw_edge, at));
+      at += 150;
+    end
+    wait_streams(8'h06);
+    queue_read(lane_reg(1, PRECODE), FINAL ? OKAY : DECERR, FINAL ? 32'h1 : 32'h0);
+    queue_read(lane_reg(2, PRECODE), FINAL ? OKAY : DECERR, 32'h0);
+    run_steps();
+
+    // Each word decoded as the last write applied before its fed edge requires
+    for (int lane = 1; lane <= 2; lane++) begin
+      bit mode = FINAL && config_value(lane, PRECODE);
+      changes = 0;
+      decoded_words = 0;
+      for (int word = 0; word < word_count[lane]; word++) begin
+        bit wanted = mode;
+        foreach (lanes[i])
+          if (FINAL && lanes[i] == lane && word_edge[lane][word] >= applied[i]) wanted = values[i];
+        checks++;
+        if (mode_of[lane][word] == NONE)
+          fail($sformatf("lane %0d word %0d never came out", lane, word));
+        else if (mode_of[lane][word] != EITHER && mode_of[lane][word] != int'(wanted))
+          fail($sformatf("lane %0d word %0d fed at edge %0d %s, PRECODE %0d applies", lane, word,
+                         word_edge[lane][word], mode_of[lane][word] == DECODED ? "decoded" : "passed through",
+                         wanted));
+        if (word > 0 && word_edge[lane][word] - word_edge[lane][word - 1] > 1) changes++;
+        if (word > 0 && mode_of[lane][word] != mode_of[lane][word - 1])
+          $display("lane %0d: word %0d fed at edge %0d %s, word before fed at %0d", lane, word, word_edge[lane][word],
+                   mode_of[lane][word] == DECODED ? "decoded" : "passed through", word_edge[lane][word - 1]);
+        if (mode_of[lane][word] == DECODED) decoded_words++;
+      end
+      $display("lane %0d: PRECODE writes apply from edges %0d and %0d, %0d gaps, %0d words decoded", lane,
+               applied[lane - 1], applied[lane + 1], changes, decoded_words);
+      checks++;
+      if (changes < 2) fail($sformatf("lane %0d stream has %0d gaps", lane, changes));
+    end
+  endtask
+
   // The hazard tests in turn, each from a reset with the workload loaded.
   // Every test runs in a process of its own, because GCC takes far longer on
   // one C++ coroutine that holds them all than on several small ones. Long
@@ -2480,7 +2667,8 @@ module top_tb;
   endtask
 
   task automatic run_hazards(input string name);
-    string names [5] = '{"disable_read", "reset_race", "engine_timeout", "axi_reset_inflight", "capture_rearm"};
+    string names [6] = '{"disable_read", "reset_race", "engine_timeout", "axi_reset_inflight", "capture_rearm",
+                         "precode_toggle"};
     foreach (names[i]) begin
       if (name != "hazards" && name != names[i]) continue;
       current     = names[i];
@@ -2530,6 +2718,13 @@ module top_tb;
   end
 
   initial begin
+    wait (process_turn == 5);
+    hazard_setup();
+    hazard_precode_toggle();
+    process_turn = NONE;
+  end
+
+  initial begin
     wait (part_turn == TURN_UPDATE_WINDOW);
     run_update_window(part_lane);
     part_turn = NONE;
@@ -2554,7 +2749,7 @@ module top_tb;
     current = test;
     trace   = $test$plusargs("trace");
     if (test inside {"hazards", "disable_read", "reset_race", "engine_timeout", "axi_reset_inflight",
-                     "capture_rearm"}) begin
+                     "capture_rearm", "precode_toggle"}) begin
       run_hazards(test);
     end else begin
       int turn = NONE;
