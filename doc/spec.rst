@@ -513,7 +513,139 @@ slave idle.
 The workload run of each bench prints ``FIGURE symbols_per_cycle`` (24 for
 a lane, 192 for the top, counted over a sustained window of valid decision
 words) and ``FIGURE latency_cycles`` (10 at base, 11 in the final
-revision).
+revision). Both benches also fail when the measured latency differs from
+that of the revision.
+
+5.1 Bench runs
+--------------
+
+The lane bench (``tb/lane_tb.sv``) and the top bench (``tb/top_tb.sv``)
+run on both revisions. The final revision's build defines
+``REVISION_FINAL``, and the bench then reads its vectors from
+``tests/cases/final`` and expects that revision's latency, drop window,
+status code 7 and ID. The vectors and expected outputs are written by the
+reference model (``model/generate_cases.py``). Where a run checks decisions
+word by word, the bench decodes them itself from the resolved decisions in
+``words.hex`` as section 9.2 states. The lane runs are listed in the
+following table.
+
+=================  ==========================================================
+Run                Checks
+=================  ==========================================================
+workload           every output word and CDR code of a long stream, status
+                   after it, the figures
+gaps               the same with random ADC gaps
+capture            capture flags, refused reads, every field of all 128 words
+capture_rearm      an arm during a capture, then a capture with a gap every
+                   fifth edge
+reset              reset pulses in traffic with a capture armed after each,
+                   and in the final revision lone words with a pulse at N+8
+                   to N+12 and held counts through a long reset
+saturate           every saturation, with unordered thresholds
+saturate_hold      the same traffic with the CDR held, decoded in the final
+                   revision
+exact              both rails of the FFE and tail sums against a threshold
+cdr_hold           CDR state held from reset and held again
+capture_gap        one missing edge inside a capture, every word checked
+precode            precoding switched at random edges in traffic with gaps,
+                   codes 4 and 5 selected in segments, held counts checked at
+                   every edge. At base every word passes through and codes 4
+                   and 5 read 0.
+bursts             12 bursts a word until the count reaches 65,535, then one
+                   burst until its length does. At base as ``precode``.
+=================  ==========================================================
+
+The top runs are listed in the following table. ``hazards`` runs six tests
+in turn, each from a reset.
+
+=================  ==========================================================
+Run                Checks
+=================  ==========================================================
+workload           all lanes at full rate (odd lanes decoded in the final
+                   revision), the figures
+regs               register operations of the model, PRECODE included (DECERR
+                   at base)
+lane_disable       drain, refusals of a stopped lane and restart, with the
+                   decoded lanes 3 and 5 continuing across the stop in the
+                   final revision
+engine_abort       a disable during a pass
+adapt              one pass against the model, then passes on lane 1 fed with
+                   one repeated word (section 5.3)
+capture_collide    a refused host arm, the host write against the update
+                   (section 5.2)
+core_reset         the core reset alone in traffic, with a read held across it
+axi_reset          the AXI reset alone in traffic, with reads in service
+axi_phase          a held and a slipped AXI phase
+stress             harsh configurations on all lanes and every status code,
+                   and in the final revision burst counts held three times a lane
+                   in traffic, each read twice, whose intervals must add up
+                   to the stream's count and hold its longest burst
+adapt_all          a round over all lanes, all captures, arms during captures
+hazards            disable during the engine's reads, reset races, the pass
+                   time limit, an AXI reset during a capture read, a lane 2
+                   capture armed again while words arrive (complete words
+                   read back), PRECODE changed in traffic (section 5.2)
+=================  ==========================================================
+
+5.2 Host timing at the top
+--------------------------
+
+The top bench places AXI transfers on chosen core edges. A transfer whose
+handshake is at edge x is sampled by the register map at edge S = x+1, and
+a write reaches a lane slice register at edge x+3. A status read with its
+handshake at edge y sees a pass that ended at edge y+1 or earlier.
+
+The collision run replays one engine pass from reset until it knows the
+update edge E exactly, with status reads on both parities of core edges
+(one replay slips the host's AXI clock by a core cycle). It then lands h1
+writes at E-1, which must be stepped, and at E, E+1 and E+2, which must
+drop the step. A PRECODE write with its handshake at edge x must apply from
+the word fed at edge x-5 (section 9.5) and not before. The words on either
+side of that edge are adjacent in two cases and split by a two-edge ADC gap
+in two more.
+
+5.3 Checks seen to fail
+-----------------------
+
+Each check added for a known weakness was run once on a copy of the RTL
+with one change, and failed there while passing on the RTL. The copies are
+listed in the following table.
+
+====================  ==============================================  ============================
+Run                   Change in the copy                              Failure
+====================  ==============================================  ============================
+``adapt``             engine sample sign of symbol 21 loaded from     FFE_COEF 0x4002, not 0x4000
+                      every segment but its own (the surviving
+                      mutant)
+``capture_collide``   step drop window starting at E+1                h1 0x2A, not 0x29, for a
+                                                                      write landing at E
+``hazards``           PRECODE through one more register               a word fed at edge x-5
+                                                                      decoded
+``stress``            held burst copies loaded at every edge          second held read 0x0B,
+                                                                      not 0
+lane ``precode``      the same                                        held count 1, not 0
+lane ``gaps``         decoder's carried symbol cleared in a gap       a decoded word differs
+lane ``reset``        decoder's valid flop without reset              ``dec_valid`` 1 in reset
+====================  ==============================================  ============================
+
+The repeated word of ``adapt`` is chosen so that the engine's accumulators
+for ``c[0]`` and ``h[1]`` are exactly 0 with the reset taps, ``h`` at 0 and
+``dlev`` at 0, where each decision and error sign follows from one sample.
+Sample 21 is positive while bit 3 of every other segment of the word is 1,
+so a sample sign taken from a wrong segment moves ``c[0]``.
+
+5.4 Mutant shown to change no port
+----------------------------------
+
+The mutant that holds ``!arm`` at 1 in the sample accept of lane 2's capture
+(``rtl/lane/lane_capture.sv``) stays listed as a survivor. It only adds an
+SRAM write on an arm edge that carries a word during a capture. That write
+goes to the row of the old sample count, and the restarted capture writes
+every row again, whole, before ``cap_full`` rises. No read is accepted
+while ``cap_full`` is 0, and ``cap_busy`` and ``cap_full`` are never 1
+together, so the extra write is never read. The hazard test
+``capture_rearm`` arms lane 2 again while words arrive and reads complete
+words back, and passes on the mutated copy, as every other top run does.
 
 6. Floorplan
 ============
