@@ -81,6 +81,18 @@ record lane_function $?
 wait $top_job
 record top_function $?
 
+# The final revision's bench at both levels
+signoff_step lane_bench_final signoff/lane.toml -D revision=final --only lock,design,bench -j 3 \
+    --out build/signoff-ci/lane-final &
+lane_job=$!
+signoff_step top_bench_final signoff/top.toml -D revision=final --only lock,design,bench -j 3 \
+    --out build/signoff-ci/top-final &
+top_job=$!
+wait $lane_job
+record lane_bench_final $?
+wait $top_job
+record top_bench_final $?
+
 # ------------------------------------------------------------------------------
 # Placed lane, its constraints and the floorplan targets
 # ------------------------------------------------------------------------------
