@@ -55,7 +55,9 @@
       "+test=saturate_hold",
       "+test=cdr_hold",
       "+test=exact",
-      "+test=capture_gap"
+      "+test=capture_gap",
+      "+test=precode",
+      "+test=bursts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -174,7 +174,26 @@ INVERTER = re.compile(r"^INV")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L"}
 
 
+def enable_nets(module):
+    """Nets that carry scan_en through buffers, 1 in shift mode."""
+    nets, stack = set(), ["scan_en"]
+    while stack:
+        net = stack.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        if net in module.aliases:
+            stack.append(module.aliases[net])
+        for name, pin in module.loads.get(net, []):
+            cell, pins = module.instances[name]
+            if BUFFER.match(cell) and pin == "A":
+                stack.append(pins["Y"])
+    return nets
+
+
 def next_stops(module, net):
+    if not hasattr(module, "enables"):
+        module.enables = enable_nets(module)
     stops, seen, stack = [], set(), [(net, 0)]
     while stack:
         net, inversions = stack.pop()
@@ -199,6 +218,11 @@ def next_stops(module, net):
                 stack.append((pins["Y"], inversions))
             elif INVERTER.match(cell) and pin == "A":
                 stack.append((pins["Y"], inversions + 1))
+            elif cell.startswith("AND2") and pin in ("A", "B"):
+                # A gate with scan_en passes the chain in shift mode
+                other = pins["B" if pin == "A" else "A"]
+                if other in module.enables:
+                    stack.append((pins["Y"], inversions))
     return stops
 
 
