@@ -11,136 +11,129 @@ clock, the register map, a sign-sign LMS engine shared by the lanes and the
 lane clock-enable control. The lane partition `dfe_lane` is hardened once and
 placed eight times in the top `sentosa_dfe`.
 
-![Routed top with its eight lanes (run top-route-pipeline)](runs/top-route-pipeline.png)
+![Routed top with its eight lanes (run top-route-closure)](runs/top-route-closure.png)
 
-The lane is **signed off**: `signoff run signoff/lane.toml` ends in
-SIGNOFF PASS on the routed lane of run lane-route-split. The top is **not
-signed off**. Its full sign-off run on the routed top of run
-top-route-pipeline ended in SIGNOFF FAIL with 24 groups passed: slack,
-clocks and electrical are open and IR drop failed (see `signoff/pending`),
-and structure failed on its configuration and passes since.
+Both levels of the base revision have been through the full sign-off
+command in this build. The lane was rebuilt from an empty build folder with
+the present flow and ends in **SIGNOFF PASS** (run lane-clean-base). The top
+was built on that lane's views from an empty top folder, with an ECO round
+and one scripted patch round in shift mode (run top-route-closure), and its
+sign-off run ends in TOP_VERDICT. `make signoff` has not yet run end to end
+from a clean checkout (see Status).
 
-The lane RTL is frozen at commit f171bee (unchanged since 28a22d6). The top
-RTL changed after the freeze for reported timing misses: commits 69eb2c7
-and c111340 register the engine update where it enters each lane slice and
-take register reads through one more cycle (the routed top carries these),
-and commits 50e7172 and a0a3bbc let each slice step its own coefficients
-from registered step flags of the engine. The last change passes the bench,
-coverage and mutants and is not yet laid out.
+The lane RTL is frozen at commit f171bee (unchanged since 28a22d6); the
+final revision's additions stand behind `REVISION_FINAL` and leave the base
+netlist byte-identical. The top RTL changed after the freeze for reported
+timing misses: commits 69eb2c7 and c111340 (engine update registered at each
+slice, reads through one more cycle), 50e7172 and a0a3bbc (slices step their
+own coefficients), 43ce424 (a reset copy for each lane clock gate, for the
+-52.2 ps path from `lane_rst_n[7]` to lane 7's gate enable in sign-off's
+timing group) and 0a2e165 (engine capture responses registered beside each
+lane, for -46.4 ps from lane 6's `cap_rd_ack` at global route).
 
 ## Targets and results
 
-The targets are the specification's. Each figure names the run or check
-that made it. Timing is at SS with 5% OCV and the specification's
-uncertainty, read by `signoff run` unless another source is named. Run
-lane-route-split was built with the flow of commit 60fb8bd and its ECO
-round with that of commit a298467, on RTL f171bee. Run top-route-pipeline
-was built with the flow of commit 4379209 on RTL c111340 and its ECO round
-with that of commit 2872e07; its sign-off ran at commit bb33faf. The own
-checks were run at commit a0a3bbc on those databases. The open
-misses stand in `signoff/pending`.
+The targets are the specification's. Timing is at SS with 5% OCV and the
+specification's uncertainty, read by `signoff run` unless another source is
+named. Run lane-clean-base was built at commit 773b76a (flow of be69eca) on
+RTL f171bee. Run top-route-closure was built at commits 4cda4ee (synthesis to
+clock tree), df0197c (route), 5ded492 (ECO round) and 0d9bd65 (patch round)
+on RTL 0a2e165, and signed off at commit 27999cf. The own checks named below ran on those databases at the
+same commit. The final revision has RTL, model, bench and a first lane
+layout, but no sign-off run.
 
-| Item | Target | Result | Source |
-|---|---|---|---|
-| Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | bench workload runs |
-| Latency | at most 12 cycles | 10 | bench workload runs |
-| Lane cells (FFE_TAPS 2) | about 26,000 | 50,450 synthesized | lane sign-off, run lane-route-split |
-| Top own cells | about 12,000 | 13,740 synthesized (RTL c111340), 15,374 (RTL 50e7172) | synthesis logs |
-| Lane sign-off | SIGNOFF PASS | PASS (28 groups) | run lane-route-split |
-| Lane setup / hold | 0 ps / 0 ps | +6.6 ps / +8.0 ps | lane sign-off, run lane-route-split |
-| Lane clock slew at TT | at most 60 ps | 46.4 ps | lane sign-off, run lane-route-split |
-| Lane static IR drop | 0.75% a rail | 0.45% VDD, 0.38% VSS | lane sign-off, run lane-route-split |
-| Lane power at SS | none set | 39.8 mW | lane sign-off, run lane-route-split |
-| Top setup / hold, routed | 0 ps / 0 ps | -235.5 ps (579 endpoints) / func passes, shift -63.8 ps (50 endpoints) | top sign-off, run top-route-pipeline |
-| Top clock slew at TT | at most 60 ps | 62.8 ps at 1 of 3,467 pins | top sign-off, run top-route-pipeline |
-| Top port register skew | at most 45.2 ps | 113.4 ps at 10 of 17 registers | top sign-off, run top-route-pipeline |
-| Top static IR drop | 1.75% a rail | 3.70% VDD, 4.15% VSS | top sign-off, run top-route-pipeline |
-| Insertion delay, core_clk pin to any flop | at most 595 ps | lanes up to 555.9 ps, top registers up to 760.2 ps (estimate) | `scripts/clock_insertion.py` |
-| Flat setup / hold | 0 ps / 0 ps | -294.8 ps at SS / -44.3 ps at FF (estimate) | `scripts/flat_timing.py` |
-| Lane utilization | 52% | 52.89% final (52.96% at floorplan) | `scripts/check_floorplan.py` on run lane-route-split |
-| Channels between lanes | at most 12 um | 10.242 um | `scripts/check_floorplan.py` on run top-route-pipeline (pass) |
-| SLVT share | at most 32% | lane 10.06%, top 8.67%, whole 9.97% (final netlists) | `scripts/slvt_share.py` |
-| Idle power ratio | at most 15% | 6.81% | `scripts/idle_power.py` |
+| Item | Target | Base | Final | Source |
+|---|---|---|---|---|
+| Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | 24 / not run | bench workload runs |
+| Latency | at most 12 cycles | 10 | 11 | bench workload runs (final: lane bench) |
+| Lane cells (FFE_TAPS 2) | about 26,000 / 28,000 | 50,450 | 54,141 | synthesis |
+| Top own cells | about 12,000 | 16,823 | 16,847 | synthesis |
+| Lane sign-off | SIGNOFF PASS | PASS (28 groups) | not run | run lane-clean-base |
+| Lane setup / hold | 0 ps / 0 ps | +3.7 ps / +8.5 ps | -83.6 ps / +7.9 ps (flow, first ECO round) | lane sign-off; final: flow reports |
+| Lane clock slew at TT | at most 60 ps | 44.0 ps | not run | lane sign-off |
+| Lane static IR drop | 0.75% a rail | 0.46% VDD, 0.38% VSS | not run | lane sign-off |
+| Lane power at SS | none set | 39.8 mW | not run | lane sign-off |
+| Lane die | 75.006 by 223.02 um | 16,727.8 um2 | same outline | lane sign-off, floorplan script |
+| Top sign-off | SIGNOFF PASS | TOP_VERDICT_SHORT | not built | run top-route-closure |
+| Top setup / hold | 0 ps / 0 ps | TOP_SLACK | not built | top sign-off |
+| Top clock slew at TT | at most 60 ps | TOP_SLEW | not built | top sign-off |
+| Top port register skew | at most 45.2 ps | TOP_PORT | not built | top sign-off |
+| Top static IR drop | 1.75% a rail | TOP_IR | not built | top sign-off |
+| Summed IR drop, lane and top | 2.5% a rail | SUM_IR | not built | specification, section 7 |
+| Top power at SS | none set | TOP_POWER | not built | top sign-off |
+| Insertion delay, core_clk pin to any flop | at most 595 ps | 606.4 ps (lanes 2 and 3), top registers 506.8 to 599.6 ps, lanes 4 to 7 up to 576.1 ps | not built | `scripts/clock_insertion.py` (fail) |
+| Flat setup / hold | 0 ps / 0 ps | func -22.5 ps at SS / +21.0 ps SS, +6.1 ps FF; shift passes | not built | `scripts/flat_timing.py` (setup fails) |
+| Lane utilization | 52% base, 57% final | 52.89% | 56.53% (placed) | `scripts/check_floorplan.py` |
+| SLVT share | at most 32% | lane 10.04%, top 4.02%, whole 9.70% (final netlists) | not built | `scripts/slvt_share.py` |
+| Idle power ratio | at most 15% | 6.56% | not built | `scripts/idle_power.py` |
 
-The lane is about twice its planned size at every FFE tap count (56,524
-mapped cells at two taps before the capture read port was reduced, 65,420 at
-three and 70,615 at four, all with the same synthesis script), so its
-outline was derived from the real netlist: 73.9 by 221.9 um of core. The top
-die is 706.3 by 260.3 um. The function was neither padded nor cut to
-approach the estimate.
+The lane is about twice its planned size at every FFE tap count, so its
+outline was derived from the real netlist (specification, section 6). The
+function was neither padded nor cut to approach the estimate.
 
 ## Status
 
 Closed:
-- Specification, interface description, plan review tables (the plan review
-  and a second review of five hazard cases, each with its covering run).
-- Bit-exact Python reference model and its generated vectors.
-- Full RTL of both levels. Both reset pins are synchronized on both edges
-  by plain flops, and the engine gives up a pass after 4096 cycles on a
-  lane without ADC words.
-- Lane and top testbenches, every run passing on RTL (lane 13 runs, top 15
-  items), coverage and mutants passing at both levels, all in CI.
-- Lane: placement, a clock tree with its clock gates balanced inside it and
-  slow leaves split, routing, an ECO round that routes the whole lane again
-  on its guides, GDS, timing views from the final lane one corner a session,
-  and SIGNOFF PASS (run lane-route-split).
-- Top: floorplan with a 112-row strip, power grid to M9 with the bump feed
-  points of `signoff/top_bumps.toml`, the designed clock structure (root
-  buffer, symmetric lane trunk, lane gates at the lane pins, a register
-  delay line sized to the lane's latency), CDR code and ADC valid runs down
-  the channels with repeaters, a tie cell for each constant lane pin,
-  routing with no router marker, an ECO round for hold at FF, GDS and the
-  full sign-off run (run top-route-pipeline). Every net has full parasitics.
-- Own checks, each run on the final databases: four-state reset
-  simulation, scan shift through every chain, SLVT share, reset structure
-  and idle power ratio pass; flat timing and clock insertion run and fail
-  (see below). Floorplan and outline comparison and bump feed points as
-  before. `make signoff` builds both levels to GDS and runs the command and
-  these checks.
+- Specification, interface description and plan review tables, with the
+  final revision's decoder, error-burst counters, top register bits,
+  latency of 11 cycles and reset window (section 9), and the review of
+  those additions (findings F1 to F3) with their covering runs.
+- Bit-exact Python reference model of both revisions and its generated
+  vectors (`tests/cases`, `tests/cases/final`).
+- Full RTL of both levels and both revisions.
+- Lane and top testbenches for both revisions; the bench passes on RTL at
+  both levels of both revisions; coverage and mutants pass on the base
+  revision at both levels. The two control mutants that survived before
+  now fail a bench run (the engine's sample-sign segment select) or are
+  argued in the test plan to change no port (lane 2's capture arm, listed).
+- Lane: SIGNOFF PASS from an empty build with the present flow (run
+  lane-clean-base).
+- Top: clock structure without synthesis clock gates, the AXI gate fed
+  from the register tree's first net, port and late registers on nearby
+  leaves, scan outputs gated by `scan_en`, the route stage's repair on
+  global-route parasitics (it now passes its own -20 ps gate unattended),
+  the AXI crossings repaired in the two-corner sessions and checked one
+  corner a session, and a power grid redrawn from the IR map (run
+  top-route-closure).
+- Own checks on the final databases: four-state reset simulation, reset
+  structure, scan shift through the lane's 8 and the top's 16 chains, SLVT share, idle power
+  ratio and flat hold in both modes pass, and every driver with a load has
+  parasitics in the flat sessions (the 1,577 without are loadless: dummy
+  clock loads, unused SRAM outputs and AXI byte-offset bits). The outline
+  and pin comparison of the routed base and final lanes passes.
 
 Open:
-- Top setup: -235.5 ps at SS. The worst paths are the engine's update
-  (gathered from the eight slices, stepped and broadcast back along the
-  strip in one cycle), slice paths that the ECO's hold buffers lengthened,
-  the chain ends to scan_out, lane resets to the lane clock gates, and
-  lane 7's ADC valid gate (-46.8 ps, from -302.3 ps at global route before
-  the gate moved to the band). The
-  RTL of commit 50e7172 removes the engine's gather. A top on it with the
-  present flow, routed without an ECO round, read -52.2 ps of setup at 33
-  endpoints, hold -20.2 ps at FF and -133.1 ps in shift mode, port register
-  skew 152.1 ps at 2 of 16 registers and no slew miss in sign-off's timing
-  group alone (run top-route-pipeline). It has had no full sign-off run.
-- Top hold in shift mode at the AXI inputs (-63.8 ps at SS), top port
-  register skew (113.4 ps at 10 of 17 registers) and one clock pin at
-  62.8 ps of slew at TT. The port register clock step and the 50 um limit
-  on clock gate moves came after this top's tree, and the tree stage with
-  them estimated the port registers within 14.6 ps of the mean on the same
-  placement; they have not been routed.
-- Top slew: 0.64 ns on a synthesis clock gate's clock pin, moved 224 um up
-  its branch, and 0.60 ns on the lane clock gates' SE pins, behind a
-  scan_en tree built before the gates moved. Both steps are changed in the
-  flow (commit 2872e07) and not yet routed.
-- Top static IR drop of 3.70% on VDD and 4.15% on VSS against 1.75%, worst
-  inside the lanes, which take their supply through sparse M7 straps.
-- Own checks on the routed levels: flat timing fails (setup -294.8 ps at
-  SS on the chain end to scan_out, hold -44.3 ps at FF on lane status to
-  slice read data), and the insertion delay to the top's registers reaches
-  760.2 ps against 595 ps, while every lane register is within 556 ps.
-  Both read 1,652 drivers without parasitics in the flat session, so their
-  figures are estimates.
-- The collision check added to test=capture_collide fails when the engine
-  step is never dropped, but passed on a copy whose drop window was one
-  edge shorter, so it does not pin the window's first edge.
-- Two control mutants survive: an engine sample-sign segment select
-  (lms_engine line 280) and `!arm` stuck at 1 in lane 2's capture.
-- The signed-off lane was built before commit 2872e07 changed the tree
-  and ECO stages of both levels, so a clean build now gives a lane that has
-  not been through sign-off.
-- `make signoff` has not been run end to end from a clean checkout; its
-  steps were run one at a time in this build, and the top's route stage
-  stops at its global-route setup gate (-20 ps), so the top's routes were
-  resumed by hand (ROUTE_RESUME=1).
-- The final revision.
+- `make signoff` has not run end to end from a clean checkout. In this
+  build the lane's stages were kept with `make -o` after shared flow files
+  changed in parts that act only at the top (its synthesis was run again
+  and gave a byte-identical netlist), and the top needed steps that the
+  flow now makes on its own but that a clean top has not yet been built
+  with: its route stage lost its database to the crossing check once and
+  was resumed from the written copy, and its patch round (scan output gate
+  order, two clock leaves, shift-mode hold) stands for the placement and
+  tree-stage changes of commit 0d9bd65. A clean run takes about five hours
+  on this machine.
+- Insertion delay misses the specification's 595 ps by 11.4 ps at lanes 2
+  and 3 (606.4 ps at their capture buffers' `write_samples[7]`); lanes 0
+  and 1 reach 589.7 ps and lanes 4 to 7 576.1 ps, so the west half of the
+  lane trunk is slower although it is symmetric by construction: its
+  wires read up to 9 ps more than their mirror images in the east at each
+  of three stages (run top-route-closure); the routes were not inspected
+  and no fix was tried. The top's registers now read 599.6 ps at most (760.2 ps
+  before), 4.6 ps over.
+- Flat setup misses by 22.5 ps at SS on the paths from the west lanes' CDR
+  code registers to the top's `cdr_code` ports (lanes 1, 3 and 2 and, by
+  11.1 ps, lane 7). Sign-off's top run, which uses the lanes' timing views,
+  passes them; the flat figures carry the later clock of the west lanes.
+- The final revision: the lane was laid out once (setup -83.6 ps after
+  its ECO round, on the threshold register's fan-out to the preliminary
+  slicer) and has no sign-off run; the final top has not been built;
+  coverage and mutants of the final revision were run outside CI only;
+  hand-off views, the per-lane report table, the integration notes and
+  release 1.0 are not done.
+- Mutant `!arm` stuck at 1 in lane 2's capture survives; the test plan
+  (specification, section 5) argues that it changes no port, and it stays
+  listed.
 
 ## Tools
 
@@ -155,10 +148,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-`.ci/run` checks the tools and calls it; it took 20 minutes on this
-machine's 15 cores. It runs the model's self-test, the vector rebuild,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-lane flow through placement with early views, `signoff run --early` on the
+`.ci/run` checks the tools and calls it; it took 22 minutes on this
+machine's 15 cores (fresh clone of commit ddb78b1, empty HOME). It runs the
+model's self-test, the vector rebuild, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the final revision's
+bench at both levels, the lane flow through placement with early views, `signoff run --early` on the
 placed lane and on the top's synthesized netlist, and the floorplan check
 with its rejection test.
 
