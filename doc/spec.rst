@@ -847,19 +847,17 @@ understate it. With M7 straps every 5.4 um over the lanes, the run from the
 nearest vias to a pin's middle is at most 1.3 mV of the top's figure.
 
 The readings on the base revision are given in the following table. The
-lane figure is the lane's own sign-off. The top figure is sign-off's ir
-group on a copy of the routed base top whose grid was rebuilt as in the
-Sentosa-DFE Floorplan, section 6, fed at the bump points of
-``signoff/top_bumps.toml``. The sum takes the top's worst point, which lies
-among the strip's clock buffers, although the lanes' pins read at most 5.2
-mV.
+lane figure is the sign-off of run lane-clean-base, and the top figure is
+sign-off's ir group on the routed top of run top-route-closure, fed at the
+bump points of ``signoff/top_bumps.toml``. The sum takes the top's worst
+point wherever it lies.
 
 ==========  ==================  ==================
 Level       VDD                 VSS
 ==========  ==================  ==================
-lane        2.85 mV, 0.45%      2.40 mV, 0.38%
-top         5.76 mV, 0.91%      6.43 mV, 1.02%
-sum         8.61 mV, 1.37%      8.83 mV, 1.40%
+lane        2.87 mV, 0.46%      2.38 mV, 0.38%
+top         5.17 mV, 0.82%      5.11 mV, 0.81%
+sum         8.04 mV, 1.28%      7.49 mV, 1.19%
 limit       15.75 mV, 2.50%     15.75 mV, 2.50%
 ==========  ==================  ==================
 

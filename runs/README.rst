@@ -31,7 +31,7 @@ top-route-strip        6bb006e  route    -238.4      -75,255.1    -39.3 (FF)  no
 lane-route-split       a298467  eco      +6.6 (SO)   0.0 (SO)     +8.0 (SO)   none          0         7,541 um2
 top-route-pipeline     2872e07  eco      -235.5 (SO) see record   -63.8 (SO)  none          0         4,258 um2
 lane-clean-base        773b76a  eco      +3.7 (SO)   0.0 (SO)     +8.5 (SO)   none          0         7,543 um2
-top-route-closure      0d9bd65  eco      TOPROW
+top-route-closure      0d9bd65  eco      +4.0 (SO)   0.0 (SO)     +7.5 (SO)   none          0         see record
 lane-final-first       f2f82c4  eco      -83.6       -608.1       +7.9 (FF)   none          0         see record
 =====================  =======  =======  ==========  ===========  ==========  ============  ========  ==========
 

@@ -176,7 +176,43 @@ the flow. The flow was changed to match for a clean build: the gate goes
 ahead of the buffer at placement, and the shift-mode hold repair after the
 tree leaves `scan_en` free.
 
-SIGNOFF_RESULT
+Sign-off on the patched top (`signoff run signoff/top.toml -D
+revision=base -j 6 --record`, at commit 27999cf) passed 25 groups and failed
+none before it was stopped, after 40 minutes, to leave time to land this
+work: lock, size, placement, structure, design, equiv, crossings,
+parasitics, grid, electrical, slack, corners, power, bench, macros,
+coverage, clocks, exceptions, constrained, sdc, routing, lvs, rtl, ir and
+gatesim. Its drc group had checked 25 of 384 windows and its mutants group
+had not ended, so the run wrote no report and gave no verdict. An earlier
+run on the same database was killed by the kernel's out-of-memory killer
+while several Verilator builds ran beside it. The drc group then ran alone
+with 14 jobs: DRC_RESULT.
+
+::
+
+   PASS  slack        30 of 30 items passed, 405 s
+   PASS  clocks       13 of 13 items passed, 743 s
+   PASS  lvs          7 of 7 items passed, 924 s
+   PASS  ir           2 of 2 items passed, 1005 s
+
+The following table compares the figures with the top of run
+top-route-pipeline.
+
+==============================  ==================  ==================
+Figure (sign-off)               top-route-pipeline  top-route-closure
+==============================  ==================  ==================
+Setup at SS                     -235.5 ps (579)     +4.0 ps
+Hold, func, worst corner        passes              +7.5 ps (FF)
+Hold, shift, worst corner       -63.8 ps (50)       +7.5 ps (FF)
+Port register skew              113.4 ps            passes
+Clock slew at TT                62.8 ps             passes
+Slew                            0.636 ns            passes
+Static IR drop, VDD / VSS       3.70% / 4.15%       0.82% / 0.81%
+DRC                             passes              DRC_TABLE
+==============================  ==================  ==================
+
+The slack figures are read from the run's own timing reports (worst of
+every path group), since the run wrote no report.json.
 
 Own checks
 ----------

@@ -17,8 +17,10 @@ Both levels of the base revision have been through the full sign-off
 command in this build. The lane was rebuilt from an empty build folder with
 the present flow and ends in **SIGNOFF PASS** (run lane-clean-base). The top
 was built on that lane's views from an empty top folder, with an ECO round
-and one scripted patch round in shift mode (run top-route-closure), and its
-sign-off run ends in TOP_VERDICT. `make signoff` has not yet run end to end
+and one scripted patch round in shift mode (run top-route-closure). Its
+sign-off run passed 25 groups and failed none, but was stopped before its
+drc and mutants groups ended, so the top has no verdict yet; drc ran again
+on its own (see the run record). `make signoff` has not yet run end to end
 from a clean checkout (see Status).
 
 The lane RTL is frozen at commit f171bee (unchanged since 28a22d6); the
@@ -54,13 +56,13 @@ layout, but no sign-off run.
 | Lane static IR drop | 0.75% a rail | 0.46% VDD, 0.38% VSS | not run | lane sign-off |
 | Lane power at SS | none set | 39.8 mW | not run | lane sign-off |
 | Lane die | 75.006 by 223.02 um | 16,727.8 um2 | same outline | lane sign-off, floorplan script |
-| Top sign-off | SIGNOFF PASS | TOP_VERDICT_SHORT | not built | run top-route-closure |
-| Top setup / hold | 0 ps / 0 ps | TOP_SLACK | not built | top sign-off |
-| Top clock slew at TT | at most 60 ps | TOP_SLEW | not built | top sign-off |
-| Top port register skew | at most 45.2 ps | TOP_PORT | not built | top sign-off |
-| Top static IR drop | 1.75% a rail | TOP_IR | not built | top sign-off |
-| Summed IR drop, lane and top | 2.5% a rail | SUM_IR | not built | specification, section 7 |
-| Top power at SS | none set | TOP_POWER | not built | top sign-off |
+| Top sign-off | SIGNOFF PASS | no verdict: 25 groups passed, none failed; drc DRC_SHORT; mutants not finished in that run | not built | run top-route-closure |
+| Top setup / hold | 0 ps / 0 ps | +4.0 ps at SS / +7.5 ps at FF, shift hold +7.5 ps | not built | top sign-off |
+| Top clock slew at TT | at most 60 ps | passes (one pin read 63.4 ps before the patch round) | not built | top sign-off |
+| Top port register skew | at most 45.2 ps | passes | not built | top sign-off |
+| Top static IR drop | 1.75% a rail | 0.82% VDD (5.17 mV), 0.81% VSS (5.11 mV) | not built | top sign-off |
+| Summed IR drop, lane and top | 2.5% a rail | 1.28% VDD (8.04 mV), 1.19% VSS (7.49 mV) | not built | lane and top sign-off, added |
+| Top power at SS | none set | power group passes; figure not written (run stopped) | not built | top sign-off |
 | Insertion delay, core_clk pin to any flop | at most 595 ps | 606.4 ps (lanes 2 and 3), top registers 506.8 to 599.6 ps, lanes 4 to 7 up to 576.1 ps | not built | `scripts/clock_insertion.py` (fail) |
 | Flat setup / hold | 0 ps / 0 ps | func -22.5 ps at SS / +21.0 ps SS, +6.1 ps FF; shift passes | not built | `scripts/flat_timing.py` (setup fails) |
 | Lane utilization | 52% base, 57% final | 52.89% | 56.53% (placed) | `scripts/check_floorplan.py` |
