@@ -186,7 +186,8 @@ gatesim. Its drc group had checked 25 of 384 windows and its mutants group
 had not ended, so the run wrote no report and gave no verdict. An earlier
 run on the same database was killed by the kernel's out-of-memory killer
 while several Verilator builds ran beside it. The drc group then ran alone
-with 14 jobs: DRC_RESULT.
+with 14 jobs (`--only drc`), and had not finished when this record was
+written, so the top's DRC on the new power grid is unchecked.
 
 ::
 
@@ -208,7 +209,7 @@ Port register skew              113.4 ps            passes
 Clock slew at TT                62.8 ps             passes
 Slew                            0.636 ns            passes
 Static IR drop, VDD / VSS       3.70% / 4.15%       0.82% / 0.81%
-DRC                             passes              DRC_TABLE
+DRC                             passes              not finished
 ==============================  ==================  ==================
 
 The slack figures are read from the run's own timing reports (worst of
