@@ -135,6 +135,18 @@ Open:
 - Mutant `!arm` stuck at 1 in lane 2's capture survives; the test plan
   (specification, section 5) argues that it changes no port, and it stays
   listed.
+- Known weaknesses of the checks: the collision run pins the start of the
+  host write's drop window but not its end (a window ending one edge early
+  looks the same at the ports); the top bench's host timing (sample one
+  edge after the handshake, slice write three edges after it) is assumed
+  from the specification, not measured; the final lane's reset vectors
+  hold fewer than 128 words between resets, so capture after reset is
+  checked at base only; the top's in-traffic burst reads check sums and the
+  maximum, not each interval. The top's IR analysis draws each lane's
+  current at the middle of its pins, which favours the centred straps; a
+  circuit simulation that spread the current read less drop, but its
+  corrected run was not finished. The cells-by-unit table comes from a
+  hierarchical synthesis that adds up to 14% more cells than the flat one.
 
 ## Tools
 
