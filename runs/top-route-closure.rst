@@ -11,10 +11,14 @@ Run top-route-closure: the top's misses fixed by class
 The top was built from an empty top folder on the timing views of run
 lane-clean-base, from synthesis to GDS, with `make revision=base THREADS=8
 top-gds`. Its RTL is that of commit 0a2e165 (the step-update engine of
-commit 50e7172 plus the two changes below), and its flow that of commit
-4cda4ee up to the clock tree, df0197c for the route stage and commit 5ded492 for the ECO round and commit 0d9bd65 for a patch round. Four
-scratch tops of the same RTL and flow up to global route (build folder
-`exp`, on the lane views of run lane-route-split) found the causes below.
+commit 50e7172 plus the two changes below). Its flow was that of commit
+4cda4ee up to the clock tree, of df0197c for the route stage, of 5ded492
+for the ECO round and of 0d9bd65 for a patch round. Scratch tops of the
+same RTL up to global route (build folder `exp`, on the lane views of run
+lane-route-split) found the causes below. The lane's stages were kept with
+`make -o` after the shared synthesis and route scripts changed in parts
+that act only at the top; the lane's synthesis, run again with the changed
+script, gave a byte-identical netlist.
 
 Clock gates from synthesis
 --------------------------
@@ -132,7 +136,9 @@ the table. The crossings are now repaired with the rest in every
 two-corner session, hold on them is repaired at SS and at FF in sessions of
 one corner after the tree, and each stage's database is checked one corner
 a session (flow/top/crossings.tcl), the ECO round's as a requirement of
-`top-gds`. A generated clock sourced at the gate's clock pin instead of the
+`top-gds`. The route stage's check once deleted its database through
+make's rule for failed targets, and the ECO round started from the copy
+that the stage had written as `6_final.odb`. A generated clock sourced at the gate's clock pin instead of the
 port was tried in a two-corner session and its path search had not ended
 after 10 minutes.
 
