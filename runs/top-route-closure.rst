@@ -192,8 +192,7 @@ gatesim. Its drc group had checked 25 of 384 windows and its mutants group
 had not ended, so the run wrote no report and gave no verdict. An earlier
 run on the same database was killed by the kernel's out-of-memory killer
 while several Verilator builds ran beside it. The drc group then ran alone
-with 14 jobs (`--only drc`), and had not finished when this record was
-written, so the top's DRC on the new power grid is unchecked.
+with 14 jobs (`--only drc`) and passed (384 of the die's 1,917 windows; 389,861 markers in 16 rules that stock blocks break too, which the check does not judge).
 
 ::
 
@@ -215,7 +214,7 @@ Port register skew              113.4 ps            passes
 Clock slew at TT                62.8 ps             passes
 Slew                            0.636 ns            passes
 Static IR drop, VDD / VSS       3.70% / 4.15%       0.82% / 0.81%
-DRC                             passes              not finished
+DRC                             passes              passes (run alone)
 ==============================  ==================  ==================
 
 The slack figures are read from the run's own timing reports (worst of

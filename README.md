@@ -18,8 +18,8 @@ the present flow and ends in **SIGNOFF PASS** (run lane-clean-base). The top
 was built on that lane's views from an empty top folder, with an ECO round
 and one scripted patch round in shift mode (run top-route-closure). Its
 sign-off run passed 25 groups and failed none, but was stopped before its
-drc and mutants groups ended, so the top has no verdict yet; drc ran again
-on its own (see the run record). `make signoff` has not yet run end to end
+drc and mutants groups ended, so the top has no verdict yet. drc then
+passed in a run of its own (see the run record). `make signoff` has not yet run end to end
 from a clean checkout (see Status).
 
 The lane RTL is frozen at commit f171bee (unchanged since 28a22d6); the
@@ -55,7 +55,7 @@ layout, but no sign-off run.
 | Lane static IR drop | 0.75% a rail | 0.46% VDD, 0.38% VSS | not run | lane sign-off |
 | Lane power at SS | none set | 39.8 mW | not run | lane sign-off |
 | Lane die | 75.006 by 223.02 um | 16,727.8 um2 | same outline | lane sign-off, floorplan script |
-| Top sign-off | SIGNOFF PASS | no verdict: 25 groups passed, none failed; drc run alone and unfinished at landing; mutants not finished in that run | not built | run top-route-closure |
+| Top sign-off | SIGNOFF PASS | no verdict: 25 groups passed, none failed; drc passed in a run of its own; mutants not finished in that run | not built | run top-route-closure |
 | Top setup / hold | 0 ps / 0 ps | +4.0 ps at SS / +7.5 ps at FF, shift hold +7.5 ps | not built | top sign-off |
 | Top clock slew at TT | at most 60 ps | passes (one pin read 63.4 ps before the patch round) | not built | top sign-off |
 | Top port register skew | at most 45.2 ps | passes | not built | top sign-off |
