@@ -60,7 +60,7 @@ proc repair_hold {margin} {
         $inst setDoNotTouch 0
         lappend held $inst
     }
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
     foreach inst $held { $inst setDoNotTouch 1 }
     utl::info FLW 99 "hold repair with [llength $held] held cells freed"
 }

@@ -109,6 +109,22 @@ set clock_rc_layer [dict get {lane M5 top M6} $level]
 set route_options [dict get {lane {} top {-resistance_aware -critical_nets_percentage 5}} $level]
 
 # ------------------------------------------------------------------------------
+# Hold repair against setup
+# ------------------------------------------------------------------------------
+
+# repair_timing inserts a hold buffer where a path's setup slack, less this
+# margin, exceeds its hold shortfall. The shortfall is read at FF and the
+# setup slack at SS, where the same buffer is about two and a half times
+# slower (BUFx2 RVT hold buffers: 12 to 22 ps at FF, 30 to 42 ps at SS on
+# the base lane). With no margin, the base lane's global-route repair put
+# a 42.4 ps hold buffer (hold10640) on the fanout of in_data[1] that its
+# FFE product paths share and ended at -24.6 ps, past the route gate, and
+# the final lane's worst path after its ECO ran through four of them from
+# in_data[5]. The lane keeps 30 ps, a buffer's SS delay. The top keeps
+# none, as in its runs so far.
+set hold_setup_margin [dict get {lane 30 top 0} $level]
+
+# ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
 

@@ -111,7 +111,12 @@ if {$needed} {
     if {$slow && $setup_before < 15} {
         repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
     }
-    if {[corner_slack $hold_corner min] < 8} { repair_timing -hold -hold_margin 10 }
+    # Hold buffers keep setup slack as at the other stages (config.tcl). What
+    # that leaves is repaired without the margin, since a hold miss is worse
+    if {[corner_slack $hold_corner min] < 8} {
+        repair_timing -hold -hold_margin 10 -setup_margin $hold_setup_margin
+        if {$hold_setup_margin > 0 && [corner_slack $hold_corner min] < 0} { repair_timing -hold -hold_margin 0 }
+    }
 
     # Unchanged cells are locked, so that only new and resized ones move
     set changed {}
