@@ -95,9 +95,20 @@ set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # estimate. The top's estimate stays on M6, which gave its routed mean
 # register arrival within 1 ps. The lane's tree stays on M4 to M6, since M6
 # is its top layer and carries its supply pins.
+#
+# The lane's tree is built and timed on the platform's own clock wire model
+# (clock_rc_layer empty), which is 2.7 times as resistive as M5. On the base
+# lane's tree of commit 63e23d4, built on M5, the free registers read
+# 251.9 to 342.7 ps (mean 286.7) at SS on M5, 286.7 to 417.4 ps (mean
+# 330.0) on the platform's model, and 272.8 to 418.1 ps (mean 321.2) at
+# its global route: the tree had been balanced on wires that the route
+# made 2.7 times slower, and its spread grew from 90.8 to 145.3 ps there.
+# The status word counter's enable register read 297.7, 334.5 and
+# 343.6 ps, and its path through the counter missed by 29.8 ps at global
+# route.
 set routing_layers [dict get {lane M2-M6 top M2-M7} $level]
 set clock_layers   [dict get {lane M4-M6 top M4-M7} $level]
-set clock_rc_layer [dict get {lane M5 top M6} $level]
+set clock_rc_layer [dict get {lane {} top M6} $level]
 
 # The top's global route weighs each layer's resistance. On the base top's
 # tree database it took the worst setup at global route from -36.4 to

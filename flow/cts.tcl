@@ -294,6 +294,35 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set leaves [slow_leaves $leaf_slew_limit]
 utl::info FLW 66 "[llength $leaves] leaves over $leaf_slew_limit ps at SS after splitting"
 
+# Each split hangs a twin on its leaf's parent net, so a parent can end up
+# with twice the tree builder's loads: on the base lane of commit 63e23d4
+# clkbuf_4_15__f drove 26 leaf buffers over 52.2 fF in 68.4 ps and its
+# registers were the lane's latest. A parent net with 16 or more buffer
+# loads is split in two the same way, which took the latest free register
+# from 342.7 to 325.8 ps on that lane's tree (M5 wire model).
+proc crowded_parents {min_loads} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+        }
+        if {$buffers >= $min_loads} { lappend found $net }
+    }
+    return $found
+}
+if {$level eq "lane"} {
+    set parents [crowded_parents 16]
+    set split 0
+    foreach net $parents { incr split [split_leaf $net] }
+    utl::info FLW 67 "$split of [llength $parents] parent nets with 16 or more leaf buffers split"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 
 # ------------------------------------------------------------------------------
 # Gated branches

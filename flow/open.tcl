@@ -64,7 +64,7 @@ proc check_constraints {} {
 
 proc set_parasitics_model {} {
     source $::platform_dir/setRC.tcl
-    set_wire_rc -clock -layer $::clock_rc_layer
+    if {$::clock_rc_layer ne ""} { set_wire_rc -clock -layer $::clock_rc_layer }
 }
 
 # ------------------------------------------------------------------------------

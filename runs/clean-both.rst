@@ -240,9 +240,26 @@ buffers off the shared fanout, and has not been made.
 The final lane at a78ffce passed its gate and routed at -19.2 ps (25 slew
 or load misses, hold -0.3 ps at FF). Its ECO round, sizing to the new
 15 ps margin, reached +15.0 ps on the extraction (84 cells resized, 12
-buffers for slew, 181 hold buffers) and was in its full re-route when this
-record was written, so the tie cells' effect on sign-off's slew check is
-not yet read.
+buffers for slew, 181 hold buffers) and -1.6 ps after its full re-route
+(hold +5.6 ps at FF, no slew or load miss, no marker; 3,644 s). Its views
+were written and it was signed off by hand (`-j 4`, folder
+build/signoff/hand-lane-final-a78) in the next session:
+
+::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.000639 ns (at least 0), in_data[5]$_DFF_P_/QN to
+              u_equalizer.u_ffe.product[1][321]$_DFF_P_/D; 1 of 12740 endpoints miss
+   SIGNOFF FAIL lane-final (not signed off): 28 passed; failed: slack
+
+The tie cells closed the electrical group (no pin over its slew limit). The
+one miss, 0.6 ps, is the same class again, and the flow's report of the
+ECO round shows why: the path leaves `in_data[5]` through four hold buffers
+in series (`hold10972`, `hold9972`, `hold8355`, `hold9973`, BUFx2 at RVT,
+128.3 ps at SS) before the buffer that feeds its nine product-logic loads.
+Other figures: hold +8.2 ps at FF, port register skew 26.0 ps, clock slew
+56.0 ps at TT, static IR drop 0.38% (2.39 mV), 41.36 mW, 8,272.1 um2. The
+cause and its fix are in run record hold-margin.
 
 Stage times
 -----------
