@@ -60,6 +60,8 @@ record vectors_rebuilt $?
 
 bash tests/error_flag/run.sh > "$logs/error_flag_proof.log" 2>&1
 record error_flag_proof $?
+bash tests/word_counter/run.sh > "$logs/word_counter.log" 2>&1
+record word_counter $?
 
 # ------------------------------------------------------------------------------
 # Physical flow through placement, in the background

@@ -34,9 +34,15 @@ module lane_status #(
   // ==========================================================================
 
   // The input register stands at the south edge and the counter at the
-  // north edge, so the count enable is registered once on the way.
+  // north edge, so the count enable is registered once on the way. The
+  // counter steps as two halves: the upper half takes the lower half's
+  // carry from a register that holds whether the lower half is all ones,
+  // so that no carry runs through all 32 bits. As one 32-bit increment,
+  // the path from the enable register through the carry chain was the
+  // lane's worst at global route (-48.5 ps at SS).
   logic        word_count_valid;
   logic [31:0] word_count;
+  logic        word_low_ones;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,9 +54,12 @@ module lane_status #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_count <= '0;
+      word_count    <= '0;
+      word_low_ones <= 1'b0;
     end else if (word_count_valid) begin
-      word_count <= word_count + 32'd1;
+      word_count[15:0]  <= word_count[15:0] + 16'd1;
+      word_count[31:16] <= word_count[31:16] + 16'(word_low_ones);
+      word_low_ones     <= word_count[15:0] == 16'hfffe;
     end
   end
 

@@ -1,0 +1,104 @@
+..
+   ============================================================================
+   lane-clock-model.rst
+   The lane's clock tree on the wire model its route produces
+   ============================================================================
+
+=========================================================
+Run lane-clock-model: the lane's tree on a true wire model
+=========================================================
+
+Two lane runs stopped at the route stage's own global-route gate (setup
+at SS worse than -20 ps after the repair), on a class of paths that the
+tree and timing-repair stages had read as met. This record follows the
+cause from the reports to the clock wire model and gives the fix.
+
+Hold buffers at global route (commit 63e23d4)
+---------------------------------------------
+
+The first reading was the hold repair. The base lane of commit a78ffce
+stopped at -24.6 ps with a 42.4 ps hold buffer (`hold10640`, BUFx2 at
+RVT) on the fanout of `in_data[1]` that the FFE product paths share, and
+the final lane of the same commit missed sign-off by 0.6 ps through four
+of them from `in_data[5]` (run clean-both). `repair_timing -hold` places a
+buffer where the loads' setup slack, less its `-setup_margin`, stays above
+both the hold shortfall and the buffer's delay; the flow gave it no
+margin. Commit 63e23d4 gave the lane 30 ps at every hold repair. Built
+again from an empty folder, the base lane stopped at its gate once more:
+
+::
+
+   before repair wns_ps -142.2 tns_ps -5006.9 hold_ff_ps -38.3
+   after repair wns_ps -29.8 tns_ps -57.2 hold_ff_ps 13.9 hold_ss_ps 16.2
+   [ERROR FLW-0071] setup at global route is -29.8 ps
+
+The final lane of that commit passed its gate (-0.9 ps after the repair)
+and was stopped in its detailed route for the restart below.
+
+=====================  =========================================
+Base lane path         Global route, commit 63e23d4
+=====================  =========================================
+-29.8 ps               `u_status.word_count_valid` to
+                       `word_count[31]`: launched at 343.6 ps, 57 ps
+                       after the mean, 128 ps of wire buffers, then the
+                       counter's 32-bit carry chain (20 stages)
+-20.0 ps               `in_data[91]` to `u_ffe.product[0][125]`, through
+                       a 40.4 ps hold buffer (`hold10040`) put there by
+                       the route stage's own hold repair
+=====================  =========================================
+
+The hold buffer serves `product[1][99]`, whose clock came 35.5 ps after
+that of `in_data[91]` at FF; its path is one OAI22 long. Both paths start
+from the same fact: clock arrivals that the tree stage did not see.
+
+The clock wire model
+--------------------
+
+The tree stage times the clock on a wire model set by the flow. The lane
+took M5's (19.3 ohm and 0.172 fF a micron), while its clock routes on
+M4 to M6 with vias at every turn. The same tree database of commit
+63e23d4, the free registers' clock arrival at SS:
+
+=======================================  ======  ======  ======  ===========
+Model                                    Mean    Min     Max     Enable reg.
+=======================================  ======  ======  ======  ===========
+M5 wire, as the tree was built           286.7   251.9   342.7   297.7
+platform's clock wire model              330.0   286.7   417.4   334.5
+global route                             321.2   272.8   418.1   343.6
+=======================================  ======  ======  ======  ===========
+
+(ps; the enable register is `u_status.word_count_valid`.) The platform's
+model (51.4 ohm and 0.145 fF a micron, from its correlation) comes
+within 9 ps of the routed mean and 1 ps of its latest register; the M5
+model is 35 ps early on the mean and 75 ps on the latest. The tree was
+balanced on wires that the route made 2.7 times slower, and its spread grew
+from 90.8 ps to 145.3 ps there. Every decision of the tree stage, from the
+builder's own balancing to setup and hold repair, was taken on the early
+figures; the setup repair of the tree stage ended at -14.9 ps, and the
+same database read -142.2 ps at global route.
+
+A second cause sits in the flow's own leaf splitting: each split hangs a
+twin buffer on its leaf's parent net, and `clkbuf_4_15__f` ended with 26
+leaf buffers over 52.2 fF (68.4 ps), where the builder had given no
+parent more than 14.
+
+Fix (commit 879a70a)
+--------------------
+
+- The lane's tree is built and timed on the platform's clock wire model
+  (`clock_rc_layer` empty in `flow/config.tcl`). The top keeps M6, which
+  gave its routed mean register arrival within 1 ps.
+- A parent net with 16 or more buffer loads after the leaf splits is split
+  in two like a leaf. On the tree above (M5 model) this took the latest
+  free register from 342.7 to 325.8 ps.
+- The 30 ps hold repair margin of commit 63e23d4 stays.
+
+Two other fixes were tried on the side and dropped: a `keep` on the word
+counter's increment (synthesis of the lane with it still folded the enable
+into the carry chain: 676.6 ps from the enable register against 710.3 ps,
+ideal clocks), and moving leaves more than 20 ps after the mean up the
+tree (2 of 27 such leaves had a driver nearer the mean within 50 um, and
+the moves were judged on the M5 model).
+
+Both revisions were started again from an empty folder at commit 879a70a
+(base at 8 threads, final at 6).
