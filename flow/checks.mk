@@ -124,8 +124,9 @@ checks-self-test:
 
 # Every level from its sources to GDS, the bump feed points against the
 # committed ones, the sign-off command on each level, and the project's own
-# checks on the final databases. A failing level does not stop the others;
-# the target fails at the end if any step failed.
+# checks on the final databases. A failing step does not stop the later
+# ones, except that the top is not built on a lane whose flow failed; the
+# target fails at the end if any step failed.
 SIGNOFF_THREADS ?= 8
 FAILED          := $(BUILD)/signoff.failed
 
@@ -133,7 +134,9 @@ FAILED          := $(BUILD)/signoff.failed
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(FAILED) && date +%s > $(BUILD)/signoff.start
 	$(MAKE) lane-gds lane-views || echo lane-flow >> $(FAILED)
-	$(MAKE) top-gds || echo top-flow >> $(FAILED)
+	@# The top needs the lane's views, and its make would only run the
+	@# lane's failed stage again
+	if [ -s $(FAILED) ]; then echo top-flow-not-run >> $(FAILED); else $(MAKE) top-gds || echo top-flow >> $(FAILED); fi
 	python3 scripts/bump_sources.py $(TOP)/6_final.def --out $(TOP)/bumps.toml || echo bumps >> $(FAILED)
 	diff <(grep -v '^#' $(TOP)/bumps.toml) <(grep -v '^#' signoff/top_bumps.toml) || echo bumps-changed >> $(FAILED)
 	signoff run signoff/lane.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo lane-signoff >> $(FAILED)
