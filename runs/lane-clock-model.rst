@@ -100,5 +100,63 @@ ideal clocks), and moving leaves more than 20 ps after the mean up the
 tree (2 of 27 such leaves had a driver nearer the mean within 50 um, and
 the moves were judged on the M5 model).
 
+Tree and global route at commit 879a70a
+---------------------------------------
+
 Both revisions were started again from an empty folder at commit 879a70a
-(base at 8 threads, final at 6).
+(base at 8 threads, final at 6). Placement read the same as before (the
+clock is ideal there). On the new model the tree stage read:
+
+=====================================  ======================  ======================
+Tree stage, SS unless named            base lane               final lane
+=====================================  ======================  ======================
+free registers before repair           286.4 to 399.8 ps       288.9 to 392.0 ps
+                                       (mean 331.8)            (mean 322.8)
+leaves over 50 ps at SS after splits   2                       34
+parent nets split                      2                       4
+setup after repair                     -16.5 ps                +3.8 ps
+hold at FF after repair                -45.0 ps (276 hold      +13.6 ps
+                                       buffers, the rest held
+                                       back by the margin)
+=====================================  ======================  ======================
+
+At global route the FFE product class of the base lane had gone: its worst
+product path read +0.7 ps after the repair, and every path below zero ran
+from the word counter's enable register through the counter:
+
+::
+
+   before repair wns_ps -102.3 tns_ps -6138.2 hold_ff_ps -40.8
+   after repair wns_ps -48.5 tns_ps -94.0 hold_ff_ps 11.6 hold_ss_ps 29.5
+
+   -48.5  u_status.word_count_valid -> word_count[31]
+   -25.6  u_status.word_count_valid -> word_count[30]
+   -19.1  u_status.word_count_valid -> word_count[29]
+    -0.8  u_status.word_count_valid -> word_count[26]
+    +0.5  u_equalizer.u_prelim_slicer.p_data[35] -> u_tail_cancel.near_partial[2][58]
+
+The final lane passed its gate at +2.7 ps (before the repair -71.3 ps,
+hold +14.0 ps at FF after it) and was stopped in its detailed route,
+since the fix below changes both revisions' netlists.
+
+The word counter
+----------------
+
+The counter's 32-bit increment is mapped as a ripple of 20 OR gates whose
+first input is the registered count enable, which stands half-way between
+the ADC port registers at the south edge and the counter at the north
+edge (specification's floorplan), so the whole chain follows a long wire.
+Commit bdc92ee steps the counter as two 16-bit halves: the upper half adds
+the lower half's carry from a register that holds whether the lower half
+is all ones (loaded with `low == 16'hfffe` on each counted word). The count
+read through status code 1 is the same on every edge. Synthesized alone
+with ideal clocks, the longest path from the enable register fell from
+710.3 ps (20 stages) to 632.5 ps (10 stages, on RVT cells that timing
+repair swaps). `tests/word_counter/run.sh` runs the block against a plain
+32-bit counter with the same timing over 300,000 edges and four wraps of
+the lower half, for both revisions, and fails on two broken copies (carry
+one word early, carry never); the same bench passes on the block as it was
+before the change. The lane's bench, coverage and mutants pass on the new
+RTL (`signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants`).
+
+Both revisions were started again from an empty folder at commit bdc92ee.
