@@ -39,9 +39,9 @@ were planned from. The top's figure counts its own cells without the lanes.
 Level                  Estimate,    Estimate,    Synthesized,    Synthesized,    Memories
                        base         final        base            final
 =====================  ===========  ===========  ==============  ==============  ===================
-lane                   26,000       28,000       50,450          56,027          2 x fakeram7_64x256
+lane                   26,000       28,000       50,871          55,088          2 x fakeram7_64x256
 top (own logic)        12,000       12,000       16,823          16,847          none
-whole design           220,000      236,000      420,423         465,063         16
+whole design           220,000      236,000      423,791         457,551         16
 =====================  ===========  ===========  ==============  ==============  ===================
 
 The FFE has two taps (``FFE_TAPS`` = 2) in both revisions. The parameter
@@ -52,15 +52,15 @@ revision. The flow synthesizes the lane flat, so the table comes from a
 second synthesis of the same RTL with the flow's libraries, cell choices,
 clock gating and ABC script that keeps the unit hierarchy
 (``scripts/unit_cells.py``). Logic is not optimized across unit boundaries
-there, so the units add up to 57,712 cells, 14% more than the flat
-netlist. Area excludes the SRAMs.
+there, so the units add up to 57,822 cells, 14% more than the flat
+netlist (commit bdc92ee). Area excludes the SRAMs.
 
 ========================  ==============================  ========  ========  ======
 Unit                      Instance                        Cells     Area um2  Share
 ========================  ==============================  ========  ========  ======
 Boundary registers        (``dfe_lane``)                       567     102.3    1.5%
 Error slicer z delay      u_equalizer                        1,920     321.9    4.6%
-FFE                       u_equalizer.u_ffe                 14,551   1,749.4   25.1%
+FFE                       u_equalizer.u_ffe                 14,551   1,749.4   25.0%
 Preliminary slicer        u_equalizer.u_prelim_slicer        2,381     294.0    4.2%
 Tail cancellation         u_equalizer.u_tail_cancel         12,271   1,452.8   20.8%
 Tap-1 bank                u_equalizer.u_tap1_bank            7,782     914.3   13.1%
@@ -69,10 +69,10 @@ Final select              u_equalizer.u_final_select           486      56.2    
 Error slicer              u_equalizer.u_error_slicer         5,172     545.7    7.8%
 Phase detector            u_phase_detector                   1,265     149.1    2.1%
 CDR loop filter           u_cdr_filter                         789      90.0    1.3%
-Capture control           u_capture                          5,494     731.4   10.5%
+Capture control           u_capture                          5,539     738.7   10.6%
 Capture SRAM wrapper      u_sram                               578      54.3    0.8%
-Status                    u_status                             635      81.8    1.2%
-Sum of units                                                57,712   6,977.9  100.0%
+Status                    u_status                             700      88.8    1.3%
+Sum of units                                                57,822   6,992.1  100.0%
 ========================  ==============================  ========  ========  ======
 
 2. Clocks, resets and modes
@@ -717,7 +717,7 @@ Die                                    75.006 by 223.02 um
 
 The floorplan check holds the utilization of each revision to a band of
 2 points either side of its target. The base netlist that is placed now
-fills the outline to 52.89%, on rows that lost some area when the SRAMs
+(commit bdc92ee) fills the outline to 53.08%, on rows that lost some area when the SRAMs
 were set apart. The final revision adds about 8% of lane logic (28,000
 against 26,000 cells in the first estimates) and no SRAM inputs, which
 gives the final target as follows.
@@ -735,8 +735,9 @@ Band of the floorplan check            50% to 54%      55% to 59%
 
 The final band admits between 4.1% and 11.8% more cell area than the base
 netlist. The final lane, with four copies of its threshold register and
-its error flag's bounds registered, places at 58.29% (7,347.5 um2 of cells
-and hold buffers). Its lower edge lies one point above the base band, so a final
+its error flag's bounds registered, places at 57.36% (7,227.2 um2 of cells
+and 163.3 um2 of SRAM hold buffers, commit bdc92ee; 58.29% with the
+netlist before it). Its lower edge lies one point above the base band, so a final
 build that lost ``REVISION_FINAL`` fails the check. The earlier netlist with
 grouped FFE multiples (6,700.6 um2 of cells) on the derived row area of
 12,960.6 um2 gives 57.1% by the same rule.
