@@ -44,6 +44,12 @@ clean-both (base lane)   3264929  eco    +3.2 (SO)    0.0 (SO)    +9.6 (SO)    n
 clean-both (final lane)  3264929  eco    -3.2 (SO)    -3.2 (SO)   +8.1 (SO)    none         0        8,256 um2
 clean-both (base top)    8d3cc4c  route  -41.0        -139.5      -22.7 (FF)   none         0        see record
 clean-both (lane a78)    a78ffce  grt    -24.6        -174.7      +11.1 (FF)   none         not run  see record
+clean-both (final a78)   a78ffce  eco    -0.6 (SO)    -0.6 (SO)   +8.2 (SO)    none         0        8,272 um2
+lane-clock-model base    63e23d4  grt    -29.8        -57.2       +13.9 (FF)   none         not run  see record
+lane-clock-model base    879a70a  grt    -48.5        -94.0       +11.6 (FF)   none         not run  see record
+lane-clock-model final   879a70a  grt    +2.7         0.0         +14.0 (FF)   none         not run  see record
+lane-clock-model base    bdc92ee  grt    -0.2         -0.2        +14.0 (FF)   none         not run  see record
+lane-clock-model final   bdc92ee  grt    -1.4         -2.2        +13.5 (FF)   none         not run  see record
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -4,9 +4,9 @@
    The lane's clock tree on the wire model its route produces
    ============================================================================
 
-=========================================================
+==========================================================
 Run lane-clock-model: the lane's tree on a true wire model
-=========================================================
+==========================================================
 
 Two lane runs stopped at the route stage's own global-route gate (setup
 at SS worse than -20 ps after the repair), on a class of paths that the
