@@ -50,6 +50,8 @@ lane-clock-model base    879a70a  grt    -48.5        -94.0       +11.6 (FF)   n
 lane-clock-model final   879a70a  grt    +2.7         0.0         +14.0 (FF)   none         not run  see record
 lane-clock-model base    bdc92ee  grt    -0.2         -0.2        +14.0 (FF)   none         not run  see record
 lane-clock-model final   bdc92ee  grt    -1.4         -2.2        +13.5 (FF)   none         not run  see record
+lane-clock-model base    bdc92ee  eco    +12.0 (SO)   0.0 (SO)    +10.4 (SO)   none         0        7,674 um2
+lane-clock-model final   bdc92ee  eco    +7.8 (SO)    0.0 (SO)    +9.3 (SO)    none         0        8,225 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -1,32 +1,32 @@
 name,figure,value
 lane-base,bench_latency_cycles,10
 lane-base,bench_symbols_per_cycle,24
-lane-base,cell_area_um2,7543.28
+lane-base,cell_area_um2,7674.05
 lane-base,core_area_um2,16407.1
 lane-base,die_area_um2,16727.8
 lane-base,excepted_endpoints,0
 lane-base,exceptions,2
-lane-base,hold_slack_ns,0.008475
+lane-base,hold_slack_ns,0.010386
 lane-base,period_ns,0.9033
-lane-base,power_mw,39.8017
-lane-base,setup_slack_ns,0.003693
-lane-base,synth_cells,50450
-lane-base,timed_endpoints,24606
-lane-base,wire_length_um,352301
+lane-base,power_mw,39.7807
+lane-base,setup_slack_ns,0.011985
+lane-base,synth_cells,50869
+lane-base,timed_endpoints,24610
+lane-base,wire_length_um,343451
 lane-final,bench_latency_cycles,11
 lane-final,bench_symbols_per_cycle,24
-lane-final,cell_area_um2,8195.53
+lane-final,cell_area_um2,8225.29
 lane-final,core_area_um2,16407.1
 lane-final,die_area_um2,16727.8
 lane-final,excepted_endpoints,0
 lane-final,exceptions,2
-lane-final,hold_slack_ns,0.007323
+lane-final,hold_slack_ns,0.00931
 lane-final,period_ns,0.9033
-lane-final,power_mw,41.8641
-lane-final,setup_slack_ns,-0.007785
-lane-final,synth_cells,55123
-lane-final,timed_endpoints,25678
-lane-final,wire_length_um,366181
+lane-final,power_mw,41.5879
+lane-final,setup_slack_ns,0.007763
+lane-final,synth_cells,55086
+lane-final,timed_endpoints,25748
+lane-final,wire_length_um,369544
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
 top-base,cell_area_um2,3832.32

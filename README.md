@@ -13,28 +13,29 @@ placed eight times in the top `sentosa_dfe`.
 
 ![Routed top with its eight lanes (run clean-base)](runs/clean-base.png)
 
-The design is not signed off. The latest build of both revisions (run
-clean-both, `runs/clean-both.rst`) started `make signoff` for each
-revision from an empty build folder. It stopped twice on tool errors, in
-the lane's ECO round (RSZ-0074) and in the base top's tree stage
-(RSZ-3009). Each was fixed in the flow (commits 3264929 and 8d3cc4c) and
-the run resumed in the same folder. The base lane ends in **SIGNOFF PASS**
-(29 groups, setup +3.2 ps, hold +9.6 ps). The final lane fails by 3.2 ps of
-setup at one endpoint and by one flop's data slew on a tie net of 81 loads;
-commit a78ffce gives each tie load its own cell and sizes the ECO round to
-a 15 ps setup margin. Built again at a78ffce, the base lane stopped at its
-own global-route gate (-24.6 ps against -20 ps) on the path class from the
-ADC port registers to the FFE products, where 47 ps of the cycle go to
-clock skew between the port registers at the lane's mean arrival and the
-product registers on early leaves; this class also holds the final lane's
-one setup miss. The base top of run clean-both, built on the base lane of
-commit 3264929, reached its ECO rounds and was not signed off when this
-was written. The best tops so far are those of runs clean-base and clean-base-patch (base, every
-sign-off group but levels passed) and clean-final (final), built on older
-lanes. Every open item is listed below, and `signoff/pending` holds a row
-for each miss of the last sign-off run of each level and revision. A
-pending row that covers no failure fails its level, so a row comes out in
-the commit whose build no longer shows its miss.
+The design is not signed off. The latest build (run lane-clock-model,
+`runs/lane-clock-model.rst`) started `make signoff` for both revisions from
+an empty build folder at commit bdc92ee, after three lane builds had
+stopped at the route stage's own global-route gate. Their cause was the
+lane's clock wire model: the tree was built and timed on M5's wires, while
+the routed clock is 2.7 times as resistive, so the registers' clocks
+spread over 145 ps at global route against 91 ps at the tree stage, and
+the tree stage's setup and hold repairs worked on figures up to 127 ps
+optimistic. The lane now uses the platform's clock wire model (within
+9 ps of the routed mean arrival), splits crowded parent nets of its tree,
+keeps 30 ps of setup slack at its hold repairs, and steps its word counter
+as two halves with a registered carry (the one path class left below
+zero at global route). Both lanes of that build passed their gates
+(-0.2 ps base, -1.4 ps final) and routed with no marker; both passed their ECO rounds unattended, and each was signed off by hand before
+its top was built: **SIGNOFF PASS at lane-base** (setup +12.0 ps, hold
++10.4 ps) and **SIGNOFF PASS at lane-final** (setup +7.8 ps, hold +9.3 ps).
+The tops of that build were in their flows when this was written. The
+best tops so far are those of runs clean-base and clean-base-patch (base,
+every sign-off group but levels passed) and clean-final (final), built on
+older lanes. Every open item is listed below, and `signoff/pending` holds
+a row for each miss of the last sign-off run of each level and revision.
+A pending row that covers no failure fails its level, so a row comes out
+in the commit whose build no longer shows its miss.
 
 The lane RTL of the base revision is frozen at commit f171bee; the final
 revision's additions stand behind `REVISION_FINAL` and leave the base
@@ -43,15 +44,21 @@ timing misses: commits 69eb2c7 and c111340 (engine update registered at each
 slice, reads through one more cycle), 50e7172 and a0a3bbc (slices step their
 own coefficients), 43ce424 (a reset copy for each lane clock gate) and
 0a2e165 (engine capture responses registered beside each lane). The final
-lane loads four copies of its threshold register (commit f4945d5).
+lane loads four copies of its threshold register (commit f4945d5). The
+lane's word counter steps as two 16-bit halves with a registered carry
+since commit bdc92ee, for a setup miss at global route; its count is the
+same on every edge, which `tests/word_counter/run.sh` checks against a
+plain 32-bit counter in CI.
 
 ## Targets and results
 
 The targets are the specification's. Timing is at SS with 5% OCV and the
 specification's uncertainty, read by `signoff run` unless another source is
-named. The lane rows come from run clean-both: both lanes built from an
-empty folder with the lane stages of commit 3264929 (the ECO script of that
-commit, every other lane input as at b276562), signed off at commit 8d3cc4c.
+named. The lane rows come from run lane-clock-model: both lanes built by
+`make signoff` from an empty folder with the flow and RTL of commit
+bdc92ee and signed off by hand in the same folder with `--record` and
+the pending list committed with these results (the two final-lane rows of
+run clean-both taken out), before their tops were built.
 The top rows of the base column come from run clean-base (top stages at
 1adc011 with the ECO script of 26f9742, sign-off and own checks at 26f9742)
 and its patch round, and those of the final column from run clean-final
@@ -63,16 +70,16 @@ rows.
 |---|---|---|---|---|
 | Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | 24 / 192 | bench workload runs |
 | Latency | at most 12 cycles | 10 | 11 | bench workload runs |
-| Lane cells (FFE_TAPS 2) | about 26,000 / 28,000 | 50,450 | 56,027 | sign-off size group |
-| Lane sign-off | SIGNOFF PASS | **PASS** (29 groups) | FAIL: slack, electrical (27 groups passed) | lane sign-off |
-| Lane setup / hold | 0 ps / 0 ps | +3.2 ps / +9.6 ps | -3.2 ps / +8.1 ps | lane sign-off |
-| Lane clock slew at TT | at most 60 ps | 44.1 ps | 52.3 ps | lane sign-off |
-| Lane port register skew | at most 45.2 ps | 37.9 ps | 27.0 ps | lane sign-off |
-| Lane data slew | at most 320 ps at a flop | passes | 731 ps at one flop (a tie net of 81 loads) | lane sign-off |
-| Lane static IR drop, worst rail | 0.75% | 0.46% (2.87 mV) | 0.38% (2.40 mV) | lane sign-off |
-| Lane power at SS | none set | 39.8 mW | 41.3 mW | lane sign-off |
-| Lane die | 75.006 by 223.02 um | 16,727.8 um2 | 16,727.8 um2, outline and pins equal | lane sign-off, outline comparison |
-| Lane utilization (placed) | 52% base, 57% final | 52.89% | 58.29% | `scripts/check_floorplan.py` |
+| Lane cells (FFE_TAPS 2) | about 26,000 / 28,000 | 50,869 | 55,086 | sign-off size group |
+| Lane sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (28 groups) | lane sign-off |
+| Lane setup / hold | 0 ps / 0 ps | +12.0 ps / +10.4 ps | +7.8 ps / +9.3 ps | lane sign-off |
+| Lane clock slew at TT | at most 60 ps | 40.4 ps | 42.5 ps | lane sign-off |
+| Lane port register skew | at most 45.2 ps | 31.6 ps | 25.4 ps | lane sign-off |
+| Lane data slew | at most 320 ps at a flop | passes | passes | lane sign-off |
+| Lane static IR drop, worst rail | 0.75% | 0.47% (2.96 mV) | 0.41% (2.60 mV) | lane sign-off |
+| Lane power at SS | none set | 39.8 mW | 41.6 mW | lane sign-off |
+| Lane die | 75.006 by 223.02 um | 16,727.8 um2 | 16,727.8 um2, outline and 424 pins equal | lane sign-off, `scripts/compare_outlines.py` |
+| Lane utilization (placed) | 52% base, 57% final | 53.08% | 57.36% | `scripts/check_floorplan.py` |
 | Top sign-off | SIGNOFF PASS | after the patch round: FAIL: levels only, 28 groups passed (run clean-base-patch); before it: slack, clocks (run clean-base) | FAIL: slack, clocks; 24 groups passed, drc stopped before its end | top sign-off |
 | Top setup / hold | 0 ps / 0 ps | +7.9 ps / +10.5 ps after the patch round (-2.7 ps / +6.8 ps before) | passes / -20.8 ps at FF (axi_phase) | top sign-off |
 | Top clock slew at TT | at most 60 ps | 57.1 ps after the patch round (63.5 ps at one pin before) | 151.4 ps at 74 pins | top sign-off |
@@ -105,11 +112,11 @@ Closed:
   full RTL of both levels and both revisions, and the lane and top
   testbenches of both revisions, which pass on RTL and on the routed
   netlists (gatesim). Coverage and mutants pass on both revisions.
-- Lane, base revision: SIGNOFF PASS from an empty build folder (run
-  clean-both, lane stages at commit 3264929, sign-off at 8d3cc4c), as
-  before on run clean-base with the older ECO round.
-- Final lane's rtl check: passes (7 of 7 items, run clean-both) since the
-  final lane names its flip-flops after the last purge in synthesis.
+- Lanes of both revisions: SIGNOFF PASS, 28 groups each, built by `make
+  signoff` from an empty folder at commit bdc92ee and signed off in that
+  folder with `--record` (run lane-clock-model); the FFE product and word
+  counter paths that had stopped earlier lanes at their global-route gate
+  are met. Both lanes' outlines and 424 pins match.
 - Collision run: the host write's drop window is now pinned at both ends.
   Two placed h1 reads at the update edges E-1 and E fail on copies of the
   RTL that step one edge early or one edge late, which the writes alone
@@ -121,24 +128,18 @@ Closed:
   insertion, SLVT share, scan shift through the lane's 8 and the top's 16
   chains, reset structure and four-state reset pass; every driver with a
   load has parasitics in the flat sessions.
-- Final revision: built into the base outline (utilization 58.29%, inside
+- Final revision: built into the base outline (utilization 57.36%, inside
   its 55 to 59% band), outline and pin comparison against the base run in
-  `make signoff`. Per-lane figures and the top's pin order come from
+  `make signoff` (the lanes of run lane-clock-model match: die, core, 424
+  pins, 2 macros). Per-lane figures and the top's pin order come from
   committed generators.
 
 Open:
-- Both tops on the lanes of run clean-both, and `make signoff` ending
-  unattended in one run for each revision. The base top of run clean-both
-  was in its flow when this was written.
-- Final lane: setup -3.2 ps and one tie net's slew (run clean-both); the
-  fixes of commit a78ffce were being built into a final lane when this was
-  written.
-- Lane setup at the ADC port registers to the FFE products: the clock
-  skew between the port registers' leaves and the product registers'
-  early leaves (47 ps on the base lane at a78ffce) is not yet fixed in the
-  tree, and a hold buffer on the shared fanout of `in_data[1]` costs
-  42.4 ps there. It stopped the base lane at a78ffce at its global-route
-  gate.
+- Both tops on the lanes of run lane-clock-model, and `make signoff`
+  ending unattended in one run for each revision: each make of that run
+  was held at its top's synthesis while its lane was signed off, and was
+  let go on when this was written; no top has been built on these lanes
+  yet.
 - Final top (run clean-final, on an older lane): hold -20.8 ps at the AXI
   divider's phase register and clock slew up to 151.4 ps on 74 pins of
   one leaf. The leaf cap of commit 0472e6e has not been built yet.
@@ -150,7 +151,7 @@ Open:
   global route; no full build has been checked with it yet.
 - Hand-off views (`make handoff`) from the routed databases of the run
   that is signed off; so far only the base lane's views of run clean-both
-  were written.
+  were written, none from run lane-clock-model.
 - Release 1.0 is not made: it needs both revisions signed off from one
   clean `make signoff` each at one commit.
 - Mutant `!arm` stuck at 1 in lane 2's capture survives; the test plan
@@ -165,8 +166,9 @@ Open:
   14% more cells than the flat one. Per-lane power is the lane's own
   sign-off figure for every lane, since the top's workload run simulates
   the lanes as RTL. The flow reads the top's long scan_in path 36 ps worse
-  than sign-off after routing, and a lane's setup 0.4 ps (final) to 9.4 ps
-  (base) worse (run clean-both).
+  than sign-off after routing, and a lane's setup 0.4 ps (final) to 15.9 ps
+  (base lane of run lane-clock-model) worse (run clean-both and
+  lane-clock-model).
 
 ## Tools
 
@@ -185,7 +187,7 @@ make ci
 machine's 15 cores beside three flow runs (fresh clone of commit 3430ff4,
 empty HOME, 13 of 13 passed), and 22 minutes on an idle machine before. It
 runs the model's self-test, the vector rebuild, the error flag's
-equivalence proof, `signoff run --only
+equivalence proof, the word counter's bench, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
 bench at both levels, the lane flow through placement with early views, `signoff run --early` on the
 placed lane and on the top's synthesized netlist, and the floorplan check
