@@ -183,9 +183,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-`.ci/run` checks the tools and calls it; it took 31 minutes on this
-machine's 15 cores beside three flow runs (fresh clone of commit 3430ff4,
-empty HOME, 13 of 13 passed), and 22 minutes on an idle machine before. It
+`.ci/run` checks the tools and calls it; it took 34 minutes on this
+machine's 15 cores beside two lane sign-offs and two top flows (fresh
+clone of commit 5c91e9c, empty HOME, 14 of 14 passed; the commits after
+it change documents, the pending list and `runs/signoff.csv`), and
+22 minutes on an idle machine before. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's bench, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
