@@ -28,6 +28,13 @@ top-layout: $(TOP)/6_final.png
 # Stages
 # ------------------------------------------------------------------------------
 
+# A stage of several sessions writes its database in the first and rewrites
+# it in the later ones, so a run killed between them (a machine or session
+# stop, which .DELETE_ON_ERROR does not see) would leave a database that
+# looks built. Such a recipe holds a marker beside its target while it runs;
+# a marker found when make starts takes the stage as not built.
+$(foreach marker,$(wildcard $(BUILD)/*/*.partial),$(shell rm -f $(basename $(marker)) $(marker)))
+
 # The top's clock crossings at SS and FF, one corner a session, after each
 # stage: repaired for hold after the tree, reported after routing, and
 # required to meet after the ECO round
@@ -44,17 +51,21 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints
 # repairs hold in shift mode, each in a session of its own after the tree
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_func.sdc constraints/top_shift.sdc) $(BACKEND) \
 		$(call src,flow/top/clock.tcl flow/top/after_tree.tcl flow/top/shift_hold.tcl flow/top/crossings.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
+	@mkdir -p $(@D) && touch $@.partial
 	$(call openroad,top,flow/cts.tcl,5_cts)
 	$(call openroad,top,flow/top/after_tree.tcl,5_cts_after)
 	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
 	$(call crossings,5_cts,1,1)
+	@rm -f $@.partial
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/route.tcl,6_route)
 
 $(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call src,flow/route.tcl constraints/top_func.sdc flow/top/crossings.tcl) $(BACKEND)
+	@touch $@.partial
 	$(call openroad,top,flow/route.tcl,6_route)
 	$(call crossings,6_route,0,0)
+	@rm -f $@.partial
 
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/eco.tcl,7_eco)
@@ -63,8 +74,10 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl constraints
 # -2.7 ps of setup at a lane gate's enable and a clock leaf at 63.5 ps, and a
 # second round on its output cleared both (run clean-base-patch).
 $(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl flow/top/clock_leaves.tcl constraints/top_func.sdc) $(BACKEND)
+	@touch $@.partial
 	$(call openroad,top,flow/eco.tcl,7_eco_first,ECO_OUTPUT=7_eco_first)
 	$(call openroad,top,flow/eco.tcl,7_eco,ECO_INPUT=7_eco_first)
+	@rm -f $@.partial
 
 # A miss here fails the build without taking the ECO database with it
 $(TOP)/7_eco.crossings.txt: $(TOP)/7_eco.odb $(call src,flow/top/crossings.tcl)
