@@ -31,9 +31,12 @@ top-layout: $(TOP)/6_final.png
 # A stage of several sessions writes its database in the first and rewrites
 # it in the later ones, so a run killed between them (a machine or session
 # stop, which .DELETE_ON_ERROR does not see) would leave a database that
-# looks built. Such a recipe holds a marker beside its target while it runs;
-# a marker found when make starts takes the stage as not built.
-$(foreach marker,$(wildcard $(BUILD)/*/*.partial),$(shell rm -f $(basename $(marker)) $(marker)))
+# looks built. Such a recipe holds a marker beside its target while it runs,
+# with the process number of the make that runs it; a marker found when make
+# starts, whose make is gone, takes the stage as not built. A make running
+# beside it in the same folder leaves the stage alone.
+$(foreach marker,$(wildcard $(BUILD)/*/*.partial),\
+	$(shell kill -0 $$(cat $(marker)) 2>/dev/null || rm -f $(basename $(marker)) $(marker)))
 
 # The top's clock crossings at SS and FF, one corner a session, after each
 # stage: repaired for hold after the tree, reported after routing, and
@@ -51,7 +54,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints
 # repairs hold in shift mode, each in a session of its own after the tree
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_func.sdc constraints/top_shift.sdc) $(BACKEND) \
 		$(call src,flow/top/clock.tcl flow/top/after_tree.tcl flow/top/shift_hold.tcl flow/top/crossings.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
-	@mkdir -p $(@D) && touch $@.partial
+	@mkdir -p $(@D) && echo $$PPID > $@.partial
 	$(call openroad,top,flow/cts.tcl,5_cts)
 	$(call openroad,top,flow/top/after_tree.tcl,5_cts_after)
 	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
@@ -62,7 +65,7 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constrain
 	$(call openroad,$*,flow/route.tcl,6_route)
 
 $(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call src,flow/route.tcl constraints/top_func.sdc flow/top/crossings.tcl) $(BACKEND)
-	@touch $@.partial
+	@echo $$PPID > $@.partial
 	$(call openroad,top,flow/route.tcl,6_route)
 	$(call crossings,6_route,0,0)
 	@rm -f $@.partial
@@ -74,7 +77,7 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl constraints
 # -2.7 ps of setup at a lane gate's enable and a clock leaf at 63.5 ps, and a
 # second round on its output cleared both (run clean-base-patch).
 $(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl flow/top/clock_leaves.tcl constraints/top_func.sdc) $(BACKEND)
-	@touch $@.partial
+	@echo $$PPID > $@.partial
 	$(call openroad,top,flow/eco.tcl,7_eco_first,ECO_OUTPUT=7_eco_first)
 	$(call openroad,top,flow/eco.tcl,7_eco,ECO_INPUT=7_eco_first)
 	@rm -f $@.partial
