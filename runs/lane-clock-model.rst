@@ -241,3 +241,151 @@ sign-offs; the tops' flows had not ended when this record was written.
 
 .. image:: lane-clock-model-final.png
    :width: 250
+
+Tops of the build
+-----------------
+
+Each make was let go on at its top's synthesis, so the tops' synthesis
+times below include the hours it was held. The session that ran them
+ended while both tops were in their after-tree session; the tree session
+had already written `5_cts.odb`, so a resumed make took the tree stage as
+built and started routing without the after-tree and shift-hold sessions.
+Both routes were stopped within a minute. Since then a top stage of
+several sessions holds a marker with its make's process number beside its
+database while it runs, and make takes a stage whose marker outlives its
+make as not built (`flow/backend.mk`). Both makes were resumed with the
+same sources (the later commits change no stage input) and ran the tree
+stage again from placement, then route, ECO and sign-off unattended.
+
+=====================================  ======================  ======================
+Top flow stage (SS unless named)       base top                final top
+=====================================  ======================  ======================
+tree session, setup / hold after       -8.1 ps / -224.3 ps     -9.5 ps / -254.3 ps
+repair (before the after-tree and
+shift-hold sessions)
+tree stage time (five sessions)        2,027 s                 2,002 s
+global route, before repair            -90.3 ps                -98.3 ps
+global route, after repair (gate       -11.6 ps                -14.6 ps
+at -20 ps)
+routed (flow's extraction)             -49.2 / -123.4 ps,      -41.3 / -168.7 ps,
+                                       hold -31.7 ps at FF     hold -26.7 ps at FF
+route stage time                       3,849 s                 4,009 s
+ECO round 1                            75 cells changed,       116 cells changed,
+                                       1 hold buffer           4 hold buffers
+ECO round 2                            30 cells changed,       24 cells changed,
+                                       2 hold buffers          7 hold buffers
+after the ECO (flow's extraction,      +5.1 / 0.0 ps,          -19.3 / -289.2 ps,
+both corners in one session)           hold -13.0 ps at FF     hold +7.9 ps at FF
+register clocks after the ECO, SS      450.2 to 518.2 ps       488.0 to 541.1 ps
+router markers, slew or load misses    0, 0                    0, 0
+ECO stage time (two rounds)            6,011 s                 6,480 s
+=====================================  ======================  ======================
+
+Both tops passed their global-route gate unattended, the first tops to do
+so. The misses that the ECO sessions read at the end are the AXI
+crossings read with both corners loaded, where the AXI clock's generated
+latency mixes them:
+
+- base, hold -13.0 ps at FF at `u_axi_lite_slave.resp[1]`: the capture
+  clock's path in the report carries the SS delays of the core clock's
+  root buffers (`core_clk` pin 7.8 ps, `clock_root` 31.5 ps) at the FF
+  corner, so the AXI register is clocked 455.0 ps after the edge against
+  249.2 ps for the launching register.
+- final, setup -19.3 ps at SS from `u_register_map.host_ack` and the
+  top's `ready_delay[3]` to the AXI slave's registers.
+
+The same databases read with one corner a session show neither. The
+crossing check of the flow (`flow/top/crossings.tcl`, one corner a
+session) reads, after the ECO:
+
+==============================  ==========  ==========
+Crossing                        base        final
+==============================  ==========  ==========
+SS setup, core_clk to axi_clk   179.5 ps    149.9 ps
+SS setup, axi_clk to core_clk   46.1 ps     30.9 ps
+SS hold, core_clk to axi_clk    343.5 ps    373.6 ps
+SS hold, axi_clk to core_clk    179.8 ps    180.9 ps
+FF hold, core_clk to axi_clk    162.7 ps    187.6 ps
+FF hold, axi_clk to core_clk    74.8 ps     76.1 ps
+==============================  ==========  ==========
+
+and the hand-off timing summaries (`flow/handoff.tcl`, one corner a
+session, below) read no miss at any corner. The ECO's hold repair on the
+false misses added 3 and 11 hold buffers on AXI paths; they cost no
+setup at sign-off. The ECO rounds still load both corners; a round of
+its own for each corner, as `flow/eco.tcl` describes in its head
+comment, is not what `flow/backend.mk` runs.
+
+Sign-off of the build
+---------------------
+
+Each make signed off its lane again and then its top, with `--record`,
+after the top-level rows of the pending list had been taken out (their
+misses belonged to the older tops of runs clean-base-patch and
+clean-final):
+
+::
+
+   SIGNOFF PASS lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_symbols_per_cycle=192 bench_latency_cycles=10 synth_cells=16823 cell_area_um2=3875.1 power_mw=326.39 setup_slack_ns=0.024266 hold_slack_ns=0.009193
+   SIGNOFF PASS lane-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS top-final: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_symbols_per_cycle=192 bench_latency_cycles=11 synth_cells=16847 cell_area_um2=3978.1 power_mw=340.97 setup_slack_ns=0.015619 hold_slack_ns=0.008014
+
+=========================================  ==========================  ==========================
+Top sign-off                               base                        final
+=========================================  ==========================  ==========================
+Verdict                                    PASS                        PASS
+Setup at SS                                +24.3 ps (a lane register   +15.6 ps (`scan_in[15]` to
+                                           slice's bus write)          lane 7)
+Output setup at SS                         +28.8 ps (`cdr_code[1]`)    +27.1 ps (`cdr_code[15]`)
+Hold at FF, func and shift                 +9.2 ps                     +8.0 ps
+Hold at SS, shift                          +35.3 ps                    +31.1 ps
+Port register skew, core_clk / axi_clk     14.2 ps / 3.2 ps            5.8 ps / 1.4 ps       
+Clock slew at TT                           49.4 ps                     52.9 ps
+Static IR drop, VDD / VSS                  0.82% / 0.81%               0.86% / 0.85%
+                                           (5.17 / 5.11 mV)            (5.41 / 5.34 mV)
+Power at SS, workload                      326.4 mW                    341.0 mW
+Cells (sign-off size), cell area           16,823, 3,875.1 um2         16,847, 3,978.1 um2
+DRC                                        0                           0
+=========================================  ==========================  ==========================
+
+The worst IR points are inside lanes 4 (VDD) and 2 (VSS) at both
+revisions, where the top's analysis draws each lane's current. With each
+lane's own drop added, the rails drop 8.13 mV (1.29%) on VDD and 7.71 mV
+(1.22%) on VSS at base, and 7.81 mV (1.24%) and 7.94 mV (1.26%) at final,
+against 2.5%.
+
+.. image:: lane-clock-model-top-base.png
+   :width: 700
+
+Hand-off views
+--------------
+
+`make handoff revision=base` and `revision=final` wrote every view of
+both levels from the routed databases of this build (the lane's in a
+copy of its build folder while the tops were routed, since the lane's
+stages were final). The timing summaries are OpenROAD sessions of one
+corner each with the flow's extraction of the routed level (worst slack
+in ps, violating endpoints in brackets):
+
+===============  ============  ============  ============  ============
+Mode/corner      lane base     lane final    top base      top final
+===============  ============  ============  ============  ============
+func/SS setup    -3.9 (1)      -1.1 (2)      +11.3         -8.2 (2)
+func/TT setup    +180.3        +166.5        +80.6         +79.2
+func/FF setup    +212.9        +201.9        +118.6        +116.8
+func/SS hold     +33.4         +23.5         +35.1         +30.9
+func/TT hold     +19.7         +16.1         +19.9         +18.0
+func/FF hold     +9.0          +8.2          +9.3          +7.9
+shift/SS hold    +33.4         +23.5         +35.1         +30.9
+shift/FF hold    +9.0          +8.2          +9.3          +7.9
+===============  ============  ============  ============  ============
+
+The setup misses at SS are the flow's extraction, which sign-off does not
+share: the base lane's SRAM read select (sign-off +12.0 ps), and on the
+final top `u_lane6/scan_in[4]` and lane 7's clock gate enable (-8.2 and
+-8.0 ps; sign-off +15.6 ps on the same database). The top's AXI
+registers, which the two-corner ECO session read at -19.3 ps, read
++149.9 ps here.

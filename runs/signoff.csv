@@ -29,16 +29,31 @@ lane-final,timed_endpoints,25748
 lane-final,wire_length_um,369544
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
-top-base,cell_area_um2,3832.32
+top-base,cell_area_um2,3875.09
 top-base,core_area_um2,182798
 top-base,die_area_um2,183841
 top-base,excepted_endpoints,8
 top-base,exceptions,6
-top-base,hold_slack_ns,0.010481
+top-base,hold_slack_ns,0.009193
 top-base,max_delays_ns,0.9033
 top-base,period_ns,0.9033
-top-base,power_mw,7.8796
-top-base,setup_slack_ns,0.007884
+top-base,power_mw,326.393
+top-base,setup_slack_ns,0.024266
 top-base,synth_cells,16823
 top-base,timed_endpoints,18184
-top-base,wire_length_um,332656
+top-base,wire_length_um,332913
+top-final,bench_latency_cycles,11
+top-final,bench_symbols_per_cycle,192
+top-final,cell_area_um2,3978.05
+top-final,core_area_um2,182798
+top-final,die_area_um2,183841
+top-final,excepted_endpoints,8
+top-final,exceptions,6
+top-final,hold_slack_ns,0.008014
+top-final,max_delays_ns,0.9033
+top-final,period_ns,0.9033
+top-final,power_mw,340.969
+top-final,setup_slack_ns,0.015619
+top-final,synth_cells,16847
+top-final,timed_endpoints,18232
+top-final,wire_length_um,334488

@@ -11,33 +11,24 @@ clock, the register map, a sign-sign LMS engine shared by the lanes and the
 lane clock-enable control. The lane partition `dfe_lane` is hardened once and
 placed eight times in the top `sentosa_dfe`.
 
-![Routed top with its eight lanes (run clean-base)](runs/clean-base.png)
+![Routed base top with its eight lanes (run lane-clock-model)](runs/lane-clock-model-top-base.png)
 
-The design is not signed off. The latest build (run lane-clock-model,
-`runs/lane-clock-model.rst`) started `make signoff` for both revisions from
-an empty build folder at commit bdc92ee, after three lane builds had
-stopped at the route stage's own global-route gate. Their cause was the
-lane's clock wire model: the tree was built and timed on M5's wires, while
-the routed clock is 2.7 times as resistive, so the registers' clocks
-spread over 145 ps at global route against 91 ps at the tree stage, and
-the tree stage's setup and hold repairs worked on figures up to 127 ps
-optimistic. The lane now uses the platform's clock wire model (within
-9 ps of the routed mean arrival), splits crowded parent nets of its tree,
-keeps 30 ps of setup slack at its hold repairs, and steps its word counter
-as two halves with a registered carry (the one path class left below
-zero at global route). Both lanes of that build passed their gates
-(-0.2 ps base, -1.4 ps final) and routed with no marker; both passed their ECO rounds unattended, and each was signed off by hand before
-its top was built: **SIGNOFF PASS at lane-base** (setup +12.0 ps, hold
-+10.4 ps) and **SIGNOFF PASS at lane-final** (setup +7.8 ps, hold +9.3 ps).
-The tops of that build were in their flows when this was written. The
-best tops so far are those of runs clean-base and clean-base-patch (base,
-every sign-off group but levels passed) and clean-final (final), built on
-older lanes. Every open item is listed below, and `signoff/pending` holds
-a row for each miss of the last sign-off run of each level and revision.
-A pending row that covers no failure fails its level, so a row comes out
-in the commit whose build no longer shows its miss.
+Both levels of both revisions are signed off from one `make signoff`
+each (run lane-clock-model, `runs/lane-clock-model.rst`), started from an
+empty build folder at commit bdc92ee and ended on later commits whose
+stage inputs are the same: **SIGNOFF PASS at lane-base, top-base,
+lane-final and top-final**. Both tops passed their own global-route gate
+and ECO rounds unattended. The run was interrupted once by the end of a
+working session while its tops were in their after-tree session; each
+make was resumed and ran its tree stage again from placement (the make
+now takes a stage whose sessions were cut short as not built). Release
+1.0 is not made: `signoff run --release` has not been run at one commit
+for every level and revision. The project's own checks on this build and
+every open item are listed below, and `signoff/pending` holds a row for
+each miss that is still open.
 
-The lane RTL of the base revision is frozen at commit f171bee; the final
+The lane RTL of the base revision was frozen at commit f171bee and has
+changed once since, at commit bdc92ee (the word counter, below); the final
 revision's additions stand behind `REVISION_FINAL` and leave the base
 netlist byte-identical. The top RTL changed after the freeze for reported
 timing misses: commits 69eb2c7 and c111340 (engine update registered at each
@@ -54,42 +45,44 @@ plain 32-bit counter in CI.
 
 The targets are the specification's. Timing is at SS with 5% OCV and the
 specification's uncertainty, read by `signoff run` unless another source is
-named. The lane rows come from run lane-clock-model: both lanes built by
-`make signoff` from an empty folder with the flow and RTL of commit
-bdc92ee and signed off by hand in the same folder with `--record` and
-the pending list committed with these results (the two final-lane rows of
-run clean-both taken out), before their tops were built.
-The top rows of the base column come from run clean-base (top stages at
-1adc011 with the ECO script of 26f9742, sign-off and own checks at 26f9742)
-and its patch round, and those of the final column from run clean-final
-(top at f21ab60 with the ECO script of 952ceb7, sign-off and own checks at
-d5eb4b2). Both tops were built on older lanes than the ones in the lane
-rows.
+named. The sign-off rows come from run lane-clock-model: each revision
+built by one `make signoff` from an empty folder (flow and RTL of commit
+bdc92ee; the later commits change no stage input), which signed off its
+lane and top with `--record`. The lanes had also been signed off by hand
+in the same folder before their tops were built, with the same figures.
+The own-check rows (insertion, flat timing, idle power, and the final
+revision's SLVT share) come from older runs, named in each cell, until
+the checks of this build end:
+clean-base and its patch round (base top at 1adc011) and clean-final
+(final top at f21ab60), each on older lanes.
 
 | Item | Target | Base | Final | Source |
 |---|---|---|---|---|
 | Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | 24 / 192 | bench workload runs |
 | Latency | at most 12 cycles | 10 | 11 | bench workload runs |
 | Lane cells (FFE_TAPS 2) | about 26,000 / 28,000 | 50,869 | 55,086 | sign-off size group |
+| Top cells | about 12,000 | 16,823 | 16,847 | sign-off size group |
 | Lane sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (28 groups) | lane sign-off |
+| Top sign-off | SIGNOFF PASS | **PASS** (29 groups) | **PASS** (29 groups) | top sign-off |
 | Lane setup / hold | 0 ps / 0 ps | +12.0 ps / +10.4 ps | +7.8 ps / +9.3 ps | lane sign-off |
+| Top setup / hold | 0 ps / 0 ps | +24.3 ps / +9.2 ps | +15.6 ps / +8.0 ps | top sign-off |
 | Lane clock slew at TT | at most 60 ps | 40.4 ps | 42.5 ps | lane sign-off |
+| Top clock slew at TT | at most 60 ps | 49.4 ps | 52.9 ps | top sign-off |
 | Lane port register skew | at most 45.2 ps | 31.6 ps | 25.4 ps | lane sign-off |
-| Lane data slew | at most 320 ps at a flop | passes | passes | lane sign-off |
-| Lane static IR drop, worst rail | 0.75% | 0.47% (2.96 mV) | 0.41% (2.60 mV) | lane sign-off |
-| Lane power at SS | none set | 39.8 mW | 41.6 mW | lane sign-off |
+| Top port register skew, core_clk | at most 45.2 ps | 14.2 ps | 5.8 ps | top sign-off |
+| Data slew, capacitance, fanout | the specification's limits | pass at both levels | pass at both levels | sign-off electrical group |
+| Lane static IR drop | 0.75% a rail | VDD 0.47% (2.96 mV), VSS 0.41% (2.60 mV) | VDD 0.38% (2.40 mV), VSS 0.41% (2.60 mV) | lane sign-off |
+| Top static IR drop | 1.75% a rail | VDD 0.82% (5.17 mV), VSS 0.81% (5.11 mV) | VDD 0.86% (5.41 mV), VSS 0.85% (5.34 mV) | top sign-off |
+| Summed IR drop, lane and top | 2.5% a rail | VDD 1.29% (8.13 mV), VSS 1.22% (7.71 mV) | VDD 1.24% (7.81 mV), VSS 1.26% (7.94 mV) | lane and top sign-off, added |
+| Power at SS, workload | none set | lane 39.8 mW, top 326.4 mW | lane 41.6 mW, top 341.0 mW | sign-off power group |
 | Lane die | 75.006 by 223.02 um | 16,727.8 um2 | 16,727.8 um2, outline and 424 pins equal | lane sign-off, `scripts/compare_outlines.py` |
+| Top die | 706.32 by 260.28 um | 183,840 um2 | 183,840 um2 | top sign-off goals |
 | Lane utilization (placed) | 52% base, 57% final | 53.08% | 57.36% | `scripts/check_floorplan.py` |
-| Top sign-off | SIGNOFF PASS | after the patch round: FAIL: levels only, 28 groups passed (run clean-base-patch); before it: slack, clocks (run clean-base) | FAIL: slack, clocks; 24 groups passed, drc stopped before its end | top sign-off |
-| Top setup / hold | 0 ps / 0 ps | +7.9 ps / +10.5 ps after the patch round (-2.7 ps / +6.8 ps before) | passes / -20.8 ps at FF (axi_phase) | top sign-off |
-| Top clock slew at TT | at most 60 ps | 57.1 ps after the patch round (63.5 ps at one pin before) | 151.4 ps at 74 pins | top sign-off |
-| Top port register skew | at most 45.2 ps | 44.0 ps | 51.2 ps (AXI phase register) | top sign-off |
-| Top static IR drop | 1.75% a rail | 0.82% VDD (5.17 mV), 0.81% VSS (5.11 mV) (run clean-base; the patch run left the lanes' currents out) | 0.86% VDD (5.44 mV), 0.96% VSS (6.02 mV) | top sign-off |
-| Summed IR drop, lane and top | 2.5% a rail | 1.28% VDD (8.04 mV), 1.19% VSS (7.49 mV) | 1.26% VDD (7.91 mV), 1.31% VSS (8.24 mV) | lane and top sign-off of runs clean-base and clean-final, added |
-| Insertion delay, core_clk pin to any flop | at most 595 ps | **583.0 ps** after the patch round (583.5 ps before); lanes 439.8 to 564.3 ps | 606.5 ps at the AXI divider's slip register; lanes 454.0 to 541.1 ps | `scripts/clock_insertion.py` |
-| Flat setup / hold, func | 0 ps / 0 ps | -24.1 ps (lane 7 cdr_code) / -2.7 ps at FF (axi_phase) after the patch round | -7.8 ps (the lane's error flag) / -12.9 ps at FF (axi_phase) | `scripts/flat_timing.py` |
-| SLVT share | at most 32% | lane 10.04%, top 4.07%, whole 9.70% | lane 13.81%, top 4.79%, whole 13.31% | `scripts/slvt_share.py` |
-| Idle power ratio | at most 15% | 6.55% | 7.20% | `scripts/idle_power.py` |
+| DRC | 0 | 0 at both levels | 0 at both levels | sign-off drc group |
+| Insertion delay, core_clk pin to any flop | at most 595 ps | 583.0 ps (run clean-base-patch) | 606.5 ps (run clean-final) | `scripts/clock_insertion.py` |
+| Flat setup / hold, func | 0 ps / 0 ps | -24.1 ps / -2.7 ps at FF (run clean-base-patch) | -7.8 ps / -12.9 ps at FF (run clean-final) | `scripts/flat_timing.py` |
+| SLVT share | at most 32% | lane 9.85%, top 4.89%, whole 9.57% (this build) | lane 13.81%, top 4.79%, whole 13.31% (run clean-final) | `scripts/slvt_share.py` |
+| Idle power ratio | at most 15% | 6.55% (run clean-base) | 7.20% (run clean-final) | `scripts/idle_power.py` |
 
 The lane is about twice its planned size at every FFE tap count, so its
 outline was derived from the real netlist (specification, section 6). The
@@ -112,48 +105,49 @@ Closed:
   full RTL of both levels and both revisions, and the lane and top
   testbenches of both revisions, which pass on RTL and on the routed
   netlists (gatesim). Coverage and mutants pass on both revisions.
-- Lanes of both revisions: SIGNOFF PASS, 28 groups each, built by `make
-  signoff` from an empty folder at commit bdc92ee and signed off in that
-  folder with `--record` (run lane-clock-model); the FFE product and word
-  counter paths that had stopped earlier lanes at their global-route gate
-  are met. Both lanes' outlines and 424 pins match.
-- Collision run: the host write's drop window is now pinned at both ends.
+- Sign-off of both levels of both revisions: SIGNOFF PASS at lane-base,
+  top-base, lane-final and top-final (run lane-clock-model), each
+  revision built by one `make signoff` from an empty folder. Both tops
+  passed their own global-route gate (-11.6 ps base, -14.6 ps final,
+  against -20 ps) and two ECO rounds unattended, with no router marker
+  and no DRC at either level.
+- Collision run: the host write's drop window is pinned at both ends.
   Two placed h1 reads at the update edges E-1 and E fail on copies of the
   RTL that step one edge early or one edge late, which the writes alone
-  passed (specification, section 5.3). The bench passes on both revisions
-  with them, and coverage and mutants pass as before.
-- Clock insertion delay of the base revision: 583.5 ps after the trunk
-  spacing rule (run top-route-trunk-rule, checked on run clean-base).
-- Own checks on the base revision's sign-off databases of run clean-base:
-  insertion, SLVT share, scan shift through the lane's 8 and the top's 16
-  chains, reset structure and four-state reset pass; every driver with a
-  load has parasitics in the flat sessions.
+  passed (specification, section 5.3).
+- Own checks of this build so far: four-state reset, reset structure,
+  scan shift through the lane's 8 and the top's 16 chains and the SLVT
+  share of the base revision pass.
+- Hand-off views of both levels and both revisions (`make handoff`) from
+  the routed databases of run lane-clock-model: GDS, LEF, Liberty of each
+  corner (one corner a session), netlist, SPEF, SDC of each mode and a
+  timing summary of each mode and corner; excerpts in
+  `runs/lane-clock-model.rst`.
 - Final revision: built into the base outline (utilization 57.36%, inside
-  its 55 to 59% band), outline and pin comparison against the base run in
-  `make signoff` (the lanes of run lane-clock-model match: die, core, 424
-  pins, 2 macros). Per-lane figures and the top's pin order come from
-  committed generators.
+  its 55 to 59% band), with the outline and pin comparison against the
+  base run in `make signoff` (the lanes match: die, core, 424 pins, 2
+  macros). Per-lane figures and the top's pin order come from committed
+  generators.
 
 Open:
-- Both tops on the lanes of run lane-clock-model, and `make signoff`
-  ending unattended in one run for each revision: each make of that run
-  was held at its top's synthesis while its lane was signed off, and was
-  let go on when this was written; no top has been built on these lanes
-  yet.
-- Final top (run clean-final, on an older lane): hold -20.8 ps at the AXI
-  divider's phase register and clock slew up to 151.4 ps on 74 pins of
-  one leaf. The leaf cap of commit 0472e6e has not been built yet.
-- Flat timing, base: setup -24.1 ps from lane 7's `cdr_code` registers to
-  the top's ports and hold -2.7 ps at FF from `axi_phase` (run
-  clean-base-patch), which the top's sign-off with the lanes' views
-  passes. The top's route now uses the resistance-aware global route
-  (run route-resistance), which gained 31 to 34 ps on these ports at
-  global route; no full build has been checked with it yet.
-- Hand-off views (`make handoff`) from the routed databases of the run
-  that is signed off; so far only the base lane's views of run clean-both
-  were written, none from run lane-clock-model.
-- Release 1.0 is not made: it needs both revisions signed off from one
-  clean `make signoff` each at one commit.
+- The own checks of this build (flat timing, insertion, idle power; the
+  final revision's SLVT share, scan shift and outline comparison) were
+  still running when this was written. Until they end, the rows of the
+  targets table for them name the older runs that gave them, and
+  `signoff/pending` keeps the insertion miss of run clean-final
+  (606.5 ps) and the flat-timing misses of runs clean-base-patch and
+  clean-final.
+- Per-lane figures (`make lane-figures`) and the top's pin order
+  (`make pin-order`) have not been generated from this build; the
+  committed tables come from run clean-base.
+- Release 1.0 is not made: `signoff run --release` has not been run for
+  every level and revision at one commit.
+- The flow's ECO rounds at the top load both corners in one session,
+  where the AXI clock's generated latency mixes them: after the ECO the
+  flow read hold -13.0 ps at FF (base) and setup -19.3 ps at SS (final)
+  on AXI paths that sessions of one corner read at +162.7 ps and
+  +149.9 ps, and it added 3 and 11 hold buffers on false misses. Sign-off
+  and the hand-off summaries, one corner a session, pass.
 - Mutant `!arm` stuck at 1 in lane 2's capture survives; the test plan
   (specification, section 5) argues that it changes no port, and it stays
   listed.
@@ -165,10 +159,10 @@ Open:
   cells-by-unit table comes from a hierarchical synthesis that adds up to
   14% more cells than the flat one. Per-lane power is the lane's own
   sign-off figure for every lane, since the top's workload run simulates
-  the lanes as RTL. The flow reads the top's long scan_in path 36 ps worse
-  than sign-off after routing, and a lane's setup 0.4 ps (final) to 15.9 ps
-  (base lane of run lane-clock-model) worse (run clean-both and
-  lane-clock-model).
+  the lanes as RTL. The flow reads the top's long `scan_in` paths and
+  lane 7's clock gate enable up to 8.2 ps below zero after the ECO where
+  sign-off passes them (+15.6 ps, final top), and a lane's setup 8.9 to
+  15.9 ps worse than sign-off (run lane-clock-model).
 
 ## Tools
 
