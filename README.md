@@ -50,9 +50,10 @@ built by one `make signoff` from an empty folder (flow and RTL of commit
 bdc92ee; the later commits change no stage input), which signed off its
 lane and top with `--record`. The lanes had also been signed off by hand
 in the same folder before their tops were built, with the same figures.
-The own-check rows (insertion, flat timing, idle power, and the final
-revision's SLVT share) come from older runs, named in each cell, until
-the checks of this build end:
+The own-check rows of the base revision's flat timing and SLVT share come
+from this build; insertion, idle power and the final revision's own checks
+come from older runs, named in each cell, until the checks of this build
+end:
 clean-base and its patch round (base top at 1adc011) and clean-final
 (final top at f21ab60), each on older lanes.
 
@@ -80,7 +81,7 @@ clean-base and its patch round (base top at 1adc011) and clean-final
 | Lane utilization (placed) | 52% base, 57% final | 53.08% | 57.36% | `scripts/check_floorplan.py` |
 | DRC | 0 | 0 at both levels | 0 at both levels | sign-off drc group |
 | Insertion delay, core_clk pin to any flop | at most 595 ps | 583.0 ps (run clean-base-patch) | 606.5 ps (run clean-final) | `scripts/clock_insertion.py` |
-| Flat setup / hold, func | 0 ps / 0 ps | -24.1 ps / -2.7 ps at FF (run clean-base-patch) | -7.8 ps / -12.9 ps at FF (run clean-final) | `scripts/flat_timing.py` |
+| Flat setup / hold, func | 0 ps / 0 ps | +12.0 ps / +9.2 ps at FF (this build; shift mode hold +9.2 ps at FF) | -7.8 ps / -12.9 ps at FF (run clean-final) | `scripts/flat_timing.py` |
 | SLVT share | at most 32% | lane 9.85%, top 4.89%, whole 9.57% (this build) | lane 13.81%, top 4.79%, whole 13.31% (run clean-final) | `scripts/slvt_share.py` |
 | Idle power ratio | at most 15% | 6.55% (run clean-base) | 7.20% (run clean-final) | `scripts/idle_power.py` |
 
@@ -116,8 +117,12 @@ Closed:
   RTL that step one edge early or one edge late, which the writes alone
   passed (specification, section 5.3).
 - Own checks of this build so far: four-state reset, reset structure,
-  scan shift through the lane's 8 and the top's 16 chains and the SLVT
-  share of the base revision pass.
+  scan shift through the lane's 8 and the top's 16 chains, SLVT share
+  and flat timing of the base revision pass. The flat sessions annotate
+  every driver with a load; the 1,539 drivers without parasitics have no
+  load (clock-tree dummy loads, unread SRAM outputs and the like).
+- The top's pin order regenerated from this build (`make pin-order`,
+  both revisions) equals `doc/pin_order.rst`.
 - Hand-off views of both levels and both revisions (`make handoff`) from
   the routed databases of run lane-clock-model: GDS, LEF, Liberty of each
   corner (one corner a session), netlist, SPEF, SDC of each mode and a
@@ -130,16 +135,15 @@ Closed:
   generators.
 
 Open:
-- The own checks of this build (flat timing, insertion, idle power; the
-  final revision's SLVT share, scan shift and outline comparison) were
-  still running when this was written. Until they end, the rows of the
+- The own checks of this build (insertion and idle power; the final
+  revision's SLVT share, scan shift, flat timing and outline comparison)
+  were still running when this was written. Until they end, the rows of the
   targets table for them name the older runs that gave them, and
-  `signoff/pending` keeps the insertion miss of run clean-final
-  (606.5 ps) and the flat-timing misses of runs clean-base-patch and
-  clean-final.
-- Per-lane figures (`make lane-figures`) and the top's pin order
-  (`make pin-order`) have not been generated from this build; the
-  committed tables come from run clean-base.
+  `signoff/pending` keeps the insertion miss (606.5 ps) and the
+  flat-timing misses of run clean-final.
+- Per-lane figures (`make lane-figures`) have not been generated from
+  this build; the committed table comes from run clean-base, and the
+  final revision has none.
 - Release 1.0 is not made: `signoff run --release` has not been run for
   every level and revision at one commit.
 - The flow's ECO rounds at the top load both corners in one session,
