@@ -389,3 +389,58 @@ final top `u_lane6/scan_in[4]` and lane 7's clock gate enable (-8.2 and
 -8.0 ps; sign-off +15.6 ps on the same database). The top's AXI
 registers, which the two-corner ECO session read at -19.3 ps, read
 +149.9 ps here.
+
+Own checks of the build
+-----------------------
+
+`make signoff` ran the project's checks after the sign-offs. The base
+make ended with every step passed (22,012 s from its resume, flow at 8
+threads, sign-off at `-j 8`); the final make failed its `checks` step at
+flat timing, and the final revision's insertion, idle power and shift-mode
+flat timing were then run by hand on the same build (`make -k
+check-flat-shift check-insertion check-idle-power revision=final`).
+
+=================================  ===========================  ===========================
+Check                              base                         final
+=================================  ===========================  ===========================
+Four-state reset                   pass (1,152 top and 612      pass (same counts)
+                                   lane output checks)
+Reset structure                    pass                         pass
+Scan shift, 8 lane and 16 top      pass                         pass
+chains
+SLVT share, lane / top / whole     9.85% / 4.89% / 9.57%        12.92% / 4.81% / 12.47%
+(routed, limit 32%)
+Flat timing func, setup SS /       +12.0 ps / +9.2 ps           **-23.8 ps** / +8.0 ps
+hold FF
+Flat timing shift, hold SS / FF    +35.3 ps / +9.2 ps           +31.1 ps / +8.0 ps
+Insertion, core_clk pin to flops   436.8 to 518.5 ps            451.5 to 550.1 ps
+(limit 595 ps)
+Idle power ratio (limit 15%)       6.67%                        FINAL_IDLE
+Outline and pin comparison         (reference)                  pass: lane die, core, 424
+                                                                pins, 2 macros; top die,
+                                                                core, 1,761 pins, 8 macros
+=================================  ===========================  ===========================
+
+Every flat session annotated each driver that has a load; the 1,539
+drivers without parasitics have none (1,034 clock-tree dummy loads, 496
+unread SRAM read outputs, 3 wire buffers, 4 unused AXI address inputs and
+2 clock split buffers, as the session lists them). The trunk
+halves now reach the lanes within 7 ps of each other (lanes 0 to 3 from
+441.0 ps, lanes 4 to 7 from 436.8 ps at base), where run clean-base read
+45 ps.
+
+The final revision's flat setup misses, worst first, all at SS:
+
+::
+
+   -23.8 ps  u_lms_engine.arm[6]  ->  u_lane6/capture_arm
+   -19.3 ps  scan_in[15]          ->  u_lane7/dec_data[20] (the first register of that chain in lane 7)
+    -9.8 ps  u_lms_engine.arm[7]  ->  u_lane7/capture_arm
+
+Inside the lane, `capture_arm` reaches its register through twelve hold
+buffers (about 400 ps at SS) that the final lane's hold repair placed on
+that input against its input budget. The top's sign-off, which times the
+same paths through the lane's timing view, passes them (worst +15.6 ps,
+`scan_in[15]` to lane 7); the 24 to 35 ps between the view and the flat
+session on these ports has not been examined. The base revision's flat
+session meets the same paths.

@@ -50,10 +50,11 @@ built by one `make signoff` from an empty folder (flow and RTL of commit
 bdc92ee; the later commits change no stage input), which signed off its
 lane and top with `--record`. The lanes had also been signed off by hand
 in the same folder before their tops were built, with the same figures.
-The own-check rows of the base revision's flat timing and SLVT share come
-from this build; insertion, idle power and the final revision's own checks
-come from older runs, named in each cell, until the checks of this build
-end:
+The own-check rows of the base revision come from this build, whose
+`make signoff` ended with every step passed (22,012 s from its resume,
+flow at 8 threads, sign-off at `-j 8`); those of the final revision come
+from this build where named, and from older runs, named in each cell,
+where its checks had not ended:
 clean-base and its patch round (base top at 1adc011) and clean-final
 (final top at f21ab60), each on older lanes.
 
@@ -80,10 +81,10 @@ clean-base and its patch round (base top at 1adc011) and clean-final
 | Top die | 706.32 by 260.28 um | 183,840 um2 | 183,840 um2 | top sign-off goals |
 | Lane utilization (placed) | 52% base, 57% final | 53.08% | 57.36% | `scripts/check_floorplan.py` |
 | DRC | 0 | 0 at both levels | 0 at both levels | sign-off drc group |
-| Insertion delay, core_clk pin to any flop | at most 595 ps | 583.0 ps (run clean-base-patch) | 606.5 ps (run clean-final) | `scripts/clock_insertion.py` |
-| Flat setup / hold, func | 0 ps / 0 ps | +12.0 ps / +9.2 ps at FF (this build; shift mode hold +9.2 ps at FF) | -7.8 ps / -12.9 ps at FF (run clean-final) | `scripts/flat_timing.py` |
-| SLVT share | at most 32% | lane 9.85%, top 4.89%, whole 9.57% (this build) | lane 13.81%, top 4.79%, whole 13.31% (run clean-final) | `scripts/slvt_share.py` |
-| Idle power ratio | at most 15% | 6.55% (run clean-base) | 7.20% (run clean-final) | `scripts/idle_power.py` |
+| Insertion delay, core_clk pin to any flop | at most 595 ps | 436.8 to 518.5 ps (this build; top 450.1 to 517.3, lanes 436.8 to 518.5) | 451.5 to 550.1 ps (this build; top 487.8 to 540.8) | `scripts/clock_insertion.py` |
+| Flat setup / hold, func | 0 ps / 0 ps | +12.0 ps / +9.2 ps at FF (this build; shift mode hold +9.2 ps at FF) | **-23.8 ps** (engine to lane 6's capture_arm) / +8.0 ps at FF (this build; shift mode hold +8.0 ps at FF) | `scripts/flat_timing.py` |
+| SLVT share | at most 32% | lane 9.85%, top 4.89%, whole 9.57% (this build) | lane 12.92%, top 4.81%, whole 12.47% (this build) | `scripts/slvt_share.py` |
+| Idle power ratio | at most 15% | 6.67% (this build) | 7.20% (run clean-final) | `scripts/idle_power.py` |
 
 The lane is about twice its planned size at every FFE tap count, so its
 outline was derived from the real netlist (specification, section 6). The
@@ -116,11 +117,23 @@ Closed:
   Two placed h1 reads at the update edges E-1 and E fail on copies of the
   RTL that step one edge early or one edge late, which the writes alone
   passed (specification, section 5.3).
-- Own checks of this build so far: four-state reset, reset structure,
-  scan shift through the lane's 8 and the top's 16 chains, SLVT share
-  and flat timing of the base revision pass. The flat sessions annotate
-  every driver with a load; the 1,539 drivers without parasitics have no
-  load (clock-tree dummy loads, unread SRAM outputs and the like).
+- Base revision, the done state of its closure: one `make signoff` from
+  an empty folder ended with every step passed, that is SIGNOFF PASS at
+  lane-base and top-base, the bump feed points equal to the committed
+  ones, and the own checks (four-state reset, reset structure, scan shift
+  through the lane's 8 and the top's 16 chains, SLVT share, flat timing
+  in both modes, insertion 436.8 to 518.5 ps, idle power 6.67%). The flat
+  sessions annotate every driver with a load; the 1,539 drivers without
+  parasitics have no load (clock-tree dummy loads, unread SRAM outputs
+  and the like).
+- Final revision's own checks on this build, apart from flat setup:
+  four-state reset, reset structure, scan shift, SLVT share, flat hold in
+  both modes, insertion 451.5 to 550.1 ps, and the outline and pin
+  comparison against the base build (lane: die, core, 424 pins, 2 macros;
+  top: die, core, 1,761 pins, 8 macros).
+- A release run (`signoff run --release`) of lane-base at commit
+  32cff37 on this build: SIGNOFF PASS, 29 groups, its record check
+  equal to `runs/signoff.csv`.
 - The top's pin order regenerated from this build (`make pin-order`,
   both revisions) equals `doc/pin_order.rst`.
 - Hand-off views of both levels and both revisions (`make handoff`) from
@@ -135,17 +148,20 @@ Closed:
   generators.
 
 Open:
-- The own checks of this build (insertion and idle power; the final
-  revision's SLVT share, scan shift, flat timing and outline comparison)
-  were still running when this was written. Until they end, the rows of the
-  targets table for them name the older runs that gave them, and
-  `signoff/pending` keeps the insertion miss (606.5 ps) and the
-  flat-timing misses of run clean-final.
-- Per-lane figures (`make lane-figures`) have not been generated from
-  this build; the committed table comes from run clean-base, and the
-  final revision has none.
-- Release 1.0 is not made: `signoff run --release` has not been run for
-  every level and revision at one commit.
+- Final revision, flat setup at SS: -23.8 ps from the engine's `arm[6]`
+  to lane 6's `capture_arm` register (through twelve hold buffers that
+  the final lane put on that input), -19.3 ps from `scan_in[15]` into
+  lane 7 and -9.8 ps to lane 7's `capture_arm`. The top's sign-off with
+  the lane's timing view passes these paths (+15.6 ps worst); the gap
+  between the view and the flat session is not explained yet
+  (`signoff/pending`, checks:flat). The final make failed its checks
+  step there, so it did not end with every step passed.
+- Per-lane figures: the base table (`doc/lane_figures.rst`) is
+  regenerated from this build; the final revision's table is not
+  committed yet.
+- Release 1.0 is not made: `signoff run --release` has been run for
+  lane-base only; the tops' release runs (about 90 minutes each) and the
+  final lane's were not run at one commit with it.
 - The flow's ECO rounds at the top load both corners in one session,
   where the AXI clock's generated latency mixes them: after the ECO the
   flow read hold -13.0 ps at FF (base) and setup -19.3 ps at SS (final)
