@@ -80,11 +80,13 @@ scan_en         chip test controller    0 in functional mode
 The transmit DSP must balance against the clock insertion delay from the
 ``core_clk`` pin to the flops. The specification's limit is 595 ps at the
 slow corner with the 5% late derate, but the balance must use the measured
-figure, which is given in the results table of the README. On the base
-revision (run clean-base) the flops see the clock between 439.8 and
-583.5 ps, the lanes' between 439.8 and 564.3 ps, and the eight lanes'
-latest flops lie within 3.4 ps of each other. The per-lane table gives the
-earliest and latest arrival in each lane.
+figure, which is given in the results table of the README. In the build
+of run lane-clock-model the flops see the clock between 436.8 and
+518.5 ps on the base revision (the top's own flops 450.1 to 517.3 ps) and
+between 451.5 and 550.1 ps on the final revision (top 487.8 to 540.8 ps).
+The eight lanes' latest flops lie within 7 ps of each other at base and
+9 ps at final. The per-lane tables give the earliest and latest arrival
+in each lane.
 
 3. Resets
 =========
@@ -160,13 +162,14 @@ and a different plan needs the analysis to be run again.
 The static IR drop of each rail is limited to 2.5% of the 0.63 V supply of
 the slow corner (15.75 mV), counted from the bumps to the lanes' cells. The
 lane takes 0.75% of it and the top 1.75% (Sentosa-DFE Specification, section
-7). On the base revision the two levels add up to 8.04 mV on VDD and 7.49 mV
-on VSS (run clean-base). The package and the
-chip's own feed to the bumps are outside these figures.
+7). In the build of run lane-clock-model the two levels add up to 8.13 mV on
+VDD and 7.71 mV on VSS at base, and 7.81 mV and 7.94 mV at final. The
+package and the chip's own feed to the bumps are outside these figures.
 
-In the top's IR analysis of run clean-base the block drew 326 mW at
-the slow corner, which is about 0.52 A at 0.63 V. Each lane counts 39.8 mW
-there, the power of its own workload in run lane-clean-base.
+In the top's IR analysis the block drew 326.4 mW (base) and 341.0 mW
+(final) at the slow corner, about 0.52 and 0.54 A at 0.63 V. Each lane
+counts its own workload's power there: 39.8 mW at base and 41.6 mW at
+final.
 
 5. Ports and floorplan
 ======================
@@ -261,20 +264,25 @@ inversion of each chain from the netlist.
 9. Hand-off views
 =================
 
-The views in the following table make up the hand-off of each revision.
-None of them has been released yet.
+The views in the following table make up the hand-off of each revision,
+for the top ``sentosa_dfe`` and the lane ``dfe_lane`` alike. ``make
+handoff`` writes them from the routed databases; release 1.0 has not been
+made.
 
 =========  ==================================================================
 View       Contents
 =========  ==================================================================
-GDS        layout of ``sentosa_dfe`` with its eight lanes and 16 SRAMs
-LEF        outline, pins and obstructions of ``sentosa_dfe``
-Liberty    timing model of ``sentosa_dfe``, one file for each corner (slow
-           and fast)
+GDS        layout of ``sentosa_dfe`` with its eight lanes and 16 SRAMs, and
+           of ``dfe_lane`` with its two SRAMs (empty cells)
+LEF        outline, pins and obstructions of each level
+Liberty    timing model of each level, one file for each corner (SS, TT and
+           FF), each written in a session of its own
 Netlist    Verilog netlist of ``sentosa_dfe`` and ``dfe_lane``
-SPEF       parasitics of the routed ``sentosa_dfe``
-SDC        constraints of ``sentosa_dfe``, one file for each mode (``func``
-           and ``shift``)
+SPEF       parasitics of each routed level, one extraction under each
+           corner's name
+SDC        constraints of each level, one file for each mode (``func`` and
+           ``shift``)
+Timing     setup and hold summary of each mode and corner
 =========  ==================================================================
 
 10. Revisions

@@ -415,7 +415,7 @@ hold FF
 Flat timing shift, hold SS / FF    +35.3 ps / +9.2 ps           +31.1 ps / +8.0 ps
 Insertion, core_clk pin to flops   436.8 to 518.5 ps            451.5 to 550.1 ps
 (limit 595 ps)
-Idle power ratio (limit 15%)       6.67%                        FINAL_IDLE
+Idle power ratio (limit 15%)       6.67%                        7.17%
 Outline and pin comparison         (reference)                  pass: lane die, core, 424
                                                                 pins, 2 macros; top die,
                                                                 core, 1,761 pins, 8 macros
