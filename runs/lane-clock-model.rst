@@ -444,3 +444,19 @@ same paths through the lane's timing view, passes them (worst +15.6 ps,
 `scan_in[15]` to lane 7); the 24 to 35 ps between the view and the flat
 session on these ports has not been examined. The base revision's flat
 session meets the same paths.
+
+Release runs of the lanes
+-------------------------
+
+`signoff run signoff/lane.toml --release` (`-j 4`, own `--out`) on the
+lanes of this build at commit 32cff37, whose stage inputs are those of
+bdc92ee:
+
+::
+
+   SIGNOFF PASS lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lane-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check, which `--record` had replaced in the make's runs,
+compared the figures with `runs/signoff.csv` and passed. The tops'
+release runs were not made.

@@ -131,9 +131,9 @@ Closed:
   outline and pin
   comparison against the base build (lane: die, core, 424 pins, 2 macros;
   top: die, core, 1,761 pins, 8 macros).
-- A release run (`signoff run --release`) of lane-base at commit
-  32cff37 on this build: SIGNOFF PASS, 29 groups, its record check
-  equal to `runs/signoff.csv`.
+- Release runs (`signoff run --release`) of both lanes at commit
+  32cff37 on this build: SIGNOFF PASS at lane-base and lane-final, 29
+  groups each, their record checks equal to `runs/signoff.csv`.
 - The top's pin order regenerated from this build (`make pin-order`,
   both revisions) equals `doc/pin_order.rst`, and the per-lane figures
   of both revisions come from this build.
@@ -158,8 +158,8 @@ Open:
   (`signoff/pending`, checks:flat). The final make failed its checks
   step there, so it did not end with every step passed.
 - Release 1.0 is not made: `signoff run --release` has been run for
-  lane-base only; the tops' release runs (about 90 minutes each) and the
-  final lane's were not run at one commit with it.
+  both lanes (commit 32cff37); the tops' release runs (about 90 minutes
+  each) were not run, and the final revision's flat setup miss is open.
 - The flow's ECO rounds at the top load both corners in one session,
   where the AXI clock's generated latency mixes them: after the ECO the
   flow read hold -13.0 ps at FF (base) and setup -19.3 ps at SS (final)
