@@ -23,9 +23,11 @@ working session while its tops were in their after-tree session; each
 make was resumed and ran its tree stage again from placement (the make
 now takes a stage whose sessions were cut short as not built). Release
 1.0 is not made: `signoff run --release` has not been run at one commit
-for every level and revision. The project's own checks on this build and
-every open item are listed below, and `signoff/pending` holds a row for
-each miss that is still open.
+for every level and revision. The base revision's make also passed every
+own check; the final revision's misses flat setup by 23.8 ps at SS on
+lane boundary paths that its top's sign-off passes. The own checks on this
+build and every open item are listed below, and `signoff/pending` holds a
+row for each miss that is still open.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -128,8 +130,7 @@ Closed:
 - Final revision's own checks on this build, apart from flat setup:
   four-state reset, reset structure, scan shift, SLVT share, flat hold in
   both modes, insertion 451.5 to 550.1 ps, idle power 7.17%, and the
-  outline and pin
-  comparison against the base build (lane: die, core, 424 pins, 2 macros;
+  outline and pin comparison against the base build (lane: die, core, 424 pins, 2 macros;
   top: die, core, 1,761 pins, 8 macros).
 - Release runs (`signoff run --release`) of both lanes at commit
   32cff37 on this build: SIGNOFF PASS at lane-base and lane-final, 29
