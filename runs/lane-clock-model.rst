@@ -310,9 +310,9 @@ FF hold, axi_clk to core_clk    74.8 ps     76.1 ps
 ==============================  ==========  ==========
 
 and the hand-off timing summaries (`flow/handoff.tcl`, one corner a
-session, below) read no miss at any corner. The ECO's hold repair on the
-false misses added 3 and 11 hold buffers on AXI paths; they cost no
-setup at sign-off. The ECO rounds still load both corners; a round of
+session, below) read no AXI miss at any corner. The ECO's hold repair on
+the false misses added 3 and 11 hold buffers on AXI paths; sign-off's
+setup passes with them in (what they cost was not measured). The ECO rounds still load both corners; a round of
 its own for each corner, as `flow/eco.tcl` describes in its head
 comment, is not what `flow/backend.mk` runs.
 
@@ -424,25 +424,26 @@ Outline and pin comparison         (reference)                  pass: lane die, 
 Every flat session annotated each driver that has a load; the 1,539
 drivers without parasitics have none (1,034 clock-tree dummy loads, 496
 unread SRAM read outputs, 3 wire buffers, 4 unused AXI address inputs and
-2 clock split buffers, as the session lists them). The trunk
-halves now reach the lanes within 7 ps of each other (lanes 0 to 3 from
-441.0 ps, lanes 4 to 7 from 436.8 ps at base), where run clean-base read
-45 ps.
+2 clock split buffers, as the session lists them). The two trunk
+halves reach the lanes within 7 ps of each other (earliest register
+441.0 to 443.8 ps in lanes 0 to 3, 436.8 to 437.0 ps in lanes 4 to 7 at
+base).
 
 The final revision's flat setup misses, worst first, all at SS:
 
 ::
 
    -23.8 ps  u_lms_engine.arm[6]  ->  u_lane6/capture_arm
-   -19.3 ps  scan_in[15]          ->  u_lane7/dec_data[20] (the first register of that chain in lane 7)
+   -19.3 ps  scan_in[15]          ->  u_lane7/dec_data[20]
     -9.8 ps  u_lms_engine.arm[7]  ->  u_lane7/capture_arm
 
 Inside the lane, `capture_arm` reaches its register through twelve hold
 buffers (about 400 ps at SS) that the final lane's hold repair placed on
-that input against its input budget. The top's sign-off, which times the
-same paths through the lane's timing view, passes them (worst +15.6 ps,
-`scan_in[15]` to lane 7); the 24 to 35 ps between the view and the flat
-session on these ports has not been examined. The base revision's flat
+that input. The top's sign-off, which times the same paths through the
+lane's timing view, passes them (worst +15.6 ps, `scan_in[15]` to lane 7),
+and the per-lane table reads lane 6's boundary setup at +23.4 ps (the
+engine's `arm[6]` to the lane's `cap_arm` pin); the 35 to 47 ps between
+the view and the flat session on these ports has not been examined. The base revision's flat
 session meets the same paths.
 
 Release runs of the lanes

@@ -145,8 +145,8 @@ Closed:
   `runs/lane-clock-model.rst`.
 - Final revision: built into the base outline (utilization 57.36%, inside
   its 55 to 59% band), with the outline and pin comparison against the
-  base run in `make signoff` (the lanes match: die, core, 424 pins, 2
-  macros). Per-lane figures and the top's pin order come from committed
+  base run in `make signoff` (its result on this build is in the bullet
+  above). Per-lane figures and the top's pin order come from committed
   generators.
 
 Open:
