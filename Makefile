@@ -112,7 +112,8 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def $(call src,flow/density_map.py)
 # Lane views for the top, one openroad session a corner, from the routed lane
 # unless VIEW_STAGE names another stage
 VIEW_STAGE ?= 6_final
-$(LANE)/views/dfe_lane.lef: $(LANE)/$(VIEW_STAGE).odb $(call src,flow/views.tcl constraints/lane_func.sdc) $(FLOW_COMMON)
+$(LANE)/views/dfe_lane.lef: $(LANE)/$(VIEW_STAGE).odb \
+		$(call src,flow/views.tcl flow/view_margins.tcl scripts/view_margins.py constraints/lane_func.sdc) $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	@for corner in ss tt ff; do \
 		echo "openroad flow/views.tcl -> $(LANE)/5_views_$$corner.log"; \

@@ -8,6 +8,7 @@
 # VIEW_STAGE names an earlier stage for early views with estimated wires,
 # such as 4_place with ideal clocks for the top's synthesis in CI.
 source flow/open.tcl
+source flow/view_margins.tcl
 set corner $::env(CORNER)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 load_stage $stage.odb $corner
@@ -31,4 +32,11 @@ if {$stage ne "6_final"} {
 }
 
 write_timing_model -library_name dfe_lane_$corner -cell_name dfe_lane $views/dfe_lane_$corner.lib
+
+# The SDC's derates are left out of the view's arcs: add them back as margins
+# on the input ports' constraints (flow/view_margins.tcl)
+set margins $views/dfe_lane_$corner.margins
+set count [write_view_margins core_clk {*/fakeram7_64x256} $margins]
+puts [exec python3 scripts/view_margins.py $views/dfe_lane_$corner.lib $margins]
+puts "view margins: $count input ports, $margins"
 if {$corner eq "ss"} { write_abstract_lef -bloat_occupied_layers $views/dfe_lane.lef }

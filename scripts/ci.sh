@@ -62,6 +62,8 @@ bash tests/error_flag/run.sh > "$logs/error_flag_proof.log" 2>&1
 record error_flag_proof $?
 bash tests/word_counter/run.sh > "$logs/word_counter.log" 2>&1
 record word_counter $?
+bash tests/view_margins/run.sh > "$logs/view_margins.log" 2>&1
+record view_margins $?
 
 # ------------------------------------------------------------------------------
 # Physical flow through placement, in the background
