@@ -141,7 +141,8 @@ signoff:
 	diff <(grep -v '^#' $(TOP)/bumps.toml) <(grep -v '^#' signoff/top_bumps.toml) || echo bumps-changed >> $(FAILED)
 	signoff run signoff/lane.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo lane-signoff >> $(FAILED)
 	signoff run signoff/top.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo top-signoff >> $(FAILED)
-	$(MAKE) checks || echo checks >> $(FAILED)
+	@# -k: a failed check does not keep the later ones from running
+	$(MAKE) -k checks || echo checks >> $(FAILED)
 	$(if $(filter final,$(revision)),$(MAKE) check-outlines-lane check-outlines-top || echo outlines >> $(FAILED))
 	@echo "make signoff: $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s, flow THREADS=$(THREADS), signoff -j $(SIGNOFF_THREADS)"
 	@if [ -s $(FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
