@@ -56,6 +56,9 @@ lane-clock-model top b.  bdc92ee  grt    -11.6        -29.1       -42.4 (FF)   n
 lane-clock-model top f.  bdc92ee  grt    -14.6        -89.9       -52.3 (FF)   none         not run  see record
 lane-clock-model top b.  bdc92ee  eco    +24.3 (SO)   0.0 (SO)    +9.2 (SO)    none         0        3,875 um2
 lane-clock-model top f.  bdc92ee  eco    +15.6 (SO)   0.0 (SO)    +8.0 (SO)    none         0        3,978 um2
+rebuild-6547f55 base     6547f55  eco    +12.0 (SO)   0.0 (SO)    +10.4 (SO)   none         0        7,674 um2
+rebuild-6547f55 final    6547f55  eco    +7.8 (SO)    0.0 (SO)    +9.3 (SO)    none         0        8,225 um2
+rebuild-6547f55 top b.   6547f55  eco    +24.3 (SO)   0.0 (SO)    +9.2 (SO)    none         0        3,875 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -29,6 +29,18 @@ lane boundary paths that its top's sign-off passes. The own checks on this
 build and every open item are listed below, and `signoff/pending` holds a
 row for each miss that is still open.
 
+Run rebuild-6547f55 (`runs/rebuild-6547f55.rst`) built both revisions
+again from an empty folder at commit 6547f55 on a machine of the same
+kind and reproduced run lane-clock-model's sign-off figures exactly
+(`runs/signoff.csv` unchanged), including the final revision's flat setup
+miss of -23.8 ps. It also found most of that miss's cause: OpenSTA's
+`write_timing_model` leaves the SDC's 5% derates out of the lane's timing
+view, so the top's flow and sign-off timed paths into a lane without the
+derate on the lane's own cells, wires and clock tree (up to 33.3 ps at SS
+on the final lane's inputs, 32.2 ps on `cap_arm`). From commit 16944a6
+the lane's views carry these margins; the tops of that commit are not yet
+built, so the figures below are those of commit 6547f55's stage inputs.
+
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
 revision's additions stand behind `REVISION_FINAL` and leave the base
@@ -155,12 +167,21 @@ Open:
   the final lane put on that input), -19.3 ps from `scan_in[15]` into
   lane 7 and -9.8 ps to lane 7's `capture_arm`. The top's sign-off with
   the lane's timing view passes these paths (+15.6 ps worst); the gap
-  between the view and the flat session is not explained yet
-  (`signoff/pending`, checks:flat). The final make failed its checks
+  between the view and the flat session (47 ps on lane 6's path) is
+  32 ps of lane-internal derate that the lane's view left out (run
+  rebuild-6547f55) and 15 ps not yet explained (`signoff/pending`,
+  checks:flat). The final make failed its checks
   step there, so it did not end with every step passed.
-- Release 1.0 is not made: `signoff run --release` has been run for
-  both lanes (commit 32cff37); the tops' release runs (about 90 minutes
-  each) were not run, and the final revision's flat setup miss is open.
+- Release 1.0 is not made. On the build of run rebuild-6547f55, at
+  commit 6547f55: `signoff run --release` passed at lane-base (29
+  groups); the release runs of lane-final, top-base and top-final, and
+  the final top's own sign-off (its make's run was killed by the
+  out-of-memory killer), were running when this was written. The final
+  revision's flat setup miss is open.
+- Lane views with derate margins (commit 16944a6): the tops built on them,
+  their sign-off and flat timing are not yet run. The rebuild is needed
+  for both revisions, since every top stage from the tree on reads the
+  views.
 - The flow's ECO rounds at the top load both corners in one session,
   where the AXI clock's generated latency mixes them: after the ECO the
   flow read hold -13.0 ps at FF (base) and setup -19.3 ps at SS (final)
@@ -198,10 +219,15 @@ make ci
 
 `.ci/run` checks the tools and calls it; it took 21 minutes on this
 machine's 15 cores beside the own checks of both revisions (fresh clone
-of commit c004a81, empty HOME, 14 of 14 passed; the commits after it
-change documents, the pending list and `runs/signoff.csv`). It
+of commit c004a81, empty HOME, 14 of 14 passed). Commit 16944a6 added a
+step (`tests/view_margins/run.sh`) and changed the lane views that the
+flow steps write; the whole `.ci/run` has not been run since. The steps
+that the change touches (the view margins test, the lane flow through
+placement with early views, `signoff run --early` on the placed lane,
+the floorplan check and the top's synthesis) passed in a fresh clone of
+that commit with an empty HOME. It
 runs the model's self-test, the vector rebuild, the error flag's
-equivalence proof, the word counter's bench, `signoff run --only
+equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
 bench at both levels, the lane flow through placement with early views, `signoff run --early` on the
 placed lane and on the top's synthesized netlist, and the floorplan check
