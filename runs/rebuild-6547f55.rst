@@ -58,7 +58,15 @@ killer (8.2 GB resident) while a second build and a release run shared
 the machine; the make went on to its checks and ended with `failed:
 top-signoff checks`. The top's sign-off was then run again by hand in the
 same folder (`signoff run signoff/top.toml -D revision=final -j 4
---record`); its result is below.
+--record`), and was killed the same way (10.3 GB resident) beside two
+release runs and the base make's checks. The final top's release run
+below is its only sign-off on this build.
+
+The base make ended with every step passed (14,500 s from an empty
+folder): its own checks read flat setup +12.0 ps at SS and hold +9.2 ps
+at FF in func mode, shift-mode hold +35.3 ps at SS and +9.2 ps at FF,
+worst insertion 518.5 ps, SLVT share 9.57% of the whole and idle power
+6.67%, the figures of run lane-clock-model.
 
 Own checks
 ----------
@@ -116,3 +124,18 @@ From commit 16944a6 on, the lane's views carry these margins
 (`scripts/view_margins.py` adds them to each input's setup and hold
 arcs), so the top's flow closes against them. That change rebuilds both
 tops; its build is not part of this record.
+
+Release runs
+------------
+
+`signoff run --release` (own `--out` for each) on this build, at commit
+6547f55:
+
+::
+
+   SIGNOFF PASS lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lane-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record checks compared the figures with `runs/signoff.csv` and
+passed. The release runs of top-base and top-final (`-j 4`) were past
+their mutants group and in their layout checks when this was written.
