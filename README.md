@@ -220,15 +220,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-`.ci/run` checks the tools and calls it; it took 21 minutes on this
-machine's 15 cores beside the own checks of both revisions (fresh clone
-of commit c004a81, empty HOME, 14 of 14 passed). Commit 16944a6 added a
-step (`tests/view_margins/run.sh`) and changed the lane views that the
-flow steps write; the whole `.ci/run` has not been run since. The steps
-that the change touches (the view margins test, the lane flow through
-placement with early views, `signoff run --early` on the placed lane,
-the floorplan check and the top's synthesis) passed in a fresh clone of
-that commit with an empty HOME. It
+`.ci/run` checks the tools and calls it; on a fresh clone of commit
+74ca0d2 with an empty HOME it passed 15 of 15 in about 20 minutes on
+this machine's 15 cores, beside two sign-off runs (the commits after it
+change documents only). It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
