@@ -137,5 +137,11 @@ Release runs
    SIGNOFF PASS lane-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The record checks compared the figures with `runs/signoff.csv` and
-passed. The release runs of top-base and top-final (`-j 4`) were past
-their mutants group and in their layout checks when this was written.
+passed. At the top (`-j 4`):
+
+::
+
+   SIGNOFF PASS top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release run of top-final was in its DRC windows when this was
+written.

@@ -173,10 +173,10 @@ Open:
   checks:flat). The final make failed its checks
   step there, so it did not end with every step passed.
 - Release 1.0 is not made. On the build of run rebuild-6547f55, at
-  commit 6547f55: `signoff run --release` passed at lane-base and
-  lane-final (29 groups each, record checks equal to `runs/signoff.csv`);
-  the release runs of top-base and top-final were running when this was
-  written. The final top's sign-off in its make was killed twice by the
+  commit 6547f55: `signoff run --release` passed at lane-base,
+  lane-final (29 groups each) and top-base (30 groups), their record
+  checks equal to `runs/signoff.csv`; the release run of top-final was
+  in its DRC windows when this was written. The final top's sign-off in its make was killed twice by the
   out-of-memory killer (8.2 and 10.3 GB resident, beside other runs), so
   top-final has no result on this build other than its release run. The
   base make of this build ended with every step passed (14,500 s). The
