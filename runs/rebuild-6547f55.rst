@@ -143,5 +143,5 @@ passed. At the top (`-j 4`):
 
    SIGNOFF PASS top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release run of top-final was in its DRC windows when this was
-written.
+   SIGNOFF PASS top-final: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... power_mw=340.97 ... setup_slack_ns=0.015619 hold_slack_ns=0.008014 ...

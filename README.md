@@ -22,8 +22,8 @@ and ECO rounds unattended. The run was interrupted once by the end of a
 working session while its tops were in their after-tree session; each
 make was resumed and ran its tree stage again from placement (the make
 now takes a stage whose sessions were cut short as not built). Release
-1.0 is not made: `signoff run --release` has not been run at one commit
-for every level and revision. The base revision's make also passed every
+1.0 is commit 6547f55: the release runs at every level and revision
+passed on its rebuild (run rebuild-6547f55), with the open items below. The base revision's make also passed every
 own check; the final revision's misses flat setup by 23.8 ps at SS on
 lane boundary paths that its top's sign-off passes. The own checks on this
 build and every open item are listed below, and `signoff/pending` holds a
@@ -172,11 +172,13 @@ Open:
   rebuild-6547f55) and 15 ps not yet explained (`signoff/pending`,
   checks:flat). The final make failed its checks
   step there, so it did not end with every step passed.
-- Release 1.0 is not made. On the build of run rebuild-6547f55, at
-  commit 6547f55: `signoff run --release` passed at lane-base,
-  lane-final (29 groups each) and top-base (30 groups), their record
-  checks equal to `runs/signoff.csv`; the release run of top-final was
-  in its DRC windows when this was written. The final top's sign-off in its make was killed twice by the
+- Release 1.0 is commit 6547f55, built by `make signoff` of each
+  revision from an empty folder (run rebuild-6547f55): `signoff run
+  --release` passed at lane-base, lane-final (29 groups each), top-base
+  and top-final (30 groups each), their record checks equal to
+  `runs/signoff.csv`. Signed off: both levels of both revisions. Open at
+  the release: the final revision's flat setup miss (-23.8 ps, below and
+  in `signoff/pending`) and every other item of this list. The final top's sign-off in its make was killed twice by the
   out-of-memory killer (8.2 and 10.3 GB resident, beside other runs), so
   top-final has no result on this build other than its release run. The
   base make of this build ended with every step passed (14,500 s). The
