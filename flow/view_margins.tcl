@@ -45,7 +45,7 @@ proc write_view_margins {clock derated_lib_cells path} {
     }
     set plain [port_slacks $ports]
     set stream [open $path w]
-    puts $stream "# port setup_ps hold_ps: slack taken off by the SDC's derates (flow/views.tcl)"
+    puts $stream "# port setup_ps hold_ps: slack taken off by the SDC's derates (flow/view_margins.tcl)"
     set count 0
     dict for {name pair} $plain {
         lassign $pair plain_setup plain_hold
