@@ -18,6 +18,12 @@ the same kind whose earlier build folders were gone. The run repeats run
 lane-clock-model with the same stage inputs, so that its figures can be
 compared, and it gives the databases for the release runs at one commit.
 
+The rebuild's sign-off figures equal run lane-clock-model's, so its layout
+pictures stand for this build too; no new picture was drawn:
+
+.. image:: lane-clock-model-top-base.png
+   :width: 600
+
 Flow stage times
 ----------------
 
