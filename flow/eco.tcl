@@ -6,11 +6,13 @@
 source flow/open.tcl
 source flow/backend.tcl
 
-# ECO_CORNER limits a round to one corner, from ECO_INPUT to ECO_OUTPUT. In a
-# session with both corners a generated clock's latency mixes them, and the
-# top's AXI crossings read 200 ps of hold misses that a session of one corner
-# does not show, so the top repairs setup at SS and hold at FF in rounds of
-# their own. The lane, without generated clocks, takes one round of both.
+# A round reads ECO_INPUT and writes ECO_OUTPUT. The build runs one round of
+# both corners on the lane and two on the top (flow/backend.mk). ECO_CORNER
+# limits a round to one corner, for a round run by hand: in a session with
+# both corners a generated clock's latency mixes them, and the top's AXI
+# crossings read hold misses there that a session of one corner does not
+# show. The crossing paths are judged one corner a session by the crossings
+# check after the ECO (flow/top/crossings.tcl).
 set eco_corners [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : $corners}]
 set eco_input   [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
 set eco_output  [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
