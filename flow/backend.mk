@@ -70,7 +70,7 @@ $(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call src,flow/route.tcl constraints/top_f
 	$(call crossings,6_route,0,0)
 	@rm -f $@.partial
 
-$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl constraints/%_func.sdc) $(BACKEND)
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl flow/lane/hold_recovery.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/eco.tcl,7_eco)
 
 # The top takes two rounds. On the base top of run clean-base one round left

@@ -82,6 +82,12 @@ if {$level eq "top"} {
     source flow/top/clock_leaves.tcl
     set hooked [expr {[llength $upsized] > 0}]
 }
+# The lane's input paths give back the hold buffers that the tree stage's
+# clock estimate made them take beyond their need (flow/lane/hold_recovery.tcl)
+if {$level eq "lane" && $eco_mode eq "func" && $slow && $fast} {
+    source flow/lane/hold_recovery.tcl
+    if {[llength $hold_recovered]} { set hooked 1 }
+}
 if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
     set hooked 1
