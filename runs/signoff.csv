@@ -1,32 +1,32 @@
 name,figure,value
 lane-base,bench_latency_cycles,10
 lane-base,bench_symbols_per_cycle,24
-lane-base,cell_area_um2,7674.05
+lane-base,cell_area_um2,7671.65
 lane-base,core_area_um2,16407.1
 lane-base,die_area_um2,16727.8
 lane-base,excepted_endpoints,0
 lane-base,exceptions,2
-lane-base,hold_slack_ns,0.010386
+lane-base,hold_slack_ns,0.010328
 lane-base,period_ns,0.9033
-lane-base,power_mw,39.7807
-lane-base,setup_slack_ns,0.011985
+lane-base,power_mw,39.7782
+lane-base,setup_slack_ns,0.014176
 lane-base,synth_cells,50869
 lane-base,timed_endpoints,24610
-lane-base,wire_length_um,343451
+lane-base,wire_length_um,343257
 lane-final,bench_latency_cycles,11
 lane-final,bench_symbols_per_cycle,24
-lane-final,cell_area_um2,8225.29
+lane-final,cell_area_um2,8217.93
 lane-final,core_area_um2,16407.1
 lane-final,die_area_um2,16727.8
 lane-final,excepted_endpoints,0
 lane-final,exceptions,2
-lane-final,hold_slack_ns,0.00931
+lane-final,hold_slack_ns,0.010008
 lane-final,period_ns,0.9033
-lane-final,power_mw,41.5879
-lane-final,setup_slack_ns,0.007763
+lane-final,power_mw,41.5699
+lane-final,setup_slack_ns,0.009362
 lane-final,synth_cells,55086
 lane-final,timed_endpoints,25748
-lane-final,wire_length_um,369544
+lane-final,wire_length_um,369073
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
 top-base,cell_area_um2,3875.09
@@ -44,16 +44,16 @@ top-base,timed_endpoints,18184
 top-base,wire_length_um,332913
 top-final,bench_latency_cycles,11
 top-final,bench_symbols_per_cycle,192
-top-final,cell_area_um2,3978.05
+top-final,cell_area_um2,3992.31
 top-final,core_area_um2,182798
 top-final,die_area_um2,183841
 top-final,excepted_endpoints,8
 top-final,exceptions,6
-top-final,hold_slack_ns,0.008014
+top-final,hold_slack_ns,0.009318
 top-final,max_delays_ns,0.9033
 top-final,period_ns,0.9033
-top-final,power_mw,340.969
-top-final,setup_slack_ns,0.015619
+top-final,power_mw,340.851
+top-final,setup_slack_ns,0.004402
 top-final,synth_cells,16847
 top-final,timed_endpoints,18232
-top-final,wire_length_um,334488
+top-final,wire_length_um,334151

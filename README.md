@@ -38,8 +38,27 @@ miss of -23.8 ps. It also found most of that miss's cause: OpenSTA's
 view, so the top's flow and sign-off timed paths into a lane without the
 derate on the lane's own cells, wires and clock tree (up to 33.3 ps at SS
 on the final lane's inputs, 32.2 ps on `cap_arm`). From commit 16944a6
-the lane's views carry these margins; the tops of that commit are not yet
-built, so the figures below are those of commit 6547f55's stage inputs.
+the lane's views carry these margins; the tops built on them are those
+of run hold-recovery (next paragraph), and the table of targets and
+results below keeps commit 6547f55's build.
+
+The latest build, run hold-recovery (`runs/hold-recovery.rst`), built
+both revisions from an empty folder at commit 972aea3, with the lane's
+views carrying its derates and the lane's ECO taking out hold buffers
+that its inputs did not need (the base top's ECO rounds ran again with
+commit 893ef3e's fix for a crash in the second round):
+
+| Level | Base | Final |
+|---|---|---|
+| Lane sign-off | **PASS**, setup +14.2 ps, hold +10.3 ps | **PASS**, setup +9.4 ps, hold +10.0 ps |
+| Top sign-off | **FAIL**: setup -15.1 ps (`scan_in[14]` into lane 7), output setup -26.6 ps (`cdr_code[33]`), slew 268.3 ps at lane 7's `scan_in[0]` | **PASS**, setup +4.4 ps, hold +9.3 ps, 340.85 mW |
+| Flat setup at SS | not run | -14.3 ps, one endpoint (`cdr_code[12]`), was -23.8 ps |
+
+The paths that missed flat in release 1.0's final revision now pass. What
+misses now is at the top: the CDR code runs lie on M1 to M3 where the
+port budget counts an M7 run, and lane 7's scan input runs about 650 um
+from the west edge. These builds do not replace release 1.0; the table
+below and the release stay those of commit 6547f55's build.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -162,7 +181,17 @@ Closed:
   generators.
 
 Open:
-- Final revision, flat setup at SS: -23.8 ps from the engine's `arm[6]`
+- At commit 972aea3 (run hold-recovery): top-base fails sign-off setup by
+  15.1 ps and output setup by 26.6 ps, and a slew limit at lane 7's
+  `scan_in[0]` (`signoff/pending`, top-base rows); the final revision's
+  flat setup misses by 14.3 ps on `cdr_code[12]`, one endpoint, while its
+  top's sign-off passes the path at +4.4 ps. Causes found: the CDR code
+  runs are routed on M1 to M3 (221 ps against the budget's 105 ps for
+  strip, run and band), the west edge's scan pins are about 650 um from
+  lane 7, and the lane view's clock-to-output arcs carry no derate margin
+  (18.7 ps between view and flat on that path). Two attempts are recorded
+  for the flat miss (view margins, hold recovery).
+- Release 1.0's build, for the record: final revision, flat setup at SS: -23.8 ps from the engine's `arm[6]`
   to lane 6's `capture_arm` register (through twelve hold buffers that
   the final lane put on that input), -19.3 ps from `scan_in[15]` into
   lane 7 and -9.8 ps to lane 7's `capture_arm`. The top's sign-off with
@@ -183,10 +212,13 @@ Open:
   top-final has no result on this build other than its release run. The
   base make of this build ended with every step passed (14,500 s). The
   final revision's flat setup miss is open.
-- Lane views with derate margins (commit 16944a6): the tops built on them,
-  their sign-off and flat timing are not yet run. The rebuild is needed
-  for both revisions, since every top stage from the tree on reads the
-  views.
+- Lane views with derate margins (commit 16944a6) and hold recovery
+  (commit 972aea3): both tops were built on them in run hold-recovery,
+  with the results in the first bullet. Hold recovery leaves the lane's
+  scan and reset inputs alone, since their shift-mode hold and their
+  recovery and removal are not timed in the ECO's session; the final
+  lane's `scan_in[7]` still reaches its register through nine hold
+  buffers (about 330 ps at SS) with 67 ps of hold at FF.
 - The flow's ECO rounds at the top load both corners in one session,
   where the AXI clock's generated latency mixes them: after the ECO the
   flow read hold -13.0 ps at FF (base) and setup -19.3 ps at SS (final)
@@ -223,9 +255,9 @@ make ci
 ```
 
 `.ci/run` checks the tools and calls it; on a fresh clone of commit
-74ca0d2 with an empty HOME it passed 15 of 15 in about 20 minutes on
-this machine's 15 cores, beside two sign-off runs (the commits after it
-change documents only). It
+972aea3 with an empty HOME it passed 15 of 15 in about 30 minutes on
+this machine's 15 cores, beside two builds (the commits after it change
+the flow's ECO script and documents, which no test reads). It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
