@@ -61,7 +61,7 @@ rebuild-6547f55 final    6547f55  eco    +7.8 (SO)    0.0 (SO)    +9.3 (SO)    n
 rebuild-6547f55 top b.   6547f55  eco    +24.3 (SO)   0.0 (SO)    +9.2 (SO)    none         0        3,875 um2
 hold-recovery base       972aea3  eco    +14.2 (SO)   0.0 (SO)    +10.3 (SO)   none         0        7,672 um2
 hold-recovery final      972aea3  eco    +9.4 (SO)    0.0 (SO)    +10.0 (SO)   none         0        8,218 um2
-hold-recovery top b.     893ef3e  eco    -26.6 (SO)   see record  see record   none         0        see record
+hold-recovery top b.     893ef3e  eco    -26.6 (SO)   -41.7 (SO)  +9.8 (SO)    none         0        3,966 um2
 hold-recovery top f.     972aea3  eco    +4.4 (SO)    0.0 (SO)    +9.3 (SO)    none         0        3,992 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 

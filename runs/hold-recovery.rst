@@ -181,6 +181,8 @@ Sign-off of the tops
    figures: ... power_mw=340.85 ... setup_slack_ns=0.004402 hold_slack_ns=0.009318 ...
 
    top-base (893ef3e's ECO rounds, `signoff run --record`, -j 6):
+   SIGNOFF FAIL top-base (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=326.57 ... setup_slack_ns=-0.026639 hold_slack_ns=0.009757 ...
    FAIL  slack        28 of 30 items passed
         fail setup/func/SS: -0.015055 ns (at least 0), scan_in[14] to u_lane7/scan_in[0]
         fail output_setup/func/SS: -0.026639 ns (at least 0), u_lane4/cdr_code[5] to cdr_code[33]
@@ -202,11 +204,38 @@ netlists and parasitics:
    FAIL  ss           -14.3        -14.3       23.0          0.0
    -14.3 ps  u_lane1/cdr_code[5] register  ->  cdr_code[12]
 
+The final make's other checks on this build pass: flat setup and hold
+in shift mode (hold +29.1 ps at SS, +9.3 ps at FF), flat hold in func
+mode (+23.0 ps at SS, +3.0 ps at FF, against +8.0 ps in run
+rebuild-6547f55), four-state reset, reset structure, scan shift through
+the lane's 8 and the top's 16 chains, SLVT share (lane 12.94%, top 4.67%,
+whole 12.48%), insertion 450.7 to 567.6 ps (top 481.9 to 567.6), idle
+power 7.16%, and the outline and pin comparison against the base build
+(lane: 424 pins, 2 macros; top: 1,761 pins, 8 macros). The make took
+15,066 s from an empty folder and failed at its checks step on flat
+setup alone.
+
 One endpoint misses. The paths that failed in run rebuild-6547f55 (the
 engine's `arm` into `capture_arm`, `scan_in` into lanes 6 and 7) pass.
 The miss is the CDR code run of attempt 1's finding, and the top's
 sign-off reads the same path 18.7 ps better through the lane's view: the
 view's clock-to-output arcs carry no margin (README, known weaknesses).
+
+Flat timing of the base top of this build, run by hand on its sign-off
+netlists and parasitics (`scripts/flat_timing.py --revision base --mode
+func`; only SS was read before this record):
+
+::
+
+   FAIL  ss           -80.7        -99.0       32.0          0.0
+   -80.7 ps  scan_in[14]                      ->  u_lane7/tap_h1[0] register
+   -12.6 ps  u_lane4/u_cdr_filter.cdr_code[5] ->  cdr_code[33]
+    -5.6 ps  scan_in[15]                      ->  u_lane7/u_equalizer.z_delay[1][88] register
+
+Sign-off reads the first path at -15.1 ps through the view. Its lane pin
+sees 268.3 ps of slew (the electrical failure), and flat timing carries
+that slew into the lane's first cells, where the view's arc is read at
+its table's edge.
 
 What stays open, and why
 ------------------------

@@ -52,7 +52,8 @@ commit 893ef3e's fix for a crash in the second round):
 |---|---|---|
 | Lane sign-off | **PASS**, setup +14.2 ps, hold +10.3 ps | **PASS**, setup +9.4 ps, hold +10.0 ps |
 | Top sign-off | **FAIL**: setup -15.1 ps (`scan_in[14]` into lane 7), output setup -26.6 ps (`cdr_code[33]`), slew 268.3 ps at lane 7's `scan_in[0]` | **PASS**, setup +4.4 ps, hold +9.3 ps, 340.85 mW |
-| Flat setup at SS | not run | -14.3 ps, one endpoint (`cdr_code[12]`), was -23.8 ps |
+| Flat setup at SS | -80.7 ps (`scan_in[14]` into lane 7, behind the 268.3 ps slew), -12.6 ps (`cdr_code[33]`), -5.6 ps (`scan_in[15]`), run by hand | -14.3 ps, one endpoint (`cdr_code[12]`), was -23.8 ps |
+| Own checks of the make | not run (the base make stopped at its top's ECO crash) | all but flat setup pass: flat hold +3.0 ps at FF (func), shift mode, insertion 450.7 to 567.6 ps, idle power 7.16%, SLVT 12.48%, outline and pins equal to base |
 
 The paths that missed flat in release 1.0's final revision now pass. What
 misses now is at the top: the CDR code runs lie on M1 to M3 where the
