@@ -234,8 +234,8 @@ func`; only SS was read before this record):
 
 Sign-off reads the first path at -15.1 ps through the view. Its lane pin
 sees 268.3 ps of slew (the electrical failure), and flat timing carries
-that slew into the lane's first cells, where the view's arc is read at
-its table's edge.
+that slew into the lane's first cells; whether the view's arc is read
+beyond its slew table there was not examined.
 
 What stays open, and why
 ------------------------
