@@ -53,14 +53,15 @@ proc protect_clock_nets {} {
 # gates) freed meanwhile, since repair_timing stops with RSZ-3009 when a net
 # that needs delay has only such a gate for its load. The gates are held
 # against setup moves, whose pin swaps took their runs apart.
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin ""}} {
+    if {$setup_margin eq ""} { set setup_margin $::hold_setup_margin }
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![$inst isDoNotTouch]} continue
         $inst setDoNotTouch 0
         lappend held $inst
     }
-    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     foreach inst $held { $inst setDoNotTouch 1 }
     utl::info FLW 99 "hold repair with [llength $held] held cells freed"
 }

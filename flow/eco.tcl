@@ -65,23 +65,15 @@ set before [snapshot]
 
 # Port nets stay as they are, so that the port budgets read before the
 # round still hold. The cells that the placement holds (the top's ADC valid
-# gates) are freed for hold repair alone, as at the other stages
-# (repair_hold in flow/backend.tcl): hold repair stopped with RSZ-3009 on a
-# port buffer's net whose only load was such a gate, and with the gates
-# free in the whole round, setup repair's pin swap on lane 7's gate stopped
-# the base top's second round of commit 972aea3 with ODB-0372 (a pin of the
+# gates) stay held through setup repair and are freed for hold repair alone
+# (repair_hold in flow/backend.tcl), as at the other stages: with them free
+# in the whole round, setup repair's pin swap on lane 7's gate stopped the
+# base top's second round of commit 972aea3 with ODB-0372 (a pin of the
 # gate's held run net).
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     $net setDoNotTouch 1
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} { lappend held_cells $inst }
-}
-proc hold_cells {flag} {
-    foreach inst $::held_cells { $inst setDoNotTouch $flag }
 }
 
 # The top's slow clock leaves take stronger buffers in every round
@@ -130,10 +122,8 @@ if {$needed} {
     # Hold buffers keep setup slack as at the other stages (config.tcl). What
     # that leaves is repaired without the margin, since a hold miss is worse
     if {[corner_slack $hold_corner min] < 8} {
-        hold_cells 0
-        repair_timing -hold -hold_margin 10 -setup_margin $hold_setup_margin
-        if {$hold_setup_margin > 0 && [corner_slack $hold_corner min] < 0} { repair_timing -hold -hold_margin 0 }
-        hold_cells 1
+        repair_hold 10
+        if {$hold_setup_margin > 0 && [corner_slack $hold_corner min] < 0} { repair_hold 0 0 }
     }
 
     # Unchanged cells are locked, so that only new and resized ones move
