@@ -155,7 +155,11 @@ the same route database, by hand with the make's commands, as were its
 stream-out, crossings check and bump comparison (equal to
 `signoff/top_bumps.toml`); the first round changed the same 116 cells as
 before. The final top's rounds ran under 972aea3 and did not meet the
-error.
+error. Commit 0946a65 then made the ECO round call the flow's own
+`repair_hold` for its hold repair instead of a copy of its cell freeing;
+the final lane's ECO run again with that script on the same route
+database, in a folder of its own, gave the build's summary line for line
+(setup +0.9 ps, hold +8.3 ps at FF, 101 buffers out, 102 cells changed).
 
 Flow's own reports (both corners in one session; the AXI crossings read
 worse there than in sign-off, see the README):

@@ -256,9 +256,8 @@ make ci
 ```
 
 `.ci/run` checks the tools and calls it; on a fresh clone of commit
-972aea3 with an empty HOME it passed 15 of 15 in about 30 minutes on
-this machine's 15 cores, beside two builds (the commits after it change
-the flow's ECO script and documents, which no test reads). It
+0946a65 with an empty HOME it passed 15 of 15 in about 30 minutes on
+this machine's 15 cores (the commits after it change documents only). It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
