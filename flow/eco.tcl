@@ -113,6 +113,8 @@ if {$needed} {
     foreach corner $corners { read_spef -corner $corner $build/$eco_output.before.spef }
 
     if {$drv_before > 0} { repair_design -slew_margin 10 -cap_margin 10 }
+    # Level steps ahead of timing repair (the top's slew margin)
+    if {[file exists flow/$level/eco_repair.tcl]} { source flow/$level/eco_repair.tcl }
     # The margin covers the full route after the edits, which took 11.6 ps
     # from the base lane's repaired setup and 8.9 ps from the final lane's
     # (run clean-both), so a round that runs for any reason sizes to it
@@ -192,6 +194,7 @@ if {$needed} {
     filler_placement $fill_cells
     check_placement
     global_connect
+    if {[file exists flow/$level/guides.tcl]} { source flow/$level/guides.tcl }
     detailed_route -output_drc $build/$eco_output.drc.rpt -output_maze $build/$eco_output.maze.log \
         -drc_report_iter_step 10 -verbose 1
     check_antennas

@@ -122,6 +122,9 @@ mark "fill"
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# Level steps on the global route's guides (the top's CDR code runs)
+if {[file exists flow/$level/guides.tcl]} { source flow/$level/guides.tcl }
+
 detailed_route -output_drc $build/6_route.drc.rpt -output_maze $build/6_route.maze.log \
     -drc_report_iter_step 10 -verbose 1
 mark "detailed route"
