@@ -64,7 +64,7 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_fun
 $(BUILD)/%/6_route.odb: $(BUILD)/%/5_cts.odb $(call src,flow/route.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/route.tcl,6_route)
 
-$(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call src,flow/route.tcl constraints/top_func.sdc flow/top/crossings.tcl) $(BACKEND)
+$(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call src,flow/route.tcl constraints/top_func.sdc flow/top/crossings.tcl flow/top/guides.tcl) $(BACKEND)
 	@echo $$PPID > $@.partial
 	$(call openroad,top,flow/route.tcl,6_route)
 	$(call crossings,6_route,0,0)
@@ -76,7 +76,7 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb $(call src,flow/eco.tcl flow/lane/h
 # The top takes two rounds. On the base top of run clean-base one round left
 # -2.7 ps of setup at a lane gate's enable and a clock leaf at 63.5 ps, and a
 # second round on its output cleared both (run clean-base-patch).
-$(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl flow/top/clock_leaves.tcl constraints/top_func.sdc) $(BACKEND)
+$(TOP)/7_eco.odb: $(TOP)/6_route.odb $(call src,flow/eco.tcl flow/top/clock_leaves.tcl flow/top/guides.tcl flow/top/eco_repair.tcl constraints/top_func.sdc) $(BACKEND)
 	@echo $$PPID > $@.partial
 	$(call openroad,top,flow/eco.tcl,7_eco_first,ECO_OUTPUT=7_eco_first)
 	$(call openroad,top,flow/eco.tcl,7_eco,ECO_INPUT=7_eco_first)

@@ -19,6 +19,7 @@ set band_y [expr {[$core yMin] + [$block micronsToDbu 0.54]}]
 set site [$block micronsToDbu 0.054]
 set row [$block micronsToDbu 0.27]
 set runs 0
+set lane_master [[ord::get_db] findMaster dfe_lane]
 
 proc place_on_grid {inst x y} {
     $inst setLocation [expr {$x / $::site * $::site}] [expr {$y / $::row * $::row}]
@@ -144,6 +145,66 @@ foreach lane_inst [$block getInsts] {
 }
 if {$gates != 8} { utl::error FLW 44 "$gates lane ADC valid gates found" }
 utl::info FLW 45 "$gates lane ADC valid gates in the band, fed down the channels"
+
+# ------------------------------------------------------------------------------
+# Scan inputs
+# ------------------------------------------------------------------------------
+
+# Each scan_in port feeds the first of its lane's chains, up to 615 um east
+# of the west edge. Left to repair, the run to lane 7 of the base top of run
+# hold-recovery ended in a BUFx6f that drove 118 um of M4 to the lane pin
+# (268.3 ps of slew at SS in sign-off, against 250 ps), and its setup in
+# functional mode missed by 15.1 ps. Each run now leaves its port buffer
+# through BUFx12f repeaters at most 50 um apart along the strip, 3 um above
+# the lanes' north edge, placed here and held. The last net, to the lane
+# pin, stays free for hold repair in shift mode.
+set repeat_pitch [$block micronsToDbu 50.0]
+set scan_runs 0
+set scan_repeaters 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set port_buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+    }
+    if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+        utl::error FLW 50 "[$bterm getName] has no port buffer"
+    }
+    set output [$port_buffer findITerm Y]
+    set run [$output getNet]
+    set loads {}
+    foreach iterm [$run getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne $lane_master} {
+        utl::error FLW 51 "[$bterm getName] does not feed one lane pin alone"
+    }
+    set lane_pin [lindex $loads 0]
+    set pin [$lane_pin getBBox]
+    lassign [$port_buffer getLocation] x_from
+    set x_to [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {[$pin yMax] + [$block micronsToDbu 3.0]}]
+    set steps [expr {max(1, int(ceil(double($x_to - $x_from) / $repeat_pitch)))}]
+    set net [odb::dbNet_create $block scan_in${chain}_segment0]
+    $output disconnect
+    $output connect $net
+    for {set step 1} {$step < $steps} {incr step} {
+        set repeater [odb::dbInst_create $block $run_master scan_in${chain}_repeater$step]
+        [$repeater findITerm A] connect $net
+        $net setDoNotTouch 1
+        set net [odb::dbNet_create $block scan_in${chain}_segment$step]
+        [$repeater findITerm Y] connect $net
+        place_on_grid $repeater [expr {$x_from + ($x_to - $x_from) * $step / $steps}] $y
+        incr scan_repeaters
+    }
+    # The run's last net takes over the lane pin from the port buffer's net
+    $lane_pin disconnect
+    $lane_pin connect $net
+    odb::dbNet_destroy $run
+    incr scan_runs
+}
+if {$scan_runs != 16} { utl::error FLW 52 "$scan_runs scan input runs for 16 chains" }
+utl::info FLW 53 "$scan_runs scan input runs with $scan_repeaters repeaters along the strip"
 
 # ------------------------------------------------------------------------------
 # Scan outputs
