@@ -125,8 +125,8 @@ checks-self-test:
 # Every level from its sources to GDS, the bump feed points against the
 # committed ones, the sign-off command on each level, and the project's own
 # checks on the final databases. A failing step does not stop the later
-# ones, except that the top is not built on a lane whose flow failed; the
-# target fails at the end if any step failed.
+# ones, except that neither the lane's sign-off nor the top runs on a lane
+# whose flow failed; the target fails at the end if any step failed.
 SIGNOFF_THREADS ?= 8
 FAILED          := $(BUILD)/signoff.failed
 
@@ -134,12 +134,15 @@ FAILED          := $(BUILD)/signoff.failed
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(FAILED) && date +%s > $(BUILD)/signoff.start
 	$(MAKE) lane-gds lane-views || echo lane-flow >> $(FAILED)
+	@# The lane is judged before the top is built, so that its result (and
+	@# a release run of it) does not wait for the top
+	if [ -s $(FAILED) ]; then echo lane-signoff-not-run >> $(FAILED); else \
+		signoff run signoff/lane.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo lane-signoff >> $(FAILED); fi
 	@# The top needs the lane's views, and its make would only run the
 	@# lane's failed stage again
-	if [ -s $(FAILED) ]; then echo top-flow-not-run >> $(FAILED); else $(MAKE) top-gds || echo top-flow >> $(FAILED); fi
+	if grep -q lane-flow $(FAILED) 2>/dev/null; then echo top-flow-not-run >> $(FAILED); else $(MAKE) top-gds || echo top-flow >> $(FAILED); fi
 	python3 scripts/bump_sources.py $(TOP)/6_final.def --out $(TOP)/bumps.toml || echo bumps >> $(FAILED)
 	diff <(grep -v '^#' $(TOP)/bumps.toml) <(grep -v '^#' signoff/top_bumps.toml) || echo bumps-changed >> $(FAILED)
-	signoff run signoff/lane.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo lane-signoff >> $(FAILED)
 	signoff run signoff/top.toml -D revision=$(revision) -j $(SIGNOFF_THREADS) --record || echo top-signoff >> $(FAILED)
 	@# -k: a failed check does not keep the later ones from running
 	$(MAKE) -k checks || echo checks >> $(FAILED)
