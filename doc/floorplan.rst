@@ -112,6 +112,24 @@ gaps between ADC symbol columns, ``core_clk`` at the north centre, and the
 resets, ``axi_phase``, AXI and scan pins on the west edge from the north
 corner down, 0.192 um apart on M4.
 
+Two kinds of top net run far enough to be built by script at placement
+(``flow/top/place.tcl``). Each CDR code bit leaves its lane's north edge
+through a BUFx12f in the strip above the channel west of the lane, runs
+down the channel 3 um west of the lane through two BUFx12f repeaters, at a
+third and two thirds of the way, to its port buffer in the band, and on
+along the band to its pin. The global router puts such two-pin nets on M3
+and M2, where the extracted wire reads 37 ohm/um, so the route and ECO
+stages write the guides of every net of a run over the global route's
+before the detailed route (``flow/top/guides.tcl``): an M7 column three
+grid cells wide down the channel, an M6 row where a net turns along the
+band, and a via stack over each pin. The channel's M7 straps stand 21.6 um
+apart, so the column has room; over the lanes M7 carries the lane grid's
+straps at 5.4 um. Each ``scan_in`` pin feeds the first of its lane's
+chains on the lane's north edge, up to 615 um east of the pin. Its port
+buffer drives BUFx12f repeaters at most 50 um apart, 3 um above the lanes'
+north edge; the repeaters and the nets between them are held, and the last
+net, into the lane pin, stays free for hold repair in shift mode.
+
 5. Clock tree
 =============
 
