@@ -194,9 +194,11 @@ the grid. The VSS strap is placed by the grid script at y = 1.15 um, and
 pdngen adds the VDD strap at y = 3.156 um. Without the VSS strap, pdngen
 adds 0.4 um straps of both nets only 0.08 um apart.
 
-The routed base top uses M7 for signals only in the strip, between y = 228.6
+The routed base top uses M7 for signals in the strip, between y = 228.6
 um and 254.4 um, where the straps of both nets at 21.6 um cover 5% of the
-layer. The dense M7 over the lanes takes no routing room.
+layer, and for the CDR code runs down the channels: 13,349 um of M7 in
+all on the base top of run channel-runs (sign-off's wire figures). The
+dense M7 over the lanes takes no routing room.
 
 Each bump pad covers two or three M9 straps of its own net. The sign-off
 drop analysis feeds each covered strap at three points, at the pad's centre

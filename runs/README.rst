@@ -63,6 +63,12 @@ hold-recovery base       972aea3  eco    +14.2 (SO)   0.0 (SO)    +10.3 (SO)   n
 hold-recovery final      972aea3  eco    +9.4 (SO)    0.0 (SO)    +10.0 (SO)   none         0        8,218 um2
 hold-recovery top b.     893ef3e  eco    -26.6 (SO)   -41.7 (SO)  +9.8 (SO)    none         0        3,966 um2
 hold-recovery top f.     972aea3  eco    +4.4 (SO)    0.0 (SO)    +9.3 (SO)    none         0        3,992 um2
+channel-runs base        b8724fe  eco    +10.3 (SO)   0.0 (SO)    +8.6 (SO)    none         0        7,671 um2
+channel-runs final       b8724fe  eco    +9.4 (SO)    0.0 (SO)    +10.0 (SO)   none         0        8,218 um2
+channel-runs top b.      b8724fe  grt    -6.3         -48.8       -33.3 (FF)   none         not run  see record
+channel-runs top f.      b8724fe  grt    -1.0         -1.6        -74.4 (FF)   none         not run  see record
+channel-runs top b.      b8724fe  eco    +21.0 (SO)   0.0 (SO)    +9.7 (SO)    none         0        3,963 um2
+channel-runs top f.      b8724fe  eco    +17.7 (SO)   0.0 (SO)    +8.0 (SO)    none         0        3,992 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -1,18 +1,18 @@
 name,figure,value
 lane-base,bench_latency_cycles,10
 lane-base,bench_symbols_per_cycle,24
-lane-base,cell_area_um2,7671.65
+lane-base,cell_area_um2,7671.35
 lane-base,core_area_um2,16407.1
 lane-base,die_area_um2,16727.8
 lane-base,excepted_endpoints,0
 lane-base,exceptions,2
-lane-base,hold_slack_ns,0.010328
+lane-base,hold_slack_ns,0.00861
 lane-base,period_ns,0.9033
-lane-base,power_mw,39.7782
-lane-base,setup_slack_ns,0.014176
+lane-base,power_mw,39.7788
+lane-base,setup_slack_ns,0.010302
 lane-base,synth_cells,50869
 lane-base,timed_endpoints,24610
-lane-base,wire_length_um,343257
+lane-base,wire_length_um,343407
 lane-final,bench_latency_cycles,11
 lane-final,bench_symbols_per_cycle,24
 lane-final,cell_area_um2,8217.93
@@ -29,31 +29,31 @@ lane-final,timed_endpoints,25748
 lane-final,wire_length_um,369073
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
-top-base,cell_area_um2,3965.69
+top-base,cell_area_um2,3962.61
 top-base,core_area_um2,182798
 top-base,die_area_um2,183841
 top-base,excepted_endpoints,8
 top-base,exceptions,6
-top-base,hold_slack_ns,0.009757
+top-base,hold_slack_ns,0.009702
 top-base,max_delays_ns,0.9033
 top-base,period_ns,0.9033
-top-base,power_mw,326.573
-top-base,setup_slack_ns,-0.026639
+top-base,power_mw,326.541
+top-base,setup_slack_ns,0.021036
 top-base,synth_cells,16823
 top-base,timed_endpoints,18184
-top-base,wire_length_um,333323
+top-base,wire_length_um,333503
 top-final,bench_latency_cycles,11
 top-final,bench_symbols_per_cycle,192
-top-final,cell_area_um2,3992.31
+top-final,cell_area_um2,3992.22
 top-final,core_area_um2,182798
 top-final,die_area_um2,183841
 top-final,excepted_endpoints,8
 top-final,exceptions,6
-top-final,hold_slack_ns,0.009318
+top-final,hold_slack_ns,0.007991
 top-final,max_delays_ns,0.9033
 top-final,period_ns,0.9033
-top-final,power_mw,340.851
-top-final,setup_slack_ns,0.004402
+top-final,power_mw,340.872
+top-final,setup_slack_ns,0.017708
 top-final,synth_cells,16847
 top-final,timed_endpoints,18232
-top-final,wire_length_um,334151
+top-final,wire_length_um,334310

@@ -11,55 +11,36 @@ clock, the register map, a sign-sign LMS engine shared by the lanes and the
 lane clock-enable control. The lane partition `dfe_lane` is hardened once and
 placed eight times in the top `sentosa_dfe`.
 
-![Routed base top with its eight lanes (run lane-clock-model)](runs/lane-clock-model-top-base.png)
+![Routed base top with its eight lanes (run channel-runs)](runs/channel-runs-top-base.png)
 
-Both levels of both revisions are signed off from one `make signoff`
-each (run lane-clock-model, `runs/lane-clock-model.rst`), started from an
-empty build folder at commit bdc92ee and ended on later commits whose
-stage inputs are the same: **SIGNOFF PASS at lane-base, top-base,
-lane-final and top-final**. Both tops passed their own global-route gate
-and ECO rounds unattended. The run was interrupted once by the end of a
-working session while its tops were in their after-tree session; each
-make was resumed and ran its tree stage again from placement (the make
-now takes a stage whose sessions were cut short as not built). Release
-1.0 is commit 6547f55: the release runs at every level and revision
-passed on its rebuild (run rebuild-6547f55), with the open items below. The base revision's make also passed every
-own check; the final revision's misses flat setup by 23.8 ps at SS on
-lane boundary paths that its top's sign-off passes. The own checks on this
-build and every open item are listed below, and `signoff/pending` holds a
-row for each miss that is still open.
+The latest build, run channel-runs (`runs/channel-runs.rst`), built both
+revisions from an empty build folder and signed them off at commit
+b8724fe: **SIGNOFF PASS at lane-base, top-base, lane-final and
+top-final**. The lanes were built first (`make lane-gds lane-views`, in a
+clone moved from commit bc272cb to 0776ed4 before the lanes' route
+stage; no lane stage input changed after 0776ed4), and `make signoff` of
+each revision at b8724fe took every lane stage as up to date and built
+the tops from synthesis. The base make ended with every step passed
+(11,182 s). The final make ended with every step passed but its top's
+sign-off, which the kernel's out-of-memory killer stopped beside the base
+top's sign-off; top-final was then signed off by hand in the same folder
+(`signoff run signoff/top.toml -D revision=final -j 6 --record`).
+Release runs (`signoff run --release`) on this build at commit b8724fe:
+lane-base and lane-final passed (29 groups each, their record checks
+against `runs/signoff.csv`); the two tops' release runs were started
+after their `--record` runs and have no result in this README yet.
+Release 1.0 stays commit 6547f55 until they pass.
 
-Run rebuild-6547f55 (`runs/rebuild-6547f55.rst`) built both revisions
-again from an empty folder at commit 6547f55 on a machine of the same
-kind and reproduced run lane-clock-model's sign-off figures exactly
-(`runs/signoff.csv` unchanged), including the final revision's flat setup
-miss of -23.8 ps. It also found most of that miss's cause: OpenSTA's
-`write_timing_model` leaves the SDC's 5% derates out of the lane's timing
-view, so the top's flow and sign-off timed paths into a lane without the
-derate on the lane's own cells, wires and clock tree (up to 33.3 ps at SS
-on the final lane's inputs, 32.2 ps on `cap_arm`). From commit 16944a6
-the lane's views carry these margins; the tops built on them are those
-of run hold-recovery (next paragraph), and the table of targets and
-results below keeps commit 6547f55's build.
-
-The latest build, run hold-recovery (`runs/hold-recovery.rst`), built
-both revisions from an empty folder at commit 972aea3, with the lane's
-views carrying its derates and the lane's ECO taking out hold buffers
-that its inputs did not need (the base top's ECO rounds ran again with
-commit 893ef3e's fix for a crash in the second round):
-
-| Level | Base | Final |
-|---|---|---|
-| Lane sign-off | **PASS**, setup +14.2 ps, hold +10.3 ps | **PASS**, setup +9.4 ps, hold +10.0 ps |
-| Top sign-off | **FAIL**: setup -15.1 ps (`scan_in[14]` into lane 7), output setup -26.6 ps (`cdr_code[33]`), slew 268.3 ps at lane 7's `scan_in[0]` | **PASS**, setup +4.4 ps, hold +9.3 ps, 340.85 mW |
-| Flat setup at SS | -80.7 ps (`scan_in[14]` into lane 7, behind the 268.3 ps slew), -12.6 ps (`cdr_code[33]`), -5.6 ps (`scan_in[15]`), run by hand | -14.3 ps, one endpoint (`cdr_code[12]`), was -23.8 ps |
-| Own checks of the make | not run (the base make stopped at its top's ECO crash) | all but flat setup pass: flat hold +3.0 ps at FF (func), shift mode, insertion 450.7 to 567.6 ps, idle power 7.16%, SLVT 12.48%, outline and pins equal to base |
-
-The paths that missed flat in release 1.0's final revision now pass. What
-misses now is at the top: the CDR code runs lie on M1 to M3 where the
-port budget counts an M7 run, and lane 7's scan input runs about 650 um
-from the west edge. These builds do not replace release 1.0; the table
-below and the release stay those of commit 6547f55's build.
+This build closes the three misses of run hold-recovery, all on long top
+runs between a lane and the die's edge. The CDR code runs are now routed
+on M7 down the channels (route guides written by `flow/top/guides.tcl`
+over the global route's; they had lain on M3 at 37 ohm/um), and each
+`scan_in` run reaches its lane through placed BUFx12f repeaters along
+the strip (`flow/top/place.tcl`); both are in the floorplan description,
+section 4. On the base top, sign-off's output setup on the CDR code went
+from -26.6 to +46.7 ps, setup on the scan input run to lane 7 from
+-15.1 to +121.1 ps and its slew at the lane pin from 268.3 to 22.0 ps;
+the final revision's flat setup went from -14.3 to +9.4 ps.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -79,16 +60,11 @@ plain 32-bit counter in CI.
 
 The targets are the specification's. Timing is at SS with 5% OCV and the
 specification's uncertainty, read by `signoff run` unless another source is
-named. The sign-off rows come from run lane-clock-model: each revision
-built by one `make signoff` from an empty folder (flow and RTL of commit
-bdc92ee; the later commits change no stage input), which signed off its
-lane and top with `--record`. The lanes had also been signed off by hand
-in the same folder before their tops were built, with the same figures.
-The own-check rows of the base revision come from this build, whose
-`make signoff` ended with every step passed (22,012 s from its resume,
-flow at 8 threads, sign-off at `-j 8`), and those of the final revision
-from the same build: its make failed its checks step at flat setup, and
-the checks after it were run by hand on the same databases.
+named. Every figure comes from run channel-runs (commit b8724fe): the
+sign-off rows from the `--record` runs of each level (those of the lanes
+and of top-base inside `make signoff`, top-final's by hand in the same
+folder), and the own-check rows from the checks step of each revision's
+`make signoff`.
 
 | Item | Target | Base | Final | Source |
 |---|---|---|---|---|
@@ -98,25 +74,26 @@ the checks after it were run by hand on the same databases.
 | Top cells | about 12,000 | 16,823 | 16,847 | sign-off size group |
 | Lane sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (28 groups) | lane sign-off |
 | Top sign-off | SIGNOFF PASS | **PASS** (29 groups) | **PASS** (29 groups) | top sign-off |
-| Lane setup / hold | 0 ps / 0 ps | +12.0 ps / +10.4 ps | +7.8 ps / +9.3 ps | lane sign-off |
-| Top setup / hold | 0 ps / 0 ps | +24.3 ps / +9.2 ps | +15.6 ps / +8.0 ps | top sign-off |
-| Lane clock slew at TT | at most 60 ps | 40.4 ps | 42.5 ps | lane sign-off |
-| Top clock slew at TT | at most 60 ps | 49.4 ps | 52.9 ps | top sign-off |
-| Lane port register skew | at most 45.2 ps | 31.6 ps | 25.4 ps | lane sign-off |
-| Top port register skew, core_clk | at most 45.2 ps | 14.2 ps | 5.8 ps | top sign-off |
-| Data slew, capacitance, fanout | the specification's limits | pass at both levels | pass at both levels | sign-off electrical group |
-| Lane static IR drop | 0.75% a rail | VDD 0.47% (2.96 mV), VSS 0.41% (2.60 mV) | VDD 0.38% (2.40 mV), VSS 0.41% (2.60 mV) | lane sign-off |
-| Top static IR drop | 1.75% a rail | VDD 0.82% (5.17 mV), VSS 0.81% (5.11 mV) | VDD 0.86% (5.41 mV), VSS 0.85% (5.34 mV) | top sign-off |
-| Summed IR drop, lane and top | 2.5% a rail | VDD 1.29% (8.13 mV), VSS 1.22% (7.71 mV) | VDD 1.24% (7.81 mV), VSS 1.26% (7.94 mV) | lane and top sign-off, added |
-| Power at SS, workload | none set | lane 39.8 mW, top 326.4 mW | lane 41.6 mW, top 341.0 mW | sign-off power group |
+| Lane setup / hold | 0 ps / 0 ps | +10.3 ps / +8.6 ps | +9.4 ps / +10.0 ps | lane sign-off |
+| Top setup / hold | 0 ps / 0 ps | +21.0 ps / +9.7 ps | +17.7 ps / +8.0 ps | top sign-off |
+| Top output setup, CDR code | 0 ps | +46.7 ps | +46.0 ps | top sign-off |
+| Lane clock slew at TT | at most 60 ps | 40.4 ps | 42.9 ps | lane sign-off |
+| Top clock slew at TT | at most 60 ps | 49.1 ps | 48.5 ps | top sign-off |
+| Lane port register skew | at most 45.2 ps | 30.7 ps | 25.3 ps | lane sign-off |
+| Top port register skew, core_clk | at most 45.2 ps | 20.4 ps | 20.6 ps | top sign-off |
+| Data slew, capacitance, fanout | the specification's limits | pass at both levels (top: worst slew 194.1 ps at SS) | pass at both levels (top: worst slew 216.7 ps at SS) | sign-off electrical group |
+| Lane static IR drop | 0.75% a rail | VDD 0.47% (2.96 mV), VSS 0.41% (2.59 mV) | VDD 0.38% (2.40 mV), VSS 0.41% (2.59 mV) | lane sign-off |
+| Top static IR drop | 1.75% a rail | VDD 0.82% (5.17 mV), VSS 0.81% (5.11 mV) | VDD 0.86% (5.40 mV), VSS 0.85% (5.34 mV) | top sign-off |
+| Summed IR drop, lane and top | 2.5% a rail | VDD 1.29% (8.13 mV), VSS 1.22% (7.70 mV) | VDD 1.24% (7.80 mV), VSS 1.26% (7.93 mV) | lane and top sign-off, added |
+| Power at SS, workload | none set | lane 39.8 mW, top 326.5 mW | lane 41.6 mW, top 340.9 mW | sign-off power group |
 | Lane die | 75.006 by 223.02 um | 16,727.8 um2 | 16,727.8 um2, outline and 424 pins equal | lane sign-off, `scripts/compare_outlines.py` |
-| Top die | 706.32 by 260.28 um | 183,840 um2 | 183,840 um2 | top sign-off goals |
+| Top die | 706.32 by 260.28 um | 183,840 um2 | 183,840 um2, outline, 1,761 pins and 8 lanes equal | top sign-off goals, `scripts/compare_outlines.py` |
 | Lane utilization (placed) | 52% base, 57% final | 53.08% | 57.36% | `scripts/check_floorplan.py` |
 | DRC | 0 | 0 at both levels | 0 at both levels | sign-off drc group |
-| Insertion delay, core_clk pin to any flop | at most 595 ps | 436.8 to 518.5 ps (this build; top 450.1 to 517.3, lanes 436.8 to 518.5) | 451.5 to 550.1 ps (this build; top 487.8 to 540.8) | `scripts/clock_insertion.py` |
-| Flat setup / hold, func | 0 ps / 0 ps | +12.0 ps / +9.2 ps at FF (this build; shift mode hold +9.2 ps at FF) | **-23.8 ps** (engine to lane 6's capture_arm) / +8.0 ps at FF (this build; shift mode hold +8.0 ps at FF) | `scripts/flat_timing.py` |
-| SLVT share | at most 32% | lane 9.85%, top 4.89%, whole 9.57% (this build) | lane 12.92%, top 4.81%, whole 12.47% (this build) | `scripts/slvt_share.py` |
-| Idle power ratio | at most 15% | 6.67% (this build) | 7.17% (this build) | `scripts/idle_power.py` |
+| Insertion delay, core_clk pin to any flop | at most 595 ps | 436.3 to 519.3 ps (top 444.9 to 519.3) | 451.1 to 562.7 ps (top 482.5 to 562.7) | `scripts/clock_insertion.py` |
+| Flat setup / hold, func | 0 ps / 0 ps | +10.3 ps / +8.6 ps at FF (shift mode hold +9.7 ps) | +9.4 ps / +6.1 ps at FF (shift mode hold +8.0 ps) | `scripts/flat_timing.py` |
+| SLVT share | at most 32% | lane 9.87%, top 4.54%, whole 9.55% | lane 12.94%, top 4.57%, whole 12.47% | `scripts/slvt_share.py` |
+| Idle power ratio | at most 15% | 6.64% | 7.15% | `scripts/idle_power.py` |
 
 The lane is about twice its planned size at every FFE tap count, so its
 outline was derived from the real netlist (specification, section 6). The
@@ -140,92 +117,65 @@ Closed:
   full RTL of both levels and both revisions, and the lane and top
   testbenches of both revisions, which pass on RTL and on the routed
   netlists (gatesim). Coverage and mutants pass on both revisions.
-- Sign-off of both levels of both revisions: SIGNOFF PASS at lane-base,
-  top-base, lane-final and top-final (run lane-clock-model), each
-  revision built by one `make signoff` from an empty folder. Both tops
-  passed their own global-route gate (-11.6 ps base, -14.6 ps final,
-  against -20 ps) and two ECO rounds unattended, with no router marker
-  and no DRC at either level.
+- Sign-off of both levels of both revisions from one build at one
+  commit: SIGNOFF PASS at lane-base, top-base, lane-final and top-final
+  (run channel-runs, commit b8724fe). Both tops passed their own
+  global-route gate (-6.3 ps base, -1.0 ps final, against -20 ps) and
+  two ECO rounds unattended, with no router marker and no DRC at either
+  level.
+- Base revision: `make signoff` ended with every step passed (11,182 s
+  with the lanes already built): SIGNOFF PASS at lane-base and top-base,
+  the bump feed points equal to the committed ones, and the own checks
+  (four-state reset, reset structure, scan shift through the lane's 8
+  and the top's 16 chains, SLVT share, flat timing in both modes,
+  insertion, idle power), figures in the table above. The flat sessions
+  annotate every driver with a load; the 1,542 drivers without
+  parasitics have no load (clock-tree dummy loads, unread SRAM outputs
+  and the like).
+- Final revision: every own check of its `make signoff` passed (flat
+  setup +9.4 ps at SS, flat hold +6.1 ps at FF), and the outline and pin
+  comparison against the base build (lane: die, core, 424 pins, 2
+  macros; top: die, core, 1,761 pins, 8 macros). Built into the base
+  outline (utilization 57.36%, inside its 55 to 59% band).
 - Collision run: the host write's drop window is pinned at both ends.
   Two placed h1 reads at the update edges E-1 and E fail on copies of the
   RTL that step one edge early or one edge late, which the writes alone
   passed (specification, section 5.3).
-- Base revision, the done state of its closure: one `make signoff` from
-  an empty folder ended with every step passed, that is SIGNOFF PASS at
-  lane-base and top-base, the bump feed points equal to the committed
-  ones, and the own checks (four-state reset, reset structure, scan shift
-  through the lane's 8 and the top's 16 chains, SLVT share, flat timing
-  in both modes, insertion 436.8 to 518.5 ps, idle power 6.67%). The flat
-  sessions annotate every driver with a load; the 1,539 drivers without
-  parasitics have no load (clock-tree dummy loads, unread SRAM outputs
-  and the like).
-- Final revision's own checks on this build, apart from flat setup:
-  four-state reset, reset structure, scan shift, SLVT share, flat hold in
-  both modes, insertion 451.5 to 550.1 ps, idle power 7.17%, and the
-  outline and pin comparison against the base build (lane: die, core, 424 pins, 2 macros;
-  top: die, core, 1,761 pins, 8 macros).
-- Release runs (`signoff run --release`) of both lanes at commit
-  32cff37 on this build: SIGNOFF PASS at lane-base and lane-final, 29
-  groups each, their record checks equal to `runs/signoff.csv`.
-- The top's pin order regenerated from this build (`make pin-order`,
-  both revisions) equals `doc/pin_order.rst`, and the per-lane figures
-  of both revisions come from this build.
 - Hand-off views of both levels and both revisions (`make handoff`) from
-  the routed databases of run lane-clock-model: GDS, LEF, Liberty of each
-  corner (one corner a session), netlist, SPEF, SDC of each mode and a
-  timing summary of each mode and corner; excerpts in
-  `runs/lane-clock-model.rst`.
-- Final revision: built into the base outline (utilization 57.36%, inside
-  its 55 to 59% band), with the outline and pin comparison against the
-  base run in `make signoff` (its result on this build is in the bullet
-  above). Per-lane figures and the top's pin order come from committed
-  generators.
+  this build's routed databases: GDS, LEF, Liberty of each corner (one
+  corner a session), netlist, SPEF, SDC of each mode and a timing
+  summary of each mode and corner; excerpts in `runs/channel-runs.rst`.
+- The top's pin order regenerated from this build (`make pin-order`,
+  both revisions) equals `doc/pin_order.rst` but for the generated
+  header's source path, and the per-lane figures of both revisions come
+  from this build (`doc/lane_figures.rst`, `doc/lane_figures_final.rst`).
+- Release runs of both lanes at commit b8724fe on this build: SIGNOFF
+  PASS at lane-base and lane-final, 29 groups each, record checks equal
+  to `runs/signoff.csv`.
 
 Open:
-- At commit 972aea3 (run hold-recovery): top-base fails sign-off setup by
-  15.1 ps and output setup by 26.6 ps, and a slew limit at lane 7's
-  `scan_in[0]` (`signoff/pending`, top-base rows); the final revision's
-  flat setup misses by 14.3 ps on `cdr_code[12]`, one endpoint, while its
-  top's sign-off passes the path at +4.4 ps. Causes found: the CDR code
-  runs are routed on M1 to M3 (221 ps against the budget's 105 ps for
-  strip, run and band), the west edge's scan pins are about 650 um from
-  lane 7, and the lane view's clock-to-output arcs carry no derate margin
-  (18.7 ps between view and flat on that path). Two attempts are recorded
-  for the flat miss (view margins, hold recovery).
-- Release 1.0's build, for the record: final revision, flat setup at SS: -23.8 ps from the engine's `arm[6]`
-  to lane 6's `capture_arm` register (through twelve hold buffers that
-  the final lane put on that input), -19.3 ps from `scan_in[15]` into
-  lane 7 and -9.8 ps to lane 7's `capture_arm`. The top's sign-off with
-  the lane's timing view passes these paths (+15.6 ps worst); the gap
-  between the view and the flat session (47 ps on lane 6's path) is
-  32 ps of lane-internal derate that the lane's view left out (run
-  rebuild-6547f55) and 15 ps not yet explained (`signoff/pending`,
-  checks:flat). The final make failed its checks
-  step there, so it did not end with every step passed.
-- Release 1.0 is commit 6547f55, built by `make signoff` of each
-  revision from an empty folder (run rebuild-6547f55): `signoff run
-  --release` passed at lane-base, lane-final (29 groups each), top-base
-  and top-final (30 groups each), their record checks equal to
-  `runs/signoff.csv`. Signed off: both levels of both revisions. Open at
-  the release: the final revision's flat setup miss (-23.8 ps, below and
-  in `signoff/pending`) and every other item of this list. The final top's sign-off in its make was killed twice by the
-  out-of-memory killer (8.2 and 10.3 GB resident, beside other runs), so
-  top-final has no result on this build other than its release run. The
-  base make of this build ended with every step passed (14,500 s). The
-  final revision's flat setup miss is open.
-- Lane views with derate margins (commit 16944a6) and hold recovery
-  (commit 972aea3): both tops were built on them in run hold-recovery,
-  with the results in the first bullet. Hold recovery leaves the lane's
-  scan and reset inputs alone, since their shift-mode hold and their
-  recovery and removal are not timed in the ECO's session; the final
-  lane's `scan_in[7]` still reaches its register through nine hold
-  buffers (about 330 ps at SS) with 67 ps of hold at FF.
+- Release runs of top-base and top-final on this build: started, no
+  result yet; the next release waits for them.
+- The final revision's `make signoff` did not end with every step
+  passed: the kernel's out-of-memory killer stopped its top's sign-off
+  (8.6 GB resident) while the base top's sign-off ran beside it. The
+  same command was then run by hand in the same folder at `-j 6`.
+- Hold recovery leaves the lane's scan and reset inputs alone, since
+  their shift-mode hold and their recovery and removal are not timed in
+  the ECO's session; the final lane's `scan_in[7]` still reaches its
+  register through nine hold buffers (about 330 ps at SS, run
+  hold-recovery).
 - The flow's ECO rounds at the top load both corners in one session,
-  where the AXI clock's generated latency mixes them: after the ECO the
-  flow read hold -13.0 ps at FF (base) and setup -19.3 ps at SS (final)
-  on AXI paths that sessions of one corner read at +162.7 ps and
-  +149.9 ps, and it added 3 and 11 hold buffers on false misses. Sign-off
-  and the hand-off summaries, one corner a session, pass.
+  where the AXI clock's generated latency mixes them: after the final
+  top's ECO the flow read setup -62.0 ps and hold -37.1 ps on AXI paths
+  and 11 slew misses (up to 274.5 ps) that sign-off, one corner a
+  session, does not show; the crossing check of one corner a session
+  reads +107.1 ps and +36.7 ps on the crossings. Hand-off summaries, one
+  corner a session, pass.
+- A top ECO round's slew repair reads extracted wires on unchanged nets
+  only, and the nets that it buffers have no wire load until the round's
+  route (`flow/top/eco_repair.tcl`); it repairs to a 20% margin for that
+  reason, and a net can still leave the round over the limit.
 - Mutant `!arm` stuck at 1 in lane 2's capture survives; the test plan
   (specification, section 5) argues that it changes no port, and it stays
   listed.
@@ -237,10 +187,13 @@ Open:
   cells-by-unit table comes from a hierarchical synthesis that adds up to
   14% more cells than the flat one. Per-lane power is the lane's own
   sign-off figure for every lane, since the top's workload run simulates
-  the lanes as RTL. The flow reads the top's long `scan_in` paths and
-  lane 7's clock gate enable up to 8.2 ps below zero after the ECO where
-  sign-off passes them (+15.6 ps, final top), and a lane's setup 8.9 to
-  15.9 ps worse than sign-off (run lane-clock-model).
+  the lanes as RTL.
+- Release 1.0 (commit 6547f55, run rebuild-6547f55), for the record:
+  `signoff run --release` passed at every level and revision there, with
+  the final revision's flat setup miss (-23.8 ps) open; runs
+  hold-recovery and channel-runs found and removed its causes (lane views
+  without the SDC's derates, hold buffers beyond need on lane inputs,
+  CDR code runs on M3, the scan input run to lane 7).
 
 ## Tools
 
@@ -256,8 +209,9 @@ make ci
 ```
 
 `.ci/run` checks the tools and calls it; on a fresh clone of commit
-0946a65 with an empty HOME it passed 15 of 15 in about 30 minutes on
-this machine's 15 cores (the commits after it change documents only). It
+b8724fe with an empty HOME it passed 15 of 15 in 23 minutes on this
+machine's 15 cores (the commits after it change documents, run records
+and the pending list only). It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
