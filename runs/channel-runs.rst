@@ -205,9 +205,15 @@ at commit b8724fe, after each level's ``--record`` run:
    SIGNOFF PASS lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lane-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+   SIGNOFF PASS top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS top-final: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The tops' release runs were started after their ``--record`` runs
 (top-base at ``-j 4`` beside the final top's sign-off, top-final at
-``-j 8``).
+``-j 8``). The ``--record`` runs rewrote ``runs/signoff.csv`` in the
+clone, and the release runs' record checks compared against that file,
+which was committed unchanged in commit edc6799. Release 1.1 is commit
+b8724fe.
 
 Hand-off views
 --------------

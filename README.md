@@ -25,11 +25,16 @@ the tops from synthesis. The base make ended with every step passed
 sign-off, which the kernel's out-of-memory killer stopped beside the base
 top's sign-off; top-final was then signed off by hand in the same folder
 (`signoff run signoff/top.toml -D revision=final -j 6 --record`).
-Release runs (`signoff run --release`) on this build at commit b8724fe:
-lane-base and lane-final passed (29 groups each, their record checks
-against `runs/signoff.csv`); the two tops' release runs were started
-after their `--record` runs and have no result in this README yet.
-Release 1.0 stays commit 6547f55 until they pass.
+**Release 1.1 is commit b8724fe**: on this build, after each level's
+`--record` run, `signoff run --release` passed at lane-base and
+lane-final (29 groups each) and at top-base and top-final (30 groups
+each), their record checks against the `runs/signoff.csv` that the
+`--record` runs had written in the clone (committed unchanged in
+edc6799). Signed off: both
+levels of both revisions, with nothing open in `signoff/pending`. The
+open items of the list below are weaknesses and flow notes, none a
+missed target. Release 1.0 (commit 6547f55) had the final revision's
+flat setup miss open.
 
 This build closes the three misses of run hold-recovery, all on long top
 runs between a lane and the die's edge. The CDR code runs are now routed
@@ -149,13 +154,12 @@ Closed:
   both revisions) equals `doc/pin_order.rst` but for the generated
   header's source path, and the per-lane figures of both revisions come
   from this build (`doc/lane_figures.rst`, `doc/lane_figures_final.rst`).
-- Release runs of both lanes at commit b8724fe on this build: SIGNOFF
-  PASS at lane-base and lane-final, 29 groups each, record checks equal
-  to `runs/signoff.csv`.
+- Release 1.1, commit b8724fe: `signoff run --release` at every level
+  and revision on this build, SIGNOFF PASS at lane-base and lane-final
+  (29 groups each) and top-base and top-final (30 groups each), record
+  checks equal to `runs/signoff.csv`.
 
 Open:
-- Release runs of top-base and top-final on this build: started, no
-  result yet; the next release waits for them.
 - The final revision's `make signoff` did not end with every step
   passed: the kernel's out-of-memory killer stopped its top's sign-off
   (8.6 GB resident) while the base top's sign-off ran beside it. The
