@@ -89,7 +89,7 @@ every lane stage as up to date ("Nothing to be done"), and built the tops
 from synthesis (flow at 8 threads, sign-off at ``-j 8``). The base lane's
 ECO round is not that of run hold-recovery (commit 0946a65 changed the
 ECO's hold repair calls after that build's base lane was made); the
-final lane's stages are equal to run hold-recovery's, figure for figure.
+final lane's ECO summary and sign-off figures equal run hold-recovery's.
 
 Stage times (s), lane base / final: synthesis 87 / 106, placement 234 /
 252, tree 309 / 330, route 1,268 / 1,559, ECO 1,026 / 1,238. Top base /
@@ -118,7 +118,8 @@ whose AXI clock latency mixes the corners: its -62.0 ps paths end at
 (``7_eco.crossings.txt``) reads +107.1 ps (SS setup, core to AXI) and
 +36.7 ps (AXI to core). The same session read 11 slew misses on the
 final top (up to 274.5 ps) that sign-off, one corner a session, does not
-show (electrical passes, worst 194.1 ps at SS on the base top).
+show (electrical passes; worst slew 216.7 ps at SS, on the same pin
+``_23840_/B``).
 
 Routed CDR code runs (base top, ``report_wire_length``): the vertical nets
 of ``cdr_code[12]`` and ``cdr_code[33]`` lie on M7 for 64.2 to 76.7 um of
