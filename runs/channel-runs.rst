@@ -118,7 +118,7 @@ whose AXI clock latency mixes the corners: its -62.0 ps paths end at
 (``7_eco.crossings.txt``) reads +107.1 ps (SS setup, core to AXI) and
 +36.7 ps (AXI to core). The same session read 11 slew misses on the
 final top (up to 274.5 ps) that sign-off, one corner a session, does not
-show (electrical passes; worst slew 216.7 ps at SS, on the same pin
+show (electrical passes; worst slew 216.7 ps at SS, on one of the 11,
 ``_23840_/B``).
 
 Routed CDR code runs (base top, ``report_wire_length``): the vertical nets
