@@ -212,10 +212,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-`.ci/run` checks the tools and calls it; on a fresh clone of commit
-b8724fe with an empty HOME it passed 15 of 15 in 23 minutes on this
-machine's 15 cores (the commits after it change documents, run records
-and the pending list only). It
+`.ci/run` checks the tools and calls it; on fresh clones with an empty
+HOME it passed 15 of 15 at commit b8724fe (23 minutes, beside the lane
+release runs) and at commit 9edd936 (14 minutes) on this machine's 15
+cores; the commits after 9edd936 change the run record only. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
