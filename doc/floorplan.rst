@@ -117,8 +117,9 @@ Two kinds of top net run far enough to be built by script at placement
 through a BUFx12f in the strip above the channel west of the lane, runs
 down the channel 3 um west of the lane through two BUFx12f repeaters, at a
 third and two thirds of the way, to its port buffer in the band, and on
-along the band to its pin. The global router puts such two-pin nets on M3
-and M2, where the extracted wire reads 37 ohm/um, so the route and ECO
+along the band to its pin. The global router puts such two-pin nets on
+the lowest layers (the vertical nets on M3, whose extracted wire reads 37
+ohm/um, the band nets on M2), so the route and ECO
 stages write the guides of every net of a run over the global route's
 before the detailed route (``flow/top/guides.tcl``): an M7 column three
 grid cells wide down the channel, an M6 row where a net turns along the

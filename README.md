@@ -215,7 +215,8 @@ make ci
 `.ci/run` checks the tools and calls it; on fresh clones with an empty
 HOME it passed 15 of 15 at commit b8724fe (23 minutes, beside the lane
 release runs) and at commit 9edd936 (14 minutes) on this machine's 15
-cores; the commits after 9edd936 change the run record only. It
+cores; the commits after 9edd936 change the run record, the floorplan
+description and this README only. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
