@@ -34,8 +34,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift: every scan flop takes SI and every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
+# Shift: scan_en is 1 while the chains shift, but it is not held by case
+# analysis here. With SE held at 1, OpenSTA passes no clock edge through a
+# clock gate, and every register behind one would have no clock. Left free,
+# each clock gate passes the scan clock and each scan flop's SI and D inputs
+# are both timed against it; scan_en has the budget of the other scan inputs.
 
 # ------------------------------------------------------------------------------
 # Boundary electrical
@@ -54,8 +57,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival core_clk]
 
-set_input_delay  {*}$scan -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$scan -min 0    [get_ports scan_in*]
+set_input_delay  {*}$scan -max 4000 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$scan -min 0    [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0    [get_ports scan_out*]
 

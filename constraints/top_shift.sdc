@@ -34,8 +34,11 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift: every scan flop takes SI and every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
+# Shift: scan_en is 1 while the chains shift, but it is not held by case
+# analysis here. With SE held at 1, OpenSTA passes no clock edge through a
+# clock gate, and every register behind one would have no clock. Left free,
+# each clock gate passes the scan clock and each scan flop's SI and D inputs
+# are both timed against it; scan_en has the budget of the other scan inputs.
 
 # ------------------------------------------------------------------------------
 # Boundary electrical
@@ -59,7 +62,7 @@ set scan [at_mean_arrival core_clk]
 
 set scan_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en core_rst_n axi_rst_n}} { lappend scan_inputs $port }
+    if {[get_full_name $port] ni {core_rst_n axi_rst_n}} { lappend scan_inputs $port }
 }
 set scan_outputs [all_outputs]
 set_input_delay  {*}$scan -max 4000 $scan_inputs

@@ -21,13 +21,10 @@ set fast [expr {"ff" in $eco_corners}]
 load_stage $eco_input.odb $eco_corners
 set corners $eco_corners
 set ::clock_tree_built 1
-# ECO_MODE=shift repairs in shift mode, with scan_en left free, since with
-# it held at 1 OpenSTA passes no edge through the clock gates and the AXI
-# and lane registers have no clock. ECO_HOOK names a script of netlist
+# ECO_MODE=shift repairs in shift mode. ECO_HOOK names a script of netlist
 # edits made ahead of the repair.
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 read_constraints $eco_mode
-if {$eco_mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 set_parasitics_model
 protect_clock_nets
 set_thread_count 8

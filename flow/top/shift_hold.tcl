@@ -9,9 +9,6 @@ load_stage 5_cts.odb
 set ::clock_tree_built 1
 read_constraints shift
 
-# scan_en is left free here, since with it held at 1 OpenSTA passes no edge
-# through the clock gates, and the AXI and lane registers would have no clock
-unset_case_analysis [get_ports scan_en]
 set_parasitics_model
 estimate_parasitics -placement
 set handle [open $build/5_cts.clock.txt a]
