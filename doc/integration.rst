@@ -56,9 +56,10 @@ clock domain, high during the core cycle before each rising edge of the
 chip's AXI clock and low otherwise. The pin is captured by a flop at a leaf
 of the core clock tree and is timed against ``core_clk``.
 
-``axi_phase`` must pulse while ``core_rst_n`` is asserted. During the core
-reset the divider makes an AXI edge only after a registered phase, so
-without the pulses the AXI slave is not clocked. After the reset a phase
+``axi_phase`` must pulse during the core reset, which holds the divider
+from edge P+18 to edge Q+17 (section 3). While it is held the divider
+makes an AXI edge only after a registered phase, so without the pulses the
+AXI slave is not clocked. After the reset a phase
 that moves is followed by dropping one AXI edge, and ``axi_clk`` never runs
 above half rate.
 
@@ -106,33 +107,40 @@ core_rst_n      core_clk    register map, adaptation engine, lane clock-enable
 axi_rst_n       axi_clk     AXI4-Lite slave
 ==============  ==========  =================================================
 
-The lanes have no reset pin at the chip. Each lane's ``rst_n`` is a
-registered copy of the synchronized core reset, one flop in the lane's
-slice of the top, and the lane registers it again at its boundary. A lane
-is therefore reset only through ``core_rst_n``. The lane's clock gate is
-held open while its ``rst_n`` is asserted, so a lane that the host has
-stopped is reset as well.
+The core reset reaches the rest of the core domain through a delay of 16
+core cycles, and ``core_ready``, which lets the AXI slave accept
+transfers, falls at its start. With P the first core edge that samples
+``core_rst_n`` low, ``core_ready`` falls at edge P+2 and the register map
+takes the reset at P+18, after it has answered every transfer accepted
+before ``core_ready`` fell. The lanes have no reset pin at the chip. Each
+lane's ``rst_n`` is a registered copy of the delayed core reset, one flop
+in the lane's slice of the top, and the lane registers it again at its
+boundary. A lane is therefore reset only through ``core_rst_n``. The
+lane's clock gate is held open while its ``rst_n`` is asserted, so a lane
+that the host has stopped is reset as well.
 
 The core domain leaves reset in the steps given in the following table,
-counted in core cycles from the release of the synchronized core reset.
+counted in core edges from edge Q, the first that samples ``core_rst_n``
+high.
 
 =====  ======================================================================
-Cycle  Event
+Edge   Event
 =====  ======================================================================
-0      register map and engine leave reset
-1      each lane's slice (configuration registers, clock-enable control and
+Q+18   register map, engine and AXI divider alignment leave reset
+Q+19   each lane's slice (configuration registers, clock-enable control and
        capture arbiter) leaves reset
-2      every lane leaves reset
-4      ``core_ready`` is set and the AXI slave starts to accept transfers
+Q+20   every lane leaves reset
+Q+21   ``core_ready`` is set, and the AXI slave accepts transfers from the
+       next AXI edge
 =====  ======================================================================
 
-The two resets can be asserted and released alone and in any order. Until
-``core_ready`` the slave accepts no transfer, and a transfer that it
-accepted before the core reset completes with SLVERR and read data 0. A
-reset of the AXI domain alone resets the slave and drops any response held
-for it, while the registers, the engine and the lanes keep running. A
-transfer presented in the first AXI cycle after either reset ends is
-accepted normally. After reset every lane is enabled and running, and the
+The two resets can be asserted and released alone and in any order. From
+edge P+5 until ``core_ready`` is set again the slave accepts no transfer,
+and every transfer that it accepted before completes normally. A reset of
+the AXI domain alone resets the slave and drops any response held for it,
+while the registers, the engine and the lanes keep running. A transfer
+presented in the first AXI cycle after either reset ends is accepted
+normally. After reset every lane is enabled and running, and the
 adaptation engine is disabled.
 
 4. Power feed

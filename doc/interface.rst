@@ -206,8 +206,8 @@ LANE_ENABLE bit cleared during a pass on that lane  The pass is aborted without 
 Engine pass not updated 4096 core cycles after its  The pass ends without an update and counts as
 arm, for example on a lane without ADC words        aborted, with ENGINE_STATUS bit 4 set. The
                                                     lane's capture is not cancelled.
-Transfer accepted up to core edge P+4 of a core     OKAY if the register map answered before
-reset (Specification, section 2.2)                  ``core_ready`` fell, else SLVERR, read data 0.
+Transfer accepted up to core edge P+4 of a core     Completes normally. The register map answers it
+reset (Specification, section 2.2)                  before it takes the reset at edge P+18.
 AXI reset while the register map holds a response   The response is dropped and never reaches the bus.
 Transfer in the first cycle after a reset ends      Accepted and completed normally (after
                                                     ``core_ready`` for the core reset).

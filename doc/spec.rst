@@ -99,8 +99,8 @@ chip's AXI clock. It is registered in a leaf flop of the core tree
 (``phase_q``). The divider then follows these rules at every core edge:
 
 - ``slip`` takes ``phase_q and axi_enable``.
-- While the core reset is asserted, ``axi_enable`` takes ``phase_q and not
-  axi_enable``.
+- While the core reset holds the divider (edges P+18 to Q+17 of section
+  2.2), ``axi_enable`` takes ``phase_q and not axi_enable``.
 - Otherwise ``axi_enable`` takes ``not axi_enable and not slip``.
 
 An ``axi_clk`` edge occurs at each core edge that ends a cycle in which
@@ -140,15 +140,28 @@ so a lane leaves reset two core cycles after the top.
 
 The behaviour of each reset alone is as follows.
 
-- ``core_ready`` falls at the second core edge after the first edge P that
-  samples ``core_rst_n`` low, and is set again 4 core cycles after the
-  synchronized core reset releases. The slave raises its ready outputs only
-  at an AXI edge that samples ``core_ready`` high, so a handshake whose
-  ready was raised before it fell can still complete at the next AXI edge,
-  at the latest at edge P+4. After that no transfer is accepted until
-  ``core_ready`` is set. Every accepted transfer gets a response. One that
-  the register map answered before ``core_ready`` fell completes normally,
-  and any other completes with SLVERR and read data 0.
+- The core reset reaches the logic behind the AXI port (register map,
+  engine, capture arbiters, lane slices, clock-enable control, divider
+  realignment and the lanes) through a delay of 16 core cycles, and
+  ``core_ready`` leads it. With P the first core edge that samples
+  ``core_rst_n`` low, ``core_ready`` falls at edge P+2, the register map,
+  the engine and the divider take the reset at edge P+18, the slices, the
+  capture arbiters and the clock-enable control at P+19, and the lanes at
+  P+20. The slave
+  raises its ready outputs only at an AXI edge that samples ``core_ready``
+  high, so the last handshake before the reset is at edge P+4 at the
+  latest. The register map samples that request at P+5 at the latest and
+  answers it by P+16 (section 4.1), and the slave samples the answer by
+  P+18. Every transfer accepted before the reset therefore completes
+  normally, and none is accepted from edge P+5 until ``core_ready`` is set
+  again.
+- With Q the first core edge that samples ``core_rst_n`` high again, the
+  register map, the engine and the divider leave reset at edge Q+18 (the
+  first edge at which they do not take it), the slices, the capture
+  arbiters and the clock-enable control at Q+19, the lanes at Q+20, and ``core_ready`` is
+  set at edge Q+21. The first AXI edge that samples it is Q+22 or Q+23, so
+  a transfer offered through the reset has its handshake at edge Q+24 or
+  Q+25.
 - Every lane clock gate is held open while the lane's ``rst_n`` is
   asserted, so the synchronous lane reset also reaches a stopped lane.
 - A reset of the AXI domain alone resets the slave and makes the register

@@ -38,8 +38,6 @@ module axi_lite_slave (
   input  logic [31:0] host_rdata
 );
 
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
-
   typedef enum logic [1:0] {
     IDLE    = 2'd0,
     ACCEPT  = 2'd1,
@@ -66,6 +64,9 @@ module axi_lite_slave (
   // The ready outputs are registered pulses raised one cycle after the valids
   // are seen, so awready and wready rise together and a write offered next to
   // a read is taken first. The master holds its valids until the handshake.
+  // A transfer is taken only while core_ready is 1. The core reset reaches
+  // the register map long enough after core_ready falls that every transfer
+  // taken is answered (Sentosa-DFE Specification, section 2.2).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
@@ -92,7 +93,7 @@ module axi_lite_slave (
           state       <= WAIT;
         end
         WAIT: begin
-          if (!core_ready || host_ack) begin
+          if (host_ack) begin
             host_req     <= 1'b0;
             s_axi_bvalid <= host_write;
             s_axi_rvalid <= ~host_write;
@@ -131,21 +132,19 @@ module axi_lite_slave (
     end
   end
 
-  // A transfer still open when the core domain leaves the ready state is
-  // completed here with SLVERR, because the register map has been reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resp <= 2'b00;
-    end else if (state == WAIT && (!core_ready || host_ack)) begin
-      resp <= core_ready ? host_resp : RESP_SLVERR;
+    end else if (state == WAIT && host_ack) begin
+      resp <= host_resp;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rdata <= 32'd0;
-    end else if (state == WAIT && !host_write && (!core_ready || host_ack)) begin
-      rdata <= core_ready ? host_rdata : 32'd0;
+    end else if (state == WAIT && !host_write && host_ack) begin
+      rdata <= host_rdata;
     end
   end
 

@@ -9,7 +9,6 @@ module register_map #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic [7:0]   slice_rst_n,
-  input  logic         core_ready,
 
   // AXI slave, held until acknowledged
   input  logic         host_req,
@@ -105,7 +104,6 @@ module register_map #(
 
   state_t state;
   logic   dropped;
-  logic   stale;
   logic   capture_seen;
 
   // ==========================================================================
@@ -210,10 +208,7 @@ module register_map #(
       case (state)
         IDLE: begin
           dropped <= 1'b0;
-          if (host_req && core_ready && stale) begin
-            host_ack <= 1'b1;
-            state    <= HOLD;
-          end else if (host_req && core_ready) begin
+          if (host_req) begin
             state <= SELECT;
           end
         end
@@ -256,18 +251,6 @@ module register_map #(
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  // A request already open when the core domain became ready was accepted
-  // before or during the core reset and is answered with SLVERR.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stale <= 1'b0;
-    end else if (!host_req) begin
-      stale <= 1'b0;
-    end else if (!core_ready) begin
-      stale <= 1'b1;
     end
   end
 
@@ -322,12 +305,6 @@ module register_map #(
       host_rdata <= 32'd0;
     end else begin
       case (state)
-        IDLE: begin
-          if (host_req && core_ready && stale) begin
-            host_resp  <= RESP_SLVERR;
-            host_rdata <= 32'd0;
-          end
-        end
         SELECT: begin
           host_resp  <= select_resp;
           host_rdata <= 32'd0;

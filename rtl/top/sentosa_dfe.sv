@@ -76,13 +76,15 @@ module sentosa_dfe (
   // Clocks and resets
   // ==========================================================================
 
-  logic       axi_clk;
-  logic       core_reset_n;
-  logic       axi_reset_n;
-  logic [3:0] ready_delay;
-  logic       core_ready;
-  logic [7:0] lane_rst_n;
-  logic [7:0] gate_rst_n;
+  logic        axi_clk;
+  logic        core_reset_n;
+  logic        axi_reset_n;
+  logic [15:0] reset_delay;
+  logic        port_reset_n;
+  logic [3:0]  ready_delay;
+  logic        core_ready;
+  logic [7:0]  lane_rst_n;
+  logic [7:0]  gate_rst_n;
 
   reset_synchronizer u_core_reset_sync (
     .clk       (core_clk),
@@ -92,7 +94,7 @@ module sentosa_dfe (
 
   axi_clock_divider u_axi_clock_divider (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (port_reset_n),
     .axi_phase  (axi_phase),
     .scan_en    (scan_en),
     .axi_clk    (axi_clk)
@@ -104,8 +106,23 @@ module sentosa_dfe (
     .rst_out_n (axi_reset_n)
   );
 
+  // The core reset reaches the logic behind the AXI port 16 cycles after
+  // core_ready falls. That covers the slave's acceptance (a ready raised at
+  // the last AXI edge that sees core_ready, and its handshake one AXI cycle
+  // later), the request's core edge, the register map's longest answer (11
+  // edges) and the slave's sampling of it one AXI cycle later, so every
+  // transfer accepted before core_ready fell is answered before the reset.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    reset_delay <= {reset_delay[14:0], core_reset_n};
+  end
+
+  assign port_reset_n = reset_delay[15];
+
+  // core_ready falls with the synchronized reset and is set 4 cycles after the
+  // whole delay holds the release, so the slave accepts nothing until the
+  // logic behind the port and the lanes have left reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !(&reset_delay)) begin
       ready_delay <= 4'd0;
     end else begin
       ready_delay <= {ready_delay[2:0], 1'b1};
@@ -120,7 +137,7 @@ module sentosa_dfe (
   for (genvar i = 0; i < 8; i++) begin : g_slice_reset
     (* keep *)
     always_ff @(posedge core_clk) begin
-      lane_rst_n[i] <= core_reset_n;
+      lane_rst_n[i] <= port_reset_n;
     end
   end
 
@@ -130,7 +147,7 @@ module sentosa_dfe (
   for (genvar i = 0; i < 8; i++) begin : g_gate_reset
     (* keep *)
     always_ff @(posedge core_clk) begin
-      gate_rst_n[i] <= core_reset_n;
+      gate_rst_n[i] <= port_reset_n;
     end
   end
 
@@ -209,9 +226,8 @@ module sentosa_dfe (
     .FFE_TAPS (FFE_TAPS)
   ) u_register_map (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (port_reset_n),
     .slice_rst_n      (lane_rst_n),
-    .core_ready       (core_ready),
     .host_req         (host_req),
     .host_write       (host_write),
     .host_addr        (host_addr),
@@ -263,7 +279,7 @@ module sentosa_dfe (
     .FFE_TAPS (FFE_TAPS)
   ) u_lms_engine (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (port_reset_n),
     .engine_enable   (engine_enable),
     .lane_mask       (engine_mask),
     .adapt           (engine_adapt),
