@@ -61,7 +61,9 @@ from edge P+18 to edge Q+17 (section 3). While it is held the divider
 makes an AXI edge only after a registered phase, so without the pulses the
 AXI slave is not clocked. After the reset a phase
 that moves is followed by dropping one AXI edge, and ``axi_clk`` never runs
-above half rate.
+above half rate. No AXI transfer may be in progress while the chip AXI
+clock's phase moves, from its last edge on the old phase to its third edge
+on the new one.
 
 The chip connects the clock and reset pins as given in the following
 table.

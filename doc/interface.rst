@@ -109,7 +109,8 @@ responses are as follows.
 
 - An address that is not listed gives DECERR, with read data 0, and a write
   to it changes nothing.
-- A write to a read-only register is ignored and gives OKAY.
+- A write to a read-only register is ignored and gives OKAY, unless
+  section 4 names it as refused.
 - An access that section 4 names as refused gives SLVERR, with read data 0.
 
 3.2 Global registers
@@ -163,12 +164,13 @@ Taps of FFE_COEF from ``FFE_TAPS`` upward are stored but unused.
 In the final revision, STAT_SEL also controls the burst counters of
 status codes 4 and 5 (Sentosa-DFE Specification, section 9.3). A write that
 changes STAT_SEL from another code to 4 or 5 holds both counters and
-restarts them, and STAT_DATA then shows the held values until the next such
-write. A STAT_DATA read that the host issues after the response of its
-STAT_SEL write always shows the newly selected code, because the write
-reaches the lane at least three core cycles before the read samples
-``stat_data``. A lane reset, and so a core reset, clears the counters and
-the held values.
+restarts them when the lane samples the change, so a change made and undone
+while the lane is stopped takes no hold. STAT_DATA then shows the held
+values until the next hold. A STAT_DATA read that the host issues after
+the response of its STAT_SEL write always shows the newly selected code,
+because the write reaches the lane at least three core cycles before the
+read samples ``stat_data``. A lane reset, and so a core reset, clears the
+counters and the held values.
 
 3.4 Capture window
 ------------------
@@ -201,7 +203,7 @@ Host arm (CAP_CTRL) while the engine holds the      SLVERR, and the capture is n
 lane
 Engine pass on a lane that the host armed           The engine's arm restarts the capture.
 STAT_DATA, CAP_CTRL or capture window of a lane     SLVERR, and CAP_CTRL does not arm.
-that is not RUNNING
+that is not RUNNING, read or write
 LANE_ENABLE bit cleared during a pass on that lane  The pass is aborted without an update.
 Engine pass not updated 4096 core cycles after its  The pass ends without an update and counts as
 arm, for example on a lane without ADC words        aborted, with ENGINE_STATUS bit 4 set. The

@@ -291,8 +291,9 @@ bits). The lane computes it by speculation. For each symbol it slices
 ``s``, which gives a 4-entry map from ``s`` to a decision. The maps of a
 word are composed as a parallel prefix, so that each symbol has a map from
 the previous word's last decision to its own decision. The final select
-applies these maps to the last-decision register. ``D[-1]`` after a lane
-reset is index 0.
+applies these maps to the last-decision register. After a lane reset the
+last-decision register holds index 0, so ``D[m-1]`` of the first symbol
+(``m = -1``) is index 0.
 
 3.6 Gray code
 -------------
@@ -469,14 +470,17 @@ capture window read that meets an engine read          S+11
 -------------------------
 
 The engine adapts the lanes in turn, in increasing lane order, visiting the
-lanes whose bit is set in the engine's lane mask and which are running.
-For one lane a pass does the following.
+lanes whose bit is set in the engine's lane mask and which are running. It
+starts at lane 0 after a core reset, and when it is enabled again it goes
+on from the lane after its last pass. Clearing the enable
+(ENGINE_CTRL bit 0) starts no new pass. A pass in progress ends as usual,
+by its update or by the time limit. For one lane a pass does the following.
 
 1. It claims the lane, arms a capture and waits until ``cap_full`` is 1.
 2. It reads the 128 complete words and, for words 1 to 127 and every
    symbol, accumulates the sign products below.
-3. It updates the enabled coefficients by one step each and releases the
-   lane.
+3. It updates the coefficients whose adapt flag is set at the update by one
+   step each and releases the lane.
 
 With ``s[m]`` as in section 3.8, ``sgn(d) = +1`` for ``d >= 2`` and -1
 otherwise, and ``sgnx(x) = +1`` for ``x >= 0`` and -1 otherwise, the
@@ -511,10 +515,11 @@ older value. A disable of the lane during a pass makes the engine abort it
 without an update and move on.
 
 A pass has a time limit of 4096 core cycles, which covers a capture at
-full rate and the reads with a wide margin. If the engine has not issued
-the update before the 4096th core edge after edge A at which the lane
-samples the engine's arm (section 3.9), the pass ends at that edge without
-an update.
+full rate and the reads with a wide margin. The engine claims the lane at
+edge C, from which ENGINE_STATUS shows the pass, and the lane samples its
+arm at edge A = C+1 (section 3.9). If the engine has not issued the update
+before the 4096th core edge after edge A, the pass ends at that edge
+without an update.
 This happens when the lane is enabled but receives no ADC words, for
 example while its ADC starts. A pass ended by the limit is counted among
 the aborted passes and sets ENGINE_STATUS bit 4, and the lane field keeps
@@ -638,9 +643,17 @@ hazards            disable during the engine's reads, reset races, the pass
 
 The top bench places AXI transfers on chosen core edges. A transfer whose
 handshake is at edge x is sampled by the register map at edge S = x+1, and
-a write reaches a lane slice register at edge x+3. A status read with its
-handshake at edge y sees a pass that ended at edge y+1 or earlier, and a
-lane register read returns the register as it stood after edge y+2.
+a write reaches a lane slice register at edge x+3. A configuration write
+applies to every stage of the words sampled at edge x+5 or later, and to
+none of those sampled at edge x-8 or earlier. A word in between can meet the
+old value in an earlier stage and the new one in a later stage. The FFE
+takes the new value from the word sampled at x+5, the preliminary slicer and
+the tail cancellation from x+2, the tap-1 bank from x, the error slicer from
+x-4 and the CDR loop from x-7. A CAP_CTRL write that arms is sampled by the
+lane at edge A = x+3, so the capture starts with the word sampled at x+4. A
+status read with its handshake at edge y sees a pass that ended at edge y+1
+or earlier, and a lane register read returns the register as it stood after
+edge y+2.
 
 The collision run replays one engine pass from reset until it knows the
 update edge E exactly, with status reads on both parities of core edges
@@ -1017,7 +1030,7 @@ follows.
   section 4.3 delivers every accepted word before the clock stops, so the
   first word after the lane restarts is decoded against the last word
   before the stop.
-- A lane reset sets the carried symbol to 0 (``D[-1]`` of section 3.5).
+- A lane reset sets the carried symbol to 0.
 - A change of ``cfg_precode_en`` takes effect at a word boundary. The first
   word decoded after a change from 0 to 1 is decoded against the resolved
   decision of the last undecoded word, so its first symbol is correct. No
