@@ -13,10 +13,11 @@ module four_state_top_tb;
 
   localparam real PERIOD_PS     = 903.3;
   localparam int  RESET_CYCLES  = 8;
-  // Two synchronizer stages, four cycles to core_ready, two lane reset
-  // registers and two cycles to the lane outputs. The AXI synchronizer
-  // needs two AXI cycles, which fit inside.
-  localparam int  SETTLE_CYCLES = 10;
+  // Two synchronizer stages, the 16-cycle delay ahead of the core logic,
+  // four cycles to core_ready, two lane reset registers and two cycles to
+  // the lane outputs. The AXI synchronizer needs two AXI cycles, which fit
+  // inside.
+  localparam int  SETTLE_CYCLES = 26;
   localparam int  CHECK_CYCLES  = 64;
 
   logic          core_clk = 1'b0;
