@@ -62,7 +62,8 @@ check-outlines-lane check-outlines-top: check-outlines-%:
 # Flat timing on the routed levels
 # ------------------------------------------------------------------------------
 
-# Both fail on any driver without parasitics that has a load
+# Both fail on any driver without parasitics that has a load, and on any
+# register clock pin without a clock
 check-flat: check-flat-func check-flat-shift
 
 check-flat-func check-flat-shift: check-flat-%:

@@ -81,12 +81,11 @@ if {$view eq "constraints"} {
 # Timing summary
 # ------------------------------------------------------------------------------
 
-proc unclocked_registers {} {
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin arrival_max_rise] in {"" INF -INF}} { incr count }
-    }
-    return $count
+# A register clock pin without an arrival has no clock, as behind a clock
+# gate whose SE pin is held at 1 by case analysis. Such pins stop the step.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin arrival_max_rise] in {"" INF -INF}} { lappend unclocked [get_full_name $pin] }
 }
 
 set corner $::env(CORNER)
@@ -94,15 +93,7 @@ file mkdir $out/timing
 set report $out/timing/${mode}_$corner.rpt
 set handle [open $report w]
 puts $handle "$design, mode $mode, corner $corner, routed database with 6_final.spef"
-
-# scan_en is left free in shift mode, as in the flow's shift-mode repair,
-# because held at 1 it stops the clock at every clock gate in OpenSTA
-if {$mode eq "shift"} {
-    puts $handle "scan_en left free; held at 1, [unclocked_registers] register clock pins have no clock"
-    unset_case_analysis [get_ports scan_en]
-}
-
-puts $handle "unclocked register pins   [unclocked_registers]"
+puts $handle "unclocked register pins   [llength $unclocked]"
 foreach {side check} {max setup min hold} {
     puts $handle [format "%-25s %.1f ps" "$check worst slack" [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
     puts $handle [format "%-25s %.1f ps" "$check TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
@@ -116,3 +107,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+
+if {[llength $unclocked]} {
+    utl::error FLW 115 "$mode at $corner: [llength $unclocked] register clock pins without a clock, first: [lrange $unclocked 0 4]"
+}

@@ -18,6 +18,7 @@ NETLIST_TCL = ROOT / "scripts/write_netlist.tcl"
 LANES = 8
 CORNER_TAGS = {"ss": "SS", "ff": "FF"}
 TIMEOUT_S = 3600
+UNTIMED_PS = 1e30
 
 
 class Miss(Exception):
@@ -167,6 +168,38 @@ def report_annotation(found, corner):
     return found.passed
 
 
+# ------------------------------------------------------------------------------
+# Register clocks
+# ------------------------------------------------------------------------------
+
+def unclocked_pins(values, corner, log):
+    registers = int(number(values, "register_clock_pins", corner))
+    count = int(number(values, "unclocked_pins", corner))
+    if registers == 0:
+        raise Miss(f"no register clock pins found at {corner} (log {log})")
+    pins = []
+    for entry in values:
+        if entry[0] != "unclocked":
+            continue
+        if len(entry) != 2:
+            raise Miss(f"unparsed unclocked pin at {corner}: {' '.join(entry)}")
+        pins.append(entry[1])
+    if len(pins) != count:
+        raise Miss(f"{count} unclocked register clock pins at {corner}, {len(pins)} of them parsed (log {log})")
+    return registers, pins
+
+
+def report_unclocked(registers, pins, corner):
+    if not pins:
+        print(f"PASS  {corner}: every one of {registers:,} register clock pins has a clock")
+        return
+    print(f"FAIL  {corner}: {len(pins):,} of {registers:,} register clock pins have no clock")
+    for pin in pins[:5]:
+        print(f"      {corner}: no clock at {pin}")
+    if len(pins) > 5:
+        print(f"      {corner}: and {len(pins) - 5:,} more")
+
+
 def number(values, key, corner):
     found = [entry[1] for entry in values if entry[0] == key]
     if len(found) != 1:
@@ -187,19 +220,27 @@ def check(args, corners, extra_sdc=None):
     print(f"      {'corner':<7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}"
           f"   (ps, mode {args.mode}, {clocks} clocks)")
     slack_passed, annotated = True, True
+    unclocked = []
     for corner in corners:
         log = args.out / f"{args.mode}_{corner}.log"
         values, found = run_session(args, netlists, spefs, sdc, corner, "slack", log, extra_sdc, args.ideal_clocks)
         setup, setup_total = number(values, "setup_wns_ps", corner), number(values, "setup_tns_ps", corner)
         hold, hold_total = number(values, "hold_wns_ps", corner), number(values, "hold_tns_ps", corner)
 
-        # Setup is judged at the slow corner, hold at both
-        missed = hold < 0 or (corner == "ss" and setup < 0)
+        # Setup is judged at the slow corner, hold at both. OpenSTA gives a
+        # slack of 1e30 s where no path is timed.
+        untimed = [side for side, slack in (("setup", setup), ("hold", hold)) if slack >= UNTIMED_PS]
+        missed = hold < 0 or (corner == "ss" and setup < 0) or bool(untimed)
         status = "FAIL" if missed else "PASS"
         print(f"{status}  {corner:<7} {setup:10.1f} {setup_total:12.1f} {hold:10.1f} {hold_total:12.1f}")
+        for side in untimed:
+            print(f"      {corner}: no {side} path timed")
+        registers, pins = unclocked_pins(values, corner, log)
+        report_unclocked(registers, pins, corner)
         annotated &= report_annotation(found, corner)
         slack_passed &= not missed
-    return slack_passed, annotated
+        unclocked += pins
+    return slack_passed, unclocked, annotated
 
 
 # ------------------------------------------------------------------------------
@@ -236,9 +277,21 @@ def self_test(args):
     print("      self-test: 2 ns of setup and hold uncertainty at SS")
     extra = args.out / "self_test.sdc"
     extra.write_text("set_clock_uncertainty -setup 2000 [all_clocks]\nset_clock_uncertainty -hold 2000 [all_clocks]\n")
-    slack_passed, _ = check(args, ["ss"], extra)
+    slack_passed, _, _ = check(args, ["ss"], extra)
     passed &= not slack_passed
     print(f"{'FAIL' if slack_passed else 'PASS'}  self-test: 2 ns of uncertainty {'passed' if slack_passed else 'was rejected'}")
+
+    # Every lane register and every AXI register is behind a gate that scan_en opens
+    print("      self-test: scan_en held at 1 by case analysis, shift mode at SS")
+    held = args.out / "self_test_scan_en.sdc"
+    held.write_text("set_case_analysis 1 [get_ports scan_en]\n")
+    shift = argparse.Namespace(**dict(vars(args), mode="shift"))
+    _, unclocked, _ = check(shift, ["ss"], held)
+    groups = {pin.split("/")[0] if re.match(r"u_lane\d+/", pin) else "top" for pin in unclocked}
+    caught = len(groups) == LANES + 1
+    passed &= caught
+    print(f"{'PASS' if caught else 'FAIL'}  self-test: {len(unclocked):,} register clock pins without a clock, "
+          f"in {len(groups)} of {LANES + 1} groups (top and lanes)")
 
     lane_spef = spefs["lane"].format(corner=CORNER_TAGS["ss"])
     cut = args.out / "self_test_lane.spef"
@@ -262,13 +315,14 @@ def main():
     add_inputs(parser)
     parser.add_argument("--corners", nargs="+", choices=sorted(CORNER_TAGS), default=["ss", "ff"])
     parser.add_argument("--self-test", action="store_true",
-                        help="expect failures on 2 ns of uncertainty and on a lane net without parasitics")
+                        help="expect failures on 2 ns of uncertainty, on scan_en held at 1 in shift mode "
+                             "and on a lane net without parasitics")
     args = parser.parse_args()
     try:
         if args.self_test:
             return self_test(args)
-        slack_passed, annotated = check(args, args.corners)
-        return 0 if slack_passed and annotated else 1
+        slack_passed, unclocked, annotated = check(args, args.corners)
+        return 0 if slack_passed and not unclocked and annotated else 1
     except Miss as miss:
         print(f"FAIL  {miss}")
         return 1

@@ -113,6 +113,27 @@ if {$::env(FLAT_TOP_SPEF) eq "" && $::env(FLAT_LANE_SPEF) eq ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Register clocks
+# ------------------------------------------------------------------------------
+
+# OpenSTA passes no clock edge through a clock gate whose SE pin is held at
+# 1 by case analysis, and leaves every register behind it without a clock.
+# Such pins are named and counted in both reports. The timing is updated
+# first, since sta crashes on a pin's arrival property asked before its
+# timing graph is built.
+sta::find_timing
+set registers [all_registers -clock_pins]
+set unclocked 0
+foreach pin $registers {
+    if {[get_property $pin arrival_max_rise] in {"" INF -INF}} {
+        puts "FLAT unclocked [get_full_name $pin]"
+        incr unclocked
+    }
+}
+puts "FLAT register_clock_pins [llength $registers]"
+puts "FLAT unclocked_pins $unclocked"
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
@@ -127,12 +148,9 @@ if {$report eq "slack"} {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 } else {
     # Latest clock arrival at each register's clock pin, late derate included
-    foreach pin [all_registers -clock_pins] {
+    foreach pin $registers {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-            puts "FLAT unclocked [get_full_name $pin]"
-            continue
-        }
+        if {$arrival in {"" INF -INF}} continue
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         puts "FLAT arrival [get_full_name $pin] $cell [ps [sta::time_ui_sta $arrival]]"
     }

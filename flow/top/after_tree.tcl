@@ -3,10 +3,8 @@
 # Top AXI gate feed and port register clocks
 # ==============================================================================
 
-# Functional mode at SS alone. In shift mode OpenSTA passes no edge through
-# a clock gate whose SE is held at 1, which leaves the AXI and lane
-# registers without a clock, and with both corners loaded the AXI clock's
-# generated latency mixes them.
+# Functional mode at SS alone, since with both corners loaded the AXI
+# clock's generated latency mixes them.
 source flow/open.tcl
 source flow/backend.tcl
 load_stage 5_cts.odb ss
