@@ -17,7 +17,7 @@ module top_tb;
   localparam int AXI_WAIT     = 200;
   localparam int CAP_WORDS    = 128;
   localparam int SYMBOLS      = 24;
-  localparam int HAZARD_EDGES = 22000;
+  localparam int HAZARD_EDGES = 50000;
   localparam int AXI_LEAD     = 4;
 
   // The final revision decodes in one more lane stage and has a PRECODE
@@ -283,7 +283,7 @@ module top_tb;
   initial begin
     int limit = 24560;
     if ($test$plusargs("test=adapt_all") || $test$plusargs("test=stress")) limit = MAX_EDGES - 16;
-    if ($test$plusargs("test=hazards")) limit = HAZARD_EDGES;
+    if ($test$plusargs("test=hazards") || $test$plusargs("test=reset_sweep")) limit = HAZARD_EDGES;
     #(period_ns * limit);
     fail("watchdog expired");
     finish_run();
@@ -1735,6 +1735,15 @@ module top_tb;
     end
   endtask
 
+  // Handshake of a transfer held through a core reset that ends at edge q.
+  // core_ready is set at q+21, and the first AXI edge that samples it raises
+  // the ready.
+  function automatic int release_handshake(input int q);
+    int sampled = q + 22;
+    if ((next_axi_edge - sampled) % 2 != 0) sampled++;
+    return sampled + 2;
+  endfunction
+
   // Core reset alone in mid-traffic
   task automatic run_core_reset();
     logic [1:0]  resp;
@@ -1757,13 +1766,13 @@ module top_tb;
       stream_on[lane]   = 1'b0;
     end
     axi_read_finish(resp, data);
-    expect_eq("response of a read accepted before the core reset", resp, SLVERR);
-    expect_eq("data of a read accepted before the core reset", data, 0);
+    expect_eq("response of a read accepted before the core reset", resp, OKAY);
+    expect_eq("data of a read accepted before the core reset", data, config_value(1, DFE_TAIL));
 
     // Lanes stay quiet through the reset
     for (int lane = 0; lane < LANES; lane++) begin
-      epoch[lane]       = assert_edge + 6;
-      check_from[lane]  = assert_edge + 6;
+      epoch[lane]       = assert_edge + 22;
+      check_from[lane]  = assert_edge + 22;
       check_until[lane] = MAX_EDGES;
     end
 
@@ -1790,8 +1799,9 @@ module top_tb;
     checks++;
     $display("core reset from edge %0d to %0d, held read accepted at edge %0d", assert_edge, release_edge, ar_edge);
     if (!r_expected) fail("read offered through the core reset never accepted");
-    if (ar_edge < release_edge + 5 || ar_edge > release_edge + 16)
-      fail($sformatf("read accepted at edge %0d, core reset released at edge %0d", ar_edge, release_edge));
+    if (ar_edge != release_handshake(release_edge))
+      fail($sformatf("held read accepted at edge %0d, not %0d, with the core reset released at edge %0d", ar_edge,
+                     release_handshake(release_edge), release_edge));
     after_axi_edge();
     s_axi_arvalid = 1'b0;
     axi_read_finish(resp, data);
@@ -2210,7 +2220,7 @@ module top_tb;
   // drops its valids while the AXI reset is low and offers the transfers it
   // still holds again once it has ended.
   task automatic race_round(input bit core, input int delay, input real ahead_ns, input int width,
-                            input bit rready_late, inout int refused, inout int dropped);
+                            input bit rready_late, inout int in_service, inout int dropped);
     localparam logic [31:0] HELD = 32'h5A3C_96E1;
     logic [31:0] written = 32'h0F1E_2D00 | delay;
     logic [1:0]  bresp = NO_RESPONSE, rresp = NO_RESPONSE;
@@ -2245,8 +2255,9 @@ module top_tb;
       before_axi_edge();
       // Edges at which the slave may neither take a transfer nor, after an AXI reset, answer one.
       // A core reset drops core_ready at P+2, and a ready raised at an AXI edge before that
-      // still completes its handshake at the next one, so acceptance ends at P+4.
-      in_reset = core ? (now >= assert_edge + 5 && now <= release_edge + 4)
+      // still completes its handshake at the next one, so acceptance ends at P+4. It
+      // resumes at Q+24 or Q+25.
+      in_reset = core ? (now >= assert_edge + 5 && now < release_handshake(release_edge))
                       : (now >= assert_edge + 6 && now <= release_edge);
 
       if (s_axi_bvalid && aw_done && w_done && !b_done && !b_lost) begin
@@ -2323,25 +2334,22 @@ module top_tb;
 
     // Outcomes
     if (core) begin
-      // Transfers taken after core_ready fell reach the register map too late for an answer
+      // Every transfer taken by edge P+4 completes normally. Those that the register
+      // map answers (at S+1 or S+4, S one edge after the handshake) from P+2 on were
+      // in service as core_ready fell.
       if (ar_at > assert_edge + 4) begin
         expect_eq("read accepted after core_ready, response", rresp, OKAY);
         expect_eq("read accepted after core_ready, data", rdata, 0);
-      end else if (rresp == SLVERR || ar_at > assert_edge + 2) begin
-        expect_eq($sformatf("read accepted at edge %0d in the core reset, response", ar_at), rresp, SLVERR);
-        expect_eq("read refused by the core reset, data", rdata, 0);
-        refused++;
       end else begin
-        expect_eq("read answered ahead of the core reset, response", rresp, OKAY);
-        expect_eq("read answered ahead of the core reset, data", rdata, HELD);
+        expect_eq($sformatf("read accepted at edge %0d ahead of the core reset, response", ar_at), rresp, OKAY);
+        expect_eq($sformatf("read accepted at edge %0d ahead of the core reset, data", ar_at), rdata, HELD);
+        if (ar_at + 5 >= assert_edge + 2) in_service++;
       end
       if (aw_at > assert_edge + 4) begin
         expect_eq("write accepted after core_ready, response", bresp, OKAY);
-      end else if (bresp == SLVERR || aw_at > assert_edge + 2) begin
-        expect_eq($sformatf("write accepted at edge %0d in the core reset, response", aw_at), bresp, SLVERR);
-        refused++;
       end else begin
-        expect_eq("write accepted ahead of the core reset, response", bresp, OKAY);
+        expect_eq($sformatf("write accepted at edge %0d ahead of the core reset, response", aw_at), bresp, OKAY);
+        if (aw_at + 2 >= assert_edge + 2) in_service++;
       end
       queue_read(ID, OKAY, id_value());
       queue_read(lane_reg(1, DFE_TAIL), OKAY, 0, '1, "after the core reset");
@@ -2369,17 +2377,18 @@ module top_tb;
     int  delays [7] = '{1, 2, 4, 7, 10, 14, 20};
     int  widths [7] = '{2, 2, 3, 2, 6, 2, 4};
     real aheads [3];
-    int  refused = 0, dropped = 0;
+    int  in_service = 0, dropped = 0;
     aheads = '{0.001, period_ns / 4.0, period_ns / 2.0};
     for (int round = 0; round < 14; round++) begin
       bit core = round < 7;
       int i    = round % 7;
       race_round(core, delays[i], aheads[(i + !core) % 3], widths[i] + (core ? 0 : 4),
-                 i % 3 == (core ? 2 : 1), refused, dropped);
+                 i % 3 == (core ? 2 : 1), in_service, dropped);
     end
-    $display("%0d transfers refused by a core reset, %0d AXI reset rounds with a response lost", refused, dropped);
+    $display("%0d transfers in service as core_ready fell, %0d AXI reset rounds with a response lost", in_service,
+             dropped);
     checks++;
-    if (refused == 0) fail("no core reset met a transfer in service");
+    if (in_service == 0) fail("no core reset met a transfer in service");
     if (dropped == 0) fail("no AXI reset met a transfer in service");
     queue_read(LANE_STATE, OKAY, 32'h0000_00FF);
     run_steps();
@@ -2676,6 +2685,224 @@ module top_tb;
     end
   endtask
 
+  // Transfers offered edge by edge across a core reset, of five kinds: a lane
+  // register write, a read of ID, a read of an unlisted address, and capture
+  // window reads of a full capture, alone and against the engine's reads
+  localparam int SWEEP_KINDS    = 5;
+  localparam int SWEEP_WRITE    = 0;
+  localparam int SWEEP_ID       = 1;
+  localparam int SWEEP_UNLISTED = 2;
+  localparam int SWEEP_WINDOW   = 3;
+  localparam int SWEEP_PASS     = 4;
+  localparam int SWEEP_FIRST    = -16;
+  localparam int SWEEP_LAST     = 6;
+  localparam int SWEEP_LANE     = 2;
+  localparam int SWEEP_CAPTURE  = 6;
+  localparam logic [15:0] UNLISTED = 16'h4000;
+  localparam logic [31:0] SENTINEL = 32'h3C5A_A5C3;
+
+  // Handshake of a transfer first sampled at AXI edge `first`, with core_rst_n
+  // low from edge p to q
+  function automatic int sweep_handshake(input int first, input int p, input int q);
+    if (first <= p + 2) return first + 2;
+    if (first < q + 22) return release_handshake(q);
+    return first + 2;
+  endfunction
+
+  // A transfer whose valids are first sampled at AXI edge `first`, with bready
+  // and rready high throughout. A handshake from edge `closed_from` to
+  // `closed_to` fails.
+  task automatic sweep_transfer(input bit write, input logic [15:0] addr, input logic [31:0] data, input int first,
+                                input int closed_from, input int closed_to, output int accepted,
+                                output int answered, output logic [1:0] resp, output logic [31:0] rdata);
+    bit aw_done = !write, w_done = !write, ar_done = write;
+    accepted = NONE;
+    answered = NONE;
+    resp     = NO_RESPONSE;
+    rdata    = '0;
+    while (now < first - 1) tick();
+    checks++;
+    if (now != first - 1 || next_axi_edge != first)
+      fail($sformatf("transfer of %h placed for AXI edge %0d at edge %0d, with the next AXI edge at %0d", addr,
+                     first, now, next_axi_edge));
+    s_axi_awaddr  = addr;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = write;
+    s_axi_wvalid  = write;
+    s_axi_araddr  = addr;
+    s_axi_arvalid = !write;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
+    for (int i = 0; i < AXI_WAIT && resp === NO_RESPONSE; i++) begin
+      before_axi_edge();
+      if (accepted != NONE && (write ? s_axi_bvalid : s_axi_rvalid)) begin
+        resp       = write ? s_axi_bresp : s_axi_rresp;
+        rdata      = write ? 32'h0 : s_axi_rdata;
+        answered   = now;
+        b_expected = 1'b0;
+        r_expected = 1'b0;
+      end
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) begin
+        checks++;
+        if (now >= closed_from && now <= closed_to)
+          fail($sformatf("handshake of %h at edge %0d, where no transfer may be taken (edges %0d to %0d)", addr, now,
+                         closed_from, closed_to));
+      end
+      if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)   w_done  = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) ar_done = 1'b1;
+      if (accepted == NONE && aw_done && w_done && ar_done) begin
+        accepted   = now;
+        b_expected = write;
+        r_expected = !write;
+      end
+      after_axi_edge();
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done)  s_axi_wvalid  = 1'b0;
+      if (ar_done) s_axi_arvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+    if (resp === NO_RESPONSE) begin
+      fail($sformatf("transfer of %h first sampled at edge %0d, accepted at %0d, never completed", addr, first,
+                     accepted));
+      b_expected = 1'b0;
+      r_expected = 1'b0;
+    end
+  endtask
+
+  // One access first sampled `offset` edges after P, the first edge that samples
+  // core_rst_n low, for `width` edges. Unless it is itself held through the
+  // reset, the access is offered again from `late` edges after the release.
+  task automatic sweep_round(input int kind, input int offset, input int width, input int late, input real ahead,
+                             inout int in_service, inout int held);
+    localparam int ANSWER [SWEEP_KINDS] = '{1, 4, 1, 10, 11};
+    string       names [SWEEP_KINDS] = '{"write", "ID read", "unlisted read", "window read", "window read in a pass"};
+    bit          write = kind == SWEEP_WRITE;
+    bit          capture = kind >= SWEEP_WINDOW;
+    int          seg   = (offset - SWEEP_FIRST) % 7;
+    int          word  = (37 * (offset - SWEEP_FIRST)) % CAP_WORDS;
+    logic [15:0] addr  [2];
+    logic [31:0] data  [2];
+    logic [1:0]  resp  [2];
+    logic [31:0] rdata [2];
+    int          first [2], accepted [2], answered [2];
+    int          offered = 0;
+    int          assert_edge, release_edge, wanted;
+    logic [1:0]  wanted_resp;
+    logic [31:0] wanted_data;
+    bit          ahead_of_reset;
+    string       label;
+    data = '{32'(64 + offset), 32'(192 + offset)};
+    for (int t = 0; t < 2; t++)
+      case (kind)
+        SWEEP_WRITE:    addr[t] = lane_reg(SWEEP_LANE + t, DFE_H1);
+        SWEEP_ID:       addr[t] = ID;
+        SWEEP_UNLISTED: addr[t] = UNLISTED;
+        default:        addr[t] = window(SWEEP_CAPTURE, t ? CAP_WORDS - 1 - word : word, seg);
+      endcase
+
+    // Values that the reset must clear, and a full capture. The engine reads its
+    // capture on every edge for about 1000 edges, so a host read during that
+    // time meets an engine read.
+    queue_write(lane_reg(SWEEP_LANE, DFE_TAIL), SENTINEL, OKAY);
+    if (kind == SWEEP_PASS) begin
+      queue_write(ENGINE_CTRL, 32'h0000_0001 | (32'h1 << (8 + SWEEP_CAPTURE)), OKAY);
+      queue_poll(ENGINE_STATUS, 32'h0000_000F, {28'b0, 3'(SWEEP_CAPTURE), 1'b1}, 200, "engine never took the lane");
+    end else begin
+      queue_write(ENGINE_CTRL, 32'h000A_5A00, OKAY);
+    end
+    if (kind == SWEEP_WINDOW) queue_write(lane_reg(SWEEP_CAPTURE, CAP_CTRL), 32'h1, OKAY);
+    if (capture)
+      queue_poll(lane_reg(SWEEP_CAPTURE, CAP_CTRL), 32'h3, 32'h2, 600,
+                 "capture ahead of the core reset never completed");
+    if (kind == SWEEP_PASS)
+      queue_read(ENGINE_STATUS, OKAY, {28'b0, 3'(SWEEP_CAPTURE), 1'b1}, 32'h0000_000F, "pass reading its capture");
+    run_steps();
+
+    // Just after an AXI edge, so the next ones are now+1, now+3 and so on
+    after_axi_edge();
+    first[0]     = now + 17;
+    assert_edge  = first[0] - offset;
+    release_edge = assert_edge + width;
+    pulse_core   = 1'b1;
+    pulse_ahead  = ahead;
+    pulse_from   = assert_edge;
+    pulse_to     = release_edge;
+
+    for (int t = 0; t < 2; t++) begin
+      if (t == 1) begin
+        if (accepted[0] > assert_edge + 4) break;
+        first[1] = (release_edge + late > now + 1) ? release_edge + late : now + 1;
+        if ((first[1] - next_axi_edge) % 2 != 0) first[1]++;
+      end
+      sweep_transfer(write, addr[t], data[t], first[t], assert_edge + 5, release_handshake(release_edge) - 1,
+                     accepted[t], answered[t], resp[t], rdata[t]);
+      offered++;
+      label = $sformatf("%s of %h first sampled at P%s%0d (P %0d, Q %0d)", names[kind], addr[t],
+                        (first[t] >= assert_edge) ? "+" : "-", (first[t] >= assert_edge) ? first[t] - assert_edge
+                                                                                        : assert_edge - first[t],
+                        assert_edge, release_edge);
+      $display("reset sweep: %s, accepted at %0d, answered at %0d, response %b data %h", label, accepted[t],
+               answered[t], resp[t], rdata[t]);
+      if (accepted[t] == NONE) break;
+
+      wanted = sweep_handshake(first[t], assert_edge, release_edge);
+      checks++;
+      if (accepted[t] != wanted) fail($sformatf("%s: handshake at edge %0d, not %0d", label, accepted[t], wanted));
+
+      // Every transfer completes normally. The capture is lost in the reset.
+      ahead_of_reset = accepted[t] <= assert_edge + 4;
+      wanted_resp    = (kind == SWEEP_UNLISTED) ? DECERR : (capture && !ahead_of_reset) ? SLVERR : OKAY;
+      wanted_data    = (kind == SWEEP_ID) ? id_value() : (capture && ahead_of_reset) ? repeat_segment(seg) : 32'h0;
+      expect_eq({label, ", response"}, resp[t], wanted_resp);
+      if (!write) expect_eq({label, ", read data"}, rdata[t], wanted_data);
+      if (ahead_of_reset && accepted[t] + 1 + ANSWER[kind] >= assert_edge + 2) in_service++;
+      if (first[t] > assert_edge + 2 && first[t] < release_edge + 22) held++;
+    end
+
+    // Reset values, and the write taken after the release
+    queue_read(lane_reg(SWEEP_LANE, DFE_TAIL), OKAY, 32'h0, '1, "after the core reset");
+    queue_read(ENGINE_CTRL, OKAY, 32'h000F_FF00, '1, "after the core reset");
+    if (write) begin
+      queue_read(addr[0], OKAY, (accepted[0] > assert_edge + 4) ? data[0] : 32'h0, '1,
+                 "swept write after the core reset");
+      if (offered == 2) queue_read(addr[1], OKAY, data[1], '1, "write after the release");
+    end
+    if (kind == SWEEP_PASS) queue_read(ENGINE_STATUS, OKAY, 32'h0, '1, "after the core reset");
+    if (capture) queue_read(lane_reg(SWEEP_CAPTURE, CAP_CTRL), OKAY, 32'h0, '1, "capture flags after the core reset");
+    run_steps();
+  endtask
+
+  // Both parities of P against the AXI edges, and of the release, for every kind
+  task automatic hazard_reset_sweep();
+    real aheads [3];
+    int  in_service, held;
+    aheads = '{0.001, period_ns / 4.0, period_ns / 2.0};
+    check_until[SWEEP_CAPTURE] = now;
+    repeat_feed[SWEEP_CAPTURE] = 1'b1;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      in_service = 0;
+      held       = 0;
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        int step = offset - SWEEP_FIRST + kind;
+        sweep_round(kind, offset, 2 + (step / 2) % 4, 17 + step % 7, aheads[step % 3], in_service, held);
+      end
+      $display("reset sweep kind %0d: %0d transfers in service as core_ready fell, %0d held through the reset", kind,
+               in_service, held);
+      checks++;
+      if (in_service == 0 || held == 0)
+        fail($sformatf("reset sweep kind %0d met %0d transfers in service and held %0d", kind, in_service, held));
+    end
+    repeat_feed[SWEEP_CAPTURE] = 1'b0;
+    queue_read(LANE_STATE, OKAY, 32'h0000_00FF);
+    run_steps();
+  endtask
+
   // The hazard tests in turn, each from a reset with the workload loaded.
   // Every test runs in a process of its own, because GCC takes far longer on
   // one C++ coroutine that holds them all than on several small ones. Long
@@ -2686,8 +2913,8 @@ module top_tb;
   endtask
 
   task automatic run_hazards(input string name);
-    string names [6] = '{"disable_read", "reset_race", "engine_timeout", "axi_reset_inflight", "capture_rearm",
-                         "precode_toggle"};
+    string names [7] = '{"disable_read", "reset_race", "engine_timeout", "axi_reset_inflight", "capture_rearm",
+                         "precode_toggle", "reset_sweep"};
     foreach (names[i]) begin
       if (name != "hazards" && name != names[i]) continue;
       current     = names[i];
@@ -2744,6 +2971,13 @@ module top_tb;
   end
 
   initial begin
+    wait (process_turn == 6);
+    hazard_setup();
+    hazard_reset_sweep();
+    process_turn = NONE;
+  end
+
+  initial begin
     wait (part_turn == TURN_UPDATE_WINDOW);
     run_update_window(part_lane);
     part_turn = NONE;
@@ -2768,7 +3002,7 @@ module top_tb;
     current = test;
     trace   = $test$plusargs("trace");
     if (test inside {"hazards", "disable_read", "reset_race", "engine_timeout", "axi_reset_inflight",
-                     "capture_rearm", "precode_toggle"}) begin
+                     "capture_rearm", "precode_toggle", "reset_sweep"}) begin
       run_hazards(test);
     end else begin
       int turn = NONE;
