@@ -48,16 +48,18 @@ R2    serious   A drain judged by ``dec_valid``     The engine aborts and releas
                 a stopped lane returned frozen      section 4.
                 data with OKAY.
 
-R3    serious   A core reset two cycles after a     Transfers in flight at a core       lane ``test=reset``, top            passes
-                read was accepted left the read     reset complete with SLVERR, an AXI  ``test=core_reset``,
-                without a response. An AXI reset    reset drops any held response, the  ``test=axi_reset``, four-state
-                alone left a held response for the  slave accepts nothing until         reset simulation
-                host's next read. A capture         ``core_ready`` (4 cycles after      (``scripts/four_state_reset.py``)
-                request in the two cycles before    release, the lanes at 2), and lane
-                the lanes left reset was dropped.   gates are held open during the
-                Lane gates that reset to stopped    core reset. Sentosa-DFE
-                kept the synchronous lane reset     Specification, section 2.2.
-                from acting.
+R3    serious   A core reset two cycles after a     The core reset reaches the logic    lane ``test=reset``, top            passes
+                read was accepted left the read     behind the AXI port 16 cycles       ``test=core_reset``,
+                without a response. An AXI reset    after ``core_ready`` falls, so      ``test=axi_reset``,
+                alone left a held response for the  every accepted transfer is          ``test=hazards`` (reset races and
+                host's next read. A capture         answered before it, and the slave   the reset sweep), four-state reset
+                request in the two cycles before    accepts nothing from edge P+5       simulation
+                the lanes left reset was dropped.   until ``core_ready`` (Q+21, after   (``scripts/four_state_reset.py``)
+                Lane gates that reset to stopped    the lanes at Q+20). An AXI reset
+                kept the synchronous lane reset     drops any held response, and lane
+                from acting.                        gates are held open during the
+                                                    core reset. Sentosa-DFE
+                                                    Specification, section 2.2.
 
 R4    serious   Rows skewed by k (about 10) words   The wrapper holds the decisions     lane ``test=capture`` (every field  passes
                 and no write mask: the last k       and error signs of the last k = 12  of 128 words against the model)

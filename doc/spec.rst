@@ -606,8 +606,8 @@ bursts             12 bursts a word until the count reaches 65,535, then one
                    burst until its length does. At base as ``precode``.
 =================  ==========================================================
 
-The top runs are listed in the following table. ``hazards`` runs six tests
-in turn, each from a reset.
+The top runs are listed in the following table. ``hazards`` runs seven
+tests in turn, each from a reset.
 
 =================  ==========================================================
 Run                Checks
@@ -635,7 +635,10 @@ adapt_all          a round over all lanes, all captures, arms during captures
 hazards            disable during the engine's reads, reset races, the pass
                    time limit, an AXI reset during a capture read, a lane 2
                    capture armed again while words arrive (complete words
-                   read back), PRECODE changed in traffic (section 5.2)
+                   read back), PRECODE changed in traffic (section 5.2), and
+                   a sweep of writes, register, unlisted and capture reads
+                   offered at each edge from P-16 to P+6 of a core reset on
+                   both AXI parities (section 2.2)
 =================  ==========================================================
 
 5.2 Host timing at the top
