@@ -100,7 +100,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(call src,flow/pdn.tcl flow/%/
 	$(call openroad,$*,flow/pdn.tcl,3_pdn)
 
 $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def: $(BUILD)/%/3_pdn.odb $(call src,flow/place.tcl flow/dft.tcl) $(FLOW_COMMON) \
-		$(call src,constraints/%_func.sdc constraints/%_shift.sdc) $$(call src,$$(wildcard flow/$$*/place.tcl))
+		$(call src,constraints/%_func.sdc) $$(call src,$$(wildcard flow/$$*/place.tcl))
 	$(call openroad,$*,flow/place.tcl,4_place)
 
 $(BUILD)/%/4_place.timing.txt: $(BUILD)/%/4_place.odb $(call src,flow/report.tcl) $(FLOW_COMMON)

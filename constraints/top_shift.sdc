@@ -34,11 +34,20 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift: scan_en is 1 while the chains shift, but it is not held by case
-# analysis here. With SE held at 1, OpenSTA passes no clock edge through a
-# clock gate, and every register behind one would have no clock. Left free,
-# each clock gate passes the scan clock and each scan flop's SI and D inputs
-# are both timed against it; scan_en has the budget of the other scan inputs.
+# Shift: every scan flop takes SI and every clock gate passes the clock.
+# The scan flops' SE pins are held at 1 rather than the scan_en port, since
+# OpenSTA passes no clock edge through a clock gate whose SE pin is held,
+# which would leave every register behind a gate without a clock. The
+# gates' SE pins are timed from scan_en, which has the scan budget.
+set scan_selects {}
+foreach cell [get_cells -hierarchical *] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+        lappend scan_selects [get_pins -of_objects $cell -filter "name == SE"]
+    }
+}
+if {[llength $scan_selects]} {
+    set_case_analysis 1 $scan_selects
+}
 
 # ------------------------------------------------------------------------------
 # Boundary electrical
