@@ -1,18 +1,18 @@
 name,figure,value
 lane-base,bench_latency_cycles,10
 lane-base,bench_symbols_per_cycle,24
-lane-base,cell_area_um2,7671.35
+lane-base,cell_area_um2,7671.65
 lane-base,core_area_um2,16407.1
 lane-base,die_area_um2,16727.8
 lane-base,excepted_endpoints,0
 lane-base,exceptions,2
-lane-base,hold_slack_ns,0.00861
+lane-base,hold_slack_ns,0.010328
 lane-base,period_ns,0.9033
-lane-base,power_mw,39.7788
-lane-base,setup_slack_ns,0.010302
+lane-base,power_mw,39.7782
+lane-base,setup_slack_ns,0.014176
 lane-base,synth_cells,50869
-lane-base,timed_endpoints,24610
-lane-base,wire_length_um,343407
+lane-base,timed_endpoints,24625
+lane-base,wire_length_um,343257
 lane-final,bench_latency_cycles,11
 lane-final,bench_symbols_per_cycle,24
 lane-final,cell_area_um2,8217.93
@@ -25,7 +25,7 @@ lane-final,period_ns,0.9033
 lane-final,power_mw,41.5699
 lane-final,setup_slack_ns,0.009362
 lane-final,synth_cells,55086
-lane-final,timed_endpoints,25748
+lane-final,timed_endpoints,25763
 lane-final,wire_length_um,369073
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
