@@ -69,6 +69,10 @@ channel-runs top b.      b8724fe  grt    -6.3         -48.8       -33.3 (FF)   n
 channel-runs top f.      b8724fe  grt    -1.0         -1.6        -74.4 (FF)   none         not run  see record
 channel-runs top b.      b8724fe  eco    +21.0 (SO)   0.0 (SO)    +9.7 (SO)    none         0        3,963 um2
 channel-runs top f.      b8724fe  eco    +17.7 (SO)   0.0 (SO)    +8.0 (SO)    none         0        3,992 um2
+reset-lead base          a068d27  eco    +14.2 (SO)   0.0 (SO)    +10.3 (SO)   none         0        7,672 um2
+reset-lead final         a068d27  eco    +9.4 (SO)    0.0 (SO)    +10.0 (SO)   none         0        8,218 um2
+reset-lead top b.        a068d27  grt    -9.6         -93.1       -91.3 (FF)   none         not run  see record
+reset-lead top f.        a068d27  grt    -3.1         -3.6        -83.2 (FF)   none         not run  see record
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -13,39 +13,40 @@ placed eight times in the top `sentosa_dfe`.
 
 ![Routed base top with its eight lanes (run channel-runs)](runs/channel-runs-top-base.png)
 
-The latest build, run channel-runs (`runs/channel-runs.rst`), built both
-revisions from an empty build folder and signed them off at commit
-b8724fe: **SIGNOFF PASS at lane-base, top-base, lane-final and
-top-final**. The lanes were built first (`make lane-gds lane-views`, in a
-clone moved from commit bc272cb to 0776ed4 before the lanes' route
-stage; no lane stage input changed after 0776ed4), and `make signoff` of
-each revision at b8724fe took every lane stage as up to date and built
-the tops from synthesis. The base make ended with every step passed
-(11,182 s). The final make ended with every step passed but its top's
-sign-off, which the kernel's out-of-memory killer stopped beside the base
-top's sign-off; top-final was then signed off by hand in the same folder
-(`signoff run signoff/top.toml -D revision=final -j 6 --record`).
-**Release 1.1 is commit b8724fe**: on this build, after each level's
-`--record` run, `signoff run --release` passed at lane-base and
-lane-final (29 groups each) and at top-base and top-final (30 groups
-each), their record checks against the `runs/signoff.csv` that the
-`--record` runs had written in the clone (committed unchanged in
-edc6799). Signed off: both
-levels of both revisions, with nothing open in `signoff/pending`. The
-open items of the list below are weaknesses and flow notes, none a
-missed target. Release 1.0 (commit 6547f55) had the final revision's
-flat setup miss open.
+**Release 1.1 is commit b8724fe.** Run channel-runs
+(`runs/channel-runs.rst`) built both revisions from an empty build folder
+at that commit: SIGNOFF PASS at lane-base, top-base, lane-final and
+top-final, and `signoff run --release` passed at each (29 groups at the
+lanes, 30 at the tops). Release 1.0 (commit 6547f55) had the final
+revision's flat setup miss open.
 
-This build closes the three misses of run hold-recovery, all on long top
-runs between a lane and the die's edge. The CDR code runs are now routed
-on M7 down the channels (route guides written by `flow/top/guides.tcl`
-over the global route's; they had lain on M3 at 37 ohm/um), and each
-`scan_in` run reaches its lane through placed BUFx12f repeaters along
-the strip (`flow/top/place.tcl`); both are in the floorplan description,
-section 4. On the base top, sign-off's output setup on the CDR code went
-from -26.6 to +46.7 ps, setup on the scan input run to lane 7 from
--15.1 to +121.1 ps and its slew at the lane pin from 268.3 to 22.0 ps;
-the final revision's flat setup went from -14.3 to +9.4 ps.
+The commits after release 1.1 repair two faults found in it, and run
+reset-lead (`runs/reset-lead.rst`) rebuilds both revisions with them.
+
+- The register map took the core reset at the edge at which `core_ready`
+  fell, so the half-rate slave could complete a handshake against a map
+  already in reset, and an answer that the map had given could be cleared
+  before the slave sampled it. The synchronized core reset now reaches the
+  logic behind the AXI port 16 cycles after `core_ready` falls, so every
+  transfer accepted before it fell is answered, and none is accepted from
+  edge P+5 until `core_ready` is set again (specification, section 2.2;
+  commit c2459eb). The top bench sweeps handshakes edge by edge across a
+  core reset on both AXI parities (`reset_sweep` in `hazards`, commit
+  743a2dc); it fails on the RTL before the repair.
+- The shift-mode SDCs held `scan_en` at 1 at the port. OpenSTA passes no
+  clock edge through a clock gate whose SE pin is held at 1, so the flat
+  shift-mode check timed no lane or AXI register, and the handed-off shift
+  SDC did the same for an integrator. The shift SDCs now hold the scan
+  flops' SE pins and leave the gates' enables live (commit a068d27), and
+  the flat check and the hand-off timing fail on any register clock pin
+  without a clock (commit 64b0146).
+
+At commit a068d27, **SIGNOFF PASS at lane-base and lane-final** (run
+reset-lead; the lanes were built from an empty folder on this machine).
+The two tops are being laid out with the repaired RTL and are not signed
+off: top-base, top-final, flat timing in both modes and the other own
+checks on the new layout are open. Until they close, the signed-off
+layout is that of release 1.1, which has both faults.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -54,7 +55,8 @@ netlist byte-identical. The top RTL changed after the freeze for reported
 timing misses: commits 69eb2c7 and c111340 (engine update registered at each
 slice, reads through one more cycle), 50e7172 and a0a3bbc (slices step their
 own coefficients), 43ce424 (a reset copy for each lane clock gate) and
-0a2e165 (engine capture responses registered beside each lane). The final
+0a2e165 (engine capture responses registered beside each lane), and once
+for a reported reset fault: c2459eb (the core reset behind `core_ready`). The final
 lane loads four copies of its threshold register (commit f4945d5). The
 lane's word counter steps as two 16-bit halves with a registered carry
 since commit bdc92ee, for a setup miss at global route; its count is the
@@ -65,11 +67,13 @@ plain 32-bit counter in CI.
 
 The targets are the specification's. Timing is at SS with 5% OCV and the
 specification's uncertainty, read by `signoff run` unless another source is
-named. Every figure comes from run channel-runs (commit b8724fe): the
-sign-off rows from the `--record` runs of each level (those of the lanes
-and of top-base inside `make signoff`, top-final's by hand in the same
-folder), and the own-check rows from the checks step of each revision's
-`make signoff`.
+named. The first table gives release 1.1, run channel-runs (commit
+b8724fe): the sign-off rows from the `--record` runs of each level (those
+of the lanes and of top-base inside `make signoff`, top-final's by hand in
+the same folder), and the own-check rows from the checks step of each
+revision's `make signoff`. Its flat shift-mode figures were taken with
+`scan_en` held at the port, so they timed no lane or AXI register and are
+only the top's own hold.
 
 | Item | Target | Base | Final | Source |
 |---|---|---|---|---|
@@ -96,9 +100,23 @@ folder), and the own-check rows from the checks step of each revision's
 | Lane utilization (placed) | 52% base, 57% final | 53.08% | 57.36% | `scripts/check_floorplan.py` |
 | DRC | 0 | 0 at both levels | 0 at both levels | sign-off drc group |
 | Insertion delay, core_clk pin to any flop | at most 595 ps | 436.3 to 519.3 ps (top 444.9 to 519.3) | 451.1 to 562.7 ps (top 482.5 to 562.7) | `scripts/clock_insertion.py` |
-| Flat setup / hold, func | 0 ps / 0 ps | +10.3 ps / +8.6 ps at FF (shift mode hold +9.7 ps) | +9.4 ps / +6.1 ps at FF (shift mode hold +8.0 ps) | `scripts/flat_timing.py` |
+| Flat setup / hold, func | 0 ps / 0 ps | +10.3 ps / +8.6 ps at FF (shift mode: no lane or AXI register timed) | +9.4 ps / +6.1 ps at FF (shift mode: no lane or AXI register timed) | `scripts/flat_timing.py` |
 | SLVT share | at most 32% | lane 9.87%, top 4.54%, whole 9.55% | lane 12.94%, top 4.57%, whole 12.47% | `scripts/slvt_share.py` |
 | Idle power ratio | at most 15% | 6.64% | 7.15% | `scripts/idle_power.py` |
+
+Run reset-lead (commit a068d27) has so far signed off the lanes. Its
+figures are given in the following table, from the lanes' `--record`
+runs; every other lane group passed too.
+
+| Item | Target | Base | Final |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (28 groups) |
+| Lane setup / hold | 0 ps / 0 ps | +14.2 ps / +10.3 ps | +9.4 ps / +10.0 ps |
+| Lane shift-mode hold, SS | 0 ps | +32.0 ps | +24.4 ps |
+| Lane clock slew at TT | at most 60 ps | 41.5 ps | 42.9 ps |
+| Lane port register skew | at most 45.2 ps | 31.4 ps | 25.3 ps |
+| Lane static IR drop | 0.75% a rail | 0.47% (2.96 mV) | 0.41% (2.59 mV) |
+| Power at SS, workload | none set | 39.8 mW | 41.6 mW |
 
 The lane is about twice its planned size at every FFE tap count, so its
 outline was derived from the real netlist (specification, section 6). The
@@ -116,12 +134,26 @@ M4 at the top of the west edge; the east edge has no pins.
 
 ## Status
 
-Closed:
+Closed at the present commit:
 - Specification, interface description and plan review tables of both
   revisions (sections 1 to 9), the reference model and its vectors, the
   full RTL of both levels and both revisions, and the lane and top
-  testbenches of both revisions, which pass on RTL and on the routed
-  netlists (gatesim). Coverage and mutants pass on both revisions.
+  testbenches of both revisions. On the present RTL every bench run
+  passes at both levels and revisions (`signoff run --only bench`), and
+  coverage and mutants pass at top-base (`--only bench,coverage,mutants`).
+- The core reset repair (commit c2459eb): the top bench's `reset_sweep`
+  offers a write, an ID read, an unlisted read and two kinds of capture
+  read at each core edge from P-16 to P+6 of a core reset, and passes. On
+  the RTL before the repair it reports 248 misses, and with the reset
+  delay one cycle shorter it fails on the capture read during a pass.
+- Four-state reset simulation of both levels on the present RTL.
+- Run reset-lead, lanes: SIGNOFF PASS at lane-base and lane-final
+  (commit a068d27, 28 groups each).
+
+Closed at release 1.1 (run channel-runs, commit b8724fe), before the
+reset repair and the shift SDC change:
+- The testbenches of both levels and revisions pass on RTL and on the
+  routed netlists (gatesim). Coverage and mutants pass on both revisions.
 - Sign-off of both levels of both revisions from one build at one
   commit: SIGNOFF PASS at lane-base, top-base, lane-final and top-final
   (run channel-runs, commit b8724fe). Both tops passed their own
@@ -132,8 +164,9 @@ Closed:
   with the lanes already built): SIGNOFF PASS at lane-base and top-base,
   the bump feed points equal to the committed ones, and the own checks
   (four-state reset, reset structure, scan shift through the lane's 8
-  and the top's 16 chains, SLVT share, flat timing in both modes,
-  insertion, idle power), figures in the table above. The flat sessions
+  and the top's 16 chains, SLVT share, flat timing in both modes (shift
+  mode without the lane and AXI registers), insertion, idle power),
+  figures in the table above. The flat sessions
   annotate every driver with a load; the 1,542 drivers without
   parasitics have no load (clock-tree dummy loads, unread SRAM outputs
   and the like).
@@ -160,10 +193,20 @@ Closed:
   checks equal to `runs/signoff.csv`.
 
 Open:
-- The final revision's `make signoff` did not end with every step
-  passed: the kernel's out-of-memory killer stopped its top's sign-off
-  (8.6 GB resident) while the base top's sign-off ran beside it. The
-  same command was then run by hand in the same folder at `-j 6`.
+- Run reset-lead, tops: top-base and top-final are being laid out with
+  the repaired RTL and the new shift SDC, and are not signed off. The
+  flat timing of both modes, the other own checks, the outline
+  comparison, the hand-off views and the pin order of the new layout
+  have not run.
+- Flat timing in shift mode with the lane and AXI registers clocked has
+  not been measured on any layout. It waits for the tops of run
+  reset-lead.
+- Release 1.1 contains both faults that the commits after it repair.
+- Run channel-runs: the final revision's `make signoff` did not end
+  with every step passed, since the kernel's out-of-memory killer
+  stopped its top's sign-off (8.6 GB resident) while the base top's
+  sign-off ran beside it. The same command was then run by hand in the
+  same folder at `-j 6`.
 - Hold recovery leaves the lane's scan and reset inputs alone, since
   their shift-mode hold and their recovery and removal are not timed in
   the ECO's session; the final lane's `scan_in[7]` still reaches its
@@ -212,11 +255,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-`.ci/run` checks the tools and calls it; on fresh clones with an empty
-HOME it passed 15 of 15 at commit b8724fe (23 minutes, beside the lane
-release runs) and at commit 9edd936 (14 minutes) on this machine's 15
-cores; the commits after 9edd936 change the run record, the floorplan
-description and this README only. It
+`.ci/run` checks the tools and calls it; on a fresh clone with an empty
+HOME it passed 15 of 15 at commit a068d27 (30 minutes with `THREADS=4`,
+beside two top flows and the lanes' sign-off, on this machine's 15
+cores). The commits after a068d27 change the run records, `runs/signoff.csv`
+and this README only. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
