@@ -100,17 +100,17 @@ ECO rounds 2,182 / 2,220.
 Flow figures
 ~~~~~~~~~~~~
 
-==========================  ====================  ====================
-Top, flow's own figures      base                  final
-==========================  ====================  ====================
-Global route, before repair  -68.4 ps (SS)         -98.6 ps
-Global route, after repair   -6.3 ps               -1.0 ps
-Routed, before ECO           -31.3 ps, hold -12.3  -21.5 ps, hold -52.5
-ECO round 1, before          -31.3 ps, 92 cells    -21.5 ps, 125 cells
-ECO round 2, before          -11.8 ps, 27 cells    -41.2 ps, 35 cells
-After ECO (two corners)      +9.7 ps, hold +9.8    -62.0 ps, hold -37.1
-Router markers               0                     0
-==========================  ====================  ====================
+=============================  ====================  ====================
+Top, flow's own figures        base                  final
+=============================  ====================  ====================
+Global route, before repair    -68.4 ps (SS)         -98.6 ps
+Global route, after repair     -6.3 ps               -1.0 ps
+Routed, before ECO             -31.3 ps, hold -12.3  -21.5 ps, hold -52.5
+ECO round 1, before            -31.3 ps, 92 cells    -21.5 ps, 125 cells
+ECO round 2, before            -11.8 ps, 27 cells    -41.2 ps, 35 cells
+After ECO (two corners)        +9.7 ps, hold +9.8    -62.0 ps, hold -37.1
+Router markers                 0                     0
+=============================  ====================  ====================
 
 The final top's figures after its ECO are the flow's two-corner session,
 whose AXI clock latency mixes the corners: its -62.0 ps paths end at
