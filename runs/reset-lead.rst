@@ -143,8 +143,9 @@ times as long as run channel-runs' did.
 
 The tops were built by ``make top-gds top-layout`` from the lanes'
 views. They were stopped in the tree stage when the shift SDC changed
-(a068d27) and started again from it. The flow's figures so far, with run
-channel-runs' for comparison:
+(a068d27) and started again from it. Stage times (s), base / final:
+tree and its sessions 2,158 / 2,307, route 3,204 / 3,148, two ECO rounds
+5,155 / 5,138. The flow's figures, with run channel-runs' in brackets:
 
 =============================  ====================  ====================
 Top, flow's own figures        base                  final
@@ -154,6 +155,12 @@ Shift-mode hold after tree     -21.2 ps, repaired    -17.7 ps, repaired
 Global route, before repair    -78.2 ps (-68.4)      -89.9 ps (-98.6)
 Global route, after repair     -9.6 ps (-6.3)        -3.1 ps (-1.0)
 Congestion markers             0                     0
+Routed, before ECO             -24.2 ps (-31.3),     -21.6 ps (-21.5),
+                               hold -66.8 (FF)       hold -53.3 (FF)
+ECO round 1                    133 cells (92)        136 cells (125)
+ECO round 2, before            -9.8 ps, 35 cells     -1.5 ps, 26 cells
+After ECO (two corners)        +9.7 ps, hold +9.2    +13.5 ps, hold +7.4
+Router markers                 0                     0
 =============================  ====================  ====================
 
 Both pass the flow's global-route gate of -20 ps.
@@ -188,10 +195,47 @@ another base lane ECO was not found. Each lane times 15 endpoints more
 than at b8724fe, as many as it has clock gates, whose SE pins are now
 timed from ``scan_en`` in shift mode.
 
+Both tops passed their crossing check after the ECO (SS setup core to
+AXI +185.1 / +187.8 ps, AXI to core +47.4 / +43.2 ps; FF hold +187.7 /
++193.4 and +59.4 / +68.8 ps, base / final), and the bump feed points
+equal the committed ones.
+
+.. image:: reset-lead-top-base.png
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` on sign-off's netlists and parasitics of the
+tops (from their sign-off runs below) and lanes, one corner a session:
+
+.. code-block:: text
+
+   mode shift, base:  ss  setup -419.3  TNS -585.0   hold 18.7
+                      ff  setup 881.0   TNS 0.0      hold 9.1
+   PASS  ss: every one of 50,083 register clock pins has a clock
+   mode shift, final: ss  setup -949.9  TNS -2371.3  hold 24.3
+                      ff  setup 881.0   TNS 0.0      hold 7.2
+   PASS  ss: every one of 52,371 register clock pins has a clock
+
+With every register clocked, the shift session now times the lane and
+AXI registers and the scan hops across the lane boundary, and hold
+passes. Setup misses at SS on ``scan_en`` to the SE pins of clock gates
+inside lanes 6 and 7 (base: ``u_lane7/_93629_``, then ``u_lane6``). The
+worst path leaves the port at 4,000 ps (the scan budget), passes 46
+buffers in series along the strip (``wire6796`` to ``wire6733``, all
+BUFx16f from the top's repair) and reaches lane 7's pin driver at 9,128
+ps, then 18 more buffers inside the lane to 10,708.5 ps, against a
+required time of 10,289.2 ps. No sign-off session times it: the top sees
+the lanes through views without ``scan_en`` arcs, and the lane's own
+session starts ``scan_en`` at its pin with 4 ns. The top has no planned
+``scan_en`` tree along the strip, as its ``scan_in`` runs have. The miss
+is listed in ``signoff/pending``; no repair has been tried.
+
 Not run
 -------
 
-At the time of this record the tops were in their route stage, so top
-sign-off, flat timing in both modes, the own checks on the new layout,
-the outline comparison, the hand-off views and the pin order have not
-run at commit a068d27.
+At the time of this record the tops' sign-off runs (base at ``-j 6``,
+final at ``-j 3``, each with ``--record``) had passed every group but
+``drc`` and the groups after it. ``make checks`` (other than flat timing),
+the outline comparison, the hand-off views and the pin order have not run
+at commit a068d27.

@@ -43,10 +43,16 @@ reset-lead (`runs/reset-lead.rst`) rebuilds both revisions with them.
 
 At commit a068d27, **SIGNOFF PASS at lane-base and lane-final** (run
 reset-lead; the lanes were built from an empty folder on this machine).
-The two tops are being laid out with the repaired RTL and are not signed
-off: top-base, top-final, flat timing in both modes and the other own
-checks on the new layout are open. Until they close, the signed-off
-layout is that of release 1.1, which has both faults.
+Both tops have been laid out with the repaired RTL (flow setup +9.7 ps
+base and +13.5 ps final after the ECO, no router marker, crossings and
+bump feed points as required), but they are not signed off yet. Their
+sign-off runs had passed every group but `drc` and the ones after it when
+this was written. Flat timing now clocks every register in shift mode. It
+passes hold in both modes, but **misses setup in shift mode**: -419.3 ps
+(base) and -949.9 ps (final) at SS, on `scan_en` to clock gates inside
+lanes 6 and 7. `scan_en` crosses the strip through 46 buffers in series
+(listed in `signoff/pending` as `checks:flat`). Until the tops are signed
+off, the signed-off layout is that of release 1.1, which has both faults.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -193,14 +199,18 @@ reset repair and the shift SDC change:
   checks equal to `runs/signoff.csv`.
 
 Open:
-- Run reset-lead, tops: top-base and top-final are being laid out with
-  the repaired RTL and the new shift SDC, and are not signed off. The
-  flat timing of both modes, the other own checks, the outline
-  comparison, the hand-off views and the pin order of the new layout
-  have not run.
-- Flat timing in shift mode with the lane and AXI registers clocked has
-  not been measured on any layout. It waits for the tops of run
-  reset-lead.
+- Run reset-lead, tops: top-base and top-final are laid out with the
+  repaired RTL and the new shift SDC, and are not yet signed off (their
+  sign-off runs had not finished `drc` when this was written). The own
+  checks other than flat timing, the outline comparison, the hand-off
+  views and the pin order of the new layout have not run.
+- Flat shift-mode setup misses at SS (`checks:flat` in
+  `signoff/pending`): -419.3 ps base (TNS -585.0 ps) and -949.9 ps final
+  (TNS -2,371.3 ps), from `scan_en` to clock gates inside lanes 6 and 7.
+  `scan_en` crosses the strip through 46 BUFx16f in series (4.5 ns at
+  SS) and 18 more inside lane 7, and no sign-off session times the path.
+  No repair has been tried. Flat shift-mode hold passes (+18.7 / +24.3 ps
+  at SS, +9.1 / +7.2 ps at FF), with every register clock pin clocked.
 - Release 1.1 contains both faults that the commits after it repair.
 - Run channel-runs: the final revision's `make signoff` did not end
   with every step passed, since the kernel's out-of-memory killer
