@@ -217,6 +217,10 @@ tops (from their sign-off runs below) and lanes, one corner a session:
                       ff  setup 881.0   TNS 0.0      hold 7.2
    PASS  ss: every one of 52,371 register clock pins has a clock
 
+In func mode both revisions pass with every register clock pin
+clocked: setup +14.2 ps (base) and +9.4 ps (final) at SS, hold +9.1 ps
+and +7.2 ps at FF (+18.7 and +24.3 ps at SS).
+
 With every register clocked, the shift session now times the lane and
 AXI registers and the scan hops across the lane boundary, and hold
 passes. Setup misses at SS on ``scan_en`` to the SE pins of clock gates

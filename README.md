@@ -47,8 +47,10 @@ Both tops have been laid out with the repaired RTL (flow setup +9.7 ps
 base and +13.5 ps final after the ECO, no router marker, crossings and
 bump feed points as required), but they are not signed off yet. Their
 sign-off runs had passed every group but `drc` and the ones after it when
-this was written. Flat timing now clocks every register in shift mode. It
-passes hold in both modes, but **misses setup in shift mode**: -419.3 ps
+this was written. Flat timing now clocks every register in both modes.
+It passes in func mode (setup +14.2 ps base and +9.4 ps final at SS,
+hold +9.1 ps and +7.2 ps at FF) and passes hold in shift mode, but
+**misses setup in shift mode**: -419.3 ps
 (base) and -949.9 ps (final) at SS, on `scan_en` to clock gates inside
 lanes 6 and 7. `scan_en` crosses the strip through 46 buffers in series
 (listed in `signoff/pending` as `checks:flat`). Until the tops are signed
