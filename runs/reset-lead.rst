@@ -238,8 +238,15 @@ is listed in ``signoff/pending``; no repair has been tried.
 Not run
 -------
 
-At the time of this record the tops' sign-off runs (base at ``-j 6``,
-final at ``-j 3``, each with ``--record``) had passed every group but
-``drc`` and the groups after it. ``make checks`` (other than flat timing),
+The base top's sign-off (``-j 6 --record``, 6,089 s) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +22.0 ps, hold +9.1 ps (FF), clock slew 53.9 ps at TT, port
+register skew 23.8 ps, static IR drop 0.90% (5.67 mV) and 326.3 mW. The
+final top's run (``-j 3``) had passed every group but ``drc`` when this
+record was written. ``make checks`` (other than flat timing),
 the outline comparison, the hand-off views and the pin order have not run
 at commit a068d27.

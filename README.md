@@ -45,9 +45,10 @@ At commit a068d27, **SIGNOFF PASS at lane-base and lane-final** (run
 reset-lead; the lanes were built from an empty folder on this machine).
 Both tops have been laid out with the repaired RTL (flow setup +9.7 ps
 base and +13.5 ps final after the ECO, no router marker, crossings and
-bump feed points as required), but they are not signed off yet. Their
-sign-off runs had passed every group but `drc` and the ones after it when
-this was written. Flat timing now clocks every register in both modes.
+bump feed points as required). **SIGNOFF PASS at top-base** (29 groups:
+setup +22.0 ps, hold +9.1 ps, clock slew 53.9 ps at TT, port register
+skew 23.8 ps, IR drop 0.90%, 326.3 mW). top-final is not signed off yet:
+its sign-off run had passed every group but `drc` when this was written. Flat timing now clocks every register in both modes.
 It passes in func mode (setup +14.2 ps base and +9.4 ps final at SS,
 hold +9.1 ps and +7.2 ps at FF) and passes hold in shift mode, but
 **misses setup in shift mode**: -419.3 ps
@@ -155,8 +156,8 @@ Closed at the present commit:
   the RTL before the repair it reports 248 misses, and with the reset
   delay one cycle shorter it fails on the capture read during a pass.
 - Four-state reset simulation of both levels on the present RTL.
-- Run reset-lead, lanes: SIGNOFF PASS at lane-base and lane-final
-  (commit a068d27, 28 groups each).
+- Run reset-lead: SIGNOFF PASS at lane-base and lane-final (commit
+  a068d27, 28 groups each) and at top-base (29 groups).
 
 Closed at release 1.1 (run channel-runs, commit b8724fe), before the
 reset repair and the shift SDC change:
@@ -201,9 +202,9 @@ reset repair and the shift SDC change:
   checks equal to `runs/signoff.csv`.
 
 Open:
-- Run reset-lead, tops: top-base and top-final are laid out with the
-  repaired RTL and the new shift SDC, and are not yet signed off (their
-  sign-off runs had not finished `drc` when this was written). The own
+- Run reset-lead, tops: top-final is laid out with the repaired RTL and
+  the new shift SDC but not yet signed off (its sign-off run had not
+  finished `drc` when this was written); top-base passed. The own
   checks other than flat timing, the outline comparison, the hand-off
   views and the pin order of the new layout have not run.
 - Flat shift-mode setup misses at SS (`checks:flat` in
