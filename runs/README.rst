@@ -73,6 +73,7 @@ reset-lead base          a068d27  eco    +14.2 (SO)   0.0 (SO)    +10.3 (SO)   n
 reset-lead final         a068d27  eco    +9.4 (SO)    0.0 (SO)    +10.0 (SO)   none         0        8,218 um2
 reset-lead top b.        a068d27  grt    -9.6         -93.1       -91.3 (FF)   none         not run  see record
 reset-lead top f.        a068d27  grt    -3.1         -3.6        -83.2 (FF)   none         not run  see record
+reset-lead top b.        a068d27  eco    +22.0 (SO)   0.0 (SO)    +9.1 (SO)    none         0        3,907 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -48,14 +48,15 @@ base and +13.5 ps final after the ECO, no router marker, crossings and
 bump feed points as required). **SIGNOFF PASS at top-base** (29 groups:
 setup +22.0 ps, hold +9.1 ps, clock slew 53.9 ps at TT, port register
 skew 23.8 ps, IR drop 0.90%, 326.3 mW). top-final is not signed off yet:
-its sign-off run had passed every group but `drc` when this was written. Flat timing now clocks every register in both modes.
+its sign-off run had passed every group but `drc` when this was written.
+Flat timing now clocks every register in both modes.
 It passes in func mode (setup +14.2 ps base and +9.4 ps final at SS,
 hold +9.1 ps and +7.2 ps at FF) and passes hold in shift mode, but
 **misses setup in shift mode**: -419.3 ps
 (base) and -949.9 ps (final) at SS, on `scan_en` to clock gates inside
 lanes 6 and 7. `scan_en` crosses the strip through 46 buffers in series
-(listed in `signoff/pending` as `checks:flat`). Until the tops are signed
-off, the signed-off layout is that of release 1.1, which has both faults.
+(listed in `signoff/pending` as `checks:flat`). Until top-final is signed
+off, the released layout is that of release 1.1, which has both faults.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -113,9 +114,9 @@ only the top's own hold.
 | SLVT share | at most 32% | lane 9.87%, top 4.54%, whole 9.55% | lane 12.94%, top 4.57%, whole 12.47% | `scripts/slvt_share.py` |
 | Idle power ratio | at most 15% | 6.64% | 7.15% | `scripts/idle_power.py` |
 
-Run reset-lead (commit a068d27) has so far signed off the lanes. Its
-figures are given in the following table, from the lanes' `--record`
-runs; every other lane group passed too.
+The lanes' figures of run reset-lead (commit a068d27) are given in the
+following table, from their `--record` runs, in which every other group
+passed too. The base top's are in the paragraph at the head of this file.
 
 | Item | Target | Base | Final |
 |---|---|---|---|
