@@ -50,13 +50,15 @@ endef
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(call src,flow/cts.tcl constraints/%_func.sdc) $(BACKEND)
 	$(call openroad,$*,flow/cts.tcl,5_cts)
 
-# The top feeds its AXI gate and moves its port registers' clocks, and then
-# repairs hold in shift mode, each in a session of its own after the tree
+# The top feeds its AXI gate, moves its port registers' clocks, lays its
+# scan enable tree and repairs hold in shift mode, each in a session of its
+# own after the tree
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call src,flow/cts.tcl constraints/top_func.sdc constraints/top_shift.sdc) $(BACKEND) \
-		$(call src,flow/top/clock.tcl flow/top/after_tree.tcl flow/top/shift_hold.tcl flow/top/crossings.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
+		$(call src,flow/top/clock.tcl flow/top/after_tree.tcl flow/top/scan_enable.tcl flow/top/shift_hold.tcl flow/top/crossings.tcl) $(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane.lef
 	@mkdir -p $(@D) && echo $$PPID > $@.partial
 	$(call openroad,top,flow/cts.tcl,5_cts)
 	$(call openroad,top,flow/top/after_tree.tcl,5_cts_after)
+	$(call openroad,top,flow/top/scan_enable.tcl,5_cts_scan_en)
 	$(call openroad,top,flow/top/shift_hold.tcl,5_cts_shift)
 	$(call crossings,5_cts,1,1)
 	@rm -f $@.partial
