@@ -131,6 +131,19 @@ buffer drives BUFx12f repeaters at most 50 um apart, 3 um above the lanes'
 north edge; the repeaters and the nets between them are held, and the last
 net, into the lane pin, stays free for hold repair in shift mode.
 
+``scan_en`` reaches the SE pins of the top's 3,223 scan flops (3,231 in
+the final revision) and 9 clock gates, the 16 scan output gates and the 8
+lane pins. Left to repair after the tree, its buffers formed one line
+along the strip, with lane 7's pin the 46th buffer from the port (4.5 ns
+at SS). A session after the tree (``flow/top/scan_enable.tcl``) replaces
+that tree: the port buffer drives a trunk of BUFx12f repeaters along the
+middle of the strip, one at the centre of each 50 um column, and each
+repeater feeds a BUFx12f at the centre of its column's loads north of the
+trunk, another for those south of it, and a BUFx4f above the ``scan_en``
+pin of any lane in the column. The trunk nets are held; repair then
+buffers the branch nets. On the placed tree, with estimated wires, lane
+7's pin is 15 buffers and about 630 ps from the port buffer.
+
 5. Clock tree
 =============
 
