@@ -74,6 +74,9 @@ reset-lead final         a068d27  eco    +9.4 (SO)    0.0 (SO)    +10.0 (SO)   n
 reset-lead top b.        a068d27  grt    -9.6         -93.1       -91.3 (FF)   none         not run  see record
 reset-lead top f.        a068d27  grt    -3.1         -3.6        -83.2 (FF)   none         not run  see record
 reset-lead top b.        a068d27  eco    +22.0 (SO)   0.0 (SO)    +9.1 (SO)    none         0        3,907 um2
+scan-enable-tree top b.  551b5b4  grt    -11.9        -45.3       -91.2 (FF)   none         not run  see record
+scan-enable-tree top f.  551b5b4  grt    -7.3         -7.3        -83.5 (FF)   none         not run  see record
+scan-enable-tree top b.  551b5b4  eco    +23.7 (SO)   0.0 (SO)    +7.3 (SO)    none         0        3,907 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -29,19 +29,19 @@ lane-final,timed_endpoints,25763
 lane-final,wire_length_um,369073
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
-top-base,cell_area_um2,3907.02
+top-base,cell_area_um2,3907.19
 top-base,core_area_um2,182798
 top-base,die_area_um2,183841
 top-base,excepted_endpoints,8
 top-base,exceptions,6
-top-base,hold_slack_ns,0.009099
+top-base,hold_slack_ns,0.007312
 top-base,max_delays_ns,0.9033
 top-base,period_ns,0.9033
-top-base,power_mw,326.345
-top-base,setup_slack_ns,0.022018
+top-base,power_mw,326.344
+top-base,setup_slack_ns,0.023746
 top-base,synth_cells,16946
 top-base,timed_endpoints,18257
-top-base,wire_length_um,333013
+top-base,wire_length_um,334074
 top-final,bench_latency_cycles,11
 top-final,bench_symbols_per_cycle,192
 top-final,cell_area_um2,3992.22

@@ -1,0 +1,144 @@
+..
+   ============================================================================
+   scan-enable-tree.rst
+   Run record: a planned scan_en tree along the top's strip
+   ============================================================================
+
+================
+scan-enable-tree
+================
+
+Purpose
+-------
+
+Run reset-lead (commit a068d27) left flat shift-mode setup missing at SS
+by 419.3 ps (base) and 949.9 ps (final), from ``scan_en`` to the SE pins
+of clock gates inside lanes 6 and 7. The tree stage buffers ``scan_en``
+by ``repair_design`` with its case analysis lifted, and on the top's
+strip that repair strung its 82 buffers into one line: lane 7's pin was
+the 46th BUFx16f from the port, 4.5 ns at SS with sign-off's parasitics.
+With the 4 ns input budget and 18 more buffers inside the lane, the
+enable reached the gate 10.7 ns into the 10 ns scan period.
+
+Changes
+-------
+
+================  ===========================================================
+Commit            Change
+================  ===========================================================
+551b5b4           a session after the tree (``flow/top/scan_enable.tcl``)
+                  takes out the tree stage's ``scan_en`` buffers and lays a
+                  trunk of BUFx12f repeaters along the middle of the strip,
+                  one a 50 um column, each feeding a BUFx12f at the centre
+                  of its column's loads north of the trunk, one for those
+                  south of it, and a BUFx4f above each lane pin in the
+                  column; the trunk nets are held and repair buffers the
+                  branches on placement wires
+fe7c3be           the top's ECO rounds lift the case analysis that holds
+                  ``scan_en`` at 0 while they repair slew and load, since
+                  sign-off limits slew on the ``scan_en`` nets in both modes
+================  ===========================================================
+
+The tree stage's own ``scan_en`` repair (``flow/cts.tcl``) stays, since
+that script is also the lanes' tree stage and a change there would start
+both lanes again; the new session replaces its result at the top.
+
+The build
+---------
+
+The lanes are those of run reset-lead (built at a068d27); no lane stage
+input changed after it. Both tops were built again from their placement
+database by ``make top-gds top-layout`` at commit 551b5b4 (flow at 8
+threads, the two tops side by side), from the tree stage on. Stage times
+(s), base / final: tree and its sessions 2,435 / 2,456 (of which the new
+session 412 / 445), route 2,408 / 2,376, two ECO rounds 3,917 / 3,935.
+
+The new session's report (``5_cts.scan_en.txt``; placement wires, both
+corners' worst, from the port buffer with no input delay):
+
+.. code-block:: text
+
+   base:  81 buffers of the tree stage removed, 3256 loads
+          14 trunk repeaters, 23 column branches, 8 lane branches; repair: 44 buffers in 15 nets
+          lane pin u_lane7/scan_en   15 buffers, 627.7 ps
+          3256 loads, 16 buffers at most from the port buffer, latest load 740.3 ps
+   final: 83 buffers of the tree stage removed, 3264 loads
+          14 trunk repeaters, 24 column branches, 8 lane branches; repair: 41 buffers in 14 nets
+          lane pin u_lane7/scan_en   15 buffers, 632.6 ps
+          3264 loads, 16 buffers at most from the port buffer, latest load 760.4 ps
+
+The flow's figures, with run reset-lead's in brackets:
+
+=============================  ====================  ====================
+Top, flow's own figures        base                  final
+=============================  ====================  ====================
+Shift-mode hold after tree     -21.2 ps (-21.2),     -17.7 ps (-17.7),
+                               repaired to +14.0     repaired to +14.0
+                               (FF), 173 buffers     (FF), 190 buffers
+Global route, before repair    -77.8 ps (-78.2)      -90.1 ps (-89.9)
+Global route, after repair     -11.9 ps (-9.6)       -7.3 ps (-3.1)
+Congestion markers             0                     0
+Routed, before ECO             -29.4 ps (-24.2),     -16.3 ps (-21.6),
+                               hold -65.3 (FF)       hold -55.0 (FF)
+ECO round 1                    133 cells (133)       120 cells (136)
+ECO round 2, before            -9.4 ps, 39 cells     -2.7 ps, 7 cells
+After ECO (two corners)        +6.4 ps, hold +7.4    +12.7 ps, hold +9.6
+Router markers                 0                     0
+=============================  ====================  ====================
+
+Both pass the flow's global-route gate of -20 ps, both crossing checks
+after the ECO pass (SS setup core to AXI +181.0 / +189.3 ps, AXI to core
++33.4 / +39.5 ps, base / final), and the bump feed points equal the
+committed ones.
+
+.. image:: scan-enable-tree-top-base.png
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` in shift mode on sign-off's netlists and
+parasitics of the tops (from the sign-off runs below) and the lanes, one
+corner a session:
+
+.. code-block:: text
+
+   mode shift, base:  ss  setup 859.8   TNS 0.0   hold 21.2
+                      ff  setup 881.1   TNS 0.0   hold 7.3
+   PASS  ss: every one of 50,083 register clock pins has a clock
+   mode shift, final: ss  setup 859.5   TNS 0.0   hold 24.4
+                      ff  setup 881.0   TNS 0.0   hold 9.7
+   PASS  ss: every one of 52,371 register clock pins has a clock
+
+The worst shift-mode setup path at SS is now the reset pin's one-period
+bound (a reset pin to its synchronizer's first stage, +859.8 ps base,
++859.5 ps final), and the worst path
+from ``scan_en`` in the report is the one to a ``scan_out`` port
+(+1,696.6 ps base, +1,633.4 ps final); every endpoint, the lane clock gates' SE pins among them,
+has at least +859.5 ps. On the base top's worst ``scan_en`` path the enable leaves
+the port buffer at 4,537 ps and the trunk's first repeater at 4,569 ps.
+
+Sign-off
+--------
+
+Both tops were judged at commit 551b5b4 with ``--record`` (base ``-j
+6``, final ``-j 4``), beside each other:
+
+.. code-block:: text
+
+   SIGNOFF FAIL top-base (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+   fail slew/func/SS: 48 pins over; worst u_lms_engine.arm[3]$_SDFF_PP0_/SE 0.2738 ns (at most 0.25)
+   fail slew/func/FF: 61 pins over; worst u_lms_engine.arm[3]$_SDFF_PP0_/SE 0.2858 ns (at most 0.25)
+
+Every pin over the limit is an SE pin on a ``scan_en`` branch net. Those
+nets were buffered in the new session on placement wires with a 20%
+margin, and no later repair sees them: the tree stage's and the ECO
+rounds' repairs read the functional SDC, which holds ``scan_en`` at 0,
+and ``repair_design`` passes over a net that case analysis holds
+constant. Sign-off limits slew in both modes. Commit fe7c3be lifts the
+case analysis in the ECO rounds' repair (below).
+
+The other groups pass. top-base: setup +23.7 ps (func, SS), hold +7.3 ps
+(FF), output setup +67.7 ps (CDR code), clock slew 59.4 ps at TT (at most
+60; run reset-lead read 53.9 ps), port register skew 22.6 ps, static IR
+drop 0.92% (5.81 mV, VSS), 326.3 mW.

@@ -42,21 +42,27 @@ reset-lead (`runs/reset-lead.rst`) rebuilds both revisions with them.
   without a clock (commit 64b0146).
 
 At commit a068d27, **SIGNOFF PASS at lane-base and lane-final** (run
-reset-lead; the lanes were built from an empty folder on this machine).
-Both tops have been laid out with the repaired RTL (flow setup +9.7 ps
-base and +13.5 ps final after the ECO, no router marker, crossings and
-bump feed points as required). **SIGNOFF PASS at top-base** (29 groups:
-setup +22.0 ps, hold +9.1 ps, clock slew 53.9 ps at TT, port register
-skew 23.8 ps, IR drop 0.90%, 326.3 mW). top-final is not signed off yet:
-its sign-off run had passed every group but `drc` when this was written.
-Flat timing now clocks every register in both modes.
-It passes in func mode (setup +14.2 ps base and +9.4 ps final at SS,
-hold +9.1 ps and +7.2 ps at FF) and passes hold in shift mode, but
-**misses setup in shift mode**: -419.3 ps
-(base) and -949.9 ps (final) at SS, on `scan_en` to clock gates inside
-lanes 6 and 7. `scan_en` crosses the strip through 46 buffers in series
-(listed in `signoff/pending` as `checks:flat`). Until top-final is signed
-off, the released layout is that of release 1.1, which has both faults.
+reset-lead; the lanes were built from an empty folder on this machine). No
+lane stage input and no lane sign-off input has changed since.
+
+Run reset-lead's tops passed flat timing in func mode but missed flat
+shift-mode setup by 419.3 ps (base) and 949.9 ps (final) on `scan_en`,
+which reached lane 7's pin through 46 buffers in series along the strip.
+Run scan-enable-tree (`runs/scan-enable-tree.rst`) built both tops again
+at commit 551b5b4 with a planned `scan_en` tree (a trunk of repeaters
+along the strip with column and lane branches; `flow/top/scan_enable.tcl`).
+**Flat timing in shift mode now passes**: setup +859.8 ps (base) and
++859.5 ps (final) at SS, hold +21.2 / +24.4 ps at SS and +7.3 / +9.7 ps at
+FF, every register clock pin clocked. **The tops are not signed off at
+this commit: sign-off fails `electrical`** on both, with every other group
+passed: slew up to 285.8 ps (base) and 292.7 ps (final) at FF, against
+250 ps, on 48 to 69 SE pins of `scan_en` branch nets, which the flow's
+later repairs do not read while the functional SDC holds `scan_en` at 0.
+Commit fe7c3be lets the ECO rounds repair those nets; its layout has not
+been signed off. Both items stand in `signoff/pending`. top-base passed
+sign-off at a068d27 (run reset-lead), before the `scan_en` tree, with the
+flat shift-mode miss open. The released layout is still that of release
+1.1, which has both faults repaired since.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -116,7 +122,8 @@ only the top's own hold.
 
 The lanes' figures of run reset-lead (commit a068d27) are given in the
 following table, from their `--record` runs, in which every other group
-passed too. The base top's are in the paragraph at the head of this file.
+passed too. The tops' sign-off figures of run scan-enable-tree are in its
+record.
 
 | Item | Target | Base | Final |
 |---|---|---|---|
@@ -158,7 +165,11 @@ Closed at the present commit:
   delay one cycle shorter it fails on the capture read during a pass.
 - Four-state reset simulation of both levels on the present RTL.
 - Run reset-lead: SIGNOFF PASS at lane-base and lane-final (commit
-  a068d27, 28 groups each) and at top-base (29 groups).
+  a068d27, 28 groups each).
+- Run scan-enable-tree (tops at commit 551b5b4): flat timing in shift
+  mode passes at both revisions (figures above), with every register
+  clocked; the own checks four-state reset, reset structure and scan
+  shift (lane, and the base top's 16 chains) pass on this build.
 
 Closed at release 1.1 (run channel-runs, commit b8724fe), before the
 reset repair and the shift SDC change:
@@ -203,18 +214,26 @@ reset repair and the shift SDC change:
   checks equal to `runs/signoff.csv`.
 
 Open:
-- Run reset-lead, tops: top-final is laid out with the repaired RTL and
-  the new shift SDC but not yet signed off (its sign-off run had not
-  finished `drc` when this was written); top-base passed. The own
-  checks other than flat timing, the outline comparison, the hand-off
-  views and the pin order of the new layout have not run.
-- Flat shift-mode setup misses at SS (`checks:flat` in
-  `signoff/pending`): -419.3 ps base (TNS -585.0 ps) and -949.9 ps final
-  (TNS -2,371.3 ps), from `scan_en` to clock gates inside lanes 6 and 7.
-  `scan_en` crosses the strip through 46 BUFx16f in series (4.5 ns at
-  SS) and 18 more inside lane 7, and no sign-off session times the path.
-  No repair has been tried. Flat shift-mode hold passes (+18.7 / +24.3 ps
-  at SS, +9.1 / +7.2 ps at FF), with every register clock pin clocked.
+- Top sign-off at commit 551b5b4 (run scan-enable-tree) fails
+  `electrical` at both revisions (`top-base:electrical`,
+  `top-final:electrical` in `signoff/pending`): slew over 250 ps on
+  `scan_en` branch nets, buffered on placement wires in the new session
+  and read by no later repair, since the functional SDC holds `scan_en`
+  at 0. Commit fe7c3be lifts that case analysis in the ECO rounds'
+  repair; the tops' ECO rounds have not been signed off with it. The
+  own checks other than those named as closed above, the outline
+  comparison, the hand-off views, the pin order and the per-lane figures
+  have not run on this build.
+- The top's clock slew at TT reads 59.4 ps at top-base in run
+  scan-enable-tree (at most 60 ps; 53.9 ps in run reset-lead), at
+  `reset_delay[4]`.
+- The lane's own `scan_en` tree, from the tree stage's repair, is 18
+  buffers deep (about 1.6 ns at SS to lane 7's deepest clock gate in run
+  reset-lead); it is within the lane's budget, and flat shift timing
+  passes with it.
+- The lane's shift SDC starts `scan_en` at its pin 4 ns into the scan
+  period, as the top's SDC does at the top's pin; the path along the
+  strip between them is timed only by the flat check.
 - Release 1.1 contains both faults that the commits after it repair.
 - Run channel-runs: the final revision's `make signoff` did not end
   with every step passed, since the kernel's out-of-memory killer
