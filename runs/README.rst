@@ -77,6 +77,7 @@ reset-lead top b.        a068d27  eco    +22.0 (SO)   0.0 (SO)    +9.1 (SO)    n
 scan-enable-tree top b.  551b5b4  grt    -11.9        -45.3       -91.2 (FF)   none         not run  see record
 scan-enable-tree top f.  551b5b4  grt    -7.3         -7.3        -83.5 (FF)   none         not run  see record
 scan-enable-tree top b.  551b5b4  eco    +23.7 (SO)   0.0 (SO)    +7.3 (SO)    none         0        3,907 um2
+scan-enable-tree top f.  551b5b4  eco    +21.7 (SO)   0.0 (SO)    +9.7 (SO)    none         0        4,004 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

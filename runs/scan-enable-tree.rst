@@ -126,11 +126,14 @@ Both tops were judged at commit 551b5b4 with ``--record`` (base ``-j
 .. code-block:: text
 
    SIGNOFF FAIL top-base (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL top-final (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
    fail slew/func/SS: 48 pins over; worst u_lms_engine.arm[3]$_SDFF_PP0_/SE 0.2738 ns (at most 0.25)
    fail slew/func/FF: 61 pins over; worst u_lms_engine.arm[3]$_SDFF_PP0_/SE 0.2858 ns (at most 0.25)
+   final: 54 pins over at SS, 69 at FF; worst g_lane[5].u_capture_arbiter.engine_tag[4]$_DFF_P_/SE 0.2927 ns at FF
 
-Every pin over the limit is an SE pin on a ``scan_en`` branch net. Those
+Every pin over the limit in the base top's FF report (61) is an SE pin,
+and SE pins are driven by ``scan_en`` alone. Those
 nets were buffered in the new session on placement wires with a 20%
 margin, and no later repair sees them: the tree stage's and the ECO
 rounds' repairs read the functional SDC, which holds ``scan_en`` at 0,
@@ -141,4 +144,14 @@ case analysis in the ECO rounds' repair (below).
 The other groups pass. top-base: setup +23.7 ps (func, SS), hold +7.3 ps
 (FF), output setup +67.7 ps (CDR code), clock slew 59.4 ps at TT (at most
 60; run reset-lead read 53.9 ps), port register skew 22.6 ps, static IR
-drop 0.92% (5.81 mV, VSS), 326.3 mW.
+drop 0.92% (5.81 mV, VSS), 326.3 mW. top-final: setup +21.7 ps, hold
++9.7 ps (FF), output setup +34.9 ps (CDR code), clock slew 45.5 ps at TT,
+port register skew 29.7 ps, static IR drop 0.86% (5.40 mV), 340.9 mW.
+Both runs' ``--record`` figures are in ``runs/signoff.csv``. Its ``drc``
+group took 6,031 s (base, ``-j 6``) and 10,242 s (final, ``-j 4``).
+
+The ECO rounds of commit fe7c3be were started on copies of these route
+databases in a build folder of their own. The final top's first attempt
+was stopped by the kernel's out-of-memory killer in its detailed route,
+beside both sign-off runs, the checks and a CI run, and was started
+again. Neither has been signed off.

@@ -44,16 +44,16 @@ top-base,timed_endpoints,18257
 top-base,wire_length_um,334074
 top-final,bench_latency_cycles,11
 top-final,bench_symbols_per_cycle,192
-top-final,cell_area_um2,3992.22
+top-final,cell_area_um2,4003.65
 top-final,core_area_um2,182798
 top-final,die_area_um2,183841
 top-final,excepted_endpoints,8
 top-final,exceptions,6
-top-final,hold_slack_ns,0.007991
+top-final,hold_slack_ns,0.009745
 top-final,max_delays_ns,0.9033
 top-final,period_ns,0.9033
-top-final,power_mw,340.872
-top-final,setup_slack_ns,0.017708
-top-final,synth_cells,16847
-top-final,timed_endpoints,18232
-top-final,wire_length_um,334310
+top-final,power_mw,340.931
+top-final,setup_slack_ns,0.02166
+top-final,synth_cells,16924
+top-final,timed_endpoints,18305
+top-final,wire_length_um,334995
