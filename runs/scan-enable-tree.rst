@@ -109,6 +109,10 @@ corner a session:
                       ff  setup 881.0   TNS 0.0   hold 9.7
    PASS  ss: every one of 52,371 register clock pins has a clock
 
+In func mode both revisions pass too, with every register clocked:
+setup +14.2 ps (base) and +9.4 ps (final) at SS, hold +7.3 ps and +9.7 ps
+at FF (+21.2 and +24.4 ps at SS).
+
 The worst shift-mode setup path at SS is now the reset pin's one-period
 bound (a reset pin to its synchronizer's first stage, +859.8 ps base,
 +859.5 ps final), and the worst path

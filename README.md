@@ -53,7 +53,8 @@ at commit 551b5b4 with a planned `scan_en` tree (a trunk of repeaters
 along the strip with column and lane branches; `flow/top/scan_enable.tcl`).
 **Flat timing in shift mode now passes**: setup +859.8 ps (base) and
 +859.5 ps (final) at SS, hold +21.2 / +24.4 ps at SS and +7.3 / +9.7 ps at
-FF, every register clock pin clocked. **The tops are not signed off at
+FF, every register clock pin clocked; in func mode it passes with setup
++14.2 / +9.4 ps at SS and hold +7.3 / +9.7 ps at FF. **The tops are not signed off at
 this commit: sign-off fails `electrical`** on both, with every other group
 passed: slew up to 285.8 ps (base) and 292.7 ps (final) at FF, against
 250 ps, on 48 to 69 SE pins of `scan_en` branch nets, which the flow's
