@@ -170,7 +170,8 @@ Closed at the present commit:
 - Run scan-enable-tree (tops at commit 551b5b4): flat timing in shift
   mode passes at both revisions (figures above), with every register
   clocked; the own checks four-state reset, reset structure and scan
-  shift (lane, and the base top's 16 chains) pass on this build.
+  shift (the lanes' 8 chains and the tops' 16, both revisions) pass on
+  this build.
 
 Closed at release 1.1 (run channel-runs, commit b8724fe), before the
 reset repair and the shift SDC change:
