@@ -158,4 +158,31 @@ The ECO rounds of commit fe7c3be were started on copies of these route
 databases in a build folder of their own. The final top's first attempt
 was stopped by the kernel's out-of-memory killer in its detailed route,
 beside both sign-off runs, the checks and a CI run, and was started
-again. Neither has been signed off.
+again.
+
+ECO rounds at fe7c3be
+---------------------
+
+The base top's two rounds (flow at 8 threads, 3,835 s and 3,147 s, beside
+other runs) changed 149 and 24 cells; the flow's two-corner summary after
+them reads setup -7.7 ps, hold +8.6 ps at FF and 11 slew or load misses,
+and the crossing check passes (SS setup core to AXI +180.8 ps, AXI to core
++38.4 ps). This database replaced the 551b5b4 one in the build, and
+sign-off judged three groups of it, in a folder of its own (``signoff run
+--only electrical,slack,clocks -j 8``):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row top-base:electrical: remove the row
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       13 of 13 items passed
+   figures: period_ns=0.9033 setup_slack_ns=0.012571 hold_slack_ns=0.008572
+
+   slew/func/FF 0 pins over; worst u_register_map.g_lane[1].u_lane_registers.read_data[25]$_SDFF_PN0_/SE 0.2251 ns (at most 0.25)
+   slew/func/TT (clock) 59.667 ps (at most 60), reset_delay[4]$_DFF_P_/CLK
+
+Every slew item passes, and the pending row was removed. Setup is +12.6
+ps (func, SS), hold +8.6 ps (FF), output setup +67.7 ps. The other 26
+groups, ``drc`` among them, have not been run on this database, so it is
+not signed off; nor are the flat check and the other own checks.

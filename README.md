@@ -59,8 +59,12 @@ this commit: sign-off fails `electrical`** on both, with every other group
 passed: slew up to 285.8 ps (base) and 292.7 ps (final) at FF, against
 250 ps, on 48 to 69 SE pins of `scan_en` branch nets, which the flow's
 later repairs do not read while the functional SDC holds `scan_en` at 0.
-Commit fe7c3be lets the ECO rounds repair those nets; its layout has not
-been signed off. Both items stand in `signoff/pending`. top-base passed
+Commit fe7c3be lets the ECO rounds repair those nets. The base top's
+rounds with it cleared every slew miss (worst 225.1 ps at FF) with setup
++12.6 ps and hold +8.6 ps, in a sign-off run of the electrical, slack and
+clocks groups alone; the full sign-off of that database, and the final
+top's rounds, have not been run. `top-final:electrical` stands in
+`signoff/pending`. top-base passed
 sign-off at a068d27 (run reset-lead), before the `scan_en` tree, with the
 flat shift-mode miss open. The released layout is still that of release
 1.1, which has both faults repaired since.
@@ -222,13 +226,16 @@ Open:
   `scan_en` branch nets, buffered on placement wires in the new session
   and read by no later repair, since the functional SDC holds `scan_en`
   at 0. Commit fe7c3be lifts that case analysis in the ECO rounds'
-  repair; the tops' ECO rounds have not been signed off with it. The
+  repair. On the base top its rounds pass sign-off's electrical, slack
+  and clocks groups (run with `--only`); the other 26 groups, the flat
+  and own checks of that database and the final top's rounds have not
+  been judged. The
   own checks other than those named as closed above, the outline
   comparison, the hand-off views, the pin order and the per-lane figures
   have not run on this build.
 - The top's clock slew at TT reads 59.4 ps at top-base in run
-  scan-enable-tree (at most 60 ps; 53.9 ps in run reset-lead), at
-  `reset_delay[4]`.
+  scan-enable-tree, and 59.7 ps after the fe7c3be ECO rounds (at most
+  60 ps; 53.9 ps in run reset-lead), at `reset_delay[4]`.
 - The lane's own `scan_en` tree, from the tree stage's repair, is 18
   buffers deep (about 1.6 ns at SS to lane 7's deepest clock gate in run
   reset-lead); it is within the lane's budget, and flat shift timing
