@@ -221,8 +221,9 @@ reset repair and the shift SDC change:
 
 Open:
 - Top sign-off at commit 551b5b4 (run scan-enable-tree) fails
-  `electrical` at both revisions (`top-base:electrical`,
-  `top-final:electrical` in `signoff/pending`): slew over 250 ps on
+  `electrical` at both revisions (`top-final:electrical` stays in
+  `signoff/pending`; the base row was removed once its repair passed the
+  group): slew over 250 ps on
   `scan_en` branch nets, buffered on placement wires in the new session
   and read by no later repair, since the functional SDC holds `scan_en`
   at 0. Commit fe7c3be lifts that case analysis in the ECO rounds'
