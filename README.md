@@ -302,7 +302,7 @@ make ci
 HOME it passed 15 of 15 at commit 7549539 (42 minutes with `THREADS=4`,
 beside the tops' ECO rounds, sign-off runs and checks, on this machine's
 15 cores). The commits after 7549539 change the run records,
-`runs/signoff.csv` and this README only. It
+`runs/signoff.csv`, `signoff/pending` and this README only. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
