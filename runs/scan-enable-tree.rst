@@ -183,6 +183,25 @@ sign-off judged three groups of it, in a folder of its own (``signoff run
    slew/func/TT (clock) 59.667 ps (at most 60), reset_delay[4]$_DFF_P_/CLK
 
 Every slew item passes, and the pending row was removed. Setup is +12.6
-ps (func, SS), hold +8.6 ps (FF), output setup +67.7 ps. The other 26
-groups, ``drc`` among them, have not been run on this database, so it is
-not signed off; nor are the flat check and the other own checks.
+ps (func, SS), hold +8.6 ps (FF), output setup +67.7 ps.
+
+The final top's rounds (3,089 s and 2,744 s, after a first attempt that
+the out-of-memory killer stopped) changed 142 and 30 cells; flow summary
+setup +11.7 ps, hold +9.6 ps at FF, crossings pass (SS setup core to AXI
++189.9 ps, AXI to core +38.5 ps). The same three groups (``-j 12``):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row top-final:electrical: remove the row
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       13 of 13 items passed
+   figures: period_ns=0.9033 setup_slack_ns=0.020417 hold_slack_ns=0.009489
+
+   slew/func/FF 0 pins over; worst u_register_map.cap_word[5]$_DFFE_PP_/SE 0.2023 ns (at most 0.25)
+   slew/func/TT (clock) 45.163 ps (at most 60)
+
+Setup +20.4 ps, hold +9.5 ps (FF), output setup +35.5 ps; the row was
+removed. For both tops the other 26 groups, ``drc`` among them, have not
+been run on these databases, so neither is signed off at commit fe7c3be;
+nor have the flat check and the other own checks been run on them.

@@ -62,9 +62,9 @@ later repairs do not read while the functional SDC holds `scan_en` at 0.
 Commit fe7c3be lets the ECO rounds repair those nets. The base top's
 rounds with it cleared every slew miss (worst 225.1 ps at FF) with setup
 +12.6 ps and hold +8.6 ps, in a sign-off run of the electrical, slack and
-clocks groups alone; the full sign-off of that database, and the final
-top's rounds, have not been run. `top-final:electrical` stands in
-`signoff/pending`. top-base passed
+clocks groups alone, and the final top's rounds likewise (worst 202.3 ps,
+setup +20.4 ps, hold +9.5 ps). The full sign-off of those databases has
+not been run; `signoff/pending` is empty. top-base passed
 sign-off at a068d27 (run reset-lead), before the `scan_en` tree, with the
 flat shift-mode miss open. The released layout is still that of release
 1.1, which has both faults repaired since.
@@ -221,16 +221,14 @@ reset repair and the shift SDC change:
 
 Open:
 - Top sign-off at commit 551b5b4 (run scan-enable-tree) fails
-  `electrical` at both revisions (`top-final:electrical` stays in
-  `signoff/pending`; the base row was removed once its repair passed the
-  group): slew over 250 ps on
+  `electrical` at both revisions (both rows left `signoff/pending` once
+  the repair passed the group): slew over 250 ps on
   `scan_en` branch nets, buffered on placement wires in the new session
   and read by no later repair, since the functional SDC holds `scan_en`
   at 0. Commit fe7c3be lifts that case analysis in the ECO rounds'
-  repair. On the base top its rounds pass sign-off's electrical, slack
-  and clocks groups (run with `--only`); the other 26 groups, the flat
-  and own checks of that database and the final top's rounds have not
-  been judged. The
+  repair. On both tops its rounds pass sign-off's electrical, slack
+  and clocks groups (run with `--only`); the other 26 groups and the
+  flat and own checks of those databases have not been run. The
   own checks other than those named as closed above, the outline
   comparison, the hand-off views, the pin order and the per-lane figures
   have not run on this build.
