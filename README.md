@@ -54,8 +54,8 @@ along the strip with column and lane branches; `flow/top/scan_enable.tcl`).
 **Flat timing in shift mode now passes**: setup +859.8 ps (base) and
 +859.5 ps (final) at SS, hold +21.2 / +24.4 ps at SS and +7.3 / +9.7 ps at
 FF, every register clock pin clocked; in func mode it passes with setup
-+14.2 / +9.4 ps at SS and hold +7.3 / +9.7 ps at FF. **The tops are not signed off at
-this commit: sign-off fails `electrical`** on both, with every other group
++14.2 / +9.4 ps at SS and hold +7.3 / +9.7 ps at FF. **The tops of commit 551b5b4 are not
+signed off: sign-off fails `electrical`** on both, with every other group
 passed: slew up to 285.8 ps (base) and 292.7 ps (final) at FF, against
 250 ps, on 48 to 69 SE pins of `scan_en` branch nets, which the flow's
 later repairs do not read while the functional SDC holds `scan_en` at 0.
@@ -235,6 +235,10 @@ Open:
 - The top's clock slew at TT reads 59.4 ps at top-base in run
   scan-enable-tree, and 59.7 ps after the fe7c3be ECO rounds (at most
   60 ps; 53.9 ps in run reset-lead), at `reset_delay[4]`.
+- An ECO round starts only on a setup, hold or slew miss that it reads
+  with `scan_en` held at 0, so a `scan_en` slew miss alone would not
+  start one; in run scan-enable-tree both tops' rounds ran for setup
+  and hold misses.
 - The lane's own `scan_en` tree, from the tree stage's repair, is 18
   buffers deep (about 1.6 ns at SS to lane 7's deepest clock gate in run
   reset-lead); it is within the lane's budget, and flat shift timing
