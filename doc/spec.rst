@@ -134,8 +134,8 @@ core_rst_n     core_clk   register map, engine, clock-enable control, divider
 axi_rst_n      axi_clk    AXI4-Lite slave
 =============  =========  ====================================================
 
-The lane reset ``rst_n`` is a registered copy of the synchronized core
-reset, one flop for each lane. The lane registers it again at its boundary,
+The lane reset ``rst_n`` is a registered copy of the delayed core reset,
+one flop for each lane. The lane registers it again at its boundary,
 so a lane leaves reset two core cycles after the top.
 
 The behaviour of each reset alone is as follows.
@@ -446,25 +446,25 @@ Registers, addresses, responses and the outcome of every collision are
 given in the Sentosa-DFE Interface Description.
 
 The register map serves one access at a time. It decodes the access in the
-cycle after it samples the request, and a write, a refused access or an
-address that is not listed is answered at the next edge. A register read
-takes three more cycles. The lane's slice registers the select, returns the
-register a cycle later, and the returns of each half of the strip are ORed
-and registered before the response is formed, so that no path crosses the
-whole strip in one cycle. Global registers are read through the same
+cycle after it samples the request, and a write, an access that the map
+refuses itself or an address that is not listed is answered at the next
+edge. A register read takes three more cycles. The lane's slice registers
+the select, returns the register a cycle later, and the returns of each
+half of the strip are ORed and registered before the response is formed,
+so that no path crosses the whole strip in one cycle. Global registers are read through the same
 cycles. A capture window read is sent to the lane's capture arbiter, and
 its response is registered in the map before it is answered. The map
 answers at the edges given in the following table, counted from edge S at
 which it samples the request.
 
-=====================================================  ============
-Access                                                 Answer edge
-=====================================================  ============
-write, refused access, address not listed              S+1
-global or lane register read                           S+4
-capture window read                                    S+10
-capture window read that meets an engine read          S+11
-=====================================================  ============
+==================================================================  ============
+Access                                                              Answer edge
+==================================================================  ============
+write, access refused by the map, address not listed                S+1
+global or lane register read                                        S+4
+capture window read, also one that the lane refuses (section 3.10)  S+10
+capture window read that meets an engine read                       S+11
+==================================================================  ============
 
 4.2 LMS adaptation engine
 -------------------------
