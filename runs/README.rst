@@ -78,6 +78,8 @@ scan-enable-tree top b.  551b5b4  grt    -11.9        -45.3       -91.2 (FF)   n
 scan-enable-tree top f.  551b5b4  grt    -7.3         -7.3        -83.5 (FF)   none         not run  see record
 scan-enable-tree top b.  551b5b4  eco    +23.7 (SO)   0.0 (SO)    +7.3 (SO)    none         0        3,907 um2
 scan-enable-tree top f.  551b5b4  eco    +21.7 (SO)   0.0 (SO)    +9.7 (SO)    none         0        4,004 um2
+scan-enable-tree top b.  fe7c3be  eco    +12.6 (SO)   0.0 (SO)    +8.6 (SO)    none         0        3,915 um2
+scan-enable-tree top f.  fe7c3be  eco    +20.4 (SO)   0.0 (SO)    +9.5 (SO)    none         0        4,013 um2
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner

@@ -202,6 +202,116 @@ setup +11.7 ps, hold +9.6 ps at FF, crossings pass (SS setup core to AXI
    slew/func/TT (clock) 45.163 ps (at most 60)
 
 Setup +20.4 ps, hold +9.5 ps (FF), output setup +35.5 ps; the row was
-removed. For both tops the other 26 groups, ``drc`` among them, have not
-been run on these databases, so neither is signed off at commit fe7c3be;
-nor have the flat check and the other own checks been run on them.
+removed.
+
+.. image:: scan-enable-tree-eco-top-base.png
+
+.. image:: scan-enable-tree-eco-top-final.png
+
+Sign-off of the ECO'd tops
+--------------------------
+
+Both tops' databases after the ECO rounds of commit fe7c3be were judged
+in full at commit b097f35 (``signoff run signoff/top.toml -D
+revision=REV -j 6 --record``, the two side by side, 8,370 s and 8,569 s,
+``drc`` the longest group at 8,354 s and 8,552 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS top-final: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   base  setup/func/SS   +0.012571 ns  u_register_map.lane_select[0]$_SDFFCE_PP0P_/QN to u_register_map.cap_req[6]$_SDFF_PN0_/D
+         hold/func/FF    +0.008572 ns  u_register_map.g_lane[7].u_lane_registers.step_up_q[8]$_DFF_P_/QN to ...step_up_q[7]$_DFF_P_/SI
+         slew/func/FF    0 pins over; worst u_register_map.g_lane[1].u_lane_registers.read_data[25]$_SDFF_PN0_/SE 0.2251 ns (at most 0.25)
+         clocks/slew/func/TT  59.667 ps (at most 60), reset_delay[4]$_DFF_P_/CLK
+         ir/drop/VDD 0.82095 %, VSS 0.92016 % (at most 1.75)
+   final setup/func/SS   +0.020417 ns  _29272_/QN to _29318_/D
+         hold/func/FF    +0.009489 ns  u_lms_engine.acc[4][7]$_SDFFCE_PN0P_/QN to u_lms_engine.acc[2][7]$_SDFFCE_PN0P_/SI
+         slew/func/SS    0 pins over; worst u_register_map.g_lane[0].u_lane_registers.cfg_dlev[4]$_SDFFCE_PN0P_/SE 0.2282 ns (at most 0.25)
+         clocks/slew/func/TT  45.163 ps (at most 60)
+         ir/drop/VDD 0.85794 %, VSS 0.84762 % (at most 1.75)
+
+Output setup (CDR code) is +67.7 ps (base) and +35.5 ps (final), power
+326.3 mW and 340.9 mW, no DRC marker in either deck run (384 of 1,917
+windows). The ``--record`` figures replaced the 551b5b4 rows of
+``runs/signoff.csv``.
+
+The lanes are those of run reset-lead. Their sign-off inputs are the
+same at the present commit, and both were judged again at commit cb36e70
+(``-j 5``, side by side, each in a folder of its own) to have all four
+runs on one build: SIGNOFF PASS at lane-base and lane-final (28 groups
+each), with every ``--record`` figure equal to that of run reset-lead
+(setup +14.2 / +9.4 ps, hold +10.3 / +10.0 ps).
+
+Own checks
+----------
+
+``make -k checks revision=REV`` (``CHECK_THREADS=2``) on this build,
+every step passed:
+
+.. code-block:: text
+
+   flat, func,  base:  ss  setup 12.6   TNS 0.0   hold 22.9    ff  setup 201.6  hold 8.6
+   flat, shift, base:  ss  setup 859.8  TNS 0.0   hold 22.9    ff  setup 881.1  hold 8.6
+   PASS  ss: every one of 50,083 register clock pins has a clock   (each mode, each corner)
+   flat, func,  final: ss  setup 9.4    TNS 0.0   hold 24.4    ff  setup 171.6  hold 9.5
+   flat, shift, final: ss  setup 859.5  TNS 0.0   hold 24.4    ff  setup 881.0  hold 9.5
+   PASS  ss: every one of 52,371 register clock pins has a clock   (each mode, each corner)
+   insertion, base:  435.1 to 545.0 ps (top 484.0 to 545.0), worst at reset_delay[9]$_DFF_P_/CLK
+   insertion, final: 450.3 to 549.1 ps (top 474.5 to 537.2), worst at u_lane2/sram_write_data[9]$_DFF_P_/CLK
+   idle power: 6.61% (base), 7.17% (final) of full load, limit 15%
+   SLVT share, whole: 9.53% (base), 12.46% (final), limit 32%
+   four-state reset: top 1152 output checks, lane 612, 0 X or Z (both revisions)
+   reset structure: each reset pin reaches its synchronizer's first D input only (both revisions)
+   scan shift: 8 of 8 lane chains and 16 of 16 top chains (both revisions)
+
+The outline comparison of the final revision against the base one passes
+at both levels (lane: 424 pins, 2 macros; top: 1,761 pins, 8 macros), the
+lane floorplan check passes at both revisions (utilization 53.08% and
+57.36%), the top's pin order equals ``doc/pin_order.rst``, and the
+per-lane tables were regenerated (``make lane-figures``). The top
+floorplan check (``scripts/check_floorplan.py --level top``) fails at
+both revisions: its scan trace stops at the AND gate ahead of each
+``scan_out`` port buffer (0 of 16 chains traced), which placement has put
+there since commit 0d9bd65; the scan shift check passes the same chains.
+
+The hand-off run first started the top's ECO stage again: the stamp of
+``flow/top/eco_repair.tcl`` had been written after the ECO'd databases
+were copied into the build, so make read the ECO database as older than
+its source. The run was stopped in the first round's extraction, before
+it wrote a database; the databases and their sign-off outputs were left
+as they were (the first round's log and extracted parasitics were
+copied back from the ECO's own folder), and the ECO outputs' dates were set after the stamp's in
+stage order. ``make handoff`` then ran with every flow database held
+(``-o``).
+
+Hand-off views
+--------------
+
+``make handoff revision=REV`` (1,400 s and 1,386 s) wrote every view of
+both levels from this build's routed databases and listed each file with
+its size; none is missing or empty. Its timing summaries are the flow's
+own one-corner sessions on the flow's extraction (the SPEF handed off),
+not sign-off's. Setup and hold worst slack (ps) at SS, TT and FF, and the
+register clock pins without a clock at each corner:
+
+.. code-block:: text
+
+   level  mode   base (ss / tt / ff, setup/hold)   final                                unclocked, base / final
+   lane   func   -2.0/32.2  178.9/19.4  210.8/8.8     0.9/24.3  168.5/17.1  203.4/8.3      0,0,0 / 0,0,0
+   lane   shift  4114.4/32.2  4399.5/19.4  4572.6/8.8 3772.3/24.3  4131.2/17.1  4345.9/8.3 0,0,0 / 0,0,0
+   top    func   -7.7/30.7  135.2/19.4  172.2/8.6     12.8/31.3  110.3/19.5  151.4/9.6     0,0,0 / 0,0,0
+   top    shift  859.8/30.7  873.0/19.4  881.1/8.6    859.2/31.3  872.7/19.5  880.8/9.6    0,0,0 / 0,0,0
+
+Every register is clocked in both modes at both levels, in the handed-off
+shift SDC as in the flat check. Two func summaries at SS read a setup
+miss that sign-off does not: the base lane -2.0 ps at
+``u_capture.select_sram[6]`` (sign-off +14.2 ps at the same endpoint; the
+lane's flow figure since run hold-recovery) and the base top -7.7 ps at
+``u_register_map.cap_req[6]`` and -6.7 ps at ``cap_req[7]`` (sign-off
++12.6 ps at ``cap_req[6]``, the flat check +12.6 ps; the flow's
+two-corner summary after the ECO read -7.7 ps too). The handed-off SPEF
+is the flow's single extraction, copied under each corner's name, while
+sign-off extracts each corner in a session of its own.
+

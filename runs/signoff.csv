@@ -29,31 +29,31 @@ lane-final,timed_endpoints,25763
 lane-final,wire_length_um,369073
 top-base,bench_latency_cycles,10
 top-base,bench_symbols_per_cycle,192
-top-base,cell_area_um2,3907.19
+top-base,cell_area_um2,3914.7
 top-base,core_area_um2,182798
 top-base,die_area_um2,183841
 top-base,excepted_endpoints,8
 top-base,exceptions,6
-top-base,hold_slack_ns,0.007312
+top-base,hold_slack_ns,0.008572
 top-base,max_delays_ns,0.9033
 top-base,period_ns,0.9033
-top-base,power_mw,326.344
-top-base,setup_slack_ns,0.023746
+top-base,power_mw,326.342
+top-base,setup_slack_ns,0.012571
 top-base,synth_cells,16946
 top-base,timed_endpoints,18257
-top-base,wire_length_um,334074
+top-base,wire_length_um,334102
 top-final,bench_latency_cycles,11
 top-final,bench_symbols_per_cycle,192
-top-final,cell_area_um2,4003.65
+top-final,cell_area_um2,4013.04
 top-final,core_area_um2,182798
 top-final,die_area_um2,183841
 top-final,excepted_endpoints,8
 top-final,exceptions,6
-top-final,hold_slack_ns,0.009745
+top-final,hold_slack_ns,0.009489
 top-final,max_delays_ns,0.9033
 top-final,period_ns,0.9033
-top-final,power_mw,340.931
-top-final,setup_slack_ns,0.02166
+top-final,power_mw,340.936
+top-final,setup_slack_ns,0.020417
 top-final,synth_cells,16924
 top-final,timed_endpoints,18305
-top-final,wire_length_um,334995
+top-final,wire_length_um,335052
