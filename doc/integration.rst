@@ -84,11 +84,11 @@ The transmit DSP must balance against the clock insertion delay from the
 ``core_clk`` pin to the flops. The specification's limit is 595 ps at the
 slow corner with the 5% late derate, but the balance must use the measured
 figure, which is given in the results table of the README. In the build
-of run channel-runs the flops see the clock between 436.3 and 519.3 ps
-on the base revision (the top's own flops 444.9 to 519.3 ps) and between
-451.1 and 562.7 ps on the final revision (top 482.5 to 562.7 ps). The
-eight lanes' latest flops lie within 6.5 ps of each other at base and
-7.1 ps at final. The per-lane tables give the earliest and latest arrival
+of run scan-enable-tree the flops see the clock between 435.1 and 545.0
+ps on the base revision (the top's own flops 484.0 to 545.0 ps) and
+between 450.3 and 549.1 ps on the final revision (top 474.5 to 537.2 ps).
+The eight lanes' latest flops lie within 6.7 ps of each other at base
+and 7.5 ps at final. The per-lane tables give the earliest and latest arrival
 in each lane.
 
 3. Resets

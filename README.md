@@ -11,17 +11,26 @@ clock, the register map, a sign-sign LMS engine shared by the lanes and the
 lane clock-enable control. The lane partition `dfe_lane` is hardened once and
 placed eight times in the top `sentosa_dfe`.
 
-![Routed base top with its eight lanes (run channel-runs)](runs/channel-runs-top-base.png)
+![Routed base top with its eight lanes (run scan-enable-tree, after the ECO rounds of commit fe7c3be)](runs/scan-enable-tree-eco-top-base.png)
 
-**Release 1.1 is commit b8724fe.** Run channel-runs
-(`runs/channel-runs.rst`) built both revisions from an empty build folder
-at that commit: SIGNOFF PASS at lane-base, top-base, lane-final and
-top-final, and `signoff run --release` passed at each (29 groups at the
-lanes, 30 at the tops). Release 1.0 (commit 6547f55) had the final
-revision's flat setup miss open.
+**Both revisions are signed off at both levels on one build**, that of
+run scan-enable-tree (`runs/scan-enable-tree.rst`): SIGNOFF PASS at
+lane-base and lane-final (28 groups each, commit cb36e70) and at
+top-base and top-final (29 groups each, commit b097f35), with
+`signoff/pending` empty. Flat
+timing in both modes and every own check of `make checks` pass on the
+same build. In it the lanes are those of run reset-lead (built at commit
+a068d27; no lane stage or lane sign-off input has changed since), and
+the tops were built again from placement at commit 551b5b4 and taken
+through the ECO rounds of commit fe7c3be. Every stage of that build is
+up to date with the present commit's sources; the commits after b097f35
+change documents and run records only. No release has been cut from it.
 
-The commits after release 1.1 repair two faults found in it, and run
-reset-lead (`runs/reset-lead.rst`) rebuilds both revisions with them.
+**Release 1.1 is commit b8724fe** (run channel-runs,
+`runs/channel-runs.rst`; `signoff run --release` passed at every level
+and revision). It holds the faults below, which the commits after it
+repair. Release 1.0 (commit 6547f55) had the final revision's flat setup
+miss open.
 
 - The register map took the core reset at the edge at which `core_ready`
   fell, so the half-rate slave could complete a handshake against a map
@@ -40,34 +49,16 @@ reset-lead (`runs/reset-lead.rst`) rebuilds both revisions with them.
   flops' SE pins and leave the gates' enables live (commit a068d27), and
   the flat check and the hand-off timing fail on any register clock pin
   without a clock (commit 64b0146).
-
-At commit a068d27, **SIGNOFF PASS at lane-base and lane-final** (run
-reset-lead; the lanes were built from an empty folder on this machine). No
-lane stage input and no lane sign-off input has changed since.
-
-Run reset-lead's tops passed flat timing in func mode but missed flat
-shift-mode setup by 419.3 ps (base) and 949.9 ps (final) on `scan_en`,
-which reached lane 7's pin through 46 buffers in series along the strip.
-Run scan-enable-tree (`runs/scan-enable-tree.rst`) built both tops again
-at commit 551b5b4 with a planned `scan_en` tree (a trunk of repeaters
-along the strip with column and lane branches; `flow/top/scan_enable.tcl`).
-**Flat timing in shift mode now passes**: setup +859.8 ps (base) and
-+859.5 ps (final) at SS, hold +21.2 / +24.4 ps at SS and +7.3 / +9.7 ps at
-FF, every register clock pin clocked; in func mode it passes with setup
-+14.2 / +9.4 ps at SS and hold +7.3 / +9.7 ps at FF. **The tops of commit 551b5b4 are not
-signed off: sign-off fails `electrical`** on both, with every other group
-passed: slew up to 285.8 ps (base) and 292.7 ps (final) at FF, against
-250 ps, on 48 to 69 SE pins of `scan_en` branch nets, which the flow's
-later repairs do not read while the functional SDC holds `scan_en` at 0.
-Commit fe7c3be lets the ECO rounds repair those nets. The base top's
-rounds with it cleared every slew miss (worst 225.1 ps at FF) with setup
-+12.6 ps and hold +8.6 ps, in a sign-off run of the electrical, slack and
-clocks groups alone, and the final top's rounds likewise (worst 202.3 ps,
-setup +20.4 ps, hold +9.5 ps). The full sign-off of those databases has
-not been run; `signoff/pending` is empty. top-base passed
-sign-off at a068d27 (run reset-lead), before the `scan_en` tree, with the
-flat shift-mode miss open. The released layout is still that of release
-1.1, which has both faults repaired since.
+- With the gates' enables live, run reset-lead's tops missed flat
+  shift-mode setup by 419.3 ps (base) and 949.9 ps (final) on
+  `scan_en`, which the tree stage's repair had strung through 46 buffers
+  in series along the strip to lane 7's pin. A session after the tree
+  now lays a planned `scan_en` tree, a trunk of repeaters along the strip
+  with column and lane branches (`flow/top/scan_enable.tcl`, commit
+  551b5b4), and the top's ECO rounds repair slew on its branches with
+  the case analysis of `scan_en` lifted (`flow/top/eco_repair.tcl`,
+  commit fe7c3be). Flat shift-mode setup is now +859.8 ps (base) and
+  +859.5 ps (final) at SS, with every register clocked.
 
 The lane RTL of the base revision was frozen at commit f171bee and has
 changed once since, at commit bdc92ee (the word counter, below); the final
@@ -88,63 +79,50 @@ plain 32-bit counter in CI.
 
 The targets are the specification's. Timing is at SS with 5% OCV and the
 specification's uncertainty, read by `signoff run` unless another source is
-named. The first table gives release 1.1, run channel-runs (commit
-b8724fe): the sign-off rows from the `--record` runs of each level (those
-of the lanes and of top-base inside `make signoff`, top-final's by hand in
-the same folder), and the own-check rows from the checks step of each
-revision's `make signoff`. Its flat shift-mode figures were taken with
-`scan_en` held at the port, so they timed no lane or AXI register and are
-only the top's own hold.
+named. The table gives the build of run scan-enable-tree: the sign-off rows
+from the `--record` runs of each level (tops at commit b097f35, lanes at
+commit cb36e70; the lanes' figures equal those of their run at a068d27),
+and the own-check rows from `make -k checks` of each revision, the outline
+comparison and `scripts/check_floorplan.py` on the same build. Release
+1.1's figures are in its run record.
 
 | Item | Target | Base | Final | Source |
 |---|---|---|---|---|
 | Throughput, lane / top | 24 / 192 symbols a cycle | 24 / 192 | 24 / 192 | bench workload runs |
 | Latency | at most 12 cycles | 10 | 11 | bench workload runs |
 | Lane cells (FFE_TAPS 2) | about 26,000 / 28,000 | 50,869 | 55,086 | sign-off size group |
-| Top cells | about 12,000 | 16,823 | 16,847 | sign-off size group |
+| Top cells | about 12,000 | 16,946 | 16,924 | sign-off size group |
 | Lane sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (28 groups) | lane sign-off |
 | Top sign-off | SIGNOFF PASS | **PASS** (29 groups) | **PASS** (29 groups) | top sign-off |
-| Lane setup / hold | 0 ps / 0 ps | +10.3 ps / +8.6 ps | +9.4 ps / +10.0 ps | lane sign-off |
-| Top setup / hold | 0 ps / 0 ps | +21.0 ps / +9.7 ps | +17.7 ps / +8.0 ps | top sign-off |
-| Top output setup, CDR code | 0 ps | +46.7 ps | +46.0 ps | top sign-off |
-| Lane clock slew at TT | at most 60 ps | 40.4 ps | 42.9 ps | lane sign-off |
-| Top clock slew at TT | at most 60 ps | 49.1 ps | 48.5 ps | top sign-off |
-| Lane port register skew | at most 45.2 ps | 30.7 ps | 25.3 ps | lane sign-off |
-| Top port register skew, core_clk | at most 45.2 ps | 20.4 ps | 20.6 ps | top sign-off |
-| Data slew, capacitance, fanout | the specification's limits | pass at both levels (top: worst slew 194.1 ps at SS) | pass at both levels (top: worst slew 216.7 ps at SS) | sign-off electrical group |
-| Lane static IR drop | 0.75% a rail | VDD 0.47% (2.96 mV), VSS 0.41% (2.59 mV) | VDD 0.38% (2.40 mV), VSS 0.41% (2.59 mV) | lane sign-off |
-| Top static IR drop | 1.75% a rail | VDD 0.82% (5.17 mV), VSS 0.81% (5.11 mV) | VDD 0.86% (5.40 mV), VSS 0.85% (5.34 mV) | top sign-off |
-| Summed IR drop, lane and top | 2.5% a rail | VDD 1.29% (8.13 mV), VSS 1.22% (7.70 mV) | VDD 1.24% (7.80 mV), VSS 1.26% (7.93 mV) | lane and top sign-off, added |
-| Power at SS, workload | none set | lane 39.8 mW, top 326.5 mW | lane 41.6 mW, top 340.9 mW | sign-off power group |
+| Lane setup / hold | 0 ps / 0 ps | +14.2 ps / +10.3 ps | +9.4 ps / +10.0 ps | lane sign-off |
+| Lane shift-mode hold, SS | 0 ps | +32.0 ps | +24.4 ps | lane sign-off |
+| Top setup / hold | 0 ps / 0 ps | +12.6 ps / +8.6 ps | +20.4 ps / +9.5 ps | top sign-off |
+| Top output setup, CDR code | 0 ps | +67.7 ps | +35.5 ps | top sign-off |
+| Lane clock slew at TT | at most 60 ps | 41.5 ps | 42.9 ps | lane sign-off |
+| Top clock slew at TT | at most 60 ps | 59.7 ps | 45.2 ps | top sign-off |
+| Lane port register skew | at most 45.2 ps | 31.4 ps | 25.3 ps | lane sign-off |
+| Top port register skew, core_clk, func | at most 45.2 ps | 12.1 ps | 22.9 ps | top sign-off |
+| Data slew, capacitance, fanout | the specification's limits | pass at both levels (top: worst slew 225.1 ps at FF) | pass at both levels (top: worst slew 228.2 ps at SS) | sign-off electrical group |
+| Lane static IR drop | 0.75% a rail | VDD 0.47% (2.96 mV), VSS 0.41% (2.61 mV) | VDD 0.38% (2.40 mV), VSS 0.41% (2.59 mV) | lane sign-off |
+| Top static IR drop | 1.75% a rail | VDD 0.82% (5.17 mV), VSS 0.92% (5.80 mV) | VDD 0.86% (5.40 mV), VSS 0.85% (5.34 mV) | top sign-off |
+| Summed IR drop, lane and top | 2.5% a rail | VDD 1.29% (8.13 mV), VSS 1.33% (8.41 mV) | VDD 1.24% (7.80 mV), VSS 1.26% (7.93 mV) | lane and top sign-off, added |
+| Power at SS, workload | none set | lane 39.8 mW, top 326.3 mW | lane 41.6 mW, top 340.9 mW | sign-off power group |
 | Lane die | 75.006 by 223.02 um | 16,727.8 um2 | 16,727.8 um2, outline and 424 pins equal | lane sign-off, `scripts/compare_outlines.py` |
 | Top die | 706.32 by 260.28 um | 183,840 um2 | 183,840 um2, outline, 1,761 pins and 8 lanes equal | top sign-off goals, `scripts/compare_outlines.py` |
 | Lane utilization (placed) | 52% base, 57% final | 53.08% | 57.36% | `scripts/check_floorplan.py` |
 | DRC | 0 | 0 at both levels | 0 at both levels | sign-off drc group |
-| Insertion delay, core_clk pin to any flop | at most 595 ps | 436.3 to 519.3 ps (top 444.9 to 519.3) | 451.1 to 562.7 ps (top 482.5 to 562.7) | `scripts/clock_insertion.py` |
-| Flat setup / hold, func | 0 ps / 0 ps | +10.3 ps / +8.6 ps at FF (shift mode: no lane or AXI register timed) | +9.4 ps / +6.1 ps at FF (shift mode: no lane or AXI register timed) | `scripts/flat_timing.py` |
-| SLVT share | at most 32% | lane 9.87%, top 4.54%, whole 9.55% | lane 12.94%, top 4.57%, whole 12.47% | `scripts/slvt_share.py` |
-| Idle power ratio | at most 15% | 6.64% | 7.15% | `scripts/idle_power.py` |
-
-The lanes' figures of run reset-lead (commit a068d27) are given in the
-following table, from their `--record` runs, in which every other group
-passed too. The tops' sign-off figures of run scan-enable-tree are in its
-record.
-
-| Item | Target | Base | Final |
-|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | **PASS** (28 groups) | **PASS** (28 groups) |
-| Lane setup / hold | 0 ps / 0 ps | +14.2 ps / +10.3 ps | +9.4 ps / +10.0 ps |
-| Lane shift-mode hold, SS | 0 ps | +32.0 ps | +24.4 ps |
-| Lane clock slew at TT | at most 60 ps | 41.5 ps | 42.9 ps |
-| Lane port register skew | at most 45.2 ps | 31.4 ps | 25.3 ps |
-| Lane static IR drop | 0.75% a rail | 0.47% (2.96 mV) | 0.41% (2.59 mV) |
-| Power at SS, workload | none set | 39.8 mW | 41.6 mW |
+| Insertion delay, core_clk pin to any flop | at most 595 ps | 435.1 to 545.0 ps (top 484.0 to 545.0) | 450.3 to 549.1 ps (top 474.5 to 537.2) | `scripts/clock_insertion.py` |
+| Flat setup / hold, func | 0 ps / 0 ps | +12.6 ps at SS / +8.6 ps at FF | +9.4 ps at SS / +9.5 ps at FF | `scripts/flat_timing.py` |
+| Flat setup / hold, shift | 0 ps / 0 ps | +859.8 ps at SS / +8.6 ps at FF | +859.5 ps at SS / +9.5 ps at FF | `scripts/flat_timing.py` |
+| Register clock pins without a clock, flat | 0 | 0 of 50,083 in each mode | 0 of 52,371 in each mode | `scripts/flat_timing.py` |
+| SLVT share | at most 32% | lane 9.86%, top 4.28%, whole 9.53% | lane 12.94%, top 4.53%, whole 12.46% | `scripts/slvt_share.py` |
+| Idle power ratio | at most 15% | 6.61% | 7.17% | `scripts/idle_power.py` |
 
 The lane is about twice its planned size at every FFE tap count, so its
 outline was derived from the real netlist (specification, section 6). The
 function was neither padded nor cut to approach the estimate. The per-lane
 figures of each revision (insertion, IR drop inside each lane's area,
-boundary slack, power), from the build of run channel-runs, are in
+boundary slack, power), from the build of run scan-enable-tree, are in
 `doc/lane_figures.rst` (base) and `doc/lane_figures_final.rst` (final),
 generated by `make lane-figures`, and the top's pin order, edge by edge with layer and
 position, is in `doc/pin_order.rst`, generated by `make pin-order`
@@ -161,21 +139,41 @@ Closed at the present commit:
   revisions (sections 1 to 9), the reference model and its vectors, the
   full RTL of both levels and both revisions, and the lane and top
   testbenches of both revisions. On the present RTL every bench run
-  passes at both levels and revisions (`signoff run --only bench`), and
-  coverage and mutants pass at top-base (`--only bench,coverage,mutants`).
+  passes at both levels and revisions, coverage and mutants pass at both
+  levels and revisions, and the gate-level runs pass on the routed
+  netlists: the bench, coverage, mutants and gatesim groups of the four
+  sign-off runs below.
 - The core reset repair (commit c2459eb): the top bench's `reset_sweep`
   offers a write, an ID read, an unlisted read and two kinds of capture
   read at each core edge from P-16 to P+6 of a core reset, and passes. On
   the RTL before the repair it reports 248 misses, and with the reset
   delay one cycle shorter it fails on the capture read during a pass.
-- Four-state reset simulation of both levels on the present RTL.
-- Run reset-lead: SIGNOFF PASS at lane-base and lane-final (commit
-  a068d27, 28 groups each).
-- Run scan-enable-tree (tops at commit 551b5b4): flat timing in shift
-  mode passes at both revisions (figures above), with every register
-  clocked; the own checks four-state reset, reset structure and scan
-  shift (the lanes' 8 chains and the tops' 16, both revisions) pass on
-  this build.
+- Sign-off of both levels of both revisions on one build (run
+  scan-enable-tree): SIGNOFF PASS at lane-base and lane-final (commit
+  cb36e70, 28 groups each, `-j 5` side by side, 2,182 s for the final
+  lane) and at top-base and top-final (commit b097f35, 29 groups each,
+  `-j 6` side by side, 8,370 s and 8,569 s). No DRC at either level.
+- Own checks on the same build, `make -k checks` of each revision
+  (`CHECK_THREADS=2`): four-state reset, reset structure, scan shift
+  through the lanes' 8 chains and the tops' 16, SLVT share, flat timing
+  in both modes with every register clocked, insertion and idle power
+  all pass, figures in the table above. The flat sessions annotate every
+  driver with a load; the 1,534 (base) and 1,524 (final) drivers without
+  parasitics have no load (clock-tree dummy loads, unread SRAM outputs
+  and the like).
+- The final revision's outline and pins equal the base one's (lane: die,
+  core, 424 pins, 2 macros; top: die, core, 1,761 pins, 8 macros), and
+  the lane floorplan check passes at both revisions.
+- Hand-off views of both levels and both revisions (`make handoff`) from
+  this build's routed databases: GDS, LEF, Liberty of each corner (one
+  corner a session), netlist, SPEF, SDC of each mode and a timing
+  summary of each mode and corner; excerpts in
+  `runs/scan-enable-tree.rst`.
+- The top's pin order regenerated from this build (`make pin-order`)
+  equals `doc/pin_order.rst` at the base revision and, but for the
+  generated header's source path, at the final one. The per-lane figures
+  of both revisions were regenerated from this build
+  (`doc/lane_figures.rst`, `doc/lane_figures_final.rst`).
 
 Closed at release 1.1 (run channel-runs, commit b8724fe), before the
 reset repair and the shift SDC change:
@@ -220,20 +218,15 @@ reset repair and the shift SDC change:
   checks equal to `runs/signoff.csv`.
 
 Open:
-- Top sign-off at commit 551b5b4 (run scan-enable-tree) fails
-  `electrical` at both revisions (both rows left `signoff/pending` once
-  the repair passed the group): slew over 250 ps on
-  `scan_en` branch nets, buffered on placement wires in the new session
-  and read by no later repair, since the functional SDC holds `scan_en`
-  at 0. Commit fe7c3be lifts that case analysis in the ECO rounds'
-  repair. On both tops its rounds pass sign-off's electrical, slack
-  and clocks groups (run with `--only`); the other 26 groups and the
-  flat and own checks of those databases have not been run. The
-  own checks other than those named as closed above, the outline
-  comparison, the hand-off views, the pin order and the per-lane figures
-  have not run on this build.
-- The top's clock slew at TT reads 59.4 ps at top-base in run
-  scan-enable-tree, and 59.7 ps after the fe7c3be ECO rounds (at most
+- The hand-off timing summaries, the flow's own sessions on the SPEF
+  that is handed off (one extraction, copied under each corner's name),
+  read setup misses in func mode at SS that sign-off and the flat check
+  do not: -2.0 ps at the base lane (`u_capture.select_sram[6]`; sign-off
+  +14.2 ps) and -7.7 ps at the base top (`u_register_map.cap_req[6]`;
+  sign-off and the flat check +12.6 ps). An integrator who times the
+  handed-off SPEF sees these figures. The final revision's summaries
+  pass (+0.9 ps lane, +12.8 ps top).
+- The base top's clock slew at TT is 59.7 ps in this build (at most
   60 ps; 53.9 ps in run reset-lead), at `reset_delay[4]`.
 - An ECO round starts only on a setup, hold or slew miss that it reads
   with `scan_en` held at 0, so a `scan_en` slew miss alone would not
@@ -246,7 +239,18 @@ Open:
 - The lane's shift SDC starts `scan_en` at its pin 4 ns into the scan
   period, as the top's SDC does at the top's pin; the path along the
   strip between them is timed only by the flat check.
-- Release 1.1 contains both faults that the commits after it repair.
+- No release holds the repairs: release 1.1 holds the faults that the
+  commits after it repair, and no release has been cut from run
+  scan-enable-tree's build.
+- The project's floorplan check of the placed top
+  (`scripts/check_floorplan.py --level top`, the `top-check` target)
+  fails at both revisions of this build: its scan trace follows only
+  buffers and inverters, and stops at the AND gate that placement puts
+  ahead of each `scan_out` port buffer since commit 0d9bd65 (0 of 16
+  chains traced). The chains themselves are checked by the scan shift
+  check above (16 of 16 pass). The target, which `make top-flow` runs,
+  is not part of `make checks`, `make signoff` or CI, and is left as it
+  is.
 - Run channel-runs: the final revision's `make signoff` did not end
   with every step passed, since the kernel's out-of-memory killer
   stopped its top's sign-off (8.6 GB resident) while the base top's
@@ -287,6 +291,18 @@ Open:
   without the SDC's derates, hold buffers beyond need on lane inputs,
   CDR code runs on M3, the scan input run to lane 7).
 
+## ECO scripts outside the build
+
+`flow/top/eco_patch.tcl`, with the `flow/top/scan_out_order.tcl` that it
+sources, is the edit hook of run top-route-closure's patch round:
+`flow/eco.tcl` run by hand on a routed top with `ECO_MODE=shift` and
+`ECO_HOOK=flow/top/eco_patch.tcl`, at commit 5318e35. It put each
+`scan_out` AND gate ahead of its port buffer and gave the slow clock
+leaves stronger buffers. The present layout needs neither: placement
+puts the gate ahead of the buffer (commit 0d9bd65), and every top ECO
+round upsizes the slow clock leaves itself (`flow/top/clock_leaves.tcl`).
+No make target and no CI step runs them.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
@@ -301,15 +317,15 @@ make ci
 ```
 
 `.ci/run` checks the tools and calls it; on a fresh clone with an empty
-HOME it passed 15 of 15 at commit 7549539 (42 minutes with `THREADS=4`,
-beside the tops' ECO rounds, sign-off runs and checks, on this machine's
-15 cores). The commits after 7549539 change the run records,
-`runs/signoff.csv`, `signoff/pending` and this README only. It
+HOME it passed 15 of 15 at commit cb36e70 (30 minutes with `THREADS=4`,
+beside the hand-off and check runs, on this machine's 15 cores). The
+commits after cb36e70 change the README, the run records,
+`runs/signoff.csv`, the integration notes and the per-lane tables only. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
 bench at both levels, the lane flow through placement with early views, `signoff run --early` on the
-placed lane and on the top's synthesized netlist, and the floorplan check
+placed lane and on the top's synthesized netlist, and the lane floorplan check
 with its rejection test.
 
 The full build and sign-off is
