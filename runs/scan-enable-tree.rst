@@ -315,3 +315,23 @@ two-corner summary after the ECO read -7.7 ps too). The handed-off SPEF
 is the flow's single extraction, copied under each corner's name, while
 sign-off extracts each corner in a session of its own.
 
+
+Release runs
+------------
+
+``signoff run --release`` with its own ``--out`` (``build/release/NAME``),
+at commit 629e223, after every ``--record`` run of this build:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lane-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS top-final: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first top-base release run was stopped by the kernel's out-of-memory
+killer (its sign-off process at 8.3 GB) while all four release runs went
+at once; the lanes' runs were stopped, top-base was started again beside
+top-final (``-j 6`` each), and the lanes were started again at ``-j 2``
+each. The record checks compared against ``runs/signoff.csv`` as
+committed in commit 5b4796e. Release 1.2 is commit 629e223.

@@ -24,12 +24,16 @@ a068d27; no lane stage or lane sign-off input has changed since), and
 the tops were built again from placement at commit 551b5b4 and taken
 through the ECO rounds of commit fe7c3be. Every stage of that build is
 up to date with the present commit's sources; the commits after b097f35
-change documents and run records only. No release has been cut from it.
+change documents and run records only.
 
-**Release 1.1 is commit b8724fe** (run channel-runs,
-`runs/channel-runs.rst`; `signoff run --release` passed at every level
-and revision). It holds the faults below, which the commits after it
-repair. Release 1.0 (commit 6547f55) had the final revision's flat setup
+**Release 1.2 is commit 629e223**: `signoff run --release` at that
+commit passed on this build at lane-base and lane-final (29 groups each)
+and at top-base and top-final (30 groups each), with record checks
+equal to `runs/signoff.csv`.
+
+Release 1.1 (commit b8724fe, run channel-runs, `runs/channel-runs.rst`;
+`signoff run --release` passed at every level and revision) holds the
+faults below, which release 1.2 repairs. Release 1.0 (commit 6547f55) had the final revision's flat setup
 miss open.
 
 - The register map took the core reset at the edge at which `core_ready`
@@ -164,6 +168,10 @@ Closed at the present commit:
 - The final revision's outline and pins equal the base one's (lane: die,
   core, 424 pins, 2 macros; top: die, core, 1,761 pins, 8 macros), and
   the lane floorplan check passes at both revisions.
+- Release 1.2, commit 629e223: `signoff run --release` at every level
+  and revision on this build, SIGNOFF PASS at lane-base and lane-final
+  (29 groups each) and top-base and top-final (30 groups each), record
+  checks equal to `runs/signoff.csv`.
 - Hand-off views of both levels and both revisions (`make handoff`) from
   this build's routed databases: GDS, LEF, Liberty of each corner (one
   corner a session), netlist, SPEF, SDC of each mode and a timing
@@ -239,9 +247,6 @@ Open:
 - The lane's shift SDC starts `scan_en` at its pin 4 ns into the scan
   period, as the top's SDC does at the top's pin; the path along the
   strip between them is timed only by the flat check.
-- No release holds the repairs: release 1.1 holds the faults that the
-  commits after it repair, and no release has been cut from run
-  scan-enable-tree's build.
 - The project's floorplan check of the placed top
   (`scripts/check_floorplan.py --level top`, the `top-check` target)
   fails at both revisions of this build: its scan trace follows only
