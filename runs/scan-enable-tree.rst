@@ -335,3 +335,10 @@ at once; the lanes' runs were stopped, top-base was started again beside
 top-final (``-j 6`` each), and the lanes were started again at ``-j 2``
 each. The record checks compared against ``runs/signoff.csv`` as
 committed in commit 5b4796e. Release 1.2 is commit 629e223.
+
+``signoff/pending`` was empty at the release commit. The two own-check
+misses named in the sections above (the top floorplan check's scan
+trace, and the base revision's hand-off summaries on the flow's
+extraction) were known before the release runs but listed only in the
+README; they were added to ``signoff/pending`` after the release, as
+``checks:floorplan-top`` and ``checks:handoff``.

@@ -16,10 +16,10 @@ placed eight times in the top `sentosa_dfe`.
 **Both revisions are signed off at both levels on one build**, that of
 run scan-enable-tree (`runs/scan-enable-tree.rst`): SIGNOFF PASS at
 lane-base and lane-final (28 groups each, commit cb36e70) and at
-top-base and top-final (29 groups each, commit b097f35), with
-`signoff/pending` empty. Flat
-timing in both modes and every own check of `make checks` pass on the
-same build. In it the lanes are those of run reset-lead (built at commit
+top-base and top-final (29 groups each, commit b097f35), with no
+sign-off row in `signoff/pending`. Flat timing in both modes and every
+own check of `make checks` pass on the same build. Two own-check misses
+are open and listed in `signoff/pending` (below, under Open). In it the lanes are those of run reset-lead (built at commit
 a068d27; no lane stage or lane sign-off input has changed since), and
 the tops were built again from placement at commit 551b5b4 and taken
 through the ECO rounds of commit fe7c3be. Every stage of that build is
@@ -29,7 +29,9 @@ change documents and run records only.
 **Release 1.2 is commit 629e223**: `signoff run --release` at that
 commit passed on this build at lane-base and lane-final (29 groups each)
 and at top-base and top-final (30 groups each), with record checks
-equal to `runs/signoff.csv`.
+equal to `runs/signoff.csv`. `signoff/pending` was empty at that commit,
+though both own-check misses under Open were already known and named
+only in this README; their rows were added after the release.
 
 Release 1.1 (commit b8724fe, run channel-runs, `runs/channel-runs.rst`;
 `signoff run --release` passed at every level and revision) holds the
@@ -233,7 +235,8 @@ Open:
   +14.2 ps) and -7.7 ps at the base top (`u_register_map.cap_req[6]`;
   sign-off and the flat check +12.6 ps). An integrator who times the
   handed-off SPEF sees these figures. The final revision's summaries
-  pass (+0.9 ps lane, +12.8 ps top).
+  pass (+0.9 ps lane, +12.8 ps top). Listed as `checks:handoff` in
+  `signoff/pending`.
 - The base top's clock slew at TT is 59.7 ps in this build (at most
   60 ps; 53.9 ps in run reset-lead), at `reset_delay[4]`.
 - An ECO round starts only on a setup, hold or slew miss that it reads
@@ -255,7 +258,7 @@ Open:
   chains traced). The chains themselves are checked by the scan shift
   check above (16 of 16 pass). The target, which `make top-flow` runs,
   is not part of `make checks`, `make signoff` or CI, and is left as it
-  is.
+  is. Listed as `checks:floorplan-top` in `signoff/pending`.
 - Run channel-runs: the final revision's `make signoff` did not end
   with every step passed, since the kernel's out-of-memory killer
   stopped its top's sign-off (8.6 GB resident) while the base top's
