@@ -304,8 +304,8 @@ register clock pins without a clock at each corner:
    top    func   -7.7/30.7  135.2/19.4  172.2/8.6     12.8/31.3  110.3/19.5  151.4/9.6     0,0,0 / 0,0,0
    top    shift  859.8/30.7  873.0/19.4  881.1/8.6    859.2/31.3  872.7/19.5  880.8/9.6    0,0,0 / 0,0,0
 
-Every register is clocked in both modes at both levels, in the handed-off
-shift SDC as in the flat check. Two func summaries at SS read a setup
+The summaries count no unclocked register pin in either mode at either
+level, as the flat check counts none. Two func summaries at SS read a setup
 miss that sign-off does not: the base lane -2.0 ps at
 ``u_capture.select_sram[6]`` (sign-off +14.2 ps at the same endpoint; the
 lane's flow figure since run hold-recovery) and the base top -7.7 ps at

@@ -325,10 +325,9 @@ make ci
 ```
 
 `.ci/run` checks the tools and calls it; on a fresh clone with an empty
-HOME it passed 15 of 15 at commit cb36e70 (30 minutes with `THREADS=4`,
-beside the hand-off and check runs, on this machine's 15 cores). The
-commits after cb36e70 change the README, the run records,
-`runs/signoff.csv`, the integration notes and the per-lane tables only. It
+HOME it passed 15 of 15 at commit 9bd5bbf (29 minutes with `THREADS=4`,
+on this machine's 15 cores, nothing else running). The commits after
+9bd5bbf change the README and the run records only. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
