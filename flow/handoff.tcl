@@ -108,6 +108,23 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 
+# A setup or hold miss stops the step too, after the report is written, as
+# does a worst slack that is not a timed path's (OpenSTA gives 1e30 s where
+# nothing is constrained)
+set misses {}
 if {[llength $unclocked]} {
-    utl::error FLW 115 "$mode at $corner: [llength $unclocked] register clock pins without a clock, first: [lrange $unclocked 0 4]"
+    lappend misses "[llength $unclocked] register clock pins without a clock, first: [lrange $unclocked 0 4]"
+}
+foreach {side check} {max setup min hold} {
+    set slack [sta::worst_slack_cmd $side]
+    if {![string is double -strict $slack] || abs($slack) >= 1e-3} {
+        lappend misses "$check worst slack $slack s is not a timed path's"
+    } elseif {$slack < 0} {
+        lappend misses [format "%s worst slack %.1f ps, TNS %.1f ps, %d endpoints" $check \
+            [sta::time_sta_ui $slack] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] \
+            [sta::endpoint_violation_count $side]]
+    }
+}
+if {[llength $misses]} {
+    utl::error FLW 115 "$mode at $corner: [join $misses {; }]"
 }
