@@ -121,7 +121,7 @@ $(LANE)/views/dfe_lane.lef: $(LANE)/$(VIEW_STAGE).odb \
 			> $(LANE)/5_views_$$corner.log 2>&1; then tail -n 30 $(LANE)/5_views_$$corner.log; exit 1; fi; \
 	done
 
-$(LANE)/views/dfe_lane_ss.lib: $(LANE)/views/dfe_lane.lef
+$(LANE)/views/dfe_lane_ss.lib $(LANE)/views/dfe_lane_tt.lib $(LANE)/views/dfe_lane_ff.lib: $(LANE)/views/dfe_lane.lef
 
 # The top's synthesis and floorplan read only the lane's ports and outline,
 # which stay fixed, so a new lane view does not rebuild them. The clock tree

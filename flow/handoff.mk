@@ -7,7 +7,11 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_SESSION := $(call src,flow/handoff.tcl) $(FLOW_COMMON)
-LANE_LIBERTY    := $(foreach corner,$(HANDOFF_CORNERS),$(LANE)/views/dfe_lane_$(corner).lib)
+LANE_MODEL      := $(call src,flow/view_margins.tcl scripts/view_margins.py constraints/lane_func.sdc)
+
+# The hand-off's own views of each corner, from which the later views are written
+handoff_spefs   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(call handoff_design,$(1))_$(corner).spef)
+HANDOFF_LANE_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lane/dfe_lane_$(corner).lib)
 
 handoff_design = $(if $(filter top,$(1)),sentosa_dfe,dfe_lane)
 handoff_views  = $(addprefix $(HANDOFF)/$(1)/$(call handoff_design,$(1)), .gds .lef .v \
@@ -49,17 +53,22 @@ $(HANDOFF)/%.gds: $(BUILD)/$$(*D)/6_final.gds
 $(HANDOFF)/%.v: $(BUILD)/$$(*D)/6_final.v
 	$(handoff_copy)
 
-# The kit's one rules file gives one extraction, copied under each corner's name for per-corner STA
-$(HANDOFF)/%.spef: $(BUILD)/$$(*D)/6_final.spef
-	$(handoff_copy)
+# Each corner extracted in a session of its own, with the kit's rules file
+# (flow/handoff.tcl says how it differs from the flow's own extraction)
+$(HANDOFF)/lane/dfe_lane_%.spef: $(LANE)/6_final.odb $(HANDOFF_SESSION)
+	$(call openroad,lane,flow/handoff.tcl,handoff_spef_$*,HANDOFF=parasitics CORNER=$* HANDOFF_DIR=$(@D))
+
+$(HANDOFF)/top/sentosa_dfe_%.spef: $(TOP)/6_final.odb $(HANDOFF_SESSION)
+	$(call openroad,top,flow/handoff.tcl,handoff_spef_$*,HANDOFF=parasitics CORNER=$* HANDOFF_DIR=$(@D))
 
 # ------------------------------------------------------------------------------
 # Abstracts and Liberty
 # ------------------------------------------------------------------------------
 
-# The lane's views are the ones the top was built on, written together
-# with its abstract
-$(LANE)/views/dfe_lane_tt.lib $(LANE)/views/dfe_lane_ff.lib: $(LANE)/views/dfe_lane.lef
+# The lane's abstract is the one the top was built on. Its Liberty is written
+# here from the hand-off's SPEF of each corner, and the top's hand-off views
+# read that Liberty; the lane views that the top's flow read come from the
+# flow's own extraction.
 
 # Views of an earlier stage are refused
 lane_view_stage = @[ "$(VIEW_STAGE)" = 6_final ] || { echo "lane views from $(VIEW_STAGE), not 6_final"; exit 1; }
@@ -68,33 +77,32 @@ $(HANDOFF)/lane/dfe_lane.lef: $(LANE)/views/dfe_lane.lef
 	$(lane_view_stage)
 	$(handoff_copy)
 
-$(HANDOFF)/lane/dfe_lane_%.lib: $(LANE)/views/dfe_lane_%.lib
-	$(lane_view_stage)
-	$(handoff_copy)
+$(HANDOFF)/lane/dfe_lane_%.lib: $(LANE)/6_final.odb $(HANDOFF)/lane/dfe_lane_%.spef $(LANE_MODEL) $(HANDOFF_SESSION)
+	$(call openroad,lane,flow/handoff.tcl,handoff_model_$*,HANDOFF=model CORNER=$* HANDOFF_DIR=$(@D))
 
 $(HANDOFF)/top/sentosa_dfe.lef: $(TOP)/6_final.odb $(HANDOFF_SESSION)
 	$(call openroad,top,flow/handoff.tcl,handoff_abstract,HANDOFF=abstract HANDOFF_DIR=$(@D))
 
-$(HANDOFF)/top/sentosa_dfe_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE)/views/dfe_lane_%.lib \
-		$(call src,constraints/top_func.sdc) $(HANDOFF_SESSION)
-	$(call openroad,top,flow/handoff.tcl,handoff_model_$*,HANDOFF=model CORNER=$* HANDOFF_DIR=$(@D))
+$(HANDOFF)/top/sentosa_dfe_%.lib: $(TOP)/6_final.odb $(HANDOFF)/top/sentosa_dfe_%.spef $(HANDOFF)/lane/dfe_lane_%.lib \
+		$(HANDOFF)/lane/dfe_lane.lef $(call src,constraints/top_func.sdc) $(HANDOFF_SESSION)
+	$(call openroad,top,flow/handoff.tcl,handoff_model_$*,HANDOFF=model CORNER=$* HANDOFF_DIR=$(@D) HANDOFF_LANE=$(HANDOFF)/lane)
 
 # ------------------------------------------------------------------------------
 # Constraints and timing
 # ------------------------------------------------------------------------------
 
-$(HANDOFF)/lane/dfe_lane_%.sdc: $(LANE)/6_final.odb $(LANE)/6_final.spef \
+$(HANDOFF)/lane/dfe_lane_%.sdc: $(LANE)/6_final.odb $(call handoff_spefs,lane) \
 		$(call src,constraints/lane_%.sdc) $(HANDOFF_SESSION)
 	$(call openroad,lane,flow/handoff.tcl,handoff_sdc_$*,HANDOFF=constraints MODE=$* HANDOFF_DIR=$(@D))
 
-$(HANDOFF)/top/sentosa_dfe_%.sdc: $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE_LIBERTY) \
+$(HANDOFF)/top/sentosa_dfe_%.sdc: $(TOP)/6_final.odb $(call handoff_spefs,top) $(HANDOFF_LANE_LIB) $(HANDOFF)/lane/dfe_lane.lef \
 		$(call src,constraints/top_%.sdc) $(HANDOFF_SESSION)
-	$(call openroad,top,flow/handoff.tcl,handoff_sdc_$*,HANDOFF=constraints MODE=$* HANDOFF_DIR=$(@D))
+	$(call openroad,top,flow/handoff.tcl,handoff_sdc_$*,HANDOFF=constraints MODE=$* HANDOFF_DIR=$(@D) HANDOFF_LANE=$(HANDOFF)/lane)
 
-$(call handoff_timing,lane): $(HANDOFF)/lane/timing/%.rpt: $(LANE)/6_final.odb $(LANE)/6_final.spef \
+$(call handoff_timing,lane): $(HANDOFF)/lane/timing/%.rpt: $(LANE)/6_final.odb $(call handoff_spefs,lane) \
 		$(call src,constraints/lane_func.sdc constraints/lane_shift.sdc) $(HANDOFF_SESSION)
 	$(call openroad,lane,flow/handoff.tcl,handoff_$*,HANDOFF=timing $(report_env) HANDOFF_DIR=$(HANDOFF)/lane)
 
-$(call handoff_timing,top): $(HANDOFF)/top/timing/%.rpt: $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE_LIBERTY) \
-		$(call src,constraints/top_func.sdc constraints/top_shift.sdc) $(HANDOFF_SESSION)
-	$(call openroad,top,flow/handoff.tcl,handoff_$*,HANDOFF=timing $(report_env) HANDOFF_DIR=$(HANDOFF)/top)
+$(call handoff_timing,top): $(HANDOFF)/top/timing/%.rpt: $(TOP)/6_final.odb $(call handoff_spefs,top) $(HANDOFF_LANE_LIB) \
+		$(HANDOFF)/lane/dfe_lane.lef $(call src,constraints/top_func.sdc constraints/top_shift.sdc) $(HANDOFF_SESSION)
+	$(call openroad,top,flow/handoff.tcl,handoff_$*,HANDOFF=timing $(report_env) HANDOFF_DIR=$(HANDOFF)/top HANDOFF_LANE=$(HANDOFF)/lane)
