@@ -84,7 +84,9 @@ pin-order:
 	mkdir -p $(CHECK_OUT) && python3 scripts/pin_order.py $(TOP)/6_final.def > $(CHECK_OUT)/pin_order_$(revision).rst
 
 # The insertion check's exit is ignored, since its limit is not what the table
-# needs. The table fails on a missing CSV instead.
+# needs. The table fails on a missing CSV instead. Boundary slack reads the
+# lane's Liberty of the hand-off (make handoff), written from the hand-off's
+# extraction of each corner, beside sign-off's parasitics of the top.
 lane-figures:
 	mkdir -p $(CHECK_OUT)/lane_figures && rm -f $(CHECK_OUT)/lane_figures/arrivals.csv
 	-python3 scripts/clock_insertion.py --revision $(revision) --threads $(CHECK_THREADS) --out $(CHECK_OUT)/lane_figures \
@@ -94,7 +96,7 @@ lane-figures:
 		--lane-signoff build/signoff/lane-$(revision) --top-netlist $(TOP)/6_final.v \
 		--top-spef "build/signoff/top-$(revision)/parasitics/{corner}.spef" \
 		--top-sdc "build/signoff/top-$(revision)/timing/func/{corner}/effective.sdc" \
-		--lane-views $(LANE)/views --threads $(CHECK_THREADS) --out $(CHECK_OUT)/lane_figures \
+		--lane-views $(BUILD)/handoff/lane --threads $(CHECK_THREADS) --out $(CHECK_OUT)/lane_figures \
 		> $(CHECK_OUT)/lane_figures_$(revision).rst
 
 # ------------------------------------------------------------------------------

@@ -284,8 +284,9 @@ def main():
           f"point that {args.top_signoff / 'ir'} solved inside the lane's outline, which is the node where the "
           f"top's analysis draws the lane's current from the middle of its M6 pins. The lane's own grid drop "
           f"comes from the lane's sign-off and adds to it. Slack is the worst path that ends at a lane input or "
-          f"passes a lane output, setup at SS and hold at FF, on {args.top_netlist} with the "
-          f"parasitics {args.top_spef} and sign-off's constraints {args.top_sdc}. Power is from {power_source}.")
+          f"passes a lane output, setup at SS and hold at FF, on {args.top_netlist} with the lane's Liberty "
+          f"{args.lane_views / 'dfe_lane_{corner}.lib'}, the parasitics {args.top_spef} and sign-off's constraints "
+          f"{args.top_sdc}. Power is from {power_source}.")
     for name in NAMES:
         print(f"      {name}: drop at {drops['VDD'][name][1]} and {drops['VSS'][name][1]}, setup {setup[name][2]} "
               f"to {setup[name][3]}, hold {hold[name][2]} to {hold[name][3]}", file=sys.stderr)
