@@ -276,8 +276,11 @@ inversion of each chain from the netlist.
 
 The views in the following table make up the hand-off of each revision,
 for the top ``sentosa_dfe`` and the lane ``dfe_lane`` alike. ``make
-handoff`` writes them from the routed databases; release 1.0 has not been
-made.
+handoff`` writes them from the routed databases. Every view after the
+layout, LEF and netlist is written from the SPEF of its corner, and the
+top's from the lane's Liberty in the same hand-off. The step fails on a
+timing summary with a setup or hold miss or a register clock pin without a
+clock.
 
 =========  ==================================================================
 View       Contents
@@ -286,10 +289,14 @@ GDS        layout of ``sentosa_dfe`` with its eight lanes and 16 SRAMs, and
            of ``dfe_lane`` with its two SRAMs (empty cells)
 LEF        outline, pins and obstructions of each level
 Liberty    timing model of each level, one file for each corner (SS, TT and
-           FF), each written in a session of its own
+           FF), each written in a session of its own; the lane's arcs into
+           its inputs carry margins for the 5% derates on its own cells,
+           wires and clock tree
 Netlist    Verilog netlist of ``sentosa_dfe`` and ``dfe_lane``
-SPEF       parasitics of each routed level, one extraction under each
-           corner's name
+SPEF       parasitics of each routed level, one file for each corner, each
+           extracted in a session of its own with the kit's rules file;
+           the kit has one rule set, so the three files hold the same
+           values
 SDC        constraints of each level, one file for each mode (``func`` and
            ``shift``)
 Timing     setup and hold summary of each mode and corner

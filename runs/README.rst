@@ -80,10 +80,16 @@ scan-enable-tree top b.  551b5b4  eco    +23.7 (SO)   0.0 (SO)    +7.3 (SO)    n
 scan-enable-tree top f.  551b5b4  eco    +21.7 (SO)   0.0 (SO)    +9.7 (SO)    none         0        4,004 um2
 scan-enable-tree top b.  fe7c3be  eco    +12.6 (SO)   0.0 (SO)    +8.6 (SO)    none         0        3,915 um2
 scan-enable-tree top f.  fe7c3be  eco    +20.4 (SO)   0.0 (SO)    +9.5 (SO)    none         0        4,013 um2
+handoff-extr. lane b.    b18cb98  views  +14.2 (HO)   0.0 (HO)    +10.3 (HO)   not run      not run  see record
+handoff-extr. lane f.    b18cb98  views  +9.4 (HO)    0.0 (HO)    +10.0 (HO)   not run      not run  see record
+handoff-extr. top b.     b18cb98  views  +12.6 (HO)   0.0 (HO)    +8.6 (HO)    not run      not run  see record
+handoff-extr. top f.     b18cb98  views  +20.4 (HO)   0.0 (HO)    +9.5 (HO)    not run      not run  see record
 =======================  =======  =====  ===========  ==========  ===========  ===========  =======  ==========
 
 Figures marked SO come from the sign-off command (extracted at each corner
-in its own session); the others from the flow's own reports. Hold is read at
+in its own session), those marked HO from the hand-off's timing summaries
+(one corner a session on the hand-off's own extraction of that corner, hold
+the worst of the three corners); the others from the flow's own reports. Hold is read at
 SS before any hold repair, except where FF is named, which
 is after hold repair at the fast corner. Overflow is the global placer's
 estimate of overflowed routing tiles at placement and the global router's

@@ -13,73 +13,38 @@ placed eight times in the top `sentosa_dfe`.
 
 ![Routed base top with its eight lanes (run scan-enable-tree, after the ECO rounds of commit fe7c3be)](runs/scan-enable-tree-eco-top-base.png)
 
-**Both revisions are signed off at both levels on one build**, that of
-run scan-enable-tree (`runs/scan-enable-tree.rst`): SIGNOFF PASS at
-lane-base and lane-final (28 groups each, commit cb36e70) and at
-top-base and top-final (29 groups each, commit b097f35), with no
-sign-off row in `signoff/pending`. Flat timing in both modes and every
-own check of `make checks` pass on the same build. Two own-check misses
-are open and listed in `signoff/pending` (below, under Open). In it the lanes are those of run reset-lead (built at commit
-a068d27; no lane stage or lane sign-off input has changed since), and
-the tops were built again from placement at commit 551b5b4 and taken
-through the ECO rounds of commit fe7c3be. Every stage of that build is
-up to date with the present commit's sources; the commits after b097f35
-change documents and run records only.
+**Not signed off: one own check fails.** On the build of run
+scan-enable-tree (`runs/scan-enable-tree.rst`) `signoff run` gives
+SIGNOFF PASS at lane-base and lane-final (28 groups each, commit cb36e70)
+and at top-base and top-final (29 groups each, commit b097f35), with no
+sign-off row in `signoff/pending`, and flat timing in both modes, every
+own check of `make checks` and the hand-off views (`make handoff`, run
+handoff-extraction, `runs/handoff-extraction.rst`) pass on it. The top
+floorplan check (`scripts/check_floorplan.py --level top`) fails at both
+revisions, tracing 0 of 16 scan chains (`checks:floorplan-top` in
+`signoff/pending`, first item under Open).
 
-**Release 1.2 is commit 629e223**: `signoff run --release` at that
-commit passed on this build at lane-base and lane-final (29 groups each)
-and at top-base and top-final (30 groups each), with record checks
-equal to `runs/signoff.csv`. `signoff/pending` was empty at that commit,
-though both own-check misses under Open were already known and named
-only in this README; their rows were added after the release.
+In that build the lanes were built at commit a068d27 and the tops again
+from placement at commit 551b5b4, then taken through the ECO rounds of
+commit fe7c3be. Every stage is up to date with the present sources. The
+commits after b097f35 change no flow stage and no sign-off input but
+`signoff/pending`; the hand-off's own sessions changed, and the hand-off
+views were written again from the same routed databases.
 
-Release 1.1 (commit b8724fe, run channel-runs, `runs/channel-runs.rst`;
-`signoff run --release` passed at every level and revision) holds the
-faults below, which release 1.2 repairs. Release 1.0 (commit 6547f55) had the final revision's flat setup
-miss open.
+The latest release, 1.2 (commit 629e223), is not signed off by the same
+rule: its `signoff/pending` left out two own-check misses that were open,
+the top floorplan check above and its base revision's hand-off timing
+summaries, which read setup misses of -2.0 ps (lane) and -7.7 ps (top).
+No release holds the present hand-off views.
 
-- The register map took the core reset at the edge at which `core_ready`
-  fell, so the half-rate slave could complete a handshake against a map
-  already in reset, and an answer that the map had given could be cleared
-  before the slave sampled it. The synchronized core reset now reaches the
-  logic behind the AXI port 16 cycles after `core_ready` falls, so every
-  transfer accepted before it fell is answered, and none is accepted from
-  edge P+5 until `core_ready` is set again (specification, section 2.2;
-  commit c2459eb). The top bench sweeps handshakes edge by edge across a
-  core reset on both AXI parities (`reset_sweep` in `hazards`, commit
-  743a2dc); it fails on the RTL before the repair.
-- The shift-mode SDCs held `scan_en` at 1 at the port. OpenSTA passes no
-  clock edge through a clock gate whose SE pin is held at 1, so the flat
-  shift-mode check timed no lane or AXI register, and the handed-off shift
-  SDC did the same for an integrator. The shift SDCs now hold the scan
-  flops' SE pins and leave the gates' enables live (commit a068d27), and
-  the flat check and the hand-off timing fail on any register clock pin
-  without a clock (commit 64b0146).
-- With the gates' enables live, run reset-lead's tops missed flat
-  shift-mode setup by 419.3 ps (base) and 949.9 ps (final) on
-  `scan_en`, which the tree stage's repair had strung through 46 buffers
-  in series along the strip to lane 7's pin. A session after the tree
-  now lays a planned `scan_en` tree, a trunk of repeaters along the strip
-  with column and lane branches (`flow/top/scan_enable.tcl`, commit
-  551b5b4), and the top's ECO rounds repair slew on its branches with
-  the case analysis of `scan_en` lifted (`flow/top/eco_repair.tcl`,
-  commit fe7c3be). Flat shift-mode setup is now +859.8 ps (base) and
-  +859.5 ps (final) at SS, with every register clocked.
-
-The lane RTL of the base revision was frozen at commit f171bee and has
-changed once since, at commit bdc92ee (the word counter, below); the final
-revision's additions stand behind `REVISION_FINAL` and leave the base
-netlist byte-identical. The top RTL changed after the freeze for reported
-timing misses: commits 69eb2c7 and c111340 (engine update registered at each
-slice, reads through one more cycle), 50e7172 and a0a3bbc (slices step their
-own coefficients), 43ce424 (a reset copy for each lane clock gate) and
-0a2e165 (engine capture responses registered beside each lane), and once
-for a reported reset fault: c2459eb (the core reset behind `core_ready`). The final
-lane loads four copies of its threshold register (commit f4945d5). The
-lane's word counter steps as two 16-bit halves with a registered carry
-since commit bdc92ee, for a setup miss at global route; its count is the
-same on every edge, which `tests/word_counter/run.sh` checks against a
-plain 32-bit counter in CI.
+The final revision's additions stand behind `REVISION_FINAL` and leave
+the base netlist byte-identical. The final lane loads four copies of its
+threshold register. The lane's word counter steps as two 16-bit halves
+with a registered carry; its count is the same on every edge, which
+`tests/word_counter/run.sh` checks against a plain 32-bit counter in CI.
+The base lane's RTL is that of the RTL freeze (commit f171bee) but for
+that counter (commit bdc92ee); `git log -- rtl/top` lists the top's
+changes since the freeze, each for a reported timing miss or fault.
 
 ## Targets and results
 
@@ -87,10 +52,10 @@ The targets are the specification's. Timing is at SS with 5% OCV and the
 specification's uncertainty, read by `signoff run` unless another source is
 named. The table gives the build of run scan-enable-tree: the sign-off rows
 from the `--record` runs of each level (tops at commit b097f35, lanes at
-commit cb36e70; the lanes' figures equal those of their run at a068d27),
-and the own-check rows from `make -k checks` of each revision, the outline
-comparison and `scripts/check_floorplan.py` on the same build. Release
-1.1's figures are in its run record.
+commit cb36e70), the own-check rows from `make -k checks` of each
+revision, the outline comparison and `scripts/check_floorplan.py` on the
+same build, and the hand-off rows from `make handoff` of each revision on
+it at commit b18cb98 (run handoff-extraction).
 
 | Item | Target | Base | Final | Source |
 |---|---|---|---|---|
@@ -121,6 +86,9 @@ comparison and `scripts/check_floorplan.py` on the same build. Release
 | Flat setup / hold, func | 0 ps / 0 ps | +12.6 ps at SS / +8.6 ps at FF | +9.4 ps at SS / +9.5 ps at FF | `scripts/flat_timing.py` |
 | Flat setup / hold, shift | 0 ps / 0 ps | +859.8 ps at SS / +8.6 ps at FF | +859.5 ps at SS / +9.5 ps at FF | `scripts/flat_timing.py` |
 | Register clock pins without a clock, flat | 0 | 0 of 50,083 in each mode | 0 of 52,371 in each mode | `scripts/flat_timing.py` |
+| Hand-off timing summaries, worst of every corner, func | 0 ps setup and hold | lane +14.2 / +10.3 ps, top +12.6 / +8.6 ps (setup at SS / hold at FF) | lane +9.4 / +10.0 ps, top +20.4 / +9.5 ps | `make handoff` |
+| Hand-off timing summaries, worst of every corner, shift | 0 ps setup and hold | lane +4,208.9 / +10.3 ps, top +859.8 / +8.6 ps | lane +3,863.3 / +10.0 ps, top +859.5 / +9.5 ps | `make handoff` |
+| Top floorplan check | pass | **fails**: 0 of 16 scan chains traced | **fails**: 0 of 16 scan chains traced | `scripts/check_floorplan.py --level top` |
 | SLVT share | at most 32% | lane 9.86%, top 4.28%, whole 9.53% | lane 12.94%, top 4.53%, whole 12.46% | `scripts/slvt_share.py` |
 | Idle power ratio | at most 15% | 6.61% | 7.17% | `scripts/idle_power.py` |
 
@@ -128,7 +96,8 @@ The lane is about twice its planned size at every FFE tap count, so its
 outline was derived from the real netlist (specification, section 6). The
 function was neither padded nor cut to approach the estimate. The per-lane
 figures of each revision (insertion, IR drop inside each lane's area,
-boundary slack, power), from the build of run scan-enable-tree, are in
+boundary slack with the hand-off's lane Liberty, power), from the build
+of run scan-enable-tree, are in
 `doc/lane_figures.rst` (base) and `doc/lane_figures_final.rst` (final),
 generated by `make lane-figures`, and the top's pin order, edge by edge with layer and
 position, is in `doc/pin_order.rst`, generated by `make pin-order`
@@ -149,11 +118,12 @@ Closed at the present commit:
   levels and revisions, and the gate-level runs pass on the routed
   netlists: the bench, coverage, mutants and gatesim groups of the four
   sign-off runs below.
-- The core reset repair (commit c2459eb): the top bench's `reset_sweep`
-  offers a write, an ID read, an unlisted read and two kinds of capture
-  read at each core edge from P-16 to P+6 of a core reset, and passes. On
-  the RTL before the repair it reports 248 misses, and with the reset
-  delay one cycle shorter it fails on the capture read during a pass.
+- The core reset: the synchronized core reset reaches the logic behind
+  the AXI port 16 cycles after `core_ready` falls, so every transfer
+  accepted before it fell is answered (specification, section 2.2). The
+  top bench's `reset_sweep` (in `hazards`) offers a write, an ID read,
+  an unlisted read and two kinds of capture read at each core edge from
+  P-16 to P+6 of a core reset, on both AXI parities, and passes.
 - Sign-off of both levels of both revisions on one build (run
   scan-enable-tree): SIGNOFF PASS at lane-base and lane-final (commit
   cb36e70, 28 groups each, `-j 5` side by side, 2,182 s for the final
@@ -170,105 +140,61 @@ Closed at the present commit:
 - The final revision's outline and pins equal the base one's (lane: die,
   core, 424 pins, 2 macros; top: die, core, 1,761 pins, 8 macros), and
   the lane floorplan check passes at both revisions.
-- Release 1.2, commit 629e223: `signoff run --release` at every level
-  and revision on this build, SIGNOFF PASS at lane-base and lane-final
-  (29 groups each) and top-base and top-final (30 groups each), record
-  checks equal to `runs/signoff.csv`.
-- Hand-off views of both levels and both revisions (`make handoff`) from
-  this build's routed databases: GDS, LEF, Liberty of each corner (one
-  corner a session), netlist, SPEF, SDC of each mode and a timing
-  summary of each mode and corner; excerpts in
-  `runs/scan-enable-tree.rst`.
+- Hand-off views of both levels and both revisions (`make handoff`, run
+  handoff-extraction, commit b18cb98) from this build's routed
+  databases: GDS, LEF, netlist, the SPEF of each corner (extracted in a
+  session of its own with the kit's rules file), the Liberty of each
+  corner written from that corner's SPEF (the lane's with the margins
+  for the derates that its arcs leave out), the SDC of each mode and a
+  timing summary of each mode and corner. Every summary meets setup and
+  hold with every register clocked, and each worst slack in func mode
+  equals sign-off's (table above). The step fails on a missing or empty
+  view, on a register clock pin without a clock, and on a setup or hold
+  miss in a summary.
 - The top's pin order regenerated from this build (`make pin-order`)
   equals `doc/pin_order.rst` at the base revision and, but for the
   generated header's source path, at the final one. The per-lane figures
-  of both revisions were regenerated from this build
-  (`doc/lane_figures.rst`, `doc/lane_figures_final.rst`).
-
-Closed at release 1.1 (run channel-runs, commit b8724fe), before the
-reset repair and the shift SDC change:
-- The testbenches of both levels and revisions pass on RTL and on the
-  routed netlists (gatesim). Coverage and mutants pass on both revisions.
-- Sign-off of both levels of both revisions from one build at one
-  commit: SIGNOFF PASS at lane-base, top-base, lane-final and top-final
-  (run channel-runs, commit b8724fe). Both tops passed their own
-  global-route gate (-6.3 ps base, -1.0 ps final, against -20 ps) and
-  two ECO rounds unattended, with no router marker and no DRC at either
-  level.
-- Base revision: `make signoff` ended with every step passed (11,182 s
-  with the lanes already built): SIGNOFF PASS at lane-base and top-base,
-  the bump feed points equal to the committed ones, and the own checks
-  (four-state reset, reset structure, scan shift through the lane's 8
-  and the top's 16 chains, SLVT share, flat timing in both modes (shift
-  mode without the lane and AXI registers), insertion, idle power),
-  figures in the table above. The flat sessions
-  annotate every driver with a load; the 1,542 drivers without
-  parasitics have no load (clock-tree dummy loads, unread SRAM outputs
-  and the like).
-- Final revision: every own check of its `make signoff` passed (flat
-  setup +9.4 ps at SS, flat hold +6.1 ps at FF), and the outline and pin
-  comparison against the base build (lane: die, core, 424 pins, 2
-  macros; top: die, core, 1,761 pins, 8 macros). Built into the base
-  outline (utilization 57.36%, inside its 55 to 59% band).
-- Collision run: the host write's drop window is pinned at both ends.
-  Two placed h1 reads at the update edges E-1 and E fail on copies of the
-  RTL that step one edge early or one edge late, which the writes alone
-  passed (specification, section 5.3).
-- Hand-off views of both levels and both revisions (`make handoff`) from
-  this build's routed databases: GDS, LEF, Liberty of each corner (one
-  corner a session), netlist, SPEF, SDC of each mode and a timing
-  summary of each mode and corner; excerpts in `runs/channel-runs.rst`.
-- The top's pin order regenerated from this build (`make pin-order`,
-  both revisions) equals `doc/pin_order.rst` but for the generated
-  header's source path, and the per-lane figures of both revisions come
-  from this build (`doc/lane_figures.rst`, `doc/lane_figures_final.rst`).
-- Release 1.1, commit b8724fe: `signoff run --release` at every level
-  and revision on this build, SIGNOFF PASS at lane-base and lane-final
-  (29 groups each) and top-base and top-final (30 groups each), record
-  checks equal to `runs/signoff.csv`.
+  of both revisions come from this build and, for boundary slack, from
+  the hand-off's lane Liberty (`make lane-figures` at commit b18cb98's
+  hand-off; `doc/lane_figures.rst`, `doc/lane_figures_final.rst`).
 
 Open:
-- The hand-off timing summaries, the flow's own sessions on the SPEF
-  that is handed off (one extraction, copied under each corner's name),
-  read setup misses in func mode at SS that sign-off and the flat check
-  do not: -2.0 ps at the base lane (`u_capture.select_sram[6]`; sign-off
-  +14.2 ps) and -7.7 ps at the base top (`u_register_map.cap_req[6]`;
-  sign-off and the flat check +12.6 ps). An integrator who times the
-  handed-off SPEF sees these figures. The final revision's summaries
-  pass (+0.9 ps lane, +12.8 ps top). Listed as `checks:handoff` in
-  `signoff/pending`.
+- The project's floorplan check of the placed top
+  (`scripts/check_floorplan.py --level top`, the `top-check` target)
+  fails at both revisions of this build: its scan trace follows only
+  buffers and inverters, and stops at the AND gate that placement puts
+  ahead of each `scan_out` port buffer (0 of 16 chains traced, each
+  after 201 or 202 top flops). The chains themselves are checked by the
+  scan shift check above (16 of 16 pass). The target, which `make
+  top-flow` runs, is not part of `make checks`, `make signoff` or CI.
+  Listed as `checks:floorplan-top` in `signoff/pending`.
 - The base top's clock slew at TT is 59.7 ps in this build (at most
-  60 ps; 53.9 ps in run reset-lead), at `reset_delay[4]`.
+  60 ps), at `reset_delay[4]`.
+- The flow's own extraction (`flow/backend.tcl`, `flow/views.tcl`) takes
+  wire resistance from the database, where the platform's correlated
+  per-layer values stand; on the lane nets compared in run
+  handoff-extraction they are 10 to 20% above the kit's extraction
+  rules, which sign-off and the hand-off use. The flow's timing reports,
+  its ECO rounds, the lane views that the top's flow is built on and the
+  idle power check read that extraction. Timed on it, one corner a
+  session, the base build's worst func setup at SS reads -2.0 ps in the
+  lane and -7.7 ps in the top, 16.2 ps and 20.3 ps below sign-off's. No
+  hand-off view is written from it.
 - An ECO round starts only on a setup, hold or slew miss that it reads
   with `scan_en` held at 0, so a `scan_en` slew miss alone would not
   start one; in run scan-enable-tree both tops' rounds ran for setup
   and hold misses.
 - The lane's own `scan_en` tree, from the tree stage's repair, is 18
-  buffers deep (about 1.6 ns at SS to lane 7's deepest clock gate in run
-  reset-lead); it is within the lane's budget, and flat shift timing
-  passes with it.
+  buffers deep (about 1.6 ns at SS to lane 7's deepest clock gate); it
+  is within the lane's budget, and flat shift timing passes with it.
 - The lane's shift SDC starts `scan_en` at its pin 4 ns into the scan
   period, as the top's SDC does at the top's pin; the path along the
   strip between them is timed only by the flat check.
-- The project's floorplan check of the placed top
-  (`scripts/check_floorplan.py --level top`, the `top-check` target)
-  fails at both revisions of this build: its scan trace follows only
-  buffers and inverters, and stops at the AND gate that placement puts
-  ahead of each `scan_out` port buffer since commit 0d9bd65 (0 of 16
-  chains traced). The chains themselves are checked by the scan shift
-  check above (16 of 16 pass). The target, which `make top-flow` runs,
-  is not part of `make checks`, `make signoff` or CI, and is left as it
-  is. Listed as `checks:floorplan-top` in `signoff/pending`.
-- Run channel-runs: the final revision's `make signoff` did not end
-  with every step passed, since the kernel's out-of-memory killer
-  stopped its top's sign-off (8.6 GB resident) while the base top's
-  sign-off ran beside it. The same command was then run by hand in the
-  same folder at `-j 6`.
 - Hold recovery leaves the lane's scan and reset inputs alone, since
   their shift-mode hold and their recovery and removal are not timed in
-  the ECO's session; the final lane's `scan_in[7]` still reaches its
-  register through nine hold buffers (about 330 ps at SS, run
-  hold-recovery).
+  the ECO's session; the final lane's `scan_in[7]` reached its register
+  through nine hold buffers (about 330 ps at SS) when last measured, in
+  run hold-recovery.
 - The flow's ECO rounds at the top load both corners in one session,
   where the AXI clock's generated latency mixes them: after the final
   top's ECO the flow read setup -62.0 ps and hold -37.1 ps on AXI paths
@@ -292,12 +218,6 @@ Open:
   14% more cells than the flat one. Per-lane power is the lane's own
   sign-off figure for every lane, since the top's workload run simulates
   the lanes as RTL.
-- Release 1.0 (commit 6547f55, run rebuild-6547f55), for the record:
-  `signoff run --release` passed at every level and revision there, with
-  the final revision's flat setup miss (-23.8 ps) open; runs
-  hold-recovery and channel-runs found and removed its causes (lane views
-  without the SDC's derates, hold buffers beyond need on lane inputs,
-  CDR code runs on M3, the scan input run to lane 7).
 
 ## ECO scripts outside the build
 
@@ -325,9 +245,11 @@ make ci
 ```
 
 `.ci/run` checks the tools and calls it; on a fresh clone with an empty
-HOME it passed 15 of 15 at commit 9bd5bbf (29 minutes with `THREADS=4`,
-on this machine's 15 cores, nothing else running). The commits after
-9bd5bbf change the README and the run records only. It
+HOME it passed 15 of 15 at commit b18cb98 (29 minutes with `THREADS=4`,
+on this machine's 15 cores, with the per-lane tables' sessions running
+beside it for its first 20 minutes). The commits after b18cb98 change
+the per-lane tables' target and generator, which CI does not run, and
+documents. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
@@ -345,7 +267,9 @@ which takes several hours; stages are rebuilt only when the content of
 their sources changes. `make signoff revision=final` builds the final
 revision beside the base one in the same build folder and compares the two
 revisions' routed outlines and pins; `make handoff revision=base|final`
-writes the hand-off views from the routed databases.
+writes the hand-off views from the routed databases, and fails on a
+missing or empty view and on a timing summary with a setup or hold miss
+or a register clock pin without a clock.
 
 ## Layout of the repository
 
