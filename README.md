@@ -245,11 +245,9 @@ make ci
 ```
 
 `.ci/run` checks the tools and calls it; on a fresh clone with an empty
-HOME it passed 15 of 15 at commit b18cb98 (29 minutes with `THREADS=4`,
-on this machine's 15 cores, with the per-lane tables' sessions running
-beside it for its first 20 minutes). The commits after b18cb98 change
-the per-lane tables' target and generator, which CI does not run, and
-documents. It
+HOME it passed 15 of 15 at commit 0206b63 (30 minutes with `THREADS=4`,
+on this machine's 15 cores, nothing else running). The only later commit
+changes this paragraph. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
