@@ -179,7 +179,12 @@ Open:
   idle power check read that extraction. Timed on it, one corner a
   session, the base build's worst func setup at SS reads -2.0 ps in the
   lane and -7.7 ps in the top, 16.2 ps and 20.3 ps below sign-off's. No
-  hand-off view is written from it.
+  hand-off view is written from it. The hand-off's lane Liberty is
+  written by a branch of `flow/handoff.tcl` that repeats the model and
+  margin steps of `flow/views.tcl`. Moving the flow onto the kit's rules
+  and sharing those steps would change `flow/backend.tcl` and
+  `flow/views.tcl`, which would rebuild both levels from the clock tree
+  and call for new sign-off runs. Neither has been done.
 - An ECO round starts only on a setup, hold or slew miss that it reads
   with `scan_en` held at 0, so a `scan_en` slew miss alone would not
   start one; in run scan-enable-tree both tops' rounds ran for setup
