@@ -251,8 +251,8 @@ make ci
 
 `.ci/run` checks the tools and calls it; on a fresh clone with an empty
 HOME it passed 15 of 15 at commit 0206b63 (30 minutes with `THREADS=4`,
-on this machine's 15 cores, nothing else running). The only later commit
-changes this paragraph. It
+on this machine's 15 cores, nothing else running). The later commits
+change only the README. It
 runs the model's self-test, the vector rebuild, the error flag's
 equivalence proof, the word counter's and view margins' tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the final revision's
